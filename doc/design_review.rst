@@ -1,0 +1,153 @@
+Upwell-GRD design review
+========================
+
+The plan was reviewed before design work began, from the requirements and the plan alone, and a second
+review later worked five more cases through it. Each row gives the failing case, its severity, the fix
+now in the specification, and the bench run or flow run that covers it. A row stays open until that
+test or run exists and passes on the current design. Bench runs are named by their plusargs
+(``test=resets``), flow runs by their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - After 0xFF a byte of 0x80 to 0x8F carries its top bit into the 0xFF. ``3A FF 85`` is the code value
+       ``3B 00`` then ``0000101``, and a feeder that drops the bit decodes one unit low.
+     - high
+     - The feeder applies the BYTEIN rules, and a marker supplies 1-bits.
+     - ``test=markers``, ``test=carry``, model self-test
+     - open
+   * - R2
+     - With asynchronous resets, ``rst_reg_n`` alone at 109.7 ns clears settings inside the core's
+       capture window at 110 ns, and ``rst_core_n`` does the same to status flops on ``clk_reg``.
+     - high
+     - Each reset passes a synchronizer on its own clock. The core copies its settings at start, and a
+       start while the core is in reset is dropped and reported.
+     - ``test=resets``
+     - open
+   * - R3
+     - At width 6, template 2 and AT (2,-1), the first pair of a row needs pixels of the row above that
+       were decided one or two pairs earlier. An odd width decodes a phantom pixel.
+     - high
+     - A row starts only once the row above is complete in its buffer. The AT range is bounded, and a
+       phantom pixel is never decided.
+     - ``test=widths``
+     - open
+   * - R4
+     - The FIFO holds 32 data bits only, so a band of 4,097 bytes followed at once by the next band loses
+       its end, three null bytes reach the decoder and the next band starts at the wrong byte.
+     - high
+     - Band-end records in flops beside the macro, and the feeder discards up to and including TLAST.
+     - ``test=bands``
+     - open
+   * - R5
+     - The first floorplan stacked copy B, a 250 um channel, copy A and the row store in 1,212 um of a
+       1,245 um core, with 564 row-store pins facing a pinless edge across 33 um.
+     - high
+     - The row store and FIFO move to a west region with their own pin channels, and the loop channel is
+       475 um tall.
+     - Placement and global-route runs, floorplan check in CI
+     - open
+   * - R6
+     - The loop budget had no line for the wire from the macro pins, about 830 um for a far byte, and
+       scan flops add 0.16 ns.
+     - high
+     - Bank output registers beside the MQ core, so the wire is in the read cycle. Copy A's macro is
+       selected by a bit from the row above.
+     - Placed timing at the slow corner with scan flops, loop paths recorded
+     - open
+   * - R7
+     - A write on the edge that the read port reads the same word makes the other lanes undefined, and
+       the kit's model hides it.
+     - medium
+     - No word is written on the edge that it is read. The wrapper asserts the rule.
+     - Assertion in ``grd_sram_2p_1024x32`` and ``grd_sram_2p_256x32``, every run
+     - open
+   * - R8
+     - On busy content most pairs make two updates, and with four buffer entries a cycle model gave
+       8,911 cycles a row.
+     - medium
+     - Coalescing write buffer of 8 entries a macro, macro select from the row above, busy band in the
+       workload.
+     - Model buffer statistics, ``test=workload``
+     - open
+   * - R9
+     - A clear of 1,024 cycles at band start made the first row take at least 9,216 cycles, and the mean
+       hid it.
+     - medium
+     - Band tag with a background sweep, so no clear at start. ``row_cycles`` is the worst row, the first
+       timed from its start.
+     - ``test=workload``
+     - open
+   * - R10
+     - A start pulse two core cycles long was seen twice, and an interrupt clear could wipe a new done.
+     - medium
+     - Events cross as one pulse that the core takes on its rising edge. Set wins over clear.
+     - ``test=events``
+     - open
+   * - R11
+     - The rotated FIFO's Metal4 stripes run parallel to the Metal5 straps, so no strap reaches them.
+     - medium
+     - Macro grids with TopMetal1 straps crossing the stripes of ``fifo`` and ``line2``.
+     - Grid and macros checks of the first sign-off run
+     - open
+   * - R12
+     - ``cells = 60000`` lets the size check pass up to 90,000 cells.
+     - medium
+     - Not changed. The limit is a ceiling against gross error, and the trial synthesis count is
+       compared with 28,000 to 34,000.
+     - Trial synthesis record in ``runs/``
+     - open
+   * - R13
+     - ``clk_reg`` entered at the north-west, 700 um from the register port.
+     - low
+     - ``clk_reg`` enters between ``line0`` and ``b0``.
+     - Clock tree report of the first full pass
+     - open
+   * - S1
+     - On a band's first row over zero rows above, every pair reads the same copy B word, so updates
+       to it could drain only in stalls and the row took about 10,650 cycles.
+     - high
+     - The write buffer coalesces updates by word and forwards them, so a word read every cycle holds
+       one entry. State reads are disabled during a stall.
+     - Busy halftone band's first row in ``test=workload``, model buffer statistics
+     - open
+   * - S2
+     - A one-bit band tag lets states from two bands back, or from before a reset, pass as current
+       when a short band ends before any sweep reaches them.
+     - high
+     - Full clear after core reset. A sweep on port A rewrites only stale lanes, and a start waits
+       until the sweep of the band before has finished.
+     - ``test=tags``, ``test=resets``
+     - open
+   * - S3
+     - Port budgets count from our own tree, while the neighbours are timed against 2.7 ns trees. A
+       1.7 ns tree hides 1 ns at the input and a hold miss at the output.
+     - high
+     - Port registers to be balanced near the neighbours' tree depth, and ports checked against a
+       fixed-latency outside clock at each corner by the project's own script.
+     - Not built yet: clock tree stage
+     - open
+   * - S4
+     - With toggles, a reset of one domain alone after an odd number of starts makes a false start or
+       drops an interrupt clear.
+     - high
+     - A start is a pulse one ``clk_reg`` cycle long, taken on its rising edge, with the pulse reset to 0
+       and the core's previous value to 1. Interrupt clears stay in the register domain.
+     - ``test=resets``, ``test=events``
+     - open
+   * - S5
+     - The carry after 0xFF must reach code bits that the MQ core has already taken, as in a band that
+       starts ``12 FF 85`` or holds ``FF 7F FF 80``.
+     - high
+     - Code units carry a carry flag, and the MQ core adds it to C at the BYTEIN point from a copy
+       prepared at the start of the cycle.
+     - ``test=carry``
+     - open

@@ -1,0 +1,422 @@
+Upwell-GRD specification
+========================
+
+Upwell-GRD decodes JBIG2 generic-region bands coded with templates 1, 2 and 3 (ITU-T T.88, section
+6.2), two pixels per cycle of a 100 MHz core clock, in IHP SG13G2. The press controller carries four of
+them, one for each color plane. Compressed bands arrive from the DMA on the west edge, and decoded rows
+leave for the print-head formatter on the east edge. Template 0, refinement and MMR coding are not
+built. The block is one flat level named ``upwell_grd``. Its ports, registers and stream formats are
+given in the Upwell-GRD interface document, and this document describes how the block works inside.
+
+Throughput
+----------
+
+A 16,384-pixel row holds 8,192 pixel pairs, and the decoder decides one pair a cycle. The limit is
+8,600 cycles for the worst decoded row of the sustained workload, which is 16,384 / 2 plus 5%. That
+leaves 408 cycles a row for the row turn-around, typical prediction and stalls of the pair loop. The
+workload and the way rows are timed are given under Verification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Macros
+     - Job
+   * - Byte feeder
+     - ``grd_byte_feeder``
+     - ``fifo`` (2P 256x32)
+     - Input skid register, FIFO, band-end records, BYTEIN rules, code units to the MQ core
+   * - Row store
+     - ``grd_row_store``
+     - ``line0`` to ``line2`` (1P 512x32)
+     - Rows y-2, y-1 and y in rotating buffers, copy of the row above for a predicted row
+   * - Context former
+     - ``grd_context``
+     - none
+     - Pixel windows, candidate word addresses, late select by decided pixels
+   * - State banks
+     - ``grd_state_bank``
+     - ``a0``, ``a1``, ``b0``, ``b1`` (2P 1024x32)
+     - Copies A and B of the context states, bank output registers, write buffer, clear and sweep
+   * - MQ decode core
+     - ``grd_mq_core``
+     - none
+     - Late select, two chained decisions, renormalization, code register refill
+   * - Output packer
+     - ``grd_packer``
+     - none
+     - Output skid buffer, TLAST and TUSER
+   * - Register port
+     - ``grd_regs``
+     - none
+     - AXI4-Lite slave, settings, start, status and interrupt, on ``clk_reg``
+   * - Band control
+     - ``grd_band_ctrl``
+     - none
+     - Start, INITDEC, the row loop, typical prediction, done
+   * - SRAM test port
+     - ``grd_bist``
+     - none
+     - Test bus to the macros' BIST pins, registered read data
+
+Macros, clock gates and synchronizers sit behind wrappers: ``grd_sram_2p_1024x32``,
+``grd_sram_2p_256x32``, ``grd_sram_1p_512x32``, ``grd_clock_gate`` (on ``sg13g2_slgcp_1``) and
+``grd_reset_sync``. The top parameter ``PIXELS_PER_CYCLE`` is 2, and the units are written for that
+value only.
+
+Decoding
+--------
+
+Each band is decoded as T.88 section 6.2.5 describes for MMR = 0. The context of a pixel is formed from
+the template's pixels and one adaptive pixel (AT) and numbered as in T.88, bit 0 being the pixel at x-1
+on row y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Template
+     - Bits
+     - Row y
+     - Row y-1
+     - Row y-2
+     - AT bit
+     - TPGDON context
+   * - 1
+     - 13
+     - bits 0 to 2: x-1, x-2, x-3
+     - bits 4 to 8: x+2, x+1, x, x-1, x-2
+     - bits 9 to 12: x+2, x+1, x, x-1
+     - 3
+     - 0x0795
+   * - 2
+     - 10
+     - bits 0, 1: x-1, x-2
+     - bits 3 to 6: x+1, x, x-1, x-2
+     - bits 7 to 9: x+1, x, x-1
+     - 2
+     - 0x00E5
+   * - 3
+     - 10
+     - bits 0 to 3: x-1, x-2, x-3, x-4
+     - bits 5 to 9: x+1, x, x-1, x-2, x-3
+     - none
+     - 4
+     - 0x0195
+
+Pixels outside the bitmap read as 0. The adaptive pixel lies on row y-2 or y-1 from 16 pixels left to 15
+right, or on row y from 16 to 4 pixels left. Its nominal place, which the raster image processor uses,
+is (3,-1) for template 1 and (2,-1) for templates 2 and 3. With TPGDON, each row begins with one decision
+in the fixed context of the table, which toggles LTP, and a row with LTP set is a copy of the row above.
+Every band starts with all 8,192 states at index 0 and MPS 0, and with INITDEC on its own bytes.
+
+The MQ decoder follows T.88 Annex E exactly, including the moment at which BYTEIN adds a carry, so that
+any byte sequence decodes as the normative decoder decodes it.
+
+The pair loop
+-------------
+
+Pair n holds pixels 2n and 2n+1 of a row. Three cycles carry it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work for pair n
+   * - k-1
+     - The context former forms the copy A and copy B word addresses from the pixel windows. Pixels of
+       pair n-2 are decided at the end of this cycle, so it forms the addresses for each of their values
+       and selects late. The pixels of pair n-1 are still open, and the words hold a state for each of
+       their values.
+   * - k
+     - The macros are read (7.3 to 7.7 ns from the clock at the slow corner), and the data travel to the
+       bank output registers beside the MQ core. The word addresses of pair n are compared with those of
+       the updates of pairs n-1 and n-2 and with the write buffer, and the match flags and forwarded
+       bytes are registered.
+   * - k+1
+     - The forwarding select and the late select choose the candidate states. The first decision, then
+       the second, are made, and the decided pixels go to every candidate select and to the addresses of
+       pair n+2.
+
+Pair n's first pixel (x = 2n) has two open pixels in its context, x-1 and x-2, which are bits 0 and 1 in
+every template. Its second pixel (x = 2n+1) has three, x-1 (the first pixel of the pair), x-2 and x-3,
+which are bits 0 to 2 in templates 1 and 3. In template 2, bit 2 is the adaptive pixel, which is never
+open because on row y it lies at least 4 pixels to the left.
+
+State packing
+~~~~~~~~~~~~~
+
+A state byte holds the Qe index in bits [5:0], the MPS in bit 6 and the band tag in bit 7. Byte lane
+``i`` of a 32-bit macro word is bits ``[8i+7:8i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Read for
+     - Word
+     - Lane
+     - Macro
+     - Word address in the macro
+   * - A
+     - first pixel
+     - 4 states, 32 bits
+     - C[1:0]
+     - ``a0`` if C[s] is 0, else ``a1``
+     - template 1 {C[12:7], C[5:2]}, template 2 {C[9:5], C[3:2]}, template 3 {C[9:7], C[5:2]}
+   * - B
+     - second pixel
+     - 8 states, 64 bits
+     - C[2:0]
+     - lanes 0 to 3 in ``b0``, 4 to 7 in ``b1``, both read together
+     - template 1 C[12:3], templates 2 and 3 C[9:3]
+
+The select bit s is the pixel (x, y-1): bit 6 for templates 1 and 3, bit 4 for template 2. It comes from
+the row above, so the context former knows each copy A read's macro a cycle early. It differs between a
+pair's two contexts whenever two neighbouring pixels of the row above differ, which is common on the
+busy content where updates are dense. Templates 2 and 3 use the low eighth of each macro. Every state
+update is written to both copies.
+
+Candidate selection and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The state that a decision uses must equal the state after every update of every earlier decision of the
+band. Three sources can be newer than the macro's data:
+
+* the updates of pair n-1, which are decided at the end of cycle k and forwarded in cycle k+1 by lane,
+  with word matches computed in cycle k,
+* the updates of pair n-2 and every update still in the write buffer, which are merged into the bank
+  output registers at the end of cycle k,
+* the first decision of the same pair, whose updated state is a candidate for the second decision when
+  both contexts are equal.
+
+The second decision is speculated on the three outcomes of the first (MPS without renormalization, MPS
+with renormalization, LPS), and the first decision's result selects among them.
+
+Write buffer
+~~~~~~~~~~~~
+
+The macros read on port B and write on port A. A write never goes to a word on the edge that the read
+port reads that word, because the macros have no collision handling and the other lanes of the word would
+read back undefined. The kit's simulation model returns the old word in that case, so the macro wrapper
+asserts the rule in every simulation.
+
+Each of ``a0``, ``a1``, ``b0`` and ``b1`` has its own write buffer. An entry holds one word address, a byte
+mask and the bytes. An update to a word already in the buffer joins its entry and overwrites its lane,
+so a word that is read in every cycle, as on the first row of a band over zero rows above, collects all
+of its updates in one entry. Each cycle a macro writes the oldest entry whose word its read port does not
+read on that edge. The loop stalls only when an update finds no free entry. The depth is 8 entries a
+macro, set from the reference model's count on the busy halftone band of the workload. During a stall the
+state reads are disabled and the pipeline holds, and the forwarded bytes of the pairs in flight are
+refreshed from the buffer so that no write drained during the stall is lost.
+
+Band tag, clear and sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clearing 1,024 words takes 1,024 cycles, more than the 408 spare cycles of a row, so a band can't begin
+with a clear. Instead, bit 7 of each state byte holds a band tag. The core keeps the current tag and
+flips it at each start. A byte whose tag differs from the current tag is stale and reads as index 0, MPS
+0. Updates write the current tag.
+
+A tag value may only be reused once no byte carries it any more. While a band decodes, a sweep walks the
+1,024 addresses of each macro on port A in the cycles that the write buffer leaves free. It reads a word,
+and writes the current tag and a zero state into the lanes that are stale, with a byte mask so that the
+lanes of the current band are kept. A lane that the write buffer holds or writes between the sweep's read
+and its write is taken off the sweep's mask. The sweep also never writes a word on the edge that port B
+reads it. A start is taken only once the sweep of the band before has finished, so a short band keeps
+``STATUS.BUSY`` high until then. After a core reset the macros hold unknown bytes, so the core first
+writes every word of every state macro with zero states of tag 0 (1,024 cycles) and then sets the
+current tag to 0 and the sweep to finished. The first start then flips the tag to 1.
+
+MQ code register and carries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The byte feeder resolves the BYTEIN rules into *code units*, one for each BYTEIN of the normative
+decoder. A unit carries 8 bits, or 7 bits after 0xFF, and a carry flag. After a marker or past the
+band's last byte the units are 0xFF of 8 bits. The MQ core keeps the code register C of T.88 (the upper
+16 bits CHIGH and the lower 16 bits CLOW), the counter CT, and a local window of units. When BYTEIN
+loads a unit whose carry flag is set, 1 is added to C at bit 16, which is where the last bit of the
+preceding 0xFF sits at that moment. The carry can therefore change bits of CHIGH that earlier decisions
+have already compared, as in the band that starts ``12 FF 85``: INITDEC leaves CHIGH at 0x097F, and the
+first renormalization shift makes it 0x12FF and then, with the carry, 0x1300.
+
+Within one decision the carry is added at the shift where CT reaches 0. Shifting first and adding at bit
+16 gives the same C as adding at bit 16-CT before the shifts, so the core adds ``1 << (16-CT)`` (or
+``1 << (8-CT)`` when the carrying unit is the second one loaded in the same renormalization) to a copy of
+C prepared at the start of the cycle, and selects it when the shift reaches the carrying unit. A decision
+renormalizes by at most 15 places, so it meets at most one carry.
+
+Code units
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``unit_data[31:0]``
+     - feeder
+     - Up to four units, unit 0 in bits [7:0] and first in stream order. A 7-bit unit uses bits [6:0].
+   * - ``unit_seven[3:0]``
+     - feeder
+     - The unit is a byte after 0xFF and carries 7 bits
+   * - ``unit_carry[3:0]``
+     - feeder
+     - The unit's BYTEIN adds a carry into the preceding 0xFF
+   * - ``unit_count[2:0]``
+     - feeder
+     - Number of valid units, 0 to 4
+   * - ``unit_take[2:0]``
+     - MQ core
+     - Number of units the core takes this cycle, at most ``unit_count``. It comes from the core's window
+       fill level at the start of the cycle, never from the decisions of the cycle.
+
+At a start the feeder first flushes units left from the band before, and the core runs INITDEC on the
+first two units of the new band. When band control signals the band's end, the feeder discards input up
+to and including TLAST.
+
+Rows
+----
+
+Rows are decoded one after another. Before a row starts, the row y-1 written by the row before must be
+complete in its line buffer, so that no pixel a context needs is in flight. That also settles the case
+of a narrow row whose first pairs reach pixels of the row above decided one or two pairs earlier
+(design review R3). The turn-around costs about 10 cycles a row.
+
+The row store keeps three line buffers and rotates their roles each row. It hands the context former
+the words of rows y-1 and y-2 in order, zeros for rows above the band, through a small prefetch queue.
+It packs the decided pairs of row y into words, writes them to row y's buffer and passes each finished
+word to the output packer. A pixel beyond the row's width is never decided and is written as 0. For a
+typically predicted row it reads row y-1 a word a cycle, writes it as row y and passes it to the packer,
+so such a row takes about 515 cycles. The row store stops the pair loop when the packer can't take a
+word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``above_one[31:0]``, ``above_two[31:0]``, ``above_valid``
+     - row store
+     - Next word of rows y-1 and y-2, pixel 32j+i at bit i
+   * - ``above_take``
+     - context former
+     - Takes one word of both rows
+   * - ``pair_valid``, ``pair_pixels[1:0]``
+     - MQ core
+     - A decided pair, bit 0 the pixel at x = 2n
+   * - ``pair_ready``
+     - row store
+     - The row store can take a pair in this cycle
+   * - ``row_start``, ``row_copy``, ``row_done``
+     - band control, row store
+     - Start of a row, a predicted row to copy, and the end of a row's last word
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Scan shift mode
+   * - ``clk_core``
+     - 10 ns
+     - 40 ns
+   * - ``clk_reg``
+     - 20 ns, rising with every second core edge
+     - 40 ns
+
+Both clocks are timed together, and paths between them are ordinary synchronous paths. Events cross as
+follows (design review R10 and the second review's case on resets of one domain):
+
+* A start leaves the register domain as a pulse one ``clk_reg`` cycle long, two core cycles. The core acts
+  on its rising edge. The pulse resets to 0 and the core's previous-value flop to 1, so a reset of either
+  domain alone creates no event and loses only a start that the status already reports as dropped.
+* The core's end of band is a pulse two core cycles long, which exactly one ``clk_reg`` edge samples.
+  ``BUSY``, ``CORE_RESET`` and ``ROWS`` cross as levels.
+* Interrupt clears stay in the register domain.
+
+Each reset passes a two-flop synchronizer on its own clock, and the synchronizer's output drives the
+reset pins of its domain's flops, so assertion and release fall on an edge of that clock. Reset lengths
+are given in the interface document. In scan mode each synchronizer is bypassed from its port.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
+25 MHz. Eight scan chains are planned, seven on ``clk_core`` and one on ``clk_reg``, stitched by location,
+none ending on a synchronizer's first stage. Clock gates take ``scan_en`` on their test input.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Instances
+     - Use
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 4
+     - ``a0``, ``a1``, ``b0``, ``b1``
+     - Context states, copies A and B
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 3
+     - ``line0`` to ``line2``
+     - Row store
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - ``fifo``
+     - Byte feeder FIFO
+
+Unused data inputs are tied, A_DLY and B_DLY are tied to 1, and each BIST clock pin is on the core clock.
+The 1,024-word macros set the period, since their data take about 7.5 ns to appear.
+
+Verification
+------------
+
+The reference model in ``model/`` is the T.88 decoder and encoder with the block's packing. It makes the
+test cases in ``tests/cases/``, and every case's expected output is the model's. The top-level testbench
+drives the ports only, and compares every output beat, TLAST and TUSER with the model's rows. Its runs
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - The sustained workload, which prints ``FIGURE row_cycles``
+   * - ``test=widths``
+     - Each template at widths 1 to 3, 5 to 9, 31 to 33 and 16,384, with the adaptive pixel at each end
+       of its range (design review R3)
+   * - ``test=markers``
+     - 0xFF followed by every byte 0x00 to 0x8F and by markers, in mid-band and at band end (R1)
+   * - ``test=carry``
+     - Carries into code bits already taken, ``12 FF 85`` and ``FF 7F FF 80`` (S5)
+   * - ``test=bands``
+     - Back-to-back bands of 4k+1 to 4k+3 bytes, streams shorter and longer than their rows need (R4)
+   * - ``test=tags``
+     - A long band, a short one and a third with the first one's tag value (S2)
+   * - ``test=resets``
+     - Each reset alone in mid-traffic at each phase of the clocks, both together, at the minimum length,
+       and an access in the first cycle after each reset ends (R2, S4)
+   * - ``test=events``
+     - Start and interrupt clear at both phases, refused and dropped starts, the register port (R10)
+   * - ``test=stalls``
+     - Long output backpressure and input starvation
+   * - ``test=bist``
+     - The test bus on every macro port
+
+The sustained workload is a run of back-to-back 16,384-pixel bands: template 1 text with typical
+prediction, template 2 text, template 3 text, a busy halftone band with template 1 whose first row lies
+over zero rows above, and a band with typical prediction off. Input and output are never stalled from
+outside, and each band is started in the first cycle after the one before ends. Each row is timed from
+the last beat of the row before it, and the first row of a band from the edge that accepts its start.
+``row_cycles`` is the worst row that is not typically predicted. Predicted rows, the mean and the figure
+for each template are printed beside it.
