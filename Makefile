@@ -12,7 +12,6 @@ all: bench
 # Reference model
 model:
 	$(PYTHON) model/selftest.py
-	$(PYTHON) model/cases.py --check
 	$(PYTHON) model/buffer_stats.py
 
 cases:

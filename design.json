@@ -34,7 +34,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/spec.rst",
-  "model": "model/grd_model.py",
+  "model": "model/generic.py",
   "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

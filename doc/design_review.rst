@@ -151,3 +151,13 @@ test or run exists and passes on the current design. Bench runs are named by the
        prepared at the start of the cycle.
      - ``test=carry``
      - open
+   * - M1
+     - The model's buffer statistics show that the row time depends on how busy the content is. A
+       halftone with more added noise than the workload's busy band gives a worst row of 8,920 cycles
+       at depth 8, because the copy A select pixel is nearly always 1 in dark areas and both copy A
+       updates of a pair then go to ``a1``.
+     - medium
+     - None yet. The workload's busy band gives 8,360. A select from two pixels of the row above, or a
+       deeper buffer for copy A, is the next step if the figure on the RTL comes close to the limit.
+     - Model buffer statistics, ``test=workload``
+     - open
