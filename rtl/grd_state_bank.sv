@@ -1,0 +1,667 @@
+// Context state banks, copies A and B
+//
+// Copy A (a0, a1) holds four states a word for a pair's first pixel and copy
+// B (b0 with b1) eight states a 64-bit word for its second. Reads go out on
+// port B, and every update goes through a coalescing write buffer of eight
+// entries per macro that drains on port A and forwards its bytes into the bank
+// output registers. A band tag in bit 7 of each state byte makes the states
+// of an earlier band read as zero, and a sweep on port A rewrites stale bytes
+// while a band decodes. After reset every word is cleared once.
+module grd_state_bank
+    import grd_pkg::*;
+(
+    input  logic        clock,
+    input  logic        reset_n,
+
+    input  logic        band_start,
+    input  logic [1:0]  band_template,
+    output logic        bank_room,
+    output logic        bank_idle,
+
+    input  logic        loop_advance,
+    input  logic        s0_valid,
+    input  logic        s0_typical,
+    input  logic        s0_second,
+    input  logic [12:0] s0_context_first,
+    input  logic [12:0] s0_context_second,
+    input  logic [12:0] s0_early_first,
+    input  logic [12:0] s0_early_second,
+    input  logic [12:0] s0_late_first,
+    input  logic [12:0] s0_late_second,
+
+    output logic [12:0] s1_context_first,
+    output logic [12:0] s1_context_second,
+    output logic        s2_valid,
+    output logic        s2_typical,
+    output logic        s2_second,
+    output logic [12:0] s2_context_first,
+    output logic [12:0] s2_context_second,
+    output logic [31:0] bank_a_word,
+    output logic [63:0] bank_b_word,
+    input  logic [31:0] forward_a_word,
+    input  logic [63:0] forward_b_word,
+
+    input  logic [1:0]  update_valid,
+    input  logic [12:0] update_context_first,
+    input  logic [12:0] update_context_second,
+    input  logic [6:0]  update_state_first,
+    input  logic [6:0]  update_state_second,
+
+    input  logic        test_enable,
+    input  logic [9:0]  test_address,
+    input  logic [31:0] test_data,
+    input  logic [31:0] test_mask,
+    input  logic [7:0]  bank_test_write,
+    input  logic [7:0]  bank_test_read,
+    output logic [31:0] bank_test_result
+);
+
+    localparam int MACROS = 4;
+    localparam int ENTRIES = 8;
+
+    // Band tag and the clear after reset
+    logic       band_tag;
+    logic       clear_active;
+    logic [9:0] clear_address;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            band_tag <= 1'b0;
+            clear_active <= 1'b1;
+            clear_address <= 10'd0;
+        end else begin
+            if (clear_active) begin
+                clear_address <= clear_address + 10'd1;
+                if (clear_address == 10'd1023) begin
+                    clear_active <= 1'b0;
+                end
+            end
+            if (band_start) begin
+                band_tag <= !band_tag;
+            end
+        end
+    end
+
+    // Reads of the pair in S0
+    logic        read_a_select;
+    logic [9:0]  read_word [MACROS];
+    logic [9:0]  early_word [MACROS];
+    logic [9:0]  late_word [MACROS];
+    logic [3:0]  read_now;
+
+    assign read_a_select = copy_a_select(s0_early_first, band_template);
+    assign read_word[0] = copy_a_word(s0_context_first, band_template);
+    assign read_word[1] = read_word[0];
+    assign read_word[2] = copy_b_word(s0_context_second, band_template);
+    assign read_word[3] = read_word[2];
+    assign early_word[0] = copy_a_word(s0_early_first, band_template);
+    assign early_word[1] = early_word[0];
+    assign early_word[2] = copy_b_word(s0_early_second, band_template);
+    assign early_word[3] = early_word[2];
+    assign late_word[0] = copy_a_word(s0_late_first, band_template);
+    assign late_word[1] = late_word[0];
+    assign late_word[2] = copy_b_word(s0_late_second, band_template);
+    assign late_word[3] = late_word[2];
+    assign read_now[0] = loop_advance && s0_valid && !read_a_select;
+    assign read_now[1] = loop_advance && s0_valid && read_a_select;
+    assign read_now[2] = loop_advance && s0_valid;
+    assign read_now[3] = loop_advance && s0_valid;
+
+    // Pipeline registers of S1 and S2
+    logic        s1_valid;
+    logic        s1_typical;
+    logic        s1_second;
+    logic        s1_a_select;
+    logic [9:0]  s1_word [MACROS];
+    logic        s1_hold;
+
+    assign s1_hold = s1_valid && !loop_advance;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            s1_valid <= 1'b0;
+            s1_typical <= 1'b0;
+            s1_second <= 1'b0;
+            s1_a_select <= 1'b0;
+            s1_context_first <= 13'd0;
+            s1_context_second <= 13'd0;
+            for (int macro = 0; macro < MACROS; macro++) begin
+                s1_word[macro] <= 10'd0;
+            end
+            s2_valid <= 1'b0;
+            s2_typical <= 1'b0;
+            s2_second <= 1'b0;
+            s2_context_first <= 13'd0;
+            s2_context_second <= 13'd0;
+        end else if (loop_advance) begin
+            s1_valid <= s0_valid;
+            s1_typical <= s0_typical;
+            s1_second <= s0_second;
+            s1_a_select <= copy_a_select(s0_early_first, band_template);
+            s1_context_first <= s0_context_first;
+            s1_context_second <= s0_context_second;
+            for (int macro = 0; macro < MACROS; macro++) begin
+                s1_word[macro] <= read_word[macro];
+            end
+            s2_valid <= s1_valid;
+            s2_typical <= s1_typical;
+            s2_second <= s1_second;
+            s2_context_first <= s1_context_first;
+            s2_context_second <= s1_context_second;
+        end
+    end
+
+    // Update targets: copy A by the select bit, copy B by context bit 2
+    logic [1:0]  insert_valid [MACROS];
+    logic [9:0]  insert_word [MACROS][2];
+    logic [1:0]  insert_lane [2];
+    logic [7:0]  insert_byte [2];
+    logic [12:0] insert_context [2];
+
+    assign insert_context[0] = update_context_first;
+    assign insert_context[1] = update_context_second;
+    assign insert_byte[0] = {band_tag, update_state_first};
+    assign insert_byte[1] = {band_tag, update_state_second};
+
+    always_comb begin
+        for (int update = 0; update < 2; update++) begin
+            logic a_select;
+            a_select = copy_a_select(insert_context[update], band_template);
+            insert_lane[update] = insert_context[update][1:0];
+            insert_valid[0][update] = update_valid[update] && !a_select;
+            insert_valid[1][update] = update_valid[update] && a_select;
+            insert_valid[2][update] = update_valid[update] && !insert_context[update][2];
+            insert_valid[3][update] = update_valid[update] && insert_context[update][2];
+            insert_word[0][update] = copy_a_word(insert_context[update], band_template);
+            insert_word[1][update] = insert_word[0][update];
+            insert_word[2][update] = copy_b_word(insert_context[update], band_template);
+            insert_word[3][update] = insert_word[2][update];
+        end
+    end
+
+    // Write buffer, sweep and macro of each of a0, a1, b0, b1
+    logic [31:0] macro_result [MACROS];
+    logic [31:0] merged_word [MACROS];
+    logic [3:0]  macro_room;
+    logic [3:0]  macro_empty;
+    logic [3:0]  sweep_done;
+    logic [3:0]  port_enable_a;
+    logic [3:0]  port_write_a;
+    logic [3:0]  port_read_a;
+    logic [9:0]  port_address_a [MACROS];
+    logic [31:0] port_data_a [MACROS];
+    logic [31:0] port_mask_a [MACROS];
+    logic [31:0] port_result_a [MACROS];
+
+    for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+        logic [ENTRIES-1:0] entry_valid;
+        logic [9:0]         entry_word [ENTRIES];
+        logic [3:0]         entry_mask [ENTRIES];
+        logic [31:0]        entry_data [ENTRIES];
+        logic [ENTRIES-1:0] entry_older [ENTRIES];
+
+        // Inserts joining an entry or taking a free one
+        logic [ENTRIES-1:0] hit [2];
+        logic [ENTRIES-1:0] joined;
+        logic               same_word;
+        logic               new_first;
+        logic               new_second;
+        logic [3:0]         free_count;
+        logic [2:0]         free_low;
+        logic [2:0]         free_next;
+        logic [2:0]         slot_first;
+        logic [2:0]         slot_second;
+
+        always_comb begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                hit[0][entry] = entry_valid[entry] && insert_valid[macro][0] && entry_word[entry] == insert_word[macro][0];
+                hit[1][entry] = entry_valid[entry] && insert_valid[macro][1] && entry_word[entry] == insert_word[macro][1];
+            end
+        end
+
+        assign joined = hit[0] | hit[1];
+        assign same_word = insert_valid[macro][0] && insert_valid[macro][1] && insert_word[macro][0] == insert_word[macro][1];
+        assign new_first = insert_valid[macro][0] && !(|hit[0]);
+        assign new_second = insert_valid[macro][1] && !(|hit[1]) && !same_word;
+
+        always_comb begin
+            logic found_low;
+            logic found_next;
+            free_count = 4'd0;
+            free_low = 3'd0;
+            free_next = 3'd0;
+            found_low = 1'b0;
+            found_next = 1'b0;
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                if (!entry_valid[entry]) begin
+                    free_count = free_count + 4'd1;
+                    if (found_low && !found_next) begin
+                        free_next = 3'(entry);
+                        found_next = 1'b1;
+                    end
+                    if (!found_low) begin
+                        free_low = 3'(entry);
+                        found_low = 1'b1;
+                    end
+                end
+            end
+        end
+
+        assign slot_first = free_low;
+        assign slot_second = new_first ? free_next : free_low;
+        assign macro_room[macro] = free_count >= 4'd2 + {3'd0, new_first} + {3'd0, new_second};
+        assign macro_empty[macro] = entry_valid == '0;
+
+        // Drain of the oldest entry that no read on this edge can meet
+        logic [ENTRIES-1:0] read_match;
+        logic [ENTRIES-1:0] held_match;
+        logic [ENTRIES-1:0] eligible;
+        logic [ENTRIES-1:0] drain_select;
+        logic               drain;
+        logic [2:0]         drain_entry;
+
+        always_comb begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                read_match[entry] = ((entry_word[entry] ^ early_word[macro]) & ~late_word[macro]) == 10'd0;
+                held_match[entry] = entry_word[entry] == s1_word[macro];
+            end
+        end
+
+        assign eligible = entry_valid & ~joined & ~(read_now[macro] ? read_match : '0) & ~(s1_hold ? held_match : '0);
+
+        always_comb begin
+            drain_entry = 3'd0;
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                drain_select[entry] = eligible[entry] && (eligible & entry_older[entry]) == '0;
+                if (drain_select[entry]) begin
+                    drain_entry = 3'(entry);
+                end
+            end
+        end
+
+        assign drain = !clear_active && eligible != '0;
+
+        // Age order; entry_older[y][x] is set when entry x is older than y
+        logic [ENTRIES-1:0] older_next [ENTRIES];
+
+        always_comb begin
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                older_next[entry] = entry_older[entry];
+            end
+            if (new_first) begin
+                for (int entry = 0; entry < ENTRIES; entry++) begin
+                    older_next[entry][slot_first] = 1'b0;
+                end
+                older_next[slot_first] = entry_valid;
+            end
+            if (new_second) begin
+                for (int entry = 0; entry < ENTRIES; entry++) begin
+                    older_next[entry][slot_second] = 1'b0;
+                end
+                older_next[slot_second] = entry_valid | (new_first ? (8'd1 << slot_first) : 8'd0);
+            end
+        end
+
+        // Buffer registers
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                entry_valid <= '0;
+                for (int entry = 0; entry < ENTRIES; entry++) begin
+                    entry_word[entry] <= 10'd0;
+                    entry_mask[entry] <= 4'd0;
+                    entry_data[entry] <= 32'd0;
+                    entry_older[entry] <= '0;
+                end
+            end else begin
+                if (drain) begin
+                    entry_valid[drain_entry] <= 1'b0;
+                end
+                for (int entry = 0; entry < ENTRIES; entry++) begin
+                    entry_older[entry] <= older_next[entry];
+                    for (int update = 0; update < 2; update++) begin
+                        if (hit[update][entry]) begin
+                            entry_mask[entry][insert_lane[update]] <= 1'b1;
+                            entry_data[entry][8*insert_lane[update] +: 8] <= insert_byte[update];
+                        end
+                    end
+                end
+                if (new_first) begin
+                    entry_valid[slot_first] <= 1'b1;
+                    entry_word[slot_first] <= insert_word[macro][0];
+                    entry_mask[slot_first] <= 4'd1 << insert_lane[0];
+                    entry_data[slot_first] <= {24'd0, insert_byte[0]} << (8 * insert_lane[0]);
+                    if (same_word) begin
+                        entry_mask[slot_first] <= (4'd1 << insert_lane[0]) | (4'd1 << insert_lane[1]);
+                        if (insert_lane[0] == insert_lane[1]) begin
+                            entry_data[slot_first] <= {24'd0, insert_byte[1]} << (8 * insert_lane[1]);
+                        end else begin
+                            entry_data[slot_first] <= ({24'd0, insert_byte[0]} << (8 * insert_lane[0])) | ({24'd0, insert_byte[1]} << (8 * insert_lane[1]));
+                        end
+                    end
+                end
+                if (new_second) begin
+                    entry_valid[slot_second] <= 1'b1;
+                    entry_word[slot_second] <= insert_word[macro][1];
+                    entry_mask[slot_second] <= 4'd1 << insert_lane[1];
+                    entry_data[slot_second] <= {24'd0, insert_byte[1]} << (8 * insert_lane[1]);
+                end
+            end
+        end
+
+        // Sweep: read two words, then write the stale lanes of each
+        logic       sweep_running;
+        logic [9:0] sweep_address;
+        logic [1:0] sweep_phase;
+        logic       sweep_captured;
+        logic       sweep_capture_slot;
+        logic [31:0] sweep_data [2];
+        logic [3:0] sweep_touched [2];
+        logic       sweep_port_free;
+        logic       sweep_read;
+        logic       sweep_write;
+        logic [9:0] sweep_word;
+        logic       sweep_slot;
+        logic [3:0] sweep_lanes;
+        logic       sweep_conflict;
+
+        assign sweep_slot = sweep_phase[0];
+        assign sweep_word = {sweep_address[9:1], sweep_slot};
+        assign sweep_port_free = sweep_running && !clear_active && !drain;
+        assign sweep_conflict = read_now[macro] && ((sweep_word ^ early_word[macro]) & ~late_word[macro]) == 10'd0;
+        assign sweep_read = sweep_port_free && !sweep_phase[1];
+        assign sweep_write = sweep_port_free && sweep_phase[1] && !sweep_conflict;
+
+        always_comb begin
+            for (int lane = 0; lane < 4; lane++) begin
+                sweep_lanes[lane] = sweep_data[sweep_slot][8*lane + 7] != band_tag && !sweep_touched[sweep_slot][lane];
+            end
+        end
+
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                sweep_running <= 1'b0;
+                sweep_address <= 10'd0;
+                sweep_phase <= 2'd0;
+                sweep_captured <= 1'b0;
+                sweep_capture_slot <= 1'b0;
+                sweep_data[0] <= 32'd0;
+                sweep_data[1] <= 32'd0;
+                sweep_touched[0] <= 4'd0;
+                sweep_touched[1] <= 4'd0;
+            end else begin
+                sweep_captured <= sweep_read;
+                if (sweep_read) begin
+                    sweep_capture_slot <= sweep_slot;
+                    sweep_touched[sweep_slot] <= 4'd0;
+                end
+                if (sweep_captured) begin
+                    sweep_data[sweep_capture_slot] <= port_result_a[macro];
+                end
+                for (int slot = 0; slot < 2; slot++) begin
+                    if (drain && entry_word[drain_entry] == {sweep_address[9:1], 1'(slot)}) begin
+                        sweep_touched[slot] <= sweep_touched[slot] | entry_mask[drain_entry];
+                    end
+                end
+                if (band_start) begin
+                    sweep_running <= 1'b1;
+                    sweep_address <= 10'd0;
+                    sweep_phase <= 2'd0;
+                end else if (sweep_read || sweep_write) begin
+                    sweep_phase <= sweep_phase + 2'd1;
+                    if (sweep_phase == 2'd3) begin
+                        sweep_address <= sweep_address + 10'd2;
+                        if (sweep_address == 10'd1022) begin
+                            sweep_running <= 1'b0;
+                        end
+                    end
+                end
+            end
+        end
+
+        assign sweep_done[macro] = !sweep_running;
+
+        // Port A: clear, drain or sweep
+        logic        port_a_enable;
+        logic        port_a_write;
+        logic        port_a_read;
+        logic [9:0]  port_a_address;
+        logic [31:0] port_a_data;
+        logic [31:0] port_a_mask;
+        logic [3:0]  lane_mask;
+
+        always_comb begin
+            port_a_enable = 1'b0;
+            port_a_write = 1'b0;
+            port_a_read = 1'b0;
+            port_a_address = 10'd0;
+            port_a_data = 32'd0;
+            lane_mask = 4'd0;
+            if (clear_active) begin
+                port_a_enable = 1'b1;
+                port_a_write = 1'b1;
+                port_a_address = clear_address;
+                lane_mask = 4'hF;
+            end else if (drain) begin
+                port_a_enable = 1'b1;
+                port_a_write = 1'b1;
+                port_a_address = entry_word[drain_entry];
+                port_a_data = entry_data[drain_entry];
+                lane_mask = entry_mask[drain_entry];
+            end else if (sweep_read) begin
+                port_a_enable = 1'b1;
+                port_a_read = 1'b1;
+                port_a_address = sweep_word;
+            end else if (sweep_write) begin
+                port_a_enable = 1'b1;
+                port_a_write = 1'b1;
+                port_a_address = sweep_word;
+                port_a_data = {4{band_tag, 7'd0}};
+                lane_mask = sweep_lanes;
+            end
+            for (int lane = 0; lane < 4; lane++) begin
+                port_a_mask[8*lane +: 8] = {8{lane_mask[lane]}};
+            end
+        end
+
+        assign port_enable_a[macro] = port_a_enable;
+        assign port_write_a[macro] = port_a_write;
+        assign port_read_a[macro] = port_a_read;
+        assign port_address_a[macro] = port_a_address;
+        assign port_data_a[macro] = port_a_data;
+        assign port_mask_a[macro] = port_a_mask;
+
+        // Bytes of the S1 word: macro data, then the buffer entry of that word
+        always_comb begin
+            merged_word[macro] = macro_result[macro];
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                if (entry_valid[entry] && entry_word[entry] == s1_word[macro]) begin
+                    for (int lane = 0; lane < 4; lane++) begin
+                        if (entry_mask[entry][lane]) begin
+                            merged_word[macro][8*lane +: 8] = entry_data[entry][8*lane +: 8];
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // State macros
+    grd_sram_2p_1024x32 u_a0 (
+        .clock        (clock),
+        .a_enable     (port_enable_a[0]),
+        .a_write      (port_write_a[0]),
+        .a_read       (port_read_a[0]),
+        .a_address    (port_address_a[0]),
+        .a_data       (port_data_a[0]),
+        .a_mask       (port_mask_a[0]),
+        .a_result     (port_result_a[0]),
+        .b_enable     (read_now[0]),
+        .b_write      (1'b0),
+        .b_read       (read_now[0]),
+        .b_address    (read_word[0]),
+        .b_data       (32'd0),
+        .b_mask       (32'd0),
+        .b_result     (macro_result[0]),
+        .test_enable  (test_enable),
+        .test_a_write (bank_test_write[0]),
+        .test_a_read  (bank_test_read[0]),
+        .test_b_write (bank_test_write[1]),
+        .test_b_read  (bank_test_read[1]),
+        .test_address (test_address),
+        .test_data    (test_data),
+        .test_mask    (test_mask)
+    );
+
+    grd_sram_2p_1024x32 u_a1 (
+        .clock        (clock),
+        .a_enable     (port_enable_a[1]),
+        .a_write      (port_write_a[1]),
+        .a_read       (port_read_a[1]),
+        .a_address    (port_address_a[1]),
+        .a_data       (port_data_a[1]),
+        .a_mask       (port_mask_a[1]),
+        .a_result     (port_result_a[1]),
+        .b_enable     (read_now[1]),
+        .b_write      (1'b0),
+        .b_read       (read_now[1]),
+        .b_address    (read_word[1]),
+        .b_data       (32'd0),
+        .b_mask       (32'd0),
+        .b_result     (macro_result[1]),
+        .test_enable  (test_enable),
+        .test_a_write (bank_test_write[2]),
+        .test_a_read  (bank_test_read[2]),
+        .test_b_write (bank_test_write[3]),
+        .test_b_read  (bank_test_read[3]),
+        .test_address (test_address),
+        .test_data    (test_data),
+        .test_mask    (test_mask)
+    );
+
+    grd_sram_2p_1024x32 u_b0 (
+        .clock        (clock),
+        .a_enable     (port_enable_a[2]),
+        .a_write      (port_write_a[2]),
+        .a_read       (port_read_a[2]),
+        .a_address    (port_address_a[2]),
+        .a_data       (port_data_a[2]),
+        .a_mask       (port_mask_a[2]),
+        .a_result     (port_result_a[2]),
+        .b_enable     (read_now[2]),
+        .b_write      (1'b0),
+        .b_read       (read_now[2]),
+        .b_address    (read_word[2]),
+        .b_data       (32'd0),
+        .b_mask       (32'd0),
+        .b_result     (macro_result[2]),
+        .test_enable  (test_enable),
+        .test_a_write (bank_test_write[4]),
+        .test_a_read  (bank_test_read[4]),
+        .test_b_write (bank_test_write[5]),
+        .test_b_read  (bank_test_read[5]),
+        .test_address (test_address),
+        .test_data    (test_data),
+        .test_mask    (test_mask)
+    );
+
+    grd_sram_2p_1024x32 u_b1 (
+        .clock        (clock),
+        .a_enable     (port_enable_a[3]),
+        .a_write      (port_write_a[3]),
+        .a_read       (port_read_a[3]),
+        .a_address    (port_address_a[3]),
+        .a_data       (port_data_a[3]),
+        .a_mask       (port_mask_a[3]),
+        .a_result     (port_result_a[3]),
+        .b_enable     (read_now[3]),
+        .b_write      (1'b0),
+        .b_read       (read_now[3]),
+        .b_address    (read_word[3]),
+        .b_data       (32'd0),
+        .b_mask       (32'd0),
+        .b_result     (macro_result[3]),
+        .test_enable  (test_enable),
+        .test_a_write (bank_test_write[6]),
+        .test_a_read  (bank_test_read[6]),
+        .test_b_write (bank_test_write[7]),
+        .test_b_read  (bank_test_read[7]),
+        .test_address (test_address),
+        .test_data    (test_data),
+        .test_mask    (test_mask)
+    );
+
+    assign bank_room = macro_room == 4'hF;
+    assign bank_idle = !clear_active && sweep_done == 4'hF && macro_empty == 4'hF && update_valid == 2'b00;
+
+    // Bank output registers with stale lanes cleared and the updates of two pairs back merged
+    logic [31:0] capture_a;
+    logic [63:0] capture_b;
+
+    always_comb begin
+        logic [31:0] word_a;
+        logic [63:0] word_b;
+        word_a = s1_a_select ? merged_word[1] : merged_word[0];
+        word_b = {merged_word[3], merged_word[2]};
+        for (int lane = 0; lane < 4; lane++) begin
+            capture_a[8*lane +: 8] = (word_a[8*lane + 7] == band_tag) ? {1'b0, word_a[8*lane +: 7]} : 8'd0;
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+            capture_b[8*lane +: 8] = (word_b[8*lane + 7] == band_tag) ? {1'b0, word_b[8*lane +: 7]} : 8'd0;
+        end
+        for (int update = 0; update < 2; update++) begin
+            if (update_valid[update] && insert_context[update][12:2] == s1_context_first[12:2]) begin
+                capture_a[8*insert_lane[update] +: 8] = {1'b0, insert_byte[update][6:0]};
+            end
+            if (update_valid[update] && insert_context[update][12:3] == s1_context_second[12:3]) begin
+                capture_b[8*insert_context[update][2:0] +: 8] = {1'b0, insert_byte[update][6:0]};
+            end
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            bank_a_word <= 32'd0;
+            bank_b_word <= 64'd0;
+        end else if (loop_advance) begin
+            bank_a_word <= capture_a;
+            bank_b_word <= capture_b;
+        end else begin
+            bank_a_word <= forward_a_word;
+            bank_b_word <= forward_b_word;
+        end
+    end
+
+    // Test bus read data, one edge after the macro's
+    logic [7:0] test_read_last;
+    logic       test_read_pending;
+    logic [31:0] test_read_data;
+
+    always_comb begin
+        test_read_data = 32'd0;
+        for (int macro = 0; macro < MACROS; macro++) begin
+            if (test_read_last[2*macro]) begin
+                test_read_data = port_result_a[macro];
+            end
+            if (test_read_last[2*macro + 1]) begin
+                test_read_data = macro_result[macro];
+            end
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            test_read_last <= 8'd0;
+            test_read_pending <= 1'b0;
+            bank_test_result <= 32'd0;
+        end else begin
+            test_read_pending <= bank_test_read != 8'd0;
+            if (bank_test_read != 8'd0) begin
+                test_read_last <= bank_test_read;
+            end
+            if (test_read_pending) begin
+                bank_test_result <= test_read_data;
+            end
+        end
+    end
+
+endmodule
