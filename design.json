@@ -20,24 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 10, "target_ns": 10},
-    {"port": "clk_reg", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "upwell_grd_tb",
-    "files": ["tb/upwell_grd_tb.sv"],
+    "files": [
+      "tb/upwell_grd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=widths",
+      "+test=markers",
+      "+test=carry",
+      "+test=bands",
+      "+test=tags",
+      "+test=resets",
+      "+test=events",
+      "+test=stalls",
+      "+test=bist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/generic.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_row_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
