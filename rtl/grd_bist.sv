@@ -1,4 +1,4 @@
-// SRAM test bus: registered requests out to the macros, registered read data back
+// SRAM test bus with registered requests and registered read data
 module grd_bist (
   input  logic        clock,
   input  logic        reset_n,

@@ -57,9 +57,12 @@ module grd_byte_feeder (
     endcase
   end
 
+  // Each gate also opens during reset. A simulation that starts with reset low
+  // has no falling reset edge, so the registers behind a gate need clock edges
+  // to take their reset values.
   grd_clock_gate u_input_gate (
     .clock       (clock),
-    .enable      (accept),
+    .enable      (accept || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (input_clock)
   );
@@ -418,7 +421,7 @@ module grd_byte_feeder (
 
   grd_clock_gate u_result_gate (
     .clock       (clock),
-    .enable      (|test_read_done),
+    .enable      (|test_read_done || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (result_clock)
   );

@@ -166,23 +166,60 @@ module grd_mq_core
     assign lane_second = context_second_high[2:1];
     assign contexts_equal = context_second_high == context_first[12:1];
 
-    // Candidate states and their table rows
-    logic [7:0]  state_first;
+    // Table rows of the copy A lanes and of the last pair's updates, all looked up at once
+    qe_row_t     lane_row [4];
+    qe_row_t     update_row [2];
+    logic        take_update_second;
+    logic        take_update_first;
+    logic [3:0]  take_lane;
+    logic [6:0]  state_first;
+    qe_row_t     row_first;
+    qe_entry_t   entry_first;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        assign lane_row[lane] = QE_TABLE[bank_a_word[8*lane +: 6]];
+        assign take_lane[lane] = !take_update_second && !take_update_first && lane_first == 2'(lane);
+    end
+
+    assign update_row[0] = QE_TABLE[update_state_first[5:0]];
+    assign update_row[1] = QE_TABLE[update_state_second[5:0]];
+    assign take_update_second = forward_a_second && update_valid[1] && update_context_second[1:0] == lane_first;
+    assign take_update_first = !take_update_second && forward_a_first && update_valid[0] && update_context_first[1:0] == lane_first;
+
+    always_comb begin
+        row_first = '0;
+        state_first = 7'd0;
+        if (take_update_second) begin
+            row_first = row_first | update_row[1];
+            state_first = state_first | update_state_second;
+        end
+        if (take_update_first) begin
+            row_first = row_first | update_row[0];
+            state_first = state_first | update_state_first;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            if (take_lane[lane]) begin
+                row_first = row_first | lane_row[lane];
+                state_first = state_first | bank_a_word[8*lane +: 7];
+            end
+        end
+    end
+
+    assign entry_first = row_first.entry;
+
+    // Candidates of the second pixel, one for each value of the first
     logic [7:0]  candidate_second [2];
-    qe_entry_t   row_first;
-    qe_entry_t   row_first_mps;
-    qe_entry_t   row_first_lps;
-    qe_entry_t   row_candidate [2];
+    qe_row_t     row_candidate [2];
+    qe_row_t     row_first_mps;
+    qe_row_t     row_first_lps;
     logic        mps_first;
 
-    assign state_first = forward_a_word[8*lane_first +: 8];
     assign candidate_second[0] = forward_b_word[8*{lane_second, 1'b0} +: 8];
     assign candidate_second[1] = forward_b_word[8*{lane_second, 1'b1} +: 8];
-    assign row_first = QE_TABLE[state_first[5:0]];
-    assign row_first_mps = QE_AFTER_MPS[state_first[5:0]];
-    assign row_first_lps = QE_AFTER_LPS[state_first[5:0]];
     assign row_candidate[0] = QE_TABLE[candidate_second[0][5:0]];
     assign row_candidate[1] = QE_TABLE[candidate_second[1][5:0]];
+    assign row_first_mps = QE_TABLE[entry_first.next_mps];
+    assign row_first_lps = QE_TABLE[entry_first.next_lps];
     assign mps_first = state_first[6];
 
     // Code vector and its copies with the pending carries added
@@ -204,21 +241,25 @@ module grd_mq_core
     assign code_vector[1] = code_vector[0] + {15'd0, first_mark, 1'b0};
     assign code_vector[2] = code_vector[0] + {15'd0, marks, 1'b0};
 
-    // First decision
+    // First decision, every condition a compare of registers with table bounds
     logic [15:0] interval_less;
     logic        lps_first;
     logic        exchange_first;
+    logic        keep_first;
+    logic        double_first;
     logic [4:0]  mps_shift_first;
     logic [15:0] subtracted_first [3];
     logic [45:0] upper_vector [3];
 
-    assign interval_less = interval - row_first.qe;
-    assign lps_first = code_high < row_first.qe;
-    assign exchange_first = interval_less < row_first.qe;
-    assign mps_shift_first = interval_less[14] ? 5'd1 : 5'd2;
+    assign interval_less = interval - entry_first.qe;
+    assign lps_first = code_high < entry_first.qe;
+    assign exchange_first = {1'b0, interval} < row_first.exchange_bound;
+    assign keep_first = {1'b0, interval} >= row_first.keep_bound;
+    assign double_first = {1'b0, interval} < row_first.double_bound;
+    assign mps_shift_first = double_first ? 5'd2 : 5'd1;
 
     for (genvar variant = 0; variant < 3; variant++) begin : g_upper
-        assign subtracted_first[variant] = code_vector[variant][45:30] - row_first.qe;
+        assign subtracted_first[variant] = code_vector[variant][45:30] - entry_first.qe;
         assign upper_vector[variant] = {subtracted_first[variant], code_vector[variant][29:0]};
     end
 
@@ -227,10 +268,12 @@ module grd_mq_core
     logic [30:0] outcome_current [3];
     logic [30:0] outcome_next [3];
     logic [14:0] outcome_marks [3];
-    logic [4:0]  outcome_shift [3];
+    logic [47:0] outcome_window [3];
+    logic [47:0] outcome_mark_window [3];
+    logic [5:0]  outcome_fill [3];
     logic        outcome_pixel [3];
     logic [6:0]  outcome_state [3];
-    qe_entry_t   outcome_row [3];
+    qe_row_t     outcome_row [3];
     logic        carry_mps_first;
     logic        carry_lps_first;
     logic [14:0] lps_span_first;
@@ -238,14 +281,16 @@ module grd_mq_core
     logic [45:0] mps_next;
     logic [45:0] lps_current;
     logic [45:0] lps_next;
+    logic [5:0]  fill_base;
 
-    assign carry_mps_first = marks[29] || (!interval_less[14] && marks[28]);
-    assign lps_span_first = ~(15'h7FFF >> row_first.shift);
+    assign carry_mps_first = marks[29] || (double_first && marks[28]);
+    assign lps_span_first = ~(15'h7FFF >> entry_first.shift);
     assign carry_lps_first = |(marks[29:15] & lps_span_first);
     assign mps_current = (carry_mps_first ? upper_vector[1] : upper_vector[0]) << mps_shift_first;
     assign mps_next = (carry_mps_first ? upper_vector[2] : upper_vector[1]) << mps_shift_first;
-    assign lps_current = (carry_lps_first ? code_vector[1] : code_vector[0]) << row_first.shift;
-    assign lps_next = (carry_lps_first ? code_vector[2] : code_vector[1]) << row_first.shift;
+    assign lps_current = (carry_lps_first ? code_vector[1] : code_vector[0]) << entry_first.shift;
+    assign lps_next = (carry_lps_first ? code_vector[2] : code_vector[1]) << entry_first.shift;
+    assign fill_base = window_fill + unit_bits;
 
     always_comb begin
         logic [29:0] shifted_marks;
@@ -254,9 +299,11 @@ module grd_mq_core
         outcome_current[0] = upper_vector[0][45:15];
         outcome_next[0] = upper_vector[1][45:15];
         outcome_marks[0] = marks[29:15];
-        outcome_shift[0] = 5'd0;
+        outcome_window[0] = window_extended;
+        outcome_mark_window[0] = mark_extended;
+        outcome_fill[0] = fill_base;
         outcome_pixel[0] = mps_first;
-        outcome_state[0] = state_first[6:0];
+        outcome_state[0] = state_first;
         outcome_row[0] = row_first;
 
         outcome_interval[1] = interval_less << mps_shift_first;
@@ -264,36 +311,49 @@ module grd_mq_core
         outcome_next[1] = mps_next[45:15];
         shifted_marks = marks << mps_shift_first;
         outcome_marks[1] = shifted_marks[29:15];
-        outcome_shift[1] = mps_shift_first;
+        outcome_window[1] = window_extended << mps_shift_first;
+        outcome_mark_window[1] = mark_extended << mps_shift_first;
+        outcome_fill[1] = fill_base - {1'b0, mps_shift_first};
         outcome_pixel[1] = mps_first ^ exchange_first;
         if (exchange_first) begin
-            outcome_state[1] = {mps_first ^ row_first.switch_mps, row_first.next_lps};
+            outcome_state[1] = {mps_first ^ entry_first.switch_mps, entry_first.next_lps};
             outcome_row[1] = row_first_lps;
         end else begin
-            outcome_state[1] = {mps_first, row_first.next_mps};
+            outcome_state[1] = {mps_first, entry_first.next_mps};
             outcome_row[1] = row_first_mps;
         end
 
-        outcome_interval[2] = row_first.qe_normalized;
+        outcome_interval[2] = entry_first.qe_normalized;
         outcome_current[2] = lps_current[45:15];
         outcome_next[2] = lps_next[45:15];
-        shifted_marks = marks << row_first.shift;
+        shifted_marks = marks << entry_first.shift;
         outcome_marks[2] = shifted_marks[29:15];
-        outcome_shift[2] = {1'b0, row_first.shift};
+        outcome_window[2] = window_extended << entry_first.shift;
+        outcome_mark_window[2] = mark_extended << entry_first.shift;
+        outcome_fill[2] = fill_base - {2'b00, entry_first.shift};
         outcome_pixel[2] = mps_first ^ !exchange_first;
         if (exchange_first) begin
-            outcome_state[2] = {mps_first, row_first.next_mps};
+            outcome_state[2] = {mps_first, entry_first.next_mps};
             outcome_row[2] = row_first_mps;
         end else begin
-            outcome_state[2] = {mps_first ^ row_first.switch_mps, row_first.next_lps};
+            outcome_state[2] = {mps_first ^ entry_first.switch_mps, entry_first.next_lps};
             outcome_row[2] = row_first_lps;
         end
     end
 
+    // Bounds of the second decision against A after the first, as one sum each
+    function automatic logic below_difference(input logic [19:0] minuend, input logic [19:0] subtrahend, input logic [19:0] bound);
+        logic [19:0] difference;
+        difference = minuend - subtrahend - bound;
+        return difference[19];
+    endfunction
+
     // Second decision, once for each outcome of the first
     logic [15:0] final_code_high [3];
     logic [15:0] final_interval [3];
-    logic [4:0]  final_shift [3];
+    logic [47:0] final_window [3];
+    logic [47:0] final_mark_window [3];
+    logic [5:0]  final_fill [3];
     logic        final_pixel [3];
     logic        final_update [3];
     logic [6:0]  final_state [3];
@@ -301,11 +361,14 @@ module grd_mq_core
     for (genvar outcome = 0; outcome < 3; outcome++) begin : g_second
         logic        same_state;
         logic [6:0]  state;
-        qe_entry_t   row;
+        qe_row_t     row;
+        qe_entry_t   entry;
         logic [15:0] code_current;
         logic [15:0] interval_second;
         logic        lps;
         logic        exchange;
+        logic        keep;
+        logic        double;
         logic [4:0]  mps_shift;
         logic [15:0] subtracted_current;
         logic [15:0] subtracted_next;
@@ -321,45 +384,77 @@ module grd_mq_core
         assign same_state = contexts_equal && outcome_pixel[outcome] == context_first[0];
         assign state = same_state ? outcome_state[outcome] : candidate_second[outcome_pixel[outcome]][6:0];
         assign row = same_state ? outcome_row[outcome] : row_candidate[outcome_pixel[outcome]];
+        assign entry = row.entry;
 
         assign code_current = outcome_current[outcome][30:15];
-        assign interval_second = outcome_interval[outcome] - row.qe;
-        assign lps = code_current < row.qe;
-        assign exchange = interval_second < row.qe;
-        assign mps_shift = interval_second[14] ? 5'd1 : 5'd2;
-        assign subtracted_current = outcome_current[outcome][30:15] - row.qe;
-        assign subtracted_next = outcome_next[outcome][30:15] - row.qe;
+        assign interval_second = outcome_interval[outcome] - entry.qe;
 
-        assign carry_mps = outcome_marks[outcome][14] || (!interval_second[14] && outcome_marks[outcome][13]);
-        assign lps_span = ~(15'h7FFF >> row.shift);
+        if (outcome == 0) begin : g_kept
+            assign lps = below_difference({4'd0, code_high}, {4'd0, entry_first.qe}, {4'd0, entry.qe});
+            assign exchange = below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.exchange_bound});
+            assign keep = !below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.keep_bound});
+            assign double = below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.double_bound});
+        end else if (outcome == 1) begin : g_renormalized
+            logic [1:0] exchange_by_shift;
+            logic [1:0] keep_by_shift;
+            logic [1:0] double_by_shift;
+            assign exchange_by_shift[0] = below_difference({3'd0, interval, 1'b0}, {3'd0, entry_first.qe, 1'b0}, {3'd0, row.exchange_bound});
+            assign exchange_by_shift[1] = below_difference({2'd0, interval, 2'b0}, {2'd0, entry_first.qe, 2'b0}, {3'd0, row.exchange_bound});
+            assign keep_by_shift[0] = !below_difference({3'd0, interval, 1'b0}, {3'd0, entry_first.qe, 1'b0}, {3'd0, row.keep_bound});
+            assign keep_by_shift[1] = !below_difference({2'd0, interval, 2'b0}, {2'd0, entry_first.qe, 2'b0}, {3'd0, row.keep_bound});
+            assign double_by_shift[0] = below_difference({3'd0, interval, 1'b0}, {3'd0, entry_first.qe, 1'b0}, {3'd0, row.double_bound});
+            assign double_by_shift[1] = below_difference({2'd0, interval, 2'b0}, {2'd0, entry_first.qe, 2'b0}, {3'd0, row.double_bound});
+            assign lps = code_current < entry.qe;
+            assign exchange = exchange_by_shift[double_first];
+            assign keep = keep_by_shift[double_first];
+            assign double = double_by_shift[double_first];
+        end else begin : g_lps
+            assign lps = code_current < entry.qe;
+            assign exchange = {1'b0, entry_first.qe_normalized} < row.exchange_bound;
+            assign keep = {1'b0, entry_first.qe_normalized} >= row.keep_bound;
+            assign double = {1'b0, entry_first.qe_normalized} < row.double_bound;
+        end
+
+        assign mps_shift = double ? 5'd2 : 5'd1;
+        assign subtracted_current = outcome_current[outcome][30:15] - entry.qe;
+        assign subtracted_next = outcome_next[outcome][30:15] - entry.qe;
+
+        assign carry_mps = outcome_marks[outcome][14] || (double && outcome_marks[outcome][13]);
+        assign lps_span = ~(15'h7FFF >> entry.shift);
         assign carry_lps = |(outcome_marks[outcome] & lps_span);
         assign mps_vector = carry_mps ? {subtracted_next, outcome_next[outcome][14:0]} : {subtracted_current, outcome_current[outcome][14:0]};
         assign lps_vector = carry_lps ? outcome_next[outcome] : outcome_current[outcome];
         assign mps_shifted = mps_vector << mps_shift;
-        assign lps_shifted = lps_vector << row.shift;
+        assign lps_shifted = lps_vector << entry.shift;
 
         always_comb begin
             if (lps) begin
                 final_code_high[outcome] = lps_shifted[30:15];
-                final_interval[outcome] = row.qe_normalized;
-                final_shift[outcome] = {1'b0, row.shift};
+                final_interval[outcome] = entry.qe_normalized;
+                final_window[outcome] = outcome_window[outcome] << entry.shift;
+                final_mark_window[outcome] = outcome_mark_window[outcome] << entry.shift;
+                final_fill[outcome] = outcome_fill[outcome] - {2'b00, entry.shift};
                 final_pixel[outcome] = state[6] ^ !exchange;
                 final_update[outcome] = 1'b1;
-                final_state[outcome] = exchange ? {state[6], row.next_mps} : {state[6] ^ row.switch_mps, row.next_lps};
-            end else if (interval_second[15]) begin
+                final_state[outcome] = exchange ? {state[6], entry.next_mps} : {state[6] ^ entry.switch_mps, entry.next_lps};
+            end else if (keep) begin
                 final_code_high[outcome] = subtracted_current;
                 final_interval[outcome] = interval_second;
-                final_shift[outcome] = 5'd0;
+                final_window[outcome] = outcome_window[outcome];
+                final_mark_window[outcome] = outcome_mark_window[outcome];
+                final_fill[outcome] = outcome_fill[outcome];
                 final_pixel[outcome] = state[6];
                 final_update[outcome] = 1'b0;
                 final_state[outcome] = state;
             end else begin
                 final_code_high[outcome] = mps_shifted[30:15];
                 final_interval[outcome] = interval_second << mps_shift;
-                final_shift[outcome] = mps_shift;
+                final_window[outcome] = outcome_window[outcome] << mps_shift;
+                final_mark_window[outcome] = outcome_mark_window[outcome] << mps_shift;
+                final_fill[outcome] = outcome_fill[outcome] - {1'b0, mps_shift};
                 final_pixel[outcome] = state[6] ^ exchange;
                 final_update[outcome] = 1'b1;
-                final_state[outcome] = exchange ? {state[6] ^ row.switch_mps, row.next_lps} : {state[6], row.next_mps};
+                final_state[outcome] = exchange ? {state[6] ^ entry.switch_mps, entry.next_lps} : {state[6], entry.next_mps};
             end
         end
     end
@@ -368,14 +463,16 @@ module grd_mq_core
     logic [1:0]  chosen;
     logic [15:0] next_code_high;
     logic [15:0] next_interval;
-    logic [5:0]  shift_total;
+    logic [47:0] next_window;
+    logic [47:0] next_mark_window;
+    logic [5:0]  next_fill;
     logic        pixel_first;
     logic        pixel_second;
 
     always_comb begin
         if (lps_first) begin
             chosen = 2'd2;
-        end else if (interval_less[15]) begin
+        end else if (keep_first) begin
             chosen = 2'd0;
         end else begin
             chosen = 2'd1;
@@ -384,12 +481,16 @@ module grd_mq_core
         if (both_decisions) begin
             next_code_high = final_code_high[chosen];
             next_interval = final_interval[chosen];
-            shift_total = {1'b0, outcome_shift[chosen]} + {1'b0, final_shift[chosen]};
+            next_window = final_window[chosen];
+            next_mark_window = final_mark_window[chosen];
+            next_fill = final_fill[chosen];
             pixel_second = final_pixel[chosen];
         end else begin
             next_code_high = outcome_current[chosen][30:15];
             next_interval = outcome_interval[chosen];
-            shift_total = {1'b0, outcome_shift[chosen]};
+            next_window = outcome_window[chosen];
+            next_mark_window = outcome_mark_window[chosen];
+            next_fill = outcome_fill[chosen];
             pixel_second = 1'b0;
         end
     end
@@ -403,19 +504,6 @@ module grd_mq_core
     logic [15:0] initial_code_high;
 
     assign initial_code_high = {1'b0, code_window[47:33]} + {carry_mark[47:33], 1'b0};
-
-    // Window shift
-    logic [5:0] window_shift;
-
-    always_comb begin
-        if (initdec_now) begin
-            window_shift = 6'd15;
-        end else if (decide) begin
-            window_shift = shift_total;
-        end else begin
-            window_shift = 6'd0;
-        end
-    end
 
     // Decoder state
     always_ff @(posedge clock or negedge reset_n) begin
@@ -437,9 +525,19 @@ module grd_mq_core
                 band_active <= 1'b1;
                 initdec_pending <= initdec_start;
             end else begin
-                code_window <= window_extended << window_shift;
-                carry_mark <= mark_extended << window_shift;
-                window_fill <= window_fill + unit_bits - window_shift;
+                if (initdec_now) begin
+                    code_window <= window_extended << 15;
+                    carry_mark <= mark_extended << 15;
+                    window_fill <= fill_base - 6'd15;
+                end else if (decide) begin
+                    code_window <= next_window;
+                    carry_mark <= next_mark_window;
+                    window_fill <= next_fill;
+                end else begin
+                    code_window <= window_extended;
+                    carry_mark <= mark_extended;
+                    window_fill <= fill_base;
+                end
                 if (band_end) begin
                     band_active <= 1'b0;
                 end

@@ -54,9 +54,12 @@ module grd_packer (
   end
 
   // Output register
+  // Each gate also opens during reset. A simulation that starts with reset low
+  // has no falling reset edge, so the registers behind a gate need clock edges
+  // to take their reset values.
   grd_clock_gate u_output_gate (
     .clock       (clock),
-    .enable      (output_load),
+    .enable      (output_load || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (output_clock)
   );
@@ -80,7 +83,7 @@ module grd_packer (
   // Skid register
   grd_clock_gate u_skid_gate (
     .clock       (clock),
-    .enable      (skid_load),
+    .enable      (skid_load || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (skid_clock)
   );

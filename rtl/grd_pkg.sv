@@ -12,7 +12,17 @@ package grd_pkg;
         logic        switch_mps;
     } qe_entry_t;
 
-    typedef qe_entry_t [63:0] qe_table_t;
+    // Bounds that A is compared with in a decision, so that no compare waits
+    // for A - Qe: A < 2 Qe exchanges, A >= Qe + 0x8000 keeps the MPS without
+    // renormalizing, A < Qe + 0x4000 renormalizes an MPS by two places
+    typedef struct packed {
+        qe_entry_t   entry;
+        logic [16:0] exchange_bound;
+        logic [16:0] keep_bound;
+        logic [16:0] double_bound;
+    } qe_row_t;
+
+    typedef qe_row_t [63:0] qe_table_t;
 
     // Indexes 47 to 63 never occur and read as index 46
     function automatic qe_entry_t qe_row(input logic [5:0] index);
@@ -83,7 +93,10 @@ package grd_pkg;
             if (successor == 2) begin
                 entry = qe_row(entry.next_lps);
             end
-            table_rows[index] = entry;
+            table_rows[index].entry = entry;
+            table_rows[index].exchange_bound = {entry.qe, 1'b0};
+            table_rows[index].keep_bound = {1'b0, entry.qe} + 17'h08000;
+            table_rows[index].double_bound = {1'b0, entry.qe} + 17'h04000;
         end
         return table_rows;
     endfunction

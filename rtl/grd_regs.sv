@@ -114,9 +114,12 @@ module grd_regs (
   end
 
   // Settings
+  // Each gate also opens during reset. A simulation that starts with reset low
+  // has no falling reset edge, so the registers behind a gate need clock edges
+  // to take their reset values.
   grd_clock_gate u_settings_gate (
     .clock       (clock),
-    .enable      (write_accept),
+    .enable      (write_accept || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (settings_clock)
   );
@@ -220,7 +223,7 @@ module grd_regs (
 
   grd_clock_gate u_read_gate (
     .clock       (clock),
-    .enable      (read_accept),
+    .enable      (read_accept || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (read_clock)
   );

@@ -91,8 +91,8 @@ module grd_row_store (
   logic        above_read;
   logic        copy_issue;
   logic        copy_load;
-  logic        dout_valid;
-  logic        dout_zero;
+  logic        read_waiting;
+  logic        read_zero;
   logic [31:0] one_result;
   logic [31:0] two_result;
   logic [31:0] line_result [3];
@@ -116,14 +116,14 @@ module grd_row_store (
 
   // Copy reads use the macro's output register as a holding stage
   assign read_beyond = read_index > {1'b0, last_word};
-  assign copy_load   = copying && dout_valid && (!complete || move);
-  assign copy_issue  = copying && !row_start && !read_beyond && (!dout_valid || copy_load);
+  assign copy_load   = copying && read_waiting && (!complete || move);
+  assign copy_issue  = copying && !row_start && !read_beyond && (!read_waiting || copy_load);
 
-  // Prefetch of the rows above; words past the row's end are zeros without a read
+  // Prefetch of the rows above. Words past the row's end are zeros and need no read.
   assign queue_kept  = queue_count - {1'b0, queue_pop};
   assign queue_pop   = above_take && above_valid;
-  assign queue_push  = prefetching && dout_valid && queue_kept != 2'd2;
-  assign above_issue = prefetching && !row_start && (!dout_valid || queue_count != 2'd2);
+  assign queue_push  = prefetching && read_waiting && queue_kept != 2'd2;
+  assign above_issue = prefetching && !row_start && (!read_waiting || queue_count != 2'd2);
   assign above_read  = above_issue && !read_beyond;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -143,8 +143,8 @@ module grd_row_store (
       complete <= 1'b0;
       write_index <= 9'd0;
       read_index <= 10'd0;
-      dout_valid <= 1'b0;
-      dout_zero <= 1'b0;
+      read_waiting <= 1'b0;
+      read_zero <= 1'b0;
       word_valid <= 1'b0;
       word_data <= 32'h0;
       word_last <= 1'b0;
@@ -160,12 +160,12 @@ module grd_row_store (
         row_number <= row_number == 2'd2 ? 2'd2 : row_number + 2'd1;
       end
 
-      // Row start; a new band's width would restart the reads of a finished row
+      // A new band ends the row modes, because its width would restart the reads of a finished row
       if (band_start) begin
         decoding <= 1'b0;
         copying <= 1'b0;
         prefetching <= 1'b0;
-        dout_valid <= 1'b0;
+        read_waiting <= 1'b0;
       end else if (row_start) begin
         write_role <= two_role;
         one_role <= write_role;
@@ -178,7 +178,7 @@ module grd_row_store (
         pair_count <= 13'd0;
         write_index <= 9'd0;
         read_index <= 10'd0;
-        dout_valid <= 1'b0;
+        read_waiting <= 1'b0;
       end else begin
         if (pair_accept) begin
           pair_count <= pair_count + 13'd1;
@@ -190,9 +190,9 @@ module grd_row_store (
           if (!read_beyond) begin
             read_index <= read_index + 10'd1;
           end
-          dout_zero <= read_beyond;
+          read_zero <= read_beyond;
         end
-        dout_valid <= copy_issue || above_issue || (dout_valid && !copy_load && !queue_push);
+        read_waiting <= copy_issue || above_issue || (read_waiting && !copy_load && !queue_push);
       end
 
       // Assembly word
@@ -239,8 +239,8 @@ module grd_row_store (
         queue_two[0] <= queue_two[1];
       end
       if (queue_push) begin
-        queue_one[queue_kept[0]] <= (zero_one || dout_zero) ? 32'h0 : one_result;
-        queue_two[queue_kept[0]] <= (zero_two || dout_zero) ? 32'h0 : two_result;
+        queue_one[queue_kept[0]] <= (zero_one || read_zero) ? 32'h0 : one_result;
+        queue_two[queue_kept[0]] <= (zero_two || read_zero) ? 32'h0 : two_result;
       end
     end
   end
@@ -335,9 +335,12 @@ module grd_row_store (
     end
   end
 
+  // Each gate also opens during reset. A simulation that starts with reset low
+  // has no falling reset edge, so the registers behind a gate need clock edges
+  // to take their reset values.
   grd_clock_gate u_result_gate (
     .clock       (clock),
-    .enable      (|test_read_done),
+    .enable      (|test_read_done || !reset_n),
     .test_enable (scan_enable),
     .gated_clock (result_clock)
   );
