@@ -1,0 +1,145 @@
+# Scan chains stitched by location, seven on clk_core and one on clk_reg, onto scan_in and scan_out
+
+set block [ord::get_db_block]
+
+# The port that clocks a register, through clock gates and buffers
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [$port getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  utl::error FLW 920 "No clock port found for [$inst getName]"
+}
+
+# True where a register captures an input port through buffers, as a synchronizer's first stage does
+proc captures_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Scan flops by clock, each with its place
+set flops(clk_core) {}
+set flops(clk_reg) {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set clock [clock_source $inst]
+  if {![info exists flops($clock)]} {
+    utl::error FLW 921 "[$inst getName] is clocked from $clock"
+  }
+  lassign [$inst getLocation] x y
+  lappend flops($clock) [list $inst $x $y]
+}
+
+# Serpentine order through bands 50 um tall, so that each chain stays in one area
+proc serpentine {entries} {
+  set band [ord::microns_to_dbu 50]
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Chain 7 on clk_reg, chains 0 to 6 sharing the clk_core flops in equal runs
+set chains {}
+set core [serpentine $flops(clk_core)]
+set length [expr {([llength $core] + 6) / 7}]
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend chains [lrange $core [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+}
+lappend chains [serpentine $flops(clk_reg)]
+
+# No chain ends on a synchronizer's first stage, since scan_out would then load it
+proc settle_end {chain} {
+  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+    if {![captures_port [lindex $chain $last]]} {
+      break
+    }
+  }
+  if {$last < 0} {
+    utl::error FLW 922 "A chain holds only first stages of synchronizers"
+  }
+  set tail [lindex $chain $last]
+  return [concat [lreplace $chain $last $last] [list $tail]]
+}
+
+# Stitch
+set index 0
+foreach chain $chains {
+  if {[llength $chain] == 0} {
+    utl::error FLW 923 "Scan chain $index is empty"
+  }
+  set chain [settle_end $chain]
+  set data [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $chain {
+    [$inst findITerm SCD] connect $data
+    set output [$inst findITerm Q]
+    set data [$output getNet]
+    if {$data eq "NULL"} {
+      set data [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $output connect $data
+    }
+  }
+
+  # scan_out moves from its tie cell, and buffers, to the last flop's output
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set old [$port getNet]
+  $port connect $data
+  while {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+    set driver [$old getFirstOutput]
+    set next "NULL"
+    if {$driver ne "NULL"} {
+      set gate [$driver getInst]
+      set input [$gate findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+        $input disconnect
+      }
+      odb::dbInst_destroy $gate
+    }
+    odb::dbNet_destroy $old
+    set old $next
+  }
+  utl::info FLW 924 "Scan chain $index: [llength $chain] flops, ends on [[lindex $chain end] getName]"
+  incr index
+}

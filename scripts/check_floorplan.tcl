@@ -1,0 +1,341 @@
+# Floorplan and scan targets of a placed database (CHECK_ODB), run from the repository root
+
+set failures {}
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL: $message"
+}
+
+if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
+  puts "FAIL: no placed database in CHECK_ODB"
+  exit 1
+}
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set core_width [expr {[um [$core xMax]] - $core_x}]
+set core_height [expr {[um [$core yMax]] - $core_y}]
+
+# Outline near 1.6 to 1
+set aspect [expr {$core_width / $core_height}]
+puts [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
+if {$aspect < 1.5 || $aspect > 1.7} {
+  fail [format "core aspect %.3f is not about 1.6" $aspect]
+}
+
+# Macros against the first floorplan, by orientation and core position of the lower-left corner,
+# where "top" means the upper edge on the core's top
+set plan {
+  b0 RM_IHPSG13_2P_1024x32_c2_bm_bist R0 500 top
+  b1 RM_IHPSG13_2P_1024x32_c2_bm_bist R0 1225 top
+  a0 RM_IHPSG13_2P_1024x32_c2_bm_bist MX 500 0
+  a1 RM_IHPSG13_2P_1024x32_c2_bm_bist MX 1225 0
+  fifo RM_IHPSG13_2P_256x32_c2_bm_bist R90 45 0
+  line2 RM_IHPSG13_1P_512x32_c2_bm_bist R270 270 0
+  line1 RM_IHPSG13_1P_512x32_c2_bm_bist MX 44 763
+  line0 RM_IHPSG13_1P_512x32_c2_bm_bist R0 44 top
+}
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
+  }
+}
+if {[llength $macros] != 8} {
+  fail "[llength $macros] macros, expected 8"
+}
+foreach {part master orientation x y} $plan {
+  set found {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $master && [string match "*$part*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "[llength $found] macros of $master match *$part*"
+    continue
+  }
+  set inst [lindex $found 0]
+  set box [$inst getBBox]
+  set placed_x [expr {[um [$box xMin]] - $core_x}]
+  set placed_y [expr {[um [$box yMin]] - $core_y}]
+  if {$y eq "top"} {
+    set y [expr {$core_height - [um [$box getDY]]}]
+  }
+  if {[$inst getOrient] ne $orientation} {
+    fail "$part is [$inst getOrient], planned $orientation"
+  }
+  if {abs($placed_x - $x) > 1.0 || abs($placed_y - $y) > 1.0} {
+    fail [format "%s at core (%.2f, %.2f), planned (%.2f, %.2f)" $part $placed_x $placed_y $x $y]
+  }
+  set macro($part) $inst
+}
+
+# Utilization is standard cells other than fill over the core less the macro footprints. Placement
+# comes before the tree, hold buffers and timing repair, which add 10 to 20% of cell area, so 50%
+# at freeze reads 42% to 45% here. The band leaves a few points on either side of that.
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr cell_count
+}
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+puts [format "standard cells %d, %.0f um2, free core area %.0f um2, utilization %.1f%%" $cell_count $cell_area $free_area $utilization]
+if {$utilization < 38.0 || $utilization > 47.0} {
+  fail [format "utilization %.1f%% at placement is outside 38%% to 47%%" $utilization]
+}
+
+# East strip of a tenth of the free standard-cell area over the core height
+set east_strip [expr {0.1 * $free_area / $core_height}]
+set east_limit [expr {$core_x + $core_width - $east_strip}]
+puts [format "east strip %.1f um, from die x %.2f" $east_strip $east_limit]
+foreach inst $macros {
+  if {[um [[$inst getBBox] xMax]] > $east_limit} {
+    fail "macro [$inst getName] reaches into the east strip"
+  }
+}
+
+# No cell within 20 um beside or 10 um above and below a macro, and none in the west strip
+set halo_x [ord::microns_to_dbu 20]
+set halo_y [ord::microns_to_dbu 10]
+set strip_end [ord::microns_to_dbu [expr {$core_x + 44}]]
+set crowded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < $strip_end} {
+    incr crowded
+    if {$crowded <= 10} {
+      fail "[$inst getName] lies in the west pin strip"
+    }
+  }
+  foreach other $macros {
+    set keep [$other getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x && [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      incr crowded
+      if {$crowded <= 10} {
+        fail "[$inst getName] lies within the halo of [$other getName]"
+      }
+    }
+  }
+}
+if {$crowded > 10} {
+  fail "$crowded cells in keep-outs in all"
+}
+
+# Placement blockages over the west strip and the four channels between macros standing side by side
+set expected_blockages 5
+if {[llength [$block getBlockages]] < $expected_blockages} {
+  fail "[llength [$block getBlockages]] placement blockages, expected $expected_blockages"
+}
+
+# Each pin on its edge, on Metal2 or Metal3, and no north or south pin over the east strip
+proc edge_of {box die} {
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+set sides {
+  clk_* north rst_* north scan_* north
+  s_axis_* west s_axil_* west irq west
+  m_axis_* east
+  bist_* south
+}
+set pins 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pins
+  set wanted ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set wanted $side
+      break
+    }
+  }
+  set shapes [$port getBPins]
+  if {[llength $shapes] == 0} {
+    fail "pin $name is not placed"
+    continue
+  }
+  set box [lindex [[lindex $shapes 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set side [edge_of $box $die]
+  if {$side ne $wanted} {
+    fail "pin $name is on the $side edge, wanted $wanted"
+  }
+  if {$layer ni {Metal2 Metal3}} {
+    fail "pin $name is on $layer"
+  }
+  if {$side in {north south} && [um [$box xMax]] > $east_limit} {
+    fail "pin $name lies over the east strip"
+  }
+}
+puts "$pins signal pins"
+
+# Signals on Metal1 to Metal5 in the flow's settings, and no signal wire above
+set routing [open flow/fastroute.tcl]
+set settings [read $routing]
+close $routing
+if {![regexp {set_routing_layers -signal (\S+)-(\S+)} $settings -> bottom top]} {
+  fail "flow/fastroute.tcl sets no signal layers"
+} elseif {$top ne "Metal5"} {
+  fail "the flow routes signals up to $top"
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [[$net getWire] getShapes] {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# Eight scan chains, each from scan_in to scan_out through scan data pins, every scan flop in one
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+    set unvisited([$inst getName]) 1
+  }
+}
+# The scan data pin or scan_out port that a net reaches, through buffers
+proc chain_step {net} {
+  set found {}
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      lappend found [list port [$port getName]]
+    }
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[[$pin getMTerm] getName] eq "SCD"} {
+      lappend found [list flop $inst]
+    } elseif {[$pin isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[chain_step [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+# A register that captures an input port, through buffers
+proc captures_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set ends 0
+  while {1} {
+    set steps [chain_step $net]
+    if {[llength $steps] != 1} {
+      fail "scan chain $chain splits or stops after $length flops ([llength $steps] next steps)"
+      break
+    }
+    lassign [lindex $steps 0] kind next
+    if {$kind eq "port"} {
+      set ends [expr {$next eq "scan_out\[$chain\]"}]
+      break
+    }
+    if {![info exists unvisited([$next getName])]} {
+      fail "scan chain $chain meets [$next getName] twice"
+      break
+    }
+    unset unvisited([$next getName])
+    incr length
+    lappend clocks [clock_port $next]
+    set last $next
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      fail "scan chain $chain stops at [$next getName], whose Q is open"
+      break
+    }
+  }
+  if {$length == 0 || !$ends} {
+    fail "scan chain $chain: $length flops, does not reach scan_out\[$chain\]"
+    continue
+  }
+  set wanted [expr {$chain == 7 ? "clk_reg" : "clk_core"}]
+  set others [lsearch -all -inline -not -exact $clocks $wanted]
+  if {[llength $others]} {
+    fail "scan chain $chain holds [llength $others] flops not on $wanted"
+  }
+  if {[captures_port $last]} {
+    fail "scan chain $chain ends on [$last getName], which captures a port"
+  }
+  puts "scan chain $chain: $length flops on $wanted, ends on [$last getName]"
+  incr chained $length
+}
+if {$chained != $scan_flops} {
+  fail "[expr {$scan_flops - $chained}] of $scan_flops scan flops are in no chain"
+}
+
+if {[llength $failures]} {
+  puts "check_floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check_floorplan: passed"
