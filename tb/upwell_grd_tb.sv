@@ -732,9 +732,9 @@ module upwell_grd_tb;
   end
 
   // Register transfers
-  // The interface document has a write accepted on the first clk_reg edge at which address and
-  // data are offered with no response waiting, and its response on the next clk_reg edge. Reads
-  // follow the same rule. Right after a register reset the bench only bounds the wait.
+  // A write must be accepted on the first clk_reg edge at which address and data are offered with
+  // no response waiting, and answered on the next clk_reg edge. Reads follow the same rule. Right
+  // after a register reset the bench only bounds the wait.
   bit strict_accept;
   longint last_write_edge;
   longint last_read_edge;
@@ -978,8 +978,8 @@ module upwell_grd_tb;
   endtask
 
   // Reset inputs
-  // Both change between core edges. With the core input low for exactly four core cycles, the
-  // stream source restarts from a band's first byte on the cycle of the rise.
+  // Both inputs change between core edges. The stream source is flushed one cycle before the core
+  // input rises, so the band's first beat is offered in the first cycle after the rise.
   task automatic core_reset(input int length, input int restart_band);
     rst_core_n = 0;
     core_fall = core_edge;
@@ -1939,7 +1939,7 @@ module upwell_grd_tb;
     endcase
   endfunction
 
-  // One request a cycle; the sequencer stands between the edge before and the edge that samples it
+  // One request a cycle, driven between the edge before and the edge that samples it
   task automatic bist_request(input int macro, input bit port_b, input bit write, input bit read,
                               input int address, input logic [31:0] data, input logic [31:0] mask);
     int key;
