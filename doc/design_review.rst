@@ -4,7 +4,8 @@ Upwell-GRD design review
 The plan was reviewed before design work began, from the requirements and the plan alone, and a second
 review later worked five more cases through it. Each row gives the failing case, its severity, the fix
 now in the specification, and the bench run or flow run that covers it. A row stays open until that
-test or run exists and passes on the current design. Bench runs are named by their plusargs
+test or run exists and passes on the current design. Bench runs were run on the RTL only, not yet on a
+netlist. Bench runs are named by their plusargs
 (``test=resets``), flow runs by their record in ``runs/``.
 
 .. list-table::
@@ -23,7 +24,7 @@ test or run exists and passes on the current design. Bench runs are named by the
      - high
      - The feeder applies the BYTEIN rules, and a marker supplies 1-bits.
      - ``test=markers``, ``test=carry``, model self-test
-     - open
+     - passes on the RTL at 38b52b4
    * - R2
      - With asynchronous resets, ``rst_reg_n`` alone at 109.7 ns clears settings inside the core's
        capture window at 110 ns, and ``rst_core_n`` does the same to status flops on ``clk_reg``.
@@ -31,7 +32,7 @@ test or run exists and passes on the current design. Bench runs are named by the
      - Each reset passes a synchronizer on its own clock. The core copies its settings at start, and a
        start while the core is in reset is dropped and reported.
      - ``test=resets``
-     - open
+     - passes on the RTL at 38b52b4
    * - R3
      - At width 6, template 2 and AT (2,-1), the first pair of a row needs pixels of the row above that
        were decided one or two pairs earlier. An odd width decodes a phantom pixel.
@@ -39,14 +40,14 @@ test or run exists and passes on the current design. Bench runs are named by the
      - A row starts only once the row above is complete in its buffer. The AT range is bounded, and a
        phantom pixel is never decided.
      - ``test=widths``
-     - open
+     - passes on the RTL at 38b52b4
    * - R4
      - The FIFO holds 32 data bits only, so a band of 4,097 bytes followed at once by the next band loses
        its end, three null bytes reach the decoder and the next band starts at the wrong byte.
      - high
      - Band-end records in flops beside the macro, and the feeder discards up to and including TLAST.
      - ``test=bands``
-     - open
+     - passes on the RTL at 38b52b4
    * - R5
      - The first floorplan stacked copy B, a 250 um channel, copy A and the row store in 1,212 um of a
        1,245 um core, with 564 row-store pins facing a pinless edge across 33 um.
@@ -69,7 +70,7 @@ test or run exists and passes on the current design. Bench runs are named by the
      - medium
      - No word is written on the edge that it is read. The wrapper asserts the rule.
      - Assertion in ``grd_sram_2p_1024x32`` and ``grd_sram_2p_256x32``, every run
-     - open
+     - passes on the RTL at 38b52b4
    * - R8
      - On busy content most pairs make two updates, and with four buffer entries a cycle model gave
        8,911 cycles a row.
@@ -77,7 +78,7 @@ test or run exists and passes on the current design. Bench runs are named by the
      - Coalescing write buffer of 8 entries a macro, macro select from the row above, busy band in the
        workload.
      - Model buffer statistics, ``test=workload``
-     - open
+     - passes on the RTL at 38b52b4
    * - R9
      - A clear of 1,024 cycles at band start made the first row take at least 9,216 cycles, and the mean
        hid it.
@@ -85,13 +86,13 @@ test or run exists and passes on the current design. Bench runs are named by the
      - Band tag with a background sweep, so no clear at start. ``row_cycles`` is the worst row, the first
        timed from its start.
      - ``test=workload``
-     - open
+     - passes on the RTL at 38b52b4
    * - R10
      - A start pulse two core cycles long was seen twice, and an interrupt clear could wipe a new done.
      - medium
      - Events cross as one pulse that the core takes on its rising edge. Set wins over clear.
      - ``test=events``
-     - open
+     - passes on the RTL at 38b52b4
    * - R11
      - The rotated FIFO's Metal4 stripes run parallel to the Metal5 straps, so no strap reaches them.
      - medium
@@ -118,7 +119,7 @@ test or run exists and passes on the current design. Bench runs are named by the
      - The write buffer coalesces updates by word and forwards them, so a word read every cycle holds
        one entry. State reads are disabled during a stall.
      - Busy halftone band's first row in ``test=workload``, model buffer statistics
-     - open
+     - passes on the RTL at 38b52b4
    * - S2
      - A one-bit band tag lets states from two bands back, or from before a reset, pass as current
        when a short band ends before any sweep reaches them.
@@ -126,7 +127,7 @@ test or run exists and passes on the current design. Bench runs are named by the
      - Full clear after core reset. A sweep on port A rewrites only stale lanes, and a start waits
        until the sweep of the band before has finished.
      - ``test=tags``, ``test=resets``
-     - open
+     - passes on the RTL at 38b52b4
    * - S3
      - Port budgets count from our own tree, while the neighbours are timed against 2.7 ns trees. A
        1.7 ns tree hides 1 ns at the input and a hold miss at the output.
@@ -142,7 +143,7 @@ test or run exists and passes on the current design. Bench runs are named by the
      - A start is a pulse one ``clk_reg`` cycle long, taken on its rising edge, with the pulse reset to 0
        and the core's previous value to 1. Interrupt clears stay in the register domain.
      - ``test=resets``, ``test=events``
-     - open
+     - passes on the RTL at 38b52b4
    * - S5
      - The carry after 0xFF must reach code bits that the MQ core has already taken, as in a band that
        starts ``12 FF 85`` or holds ``FF 7F FF 80``.
@@ -150,7 +151,7 @@ test or run exists and passes on the current design. Bench runs are named by the
      - Code units carry a carry flag, and the MQ core adds it to C at the BYTEIN point from a copy
        prepared at the start of the cycle.
      - ``test=carry``
-     - open
+     - passes on the RTL at 38b52b4
    * - M1
      - The model's buffer statistics show that the row time depends on how busy the content is. A
        halftone with more added noise than the workload's busy band gives a worst row of 8,920 cycles
