@@ -377,6 +377,74 @@ Memories
 Unused data inputs are tied, A_DLY and B_DLY are tied to 1, and each BIST clock pin is on the core clock.
 The 1,024-word macros set the period, since their data take about 7.5 ns to appear.
 
+Floorplan
+---------
+
+The eight macros cover 1,392,095 um2: four state macros of 685.49 um by 385.37 um, three line buffers
+of 416.64 um by 191.34 um and the FIFO of 702.83 um by 136.97 um. The trial placement holds 764,000 um2
+of standard cells with scan flops, and the clock tree and repairs add about 12% more, about 855,000 um2
+at freeze. Filling half of the core outside the macros then needs 1,710,000 um2 of free area, so the
+core is 3,102,000 um2. At 1.6 to 1 that is 2,230.08 um by 1,391.04 um, on the site grid, with the die
+two rows larger on every side (2,245.44 um by 1,406.16 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Core x (um)
+     - Core y (um)
+     - Pins face
+   * - ``b0``, ``b1``
+     - R0
+     - 500, 1225
+     - top edge on the core's top
+     - south, into the loop channel
+   * - ``a0``, ``a1``
+     - MX
+     - 500, 1225
+     - 0
+     - north, into the loop channel
+   * - ``fifo``
+     - R90
+     - 45
+     - 0
+     - east
+   * - ``line2``
+     - R270
+     - 270
+     - 0
+     - west, toward ``fifo``
+   * - ``line1``
+     - MX
+     - 44
+     - 763
+     - north
+   * - ``line0``
+     - R0
+     - 44
+     - top edge on the core's top
+     - south, toward ``line1``
+
+The loop channel between copies A and B is 620 um tall. It holds the bank output registers and the MQ
+core at its centre, the write buffers around them, the context former at its west end and the packer at
+its east end. The feeder sits between ``fifo`` and ``line2``, the row store between ``line0`` and
+``line1``, and the register port and test bus above ``line2``. Rows stop 20 um short of each macro's
+sides and 10 um short of its top and bottom, which leaves the 39 um gaps between macros as routing
+channels. A 44 um strip along the west edge has no rows and carries the west pins.
+
+The narrow outline removes a tenth of the free area at freeze from the east edge, 171,000 um2 over the
+core's 1,391 um height, which is a strip of about 123 um. The macros end at x = 1,910.5 um, 320 um west
+of the core's east edge, so none of them and no north or south pin lies in the strip.
+
+The block's supply pins are vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, placed so that
+a strap of each net crosses the 48 um of rows between ``fifo`` and ``line2`` and the east strip. The
+Metal1 rails join them through via stacks. Over the unrotated macros, Metal5 straps at a 40 um pitch
+cross their Metal4 supply pins and join TopMetal1. Metal5 stays off the standard cells, where it would
+run beside the rails with nothing to meet. In the rotated ``fifo`` and ``line2`` the Metal4 stripes run
+parallel to Metal5, so the core's TopMetal1 straps reach them directly through via stacks (design
+review R11). Signals stay on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+
 Verification
 ------------
 
