@@ -32,6 +32,7 @@ module grd_mq_core
 
     input  logic [12:0] s1_context_first,
     input  logic [12:0] s1_context_second,
+    input  logic        s1_typical,
     input  logic        s2_valid,
     input  logic        s2_typical,
     input  logic        s2_second,
@@ -65,6 +66,7 @@ module grd_mq_core
     logic        initdec_pending;
     logic        previous_first;
     logic        previous_second;
+    logic [1:0]  lane_bits;
     logic        forward_a_first;
     logic        forward_a_second;
     logic        forward_b_first;
@@ -78,7 +80,7 @@ module grd_mq_core
     assign loop_advance = !issue_hold && !(s2_valid && (window_fill < 6'd30 || !bank_room || (!s2_typical && !pair_ready)));
     assign decide = loop_advance && s2_valid;
     assign initdec_now = initdec_pending && window_fill >= 6'd15;
-    assign both_decisions = s2_second && !s2_typical;
+    assign both_decisions = s2_second;
 
     // Code units into the window
     logic [2:0]  unit_room;
@@ -149,20 +151,17 @@ module grd_mq_core
     logic [2:1]  lane_second;
     logic        contexts_equal;
 
+    // The typical prediction context arrives with its lane bits, a pair's are 0
     always_comb begin
-        if (s2_typical) begin
-            context_first = s2_context_first;
-        end else begin
-            context_first = s2_context_first | {11'd0, previous_first, previous_second};
-        end
+        context_first = s2_context_first | {11'd0, lane_bits};
         if (band_template == 2'd2) begin
-            context_second_high = s2_context_second[12:1] | {11'd0, previous_second};
+            context_second_high = s2_context_second[12:1] | {11'd0, lane_bits[0]};
         end else begin
-            context_second_high = s2_context_second[12:1] | {10'd0, previous_first, previous_second};
+            context_second_high = s2_context_second[12:1] | {10'd0, lane_bits};
         end
     end
 
-    assign lane_first = context_first[1:0];
+    assign lane_first = lane_bits;
     assign lane_second = context_second_high[2:1];
     assign contexts_equal = context_second_high == context_first[12:1];
 
@@ -185,6 +184,51 @@ module grd_mq_core
     assign update_row[1] = QE_TABLE[update_state_second[5:0]];
     assign take_update_second = forward_a_second && update_valid[1] && update_context_second[1:0] == lane_first;
     assign take_update_first = !take_update_second && forward_a_first && update_valid[0] && update_context_first[1:0] == lane_first;
+
+    // First decision's conditions for every source, chosen with the state
+    logic [5:0]  source_lps;
+    logic [5:0]  source_exchange;
+    logic [5:0]  source_keep;
+    logic [5:0]  source_double;
+    logic [5:0]  source_take;
+    qe_row_t     source_row [6];
+
+    // Each flag is a compare of a register with a table constant, made for
+    // every index at once and picked by the source's index
+    logic [63:0] index_lps;
+    logic [63:0] index_exchange;
+    logic [63:0] index_keep;
+    logic [63:0] index_double;
+    logic [5:0]  source_index [6];
+
+    for (genvar index = 0; index < 64; index++) begin : g_index
+        assign index_lps[index] = code_high < QE_TABLE[index].entry.qe;
+        assign index_exchange[index] = {1'b0, interval} < QE_TABLE[index].exchange_bound;
+        assign index_keep[index] = {1'b0, interval} >= QE_TABLE[index].keep_bound;
+        assign index_double[index] = {1'b0, interval} < QE_TABLE[index].double_bound;
+    end
+
+    assign source_index[0] = bank_a_word[5:0];
+    assign source_index[1] = bank_a_word[13:8];
+    assign source_index[2] = bank_a_word[21:16];
+    assign source_index[3] = bank_a_word[29:24];
+    assign source_index[4] = update_state_first[5:0];
+    assign source_index[5] = update_state_second[5:0];
+
+    assign source_row[0] = lane_row[0];
+    assign source_row[1] = lane_row[1];
+    assign source_row[2] = lane_row[2];
+    assign source_row[3] = lane_row[3];
+    assign source_row[4] = update_row[0];
+    assign source_row[5] = update_row[1];
+    assign source_take = {take_update_second, take_update_first, take_lane};
+
+    for (genvar source = 0; source < 6; source++) begin : g_source
+        assign source_lps[source] = index_lps[source_index[source]];
+        assign source_exchange[source] = index_exchange[source_index[source]];
+        assign source_keep[source] = index_keep[source_index[source]];
+        assign source_double[source] = index_double[source_index[source]];
+    end
 
     always_comb begin
         row_first = '0;
@@ -222,24 +266,20 @@ module grd_mq_core
     assign row_first_lps = QE_TABLE[entry_first.next_lps];
     assign mps_first = state_first[6];
 
-    // Code vector and its copies with the pending carries added
-    logic [45:0] code_vector [3];
+    // Code vector and its copies with the pending carries added. Carry marks
+    // are at least 15 bits apart, so each half of the 30 reachable bits holds
+    // one at most: copy 1 adds the mark in bits 0 to 14, copy 2 the one in
+    // bits 15 to 29, copy 3 both.
+    logic [45:0] code_vector [4];
     logic [29:0] marks;
-    logic [29:0] first_mark;
-
-    always_comb begin
-        logic seen;
-        seen = 1'b0;
-        for (int bit_index = 29; bit_index >= 0; bit_index--) begin
-            first_mark[bit_index] = marks[bit_index] && !seen;
-            seen = seen || marks[bit_index];
-        end
-    end
+    logic        near_mark;
 
     assign marks = carry_mark[47:18];
+    assign near_mark = |marks[29:15];
     assign code_vector[0] = {code_high, code_window[47:18]};
-    assign code_vector[1] = code_vector[0] + {15'd0, first_mark, 1'b0};
-    assign code_vector[2] = code_vector[0] + {15'd0, marks, 1'b0};
+    assign code_vector[1] = code_vector[0] + {15'd0, marks[29:15], 15'd0, 1'b0};
+    assign code_vector[2] = code_vector[0] + {30'd0, marks[14:0], 1'b0};
+    assign code_vector[3] = code_vector[0] + {15'd0, marks, 1'b0};
 
     // First decision, every condition a compare of registers with table bounds
     logic [15:0] interval_less;
@@ -248,17 +288,17 @@ module grd_mq_core
     logic        keep_first;
     logic        double_first;
     logic [4:0]  mps_shift_first;
-    logic [15:0] subtracted_first [3];
-    logic [45:0] upper_vector [3];
+    logic [15:0] subtracted_first [4];
+    logic [45:0] upper_vector [4];
 
     assign interval_less = interval - entry_first.qe;
-    assign lps_first = code_high < entry_first.qe;
-    assign exchange_first = {1'b0, interval} < row_first.exchange_bound;
-    assign keep_first = {1'b0, interval} >= row_first.keep_bound;
-    assign double_first = {1'b0, interval} < row_first.double_bound;
+    assign lps_first = |(source_lps & source_take);
+    assign exchange_first = |(source_exchange & source_take);
+    assign keep_first = |(source_keep & source_take);
+    assign double_first = |(source_double & source_take);
     assign mps_shift_first = double_first ? 5'd2 : 5'd1;
 
-    for (genvar variant = 0; variant < 3; variant++) begin : g_upper
+    for (genvar variant = 0; variant < 4; variant++) begin : g_upper
         assign subtracted_first[variant] = code_vector[variant][45:30] - entry_first.qe;
         assign upper_vector[variant] = {subtracted_first[variant], code_vector[variant][29:0]};
     end
@@ -286,10 +326,16 @@ module grd_mq_core
     assign carry_mps_first = marks[29] || (double_first && marks[28]);
     assign lps_span_first = ~(15'h7FFF >> entry_first.shift);
     assign carry_lps_first = |(marks[29:15] & lps_span_first);
+    // The next carry is the near mark if it is still pending, else the far one
+    logic [45:0] upper_pending;
+    logic [45:0] code_pending;
+
+    assign upper_pending = near_mark ? upper_vector[1] : upper_vector[2];
+    assign code_pending = near_mark ? code_vector[1] : code_vector[2];
     assign mps_current = (carry_mps_first ? upper_vector[1] : upper_vector[0]) << mps_shift_first;
-    assign mps_next = (carry_mps_first ? upper_vector[2] : upper_vector[1]) << mps_shift_first;
+    assign mps_next = (carry_mps_first ? upper_vector[3] : upper_pending) << mps_shift_first;
     assign lps_current = (carry_lps_first ? code_vector[1] : code_vector[0]) << entry_first.shift;
-    assign lps_next = (carry_lps_first ? code_vector[2] : code_vector[1]) << entry_first.shift;
+    assign lps_next = (carry_lps_first ? code_vector[3] : code_pending) << entry_first.shift;
     assign fill_base = window_fill + unit_bits;
 
     always_comb begin
@@ -297,7 +343,7 @@ module grd_mq_core
 
         outcome_interval[0] = interval_less;
         outcome_current[0] = upper_vector[0][45:15];
-        outcome_next[0] = upper_vector[1][45:15];
+        outcome_next[0] = upper_pending[45:15];
         outcome_marks[0] = marks[29:15];
         outcome_window[0] = window_extended;
         outcome_mark_window[0] = mark_extended;
@@ -557,17 +603,32 @@ module grd_mq_core
         end
     end
 
-    // Pixels of the previous pair, the lanes of the next
+    // Pixels of the last pair of the row, and the lane bits of the pair entering S2
+    logic [1:0] row_pixels_next;
+
+    always_comb begin
+        if (decide && !s2_typical) begin
+            row_pixels_next = {pixel_first, pixel_second};
+        end else begin
+            row_pixels_next = {previous_first, previous_second};
+        end
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             previous_first <= 1'b0;
             previous_second <= 1'b0;
+            lane_bits <= 2'b00;
         end else if (band_start || row_start) begin
             previous_first <= 1'b0;
             previous_second <= 1'b0;
-        end else if (decide && !s2_typical) begin
-            previous_first <= pixel_first;
-            previous_second <= pixel_second;
+            lane_bits <= 2'b00;
+        end else begin
+            previous_first <= row_pixels_next[1];
+            previous_second <= row_pixels_next[0];
+            if (loop_advance) begin
+                lane_bits <= s1_typical ? s1_context_first[1:0] : row_pixels_next;
+            end
         end
     end
 

@@ -31,6 +31,7 @@ module grd_state_bank
 
     output logic [12:0] s1_context_first,
     output logic [12:0] s1_context_second,
+    output logic        s1_typical,
     output logic        s2_valid,
     output logic        s2_typical,
     output logic        s2_second,
@@ -109,7 +110,6 @@ module grd_state_bank
 
     // Pipeline registers of S1 and S2
     logic        s1_valid;
-    logic        s1_typical;
     logic        s1_second;
     logic        s1_a_select;
     logic [9:0]  s1_word [MACROS];
@@ -181,7 +181,8 @@ module grd_state_bank
 
     // Write buffer, sweep and macro of each of a0, a1, b0, b1
     logic [31:0] macro_result [MACROS];
-    logic [31:0] merged_word [MACROS];
+    logic [3:0]  buffer_lanes [MACROS];
+    logic [31:0] buffer_bytes [MACROS];
     logic [3:0]  macro_room;
     logic [3:0]  macro_empty;
     logic [3:0]  sweep_done;
@@ -470,16 +471,14 @@ module grd_state_bank
         assign port_data_a[macro] = port_a_data;
         assign port_mask_a[macro] = port_a_mask;
 
-        // Bytes of the S1 word: macro data, then the buffer entry of that word
+        // Buffered bytes of the S1 word; one entry at most holds a word
         always_comb begin
-            merged_word[macro] = macro_result[macro];
+            buffer_lanes[macro] = 4'd0;
+            buffer_bytes[macro] = 32'd0;
             for (int entry = 0; entry < ENTRIES; entry++) begin
-                if (entry_valid[entry] && entry_word[entry] == s1_word[macro]) begin
-                    for (int lane = 0; lane < 4; lane++) begin
-                        if (entry_mask[entry][lane]) begin
-                            merged_word[macro][8*lane +: 8] = entry_data[entry][8*lane +: 8];
-                        end
-                    end
+                if (entry_valid[entry] && held_match[entry]) begin
+                    buffer_lanes[macro] = buffer_lanes[macro] | entry_mask[entry];
+                    buffer_bytes[macro] = buffer_bytes[macro] | entry_data[entry];
                 end
             end
         end
@@ -593,27 +592,59 @@ module grd_state_bank
     assign bank_room = macro_room == 4'hF;
     assign bank_idle = !clear_active && sweep_done == 4'hF && macro_empty == 4'hF && update_valid == 2'b00;
 
-    // Bank output registers with stale lanes cleared and the updates of two pairs back merged
+    // Bank output registers. Forwarded bytes and their lanes come from
+    // registers, so the macro data only meet the tag check and one select.
+    logic [3:0]  forward_a_lanes;
+    logic [31:0] forward_a_bytes;
+    logic [7:0]  forward_b_lanes;
+    logic [63:0] forward_b_bytes;
+    logic [31:0] macro_a_word;
+    logic [63:0] macro_b_word;
     logic [31:0] capture_a;
     logic [63:0] capture_b;
 
     always_comb begin
-        logic [31:0] word_a;
-        logic [63:0] word_b;
-        word_a = s1_a_select ? merged_word[1] : merged_word[0];
-        word_b = {merged_word[3], merged_word[2]};
-        for (int lane = 0; lane < 4; lane++) begin
-            capture_a[8*lane +: 8] = (word_a[8*lane + 7] == band_tag) ? {1'b0, word_a[8*lane +: 7]} : 8'd0;
+        if (s1_a_select) begin
+            forward_a_lanes = buffer_lanes[1];
+            forward_a_bytes = buffer_bytes[1];
+        end else begin
+            forward_a_lanes = buffer_lanes[0];
+            forward_a_bytes = buffer_bytes[0];
         end
-        for (int lane = 0; lane < 8; lane++) begin
-            capture_b[8*lane +: 8] = (word_b[8*lane + 7] == band_tag) ? {1'b0, word_b[8*lane +: 7]} : 8'd0;
-        end
+        forward_b_lanes = {buffer_lanes[3], buffer_lanes[2]};
+        forward_b_bytes = {buffer_bytes[3], buffer_bytes[2]};
         for (int update = 0; update < 2; update++) begin
             if (update_valid[update] && insert_context[update][12:2] == s1_context_first[12:2]) begin
-                capture_a[8*insert_lane[update] +: 8] = {1'b0, insert_byte[update][6:0]};
+                forward_a_lanes[insert_lane[update]] = 1'b1;
+                forward_a_bytes[8*insert_lane[update] +: 8] = insert_byte[update];
             end
             if (update_valid[update] && insert_context[update][12:3] == s1_context_second[12:3]) begin
-                capture_b[8*insert_context[update][2:0] +: 8] = {1'b0, insert_byte[update][6:0]};
+                forward_b_lanes[insert_context[update][2:0]] = 1'b1;
+                forward_b_bytes[8*insert_context[update][2:0] +: 8] = insert_byte[update];
+            end
+        end
+    end
+
+    assign macro_a_word = s1_a_select ? macro_result[1] : macro_result[0];
+    assign macro_b_word = {macro_result[3], macro_result[2]};
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            if (forward_a_lanes[lane]) begin
+                capture_a[8*lane +: 8] = {1'b0, forward_a_bytes[8*lane +: 7]};
+            end else if (macro_a_word[8*lane + 7] == band_tag) begin
+                capture_a[8*lane +: 8] = {1'b0, macro_a_word[8*lane +: 7]};
+            end else begin
+                capture_a[8*lane +: 8] = 8'd0;
+            end
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+            if (forward_b_lanes[lane]) begin
+                capture_b[8*lane +: 8] = {1'b0, forward_b_bytes[8*lane +: 7]};
+            end else if (macro_b_word[8*lane + 7] == band_tag) begin
+                capture_b[8*lane +: 8] = {1'b0, macro_b_word[8*lane +: 7]};
+            end else begin
+                capture_b[8*lane +: 8] = 8'd0;
             end
         end
     end

@@ -161,6 +161,7 @@ module upwell_grd #(
     logic [12:0] s0_late_second;
     logic [12:0] s1_context_first;
     logic [12:0] s1_context_second;
+    logic        s1_typical;
     logic        s2_valid;
     logic        s2_typical;
     logic        s2_second;
@@ -347,6 +348,7 @@ module upwell_grd #(
         .s0_late_second        (s0_late_second),
         .s1_context_first      (s1_context_first),
         .s1_context_second     (s1_context_second),
+        .s1_typical            (s1_typical),
         .s2_valid              (s2_valid),
         .s2_typical            (s2_typical),
         .s2_second             (s2_second),
@@ -389,6 +391,7 @@ module upwell_grd #(
         .loop_advance          (loop_advance),
         .s1_context_first      (s1_context_first),
         .s1_context_second     (s1_context_second),
+        .s1_typical            (s1_typical),
         .s2_valid              (s2_valid),
         .s2_typical            (s2_typical),
         .s2_second             (s2_second),
