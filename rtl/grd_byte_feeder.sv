@@ -233,6 +233,7 @@ module grd_byte_feeder (
   // FIFO macro: port A writes, port B reads
   grd_sram_2p_256x32 u_fifo (
     .clock        (clock),
+    .reset_n      (reset_n),
     .a_enable     (input_valid),
     .a_write      (input_valid),
     .a_read       (1'b0),

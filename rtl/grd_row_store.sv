@@ -274,6 +274,7 @@ module grd_row_store (
 
   grd_sram_1p_512x32 u_line0 (
     .clock        (clock),
+    .reset_n      (reset_n),
     .enable       (line_enable[0]),
     .write        (line_write[0]),
     .read         (line_read[0]),
@@ -291,6 +292,7 @@ module grd_row_store (
 
   grd_sram_1p_512x32 u_line1 (
     .clock        (clock),
+    .reset_n      (reset_n),
     .enable       (line_enable[1]),
     .write        (line_write[1]),
     .read         (line_read[1]),
@@ -308,6 +310,7 @@ module grd_row_store (
 
   grd_sram_1p_512x32 u_line2 (
     .clock        (clock),
+    .reset_n      (reset_n),
     .enable       (line_enable[2]),
     .write        (line_write[2]),
     .read         (line_read[2]),

@@ -1,6 +1,7 @@
 // Single-port 512x32 line buffer macro with its test pins
 module grd_sram_1p_512x32 (
   input  logic        clock,
+  input  logic        reset_n,
 
   input  logic        enable,
   input  logic        write,
@@ -39,9 +40,13 @@ module grd_sram_1p_512x32 (
   );
 
   // Write-through is never used
+  // Held off until reset has acted, since the flops driving the ports start
+  // at random in gate simulation.
   always_ff @(posedge clock) begin
-    assert (!(test_enable ? test_write && test_read : enable && write && read))
-      else $error("grd_sram_1p_512x32: reads and writes at once");
+    if (reset_n) begin
+      assert (!(test_enable ? test_write && test_read : enable && write && read))
+        else $error("grd_sram_1p_512x32: reads and writes at once");
+    end
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Two-port 256x32 FIFO macro with its test pins
 module grd_sram_2p_256x32 (
   input  logic        clock,
+  input  logic        reset_n,
 
   input  logic        a_enable,
   input  logic        a_write,
@@ -83,15 +84,19 @@ module grd_sram_2p_256x32 (
   // The macro has no collision handling. A word written on one port on the
   // edge the other port reads it comes back undefined in every lane, while
   // the kit's model returns the old word, so we flag the case here.
+  // Held off until reset has acted, since the flops driving the ports start
+  // at random in gate simulation.
   always_ff @(posedge clock) begin
-    assert (!(a_writes && b_reads && a_word == b_word))
-      else $error("grd_sram_2p_256x32: port A writes word %0d as port B reads it", a_word);
-    assert (!(b_writes && a_reads && a_word == b_word))
-      else $error("grd_sram_2p_256x32: port B writes word %0d as port A reads it", b_word);
-    assert (!(a_writes && a_reads))
-      else $error("grd_sram_2p_256x32: port A reads and writes at once");
-    assert (!(b_writes && b_reads))
-      else $error("grd_sram_2p_256x32: port B reads and writes at once");
+    if (reset_n) begin
+      assert (!(a_writes && b_reads && a_word == b_word))
+        else $error("grd_sram_2p_256x32: port A writes word %0d as port B reads it", a_word);
+      assert (!(b_writes && a_reads && a_word == b_word))
+        else $error("grd_sram_2p_256x32: port B writes word %0d as port A reads it", b_word);
+      assert (!(a_writes && a_reads))
+        else $error("grd_sram_2p_256x32: port A reads and writes at once");
+      assert (!(b_writes && b_reads))
+        else $error("grd_sram_2p_256x32: port B reads and writes at once");
+    end
   end
 
 endmodule

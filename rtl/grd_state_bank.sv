@@ -487,6 +487,7 @@ module grd_state_bank
     // State macros
     grd_sram_2p_1024x32 u_a0 (
         .clock        (clock),
+        .reset_n      (reset_n),
         .a_enable     (port_enable_a[0]),
         .a_write      (port_write_a[0]),
         .a_read       (port_read_a[0]),
@@ -513,6 +514,7 @@ module grd_state_bank
 
     grd_sram_2p_1024x32 u_a1 (
         .clock        (clock),
+        .reset_n      (reset_n),
         .a_enable     (port_enable_a[1]),
         .a_write      (port_write_a[1]),
         .a_read       (port_read_a[1]),
@@ -539,6 +541,7 @@ module grd_state_bank
 
     grd_sram_2p_1024x32 u_b0 (
         .clock        (clock),
+        .reset_n      (reset_n),
         .a_enable     (port_enable_a[2]),
         .a_write      (port_write_a[2]),
         .a_read       (port_read_a[2]),
@@ -565,6 +568,7 @@ module grd_state_bank
 
     grd_sram_2p_1024x32 u_b1 (
         .clock        (clock),
+        .reset_n      (reset_n),
         .a_enable     (port_enable_a[3]),
         .a_write      (port_write_a[3]),
         .a_read       (port_read_a[3]),
