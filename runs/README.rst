@@ -30,7 +30,19 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 63,348
      - 764,423
 
+   * - ``place_95ffa3a``
+     - 95ffa3a
+     - global and detailed placement
+     - -6.551
+     - -2,662.7
+     - -0.636
+     - placer could not reach its congestion target, no global route
+     - not run
+     - 65,056
+     - 776,812
+
 Records
 -------
 
 * ``place_5937e40.rst``: trial synthesis and first placement of the full design.
+* ``place_95ffa3a.rst``: placement after the first pair-loop restructuring.
