@@ -8,23 +8,24 @@ specification is `doc/spec.rst`, and the ports and registers are given in `doc/i
 
 ![Placed layout at commit 5937e40](runs/img/place_5937e40_small.png)
 
-The picture is the placed design of run `place_5937e40`: copies B of the context states (`b0`, `b1`)
+The picture is the placed design of run `place_5937e40`, the first placement: copies B of the context states (`b0`, `b1`)
 at the top, copies A (`a0`, `a1`) at the bottom, the loop channel between them, and the FIFO and the
 three line buffers in the west region. The block is not routed and not signed off.
 
 ## Targets and results
 
-The figures come from commit 5937e40 (RTL of commit 38b52b4), in the runs named in the last column.
-Targets are the specification's.
+The figures come from the runs named in the last column: `place_95ffa3a` is the placement of commit
+95ffa3a, and the bench figure is from the bench runs on commit 07e9b6e, whose RTL differs from 95ffa3a
+only in the wrappers' assertions. Targets are the specification's.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,466 cycles | met | bench `test=workload` |
-| Setup slack, slow corner, `func` | >= 0 ns | -4.516 ns at placement | open | `place_5937e40` |
-| Hold slack, fast corner | >= 0 ns | not measured (placement, slow corner, before repair: -0.568 ns) | open | `place_5937e40` |
-| Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling | 44,811 without ABC buffers | over plan | `place_5937e40` |
-| Standard-cell area at placement | 50% of free core at freeze | 764,423 um2, 45% | open | `place_5937e40` |
-| Outline | about 1.6:1 | 2,230.08 x 1,391.04 um core, 1.60:1 | met at placement | `place_5937e40` |
+| Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,466 cycles | met on the RTL | bench `test=workload` |
+| Setup slack, slow corner, `func` | >= 0 ns | -6.551 ns at placement (pair loop -4.3 ns) | open | `place_95ffa3a` |
+| Hold slack, fast corner | >= 0 ns | not measured (slow corner before repair: -0.636 ns) | open | `place_95ffa3a` |
+| Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling | 45,667 without ABC buffers and macros | over plan | `place_95ffa3a` |
+| Standard-cell area at placement | 50% of free core at freeze | 776,812 um2, 45% | open | `place_95ffa3a` |
+| Outline | about 1.6:1 | 2,230.08 x 1,391.04 um core, 1.60:1 | met at placement | `place_95ffa3a` |
 | Insertion delay and skew | <= 2.7 ns, <= 0.6 ns | no clock tree yet | open | none |
 | Static IR drop | <= 3% per rail | not run | open | none |
 | Routing layers | signals Metal1 to Metal5 | set in the flow, not routed | open | none |
@@ -32,7 +33,7 @@ Targets are the specification's.
 
 ## What is closed and what is open
 
-Closed at commit 5937e40 and later:
+Closed:
 
 - The ten bench runs pass on the RTL through `signoff run --only lock,design,bench`, including the
   sustained workload, the byte-rule, carry, band, tag, reset, event, stall and test-bus runs.
@@ -41,13 +42,15 @@ Closed at commit 5937e40 and later:
 
 Open, with the reason:
 
-- Timing. The pair loop misses 10 ns by about 4.5 ns at placement, and the read from the state macros
-  by about 2.3 ns (see `runs/place_5937e40.rst`). Both need RTL changes.
+- Timing. At placement the pair loop misses 10 ns by about 4.3 ns, the state bank's sweep bookkeeping
+  by 6.6 ns and the paths from the state macros' outputs by about 2.2 ns (see `runs/place_95ffa3a.rst`,
+  which lists the fixes for the next run). All need RTL changes.
 - Mutants. The RTL as Yosys reads it fails `test=workload` while the source passes, so no mutant is
   judged. The cause lies in `grd_state_bank`. This also puts synthesis and gate simulation in doubt,
   so it comes first. Listed in `signoff/pending`.
-- The macro wrappers' collision assertion fires on the first edge when every flop starts at 1, before
-  reset has acted, as gate simulation starts. It must be held off until reset.
+- The macro wrappers' collision assertions are held off while the unit is in reset. In a simulation
+  that starts every flop at 1, the synchronized reset itself reads inactive for the first two edges,
+  so an assertion can still fire there.
 - Cell count. The synthesized design is about 32% over the plan's range, which the plan sends back to
   review.
 - Clock tree, routing, GDS, the full sign-off in both modes, the narrow outline and the hand-off views
