@@ -351,6 +351,17 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``scan_mode`
 25 MHz. Eight scan chains are planned, seven on ``clk_core`` and one on ``clk_reg``, stitched by location,
 none ending on a synchronizer's first stage. Clock gates take ``scan_en`` on their test input.
 
+Port timing against the neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off budgets count from the block's own mean clock arrival, but the DMA and the formatter are
+timed against clock trees 2.7 ns deep. A shallower tree in the block would hide the difference. With a
+mean of 1.7 ns, an input budgeted at 5.0 ns really arrives 1.0 ns later than the check assumes, and an
+output can change before the formatter's register has captured the previous beat. The clock tree
+therefore balances the port registers of each clock to an insertion delay close to 2.7 ns at the slow
+corner, in both outlines. A script of the project times every port once more against an outside clock
+whose latency is fixed at the neighbours' tree depth, scaled for each corner, for setup and hold.
+
 Memories
 --------
 
@@ -480,6 +491,10 @@ are:
      - Long output backpressure and input starvation
    * - ``test=bist``
      - The test bus on every macro port
+
+The flow adds the checks that the bench can't make: placed and routed timing in both modes at both
+corners, insertion delay and skew for each clock, and the ports against the neighbours' fixed-latency
+clocks (second review, case S3).
 
 The sustained workload is a run of back-to-back 16,384-pixel bands: template 1 text with typical
 prediction, template 2 text, template 3 text, a busy halftone band with template 1 whose first row lies
