@@ -492,9 +492,9 @@ are:
    * - ``test=bist``
      - The test bus on every macro port
 
-The flow adds the checks that the bench can't make: placed and routed timing in both modes at both
-corners, insertion delay and skew for each clock, and the ports against the neighbours' fixed-latency
-clocks (second review, case S3).
+Beyond the bench, the test plan holds the checks that come with the clock tree and routing stages:
+timing in both modes at both corners, insertion delay and skew for each clock, and the ports against
+the neighbours' fixed-latency clocks (second review, case S3). They are not written yet.
 
 The sustained workload is a run of back-to-back 16,384-pixel bands: template 1 text with typical
 prediction, template 2 text, template 3 text, a busy halftone band with template 1 whose first row lies
