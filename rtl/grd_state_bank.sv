@@ -322,7 +322,13 @@ module grd_state_bank
                     for (int update = 0; update < 2; update++) begin
                         if (hit[update][entry]) begin
                             entry_mask[entry][insert_lane[update]] <= 1'b1;
-                            entry_data[entry][8*insert_lane[update] +: 8] <= insert_byte[update];
+                            // Constant lane selects, because Yosys writes a variable part-select
+                            // as a select at a negative offset, which Verilator reads at offset 0
+                            for (int lane = 0; lane < 4; lane++) begin
+                                if (insert_lane[update] == 2'(lane)) begin
+                                    entry_data[entry][8*lane +: 8] <= insert_byte[update];
+                                end
+                            end
                         end
                     end
                 end
@@ -620,11 +626,20 @@ module grd_state_bank
         for (int update = 0; update < 2; update++) begin
             if (update_valid[update] && insert_context[update][12:2] == s1_context_first[12:2]) begin
                 forward_a_lanes[insert_lane[update]] = 1'b1;
-                forward_a_bytes[8*insert_lane[update] +: 8] = insert_byte[update];
+                // Constant lane selects, as in the write buffer
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (insert_lane[update] == 2'(lane)) begin
+                        forward_a_bytes[8*lane +: 8] = insert_byte[update];
+                    end
+                end
             end
             if (update_valid[update] && insert_context[update][12:3] == s1_context_second[12:3]) begin
                 forward_b_lanes[insert_context[update][2:0]] = 1'b1;
-                forward_b_bytes[8*insert_context[update][2:0] +: 8] = insert_byte[update];
+                for (int lane = 0; lane < 8; lane++) begin
+                    if (insert_context[update][2:0] == 3'(lane)) begin
+                        forward_b_bytes[8*lane +: 8] = insert_byte[update];
+                    end
+                end
             end
         end
     end

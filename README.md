@@ -45,9 +45,12 @@ Open, with the reason:
 - Timing. At placement the pair loop misses 10 ns by about 4.3 ns, the state bank's sweep bookkeeping
   by 6.6 ns and the paths from the state macros' outputs by about 2.2 ns (see `runs/place_95ffa3a.rst`,
   which lists the fixes for the next run). All need RTL changes.
-- Mutants. The RTL as Yosys reads it fails `test=workload` while the source passes, so no mutant is
-  judged. The cause lies in `grd_state_bank`. This also puts synthesis and gate simulation in doubt,
-  so it comes first. Listed in `signoff/pending`.
+- Mutants pass after the state bank's run-time byte-lane writes were replaced by constant
+  selects. Yosys writes such a write back as a part-select at a negative offset, which Verilator reads
+  at offset 0, so the written-back RTL had failed the workload run while the source passed. Five
+  mutants survive within the bars, among them `u_regs.start_pulse` without reset and `sweep_done[3]`
+  stuck at 1, and they want better
+  tests.
 - The macro wrappers' collision assertions are held off while the unit is in reset. In a simulation
   that starts every flop at 1, the synchronized reset itself reads inactive for the first two edges,
   so an assertion can still fire there.
