@@ -18,17 +18,26 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) design.json $(FLOW_CONSTRAINTS) flow/config.mk f
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
   flow/scan_replace.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
-FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl
+FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl
+FLOW_GRT_INPUTS = flow/route.mk
+FLOW_ROUTE_INPUTS = flow/route_fill.tcl
+FLOW_FINAL_INPUTS = flow/final.mk
 
-# Stage number by name, for clearing ORFS results, logs and reports
-FLOW_NUMBER_synth = 1
-FLOW_NUMBER_floorplan = 2
-FLOW_NUMBER_place = 3
-FLOW_NUMBER_cts = 4
-FLOW_LATER_synth = synth floorplan place cts
-FLOW_LATER_floorplan = floorplan place cts
-FLOW_LATER_place = place cts
-FLOW_LATER_cts = cts
+# File prefixes of each stage's ORFS results, logs and reports, and the stages from each one on
+FLOW_PREFIX_synth = 1_
+FLOW_PREFIX_floorplan = 2_
+FLOW_PREFIX_place = 3_
+FLOW_PREFIX_cts = 4_
+FLOW_PREFIX_grt = 5_1_ route.guide
+FLOW_PREFIX_route = 5_2_ 5_3_ 5_route
+FLOW_PREFIX_final = 6_ upwell_grd.
+FLOW_LATER_synth = synth floorplan place cts grt route final
+FLOW_LATER_floorplan = floorplan place cts grt route final
+FLOW_LATER_place = place cts grt route final
+FLOW_LATER_cts = cts grt route final
+FLOW_LATER_grt = grt route final
+FLOW_LATER_route = route final
+FLOW_LATER_final = final
 
 # A stage runs when the hash of its inputs' content and of the stage before it changes, and then
 # clears its own and every later stage's results first. File dates play no part, so a fresh checkout
@@ -45,8 +54,8 @@ flow-stage-$(1): $(if $(2),flow-stage-$(2))
 	  echo "flow: $(1) is up to date"; \
 	else \
 	  for stage in $(FLOW_LATER_$(1)); do rm -f $(FLOW_STAMPS)/$$$$stage.hash; done; \
-	  for number in $(foreach stage,$(FLOW_LATER_$(1)),$(FLOW_NUMBER_$(stage))); do \
-	    rm -f $(FLOW_RESULTS)/$$$${number}_* $(FLOW_LOGS)/$$$${number}_* $(FLOW_REPORTS)/$$$${number}_*; \
+	  for prefix in $(foreach stage,$(FLOW_LATER_$(1)),$(FLOW_PREFIX_$(stage))); do \
+	    rm -f $(FLOW_RESULTS)/$$$${prefix}* $(FLOW_LOGS)/$$$${prefix}* $(FLOW_REPORTS)/$$$${prefix}*; \
 	  done; \
 	  start=$$$$(date +%s); \
 	  $(ORFS) $(4); \
@@ -59,12 +68,18 @@ $(eval $(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yo
 $(eval $(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb))
 $(eval $(call flow_stage,place,floorplan,$(FLOW_PLACE_INPUTS),do-place,3_place.odb))
 $(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,4_cts.odb))
+$(eval $(call flow_stage,grt,cts,$(FLOW_GRT_INPUTS),do-grt,5_1_grt.odb))
+$(eval $(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
+$(eval $(call flow_stage,final,route,$(FLOW_FINAL_INPUTS),do-finish do-gds,6_final.gds))
 
 # Stages for use
-.PHONY: flow-synth flow-floorplan flow-cts
+.PHONY: flow-synth flow-floorplan flow-cts flow-grt flow-route flow-final
 flow-synth: flow-stage-synth
 flow-floorplan: flow-stage-floorplan
 flow-cts: flow-stage-cts
+flow-grt: flow-stage-grt
+flow-route: flow-stage-route
+flow-final: flow-stage-final
 
 # Placement, then the checks that CI holds it to: constraints in every SDC, macros, supplies, and the
 # floorplan and scan targets

@@ -1,0 +1,53 @@
+# Clock entry points
+#
+# clk_core comes down the gap between b0 and b1 and clk_reg down the gap between line0 and b0. Each
+# gets a root buffer at the south end of its gap, where the gap opens into the loop channel, so that
+# both trees start from the plan's entry points and not from wherever the port's wire first meets a
+# sink. The tree builder then sees the buffer's output as the clock net.
+
+set block [ord::get_db_block]
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc find_macro {master part} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "*$part*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 911 "[llength $found] instances of $master match *$part*, expected one"
+  }
+  return [lindex $found 0]
+}
+
+set state_macro RM_IHPSG13_2P_1024x32_c2_bm_bist
+set line_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+set b0 [[find_macro $state_macro b0] getBBox]
+set b1 [[find_macro $state_macro b1] getBBox]
+set line0 [[find_macro $line_macro line0] getBBox]
+
+# Root buffer 20 um below the gap's south end, clear of the rows cut around the macros
+proc insert_root {clock x y} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  set tree_net [odb::dbNet_create $block ${clock}_root]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set inst [odb::dbInst_create $block $::root_master ${clock}_root_buffer]
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm X] connect $tree_net
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$x - $width / 2}] $y
+  $inst setPlacementStatus PLACED
+  utl::info FLW 912 "Root buffer of $clock at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+}
+set ::root_master $root_master
+
+set below [ord::microns_to_dbu 20.0]
+insert_root clk_core [expr {([$b0 xMax] + [$b1 xMin]) / 2}] [expr {[$b0 yMin] - $below}]
+insert_root clk_reg [expr {([$line0 xMax] + [$b0 xMin]) / 2}] [expr {[$b0 yMin] - $below}]
+global_connect

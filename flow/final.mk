@@ -1,0 +1,3 @@
+# Metal fill, final reports and the GDS
+
+export USE_FILL = 1

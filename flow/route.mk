@@ -1,0 +1,11 @@
+# Global and detailed routing
+
+# Antenna repair after global routing and again after detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Filler goes in before detailed routing, where it routes clean, and holds no decap cells, so the fill
+# stage after routing has nothing left to place
+export FILL_CELLS =
+export UPWELL_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
