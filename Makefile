@@ -5,7 +5,7 @@ PYTHON ?= python3
 CONFIG := signoff/upwell_grd.toml
 THREADS ?= 6
 
-.PHONY: all model cases bench mutants ci signoff clean
+.PHONY: all model cases bench mutants ci clean
 
 all: bench
 
@@ -25,6 +25,41 @@ mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
 include flow/flow.mk
+
+# Own checks of netlists and layouts, for what the sign-off command doesn't measure
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FINAL_ODB)
+PINS_ODB ?= $(FINAL_ODB)
+.PHONY: reset-x scan-shift clock-report check-pins own-checks
+
+reset-x: flow-stage-synth
+	$(PYTHON) scripts/reset_x_check.py $(FLOW_RESULTS)/1_2_yosys.v
+
+scan-shift: flow-stage-final
+	$(PYTHON) scripts/scan_shift_check.py $(FINAL_ODB)
+
+clock-report: flow-stage-final
+	@CHECK_ODB=$(CLOCK_ODB) timeout 3000 openroad -no_splash -exit -threads 2 scripts/clock_tree_report.tcl \
+	  > $(FLOW_WORK_HOME)/clock_tree_report.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/clock_tree_report.log; exit 1; }
+	@tail -12 $(FLOW_WORK_HOME)/clock_tree_report.log
+
+check-pins: flow-stage-final
+	@CHECK_ODB=$(PINS_ODB) PIN_ORDER=$(FLOW_WORK_HOME)/east_pins.txt timeout 600 openroad -no_splash -exit -threads 2 \
+	  scripts/check_pins.tcl > $(FLOW_WORK_HOME)/check_pins.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/check_pins.log; exit 1; }
+	@tail -3 $(FLOW_WORK_HOME)/check_pins.log
+
+# Every own check runs even when one before it fails, and the target fails if any did
+own-checks:
+	@failed=0; for target in reset-x scan-shift clock-report check-pins; do \
+	  $(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; failed=1; }; \
+	done; exit $$failed
+
+# The block from a clean checkout to the GDS, the whole sign-off and the own checks. Sign-off's
+# figures go to runs/signoff.csv.
+.PHONY: signoff
+signoff: flow-stage-final
+	@status=0; signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 ci:
 	bash .ci/run

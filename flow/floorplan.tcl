@@ -175,14 +175,17 @@ set north_west [concat [bus_bits {scan_in[*]}] scan_en clk_reg rst_reg_n scan_mo
 set gap [expr {([edge $macro(line0) east] + [edge $macro(b0) west]) / 2}]
 pin_row $north_west north [expr {$gap - 1.44 * ([llength $north_west] - 1) / 2}] 1.44
 
-# Test bus from the south, into the feeder channel between fifo and line2 and the gap beside line2
-set test_bus [concat bist_en [bus_bits {bist_select[*]}] bist_port_b bist_write bist_read \
-  [bus_bits {bist_address[*]}] [bus_bits {bist_mask[*]}] [bus_bits {bist_data_in[*]}] \
-  [bus_bits {bist_data_out[*]}]]
+# Test bus from the south. Its inputs enter the feeder channel between fifo and line2, and the read
+# data leave from the gap east of line2, so that no bus is split around a macro.
+set test_in [concat bist_en [bus_bits {bist_select[*]}] bist_port_b bist_write bist_read \
+  [bus_bits {bist_address[*]}] [bus_bits {bist_mask[*]}] [bus_bits {bist_data_in[*]}]]
 set first [expr {[edge $macro(fifo) east] + 2.0}]
 set room [expr {int(([edge $macro(line2) west] - 2.0 - $first) / 0.96) + 1}]
-pin_row [lrange $test_bus 0 [expr {$room - 1}]] south $first 0.96
-pin_row [lrange $test_bus $room end] south [expr {[edge $macro(line2) east] + 2.0}] 0.96
+if {[llength $test_in] > $room} {
+  utl::error FLW 904 "[llength $test_in] test bus inputs for $room pin places between fifo and line2"
+}
+pin_row $test_in south $first 0.96
+pin_row [bus_bits {bist_data_out[*]}] south [expr {[edge $macro(line2) east] + 2.0}] 0.96
 
 # Input stream on the west edge beside the top of fifo, register port and interrupt above it,
 # toward the pocket between fifo and line1 where the register logic sits
