@@ -30,7 +30,7 @@ include flow/flow.mk
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 CLOCK_ODB ?= $(FINAL_ODB)
 PINS_ODB ?= $(FINAL_ODB)
-.PHONY: reset-x scan-shift clock-report check-pins own-checks
+.PHONY: reset-x scan-shift clock-report check-pins port-timing own-checks
 
 reset-x: flow-stage-synth
 	$(PYTHON) scripts/reset_x_check.py $(FLOW_RESULTS)/1_2_yosys.v
@@ -48,9 +48,15 @@ check-pins: flow-stage-final
 	  scripts/check_pins.tcl > $(FLOW_WORK_HOME)/check_pins.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/check_pins.log; exit 1; }
 	@tail -3 $(FLOW_WORK_HOME)/check_pins.log
 
+PORT_ODB ?= $(FINAL_ODB)
+port-timing: flow-stage-final
+	@CHECK_ODB=$(PORT_ODB) timeout 3000 openroad -no_splash -exit -threads 2 scripts/port_timing.tcl \
+	  > $(FLOW_WORK_HOME)/port_timing.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/port_timing.log; exit 1; }
+	@tail -16 $(FLOW_WORK_HOME)/port_timing.log
+
 # Every own check runs even when one before it fails, and the target fails if any did
 own-checks:
-	@failed=0; for target in reset-x scan-shift clock-report check-pins; do \
+	@failed=0; for target in reset-x scan-shift clock-report check-pins port-timing; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; failed=1; }; \
 	done; exit $$failed
 

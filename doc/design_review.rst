@@ -96,7 +96,7 @@ netlist. Bench runs are named by their plusargs
    * - R11
      - The rotated FIFO's Metal4 stripes run parallel to the Metal5 straps, so no strap reaches them.
      - medium
-     - Macro grids with TopMetal1 straps crossing the stripes of ``fifo`` and ``line2``.
+     - A macro grid with TopMetal1 straps crossing the stripes of ``fifo``, the one rotated macro.
      - Grid and macros checks of the first sign-off run
      - open
    * - R12
@@ -132,9 +132,11 @@ netlist. Bench runs are named by their plusargs
      - Port budgets count from our own tree, while the neighbours are timed against 2.7 ns trees. A
        1.7 ns tree hides 1 ns at the input and a hold miss at the output.
      - high
-     - Port registers to be balanced near the neighbours' tree depth, and ports checked against a
-       fixed-latency outside clock at each corner by the project's own script.
-     - Not built yet: clock tree stage
+     - After the tree, the flow's constraints add the difference to the neighbours' depth to the
+       input budgets and the output hold bounds, clk_reg's tree is deepened toward clk_core's, and
+       ``scripts/port_timing.tcl`` checks every port against fixed-latency outside clocks at each
+       corner.
+     - ``make port-timing`` on the routed database
      - open
    * - S4
      - With toggles, a reset of one domain alone after an odd number of starts makes a false start or

@@ -354,13 +354,18 @@ none ending on a synchronizer's first stage. Clock gates take ``scan_en`` on the
 Port timing against the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off budgets count from the block's own mean clock arrival, but the DMA and the formatter are
-timed against clock trees 2.7 ns deep. A shallower tree in the block would hide the difference. With a
-mean of 1.7 ns, an input budgeted at 5.0 ns really arrives 1.0 ns later than the check assumes, and an
-output can change before the formatter's register has captured the previous beat. The clock tree
-therefore balances the port registers of each clock to an insertion delay close to 2.7 ns at the slow
-corner, in both outlines. A script of the project times every port once more against an outside clock
-whose latency is fixed at the neighbours' tree depth, scaled for each corner, for setup and hold.
+The sign-off budgets count from the block's own mean clock arrival, but the DMA, the formatter and the
+register port's master are timed against clock trees 2.7 ns deep. A shallower tree in the block would
+hide the difference. With a mean of 2.0 ns, an input budgeted at 5.0 ns really arrives 0.7 ns later
+than the check assumes, and an output can change before the formatter's register has captured the
+previous beat. Once the tree is built, the flow's constraints therefore add the difference between
+2.7 ns and the block's mean arrival at the slow corner to every input budget and take it off every
+output's hold bound, so that timing repair delays the outputs and meets the inputs as the neighbours
+see them. clk_reg drives only 80 registers, so its tree gets five extra buffers after its root to come
+close to clk_core's depth, which leaves less hold to repair at the register port. A script of the
+project (``scripts/port_timing.tcl``) times every port once more against an outside clock whose
+latency is fixed at the neighbours' tree depth, scaled at the fast corner by the block's own ratio of
+fast to slow mean arrival, for setup and hold.
 
 Memories
 --------
@@ -408,28 +413,28 @@ two rows larger on every side (2,245.44 um by 1,406.16 um).
      - Pins face
    * - ``b0``, ``b1``
      - R0
-     - 500, 1225
+     - 690, 1415
      - top edge on the core's top
      - south, into the loop channel
    * - ``a0``, ``a1``
      - MX
-     - 500, 1225
+     - 690, 1415
      - 0
      - north, into the loop channel
    * - ``fifo``
      - R90
      - 45
      - 0
-     - east
+     - east, into the feeder pocket
    * - ``line2``
-     - R270
-     - 270
+     - MX
+     - 237
      - 0
-     - west, toward ``fifo``
+     - north, into the feeder pocket
    * - ``line1``
      - MX
      - 44
-     - 763
+     - 823
      - north
    * - ``line0``
      - R0
@@ -439,22 +444,32 @@ two rows larger on every side (2,245.44 um by 1,406.16 um).
 
 The loop channel between copies A and B is 620 um tall. It holds the bank output registers and the MQ
 core at its centre, the write buffers around them, the context former at its west end and the packer at
-its east end. The feeder sits between ``fifo`` and ``line2``, the row store between ``line0`` and
-``line1``, and the register port and test bus above ``line2``. Rows stop 20 um short of each macro's
-sides and 10 um short of its top and bottom, which leaves the 39 um gaps between macros as routing
-channels. A 44 um strip along the west edge has no rows and carries the west pins.
+its east end. The state macros sit as far east as the strip below allows, 690 um from the core's west
+edge, so that the west part of the core is one open pocket of about 500 um by 630 um above ``line2``
+and east of ``fifo``. Both macros there face it, and it holds the feeder, the register port, the test
+bus logic and the row store's write side. The row store's read side lies between ``line1`` and
+``line0``, and ``line1`` sits high enough that the input stream and register port pins fit on the west
+edge between the top of ``fifo`` and the bottom of ``line1``. Rows stop 20 um short of each macro's
+sides and 10 um short of its top and bottom. A 44 um strip along the west edge has no rows and carries
+the west pins. The test bus enters from the south one bus to a gap: controls, address and write data
+between ``fifo`` and ``line2``, the write mask between ``line2`` and ``a0``, and the read data between
+``a0`` and ``a1``.
+
+We first turned ``line2`` on its side beside ``fifo``, both facing a channel of 88 um. Global routing
+then found no horizontal capacity over the turned macro and overflowed around it, since ``line2``'s
+logic lay east of it and every one of its nets had to cross. The run records give the figures.
 
 The narrow outline removes a tenth of the free area at freeze from the east edge, 171,000 um2 over the
-core's 1,391 um height, which is a strip of about 123 um. The macros end at x = 1,910.5 um, 320 um west
-of the core's east edge, so none of them and no north or south pin lies in the strip.
+core's 1,391 um height, which is a strip of about 123 um. The macros end at x = 2,100.5 um, 6.7 um west
+of the strip, so none of them and no north or south pin lies in it.
 
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, placed so that
-a strap of each net crosses the 48 um of rows between ``fifo`` and ``line2`` and the east strip. The
-Metal1 rails join them through via stacks. Over the unrotated macros, Metal5 straps at a 40 um pitch
-cross their Metal4 supply pins and join TopMetal1. Metal5 stays off the standard cells, where it would
-run beside the rails with nothing to meet. In the rotated ``fifo`` and ``line2`` the Metal4 stripes run
-parallel to Metal5, so the core's TopMetal1 straps reach them directly through via stacks (design
-review R11). Signals stay on Metal1 to Metal5, and TopMetal2 belongs to the chip.
+a strap of each net crosses the east strip. The Metal1 rails join them through via stacks. Over the
+upright macros, Metal5 straps at a 40 um pitch cross their Metal4 supply pins and join TopMetal1.
+Metal5 stays off the standard cells, where it would run beside the rails with nothing to meet. In the
+rotated ``fifo`` the Metal4 stripes run parallel to Metal5, so the core's TopMetal1 straps reach them
+directly through via stacks (design review R11). Signals stay on Metal1 to Metal5, and TopMetal2
+belongs to the chip.
 
 Verification
 ------------
@@ -492,9 +507,37 @@ are:
    * - ``test=bist``
      - The test bus on every macro port
 
-Beyond the bench, the test plan holds the checks that come with the clock tree and routing stages:
-timing in both modes at both corners, insertion delay and skew for each clock, and the ports against
-the neighbours' fixed-latency clocks (second review, case S3). They are not written yet.
+Beyond the bench, the project's own checks cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Content
+   * - Four-state reset
+     - ``reset-x``
+     - Icarus simulation of the synthesized netlist from all flops unknown, in which no control output
+       is unknown after both resets
+   * - Scan shift
+     - ``scan-shift``
+     - A pattern through each of the eight chains of the routed netlist, checked at ``scan_out`` after
+       exactly the chain's length
+   * - Clock trees
+     - ``clock-report``
+     - Insertion delay (at most 2.7 ns) and skew (within 0.6 ns) of each clock at each corner, and the
+       offset between the two trees
+   * - Pins
+     - ``check-pins``
+     - Every pin on its edge, no north or south pin over the east strip, each bus in bit order at one
+       pitch, and the east pins' order and pitch written out for the narrow outline
+   * - Ports against the neighbours
+     - ``port-timing``
+     - Setup and hold of every port against outside clocks 2.7 ns deep (second review, case S3)
+   * - Floorplan and scan targets
+     - ``flow-place``
+     - Utilization, keep-outs, pin sides, macro orientation, routing layers and chains of the placed
+       design
 
 The sustained workload is a run of back-to-back 16,384-pixel bands: template 1 text with typical
 prediction, template 2 text, template 3 text, a busy halftone band with template 1 whose first row lies

@@ -1,3 +1,96 @@
+# SRAM clocks from the registers' tree
+#
+# Each macro gets a clock buffer of its own beside its clock pins, driven from the input of the leaf
+# buffer nearest to them, so that the macro is clocked at the level of the registers' leaves.
+set block [ord::get_db_block]
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+set macro_pins [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry macro pin net
+  dict lappend macro_pins $macro [list $pin $net]
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set count 0
+dict for {macro pins} $macro_pins {
+  set inst [$block findInst $macro]
+  set clock_net [lindex $pins 0 1]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $pins {
+    set box [[$inst findITerm [lindex $entry 0]] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+
+  # Nearest leaf buffer of the same clock's register tree
+  set best ""
+  set best_distance 0
+  foreach leaf $leaf_buffers {
+    if {![string match "*_${clock_net}_regs" [$leaf getName]]} {
+      continue
+    }
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 914 "No leaf buffer of $clock_net for $macro"
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$count]
+  set sram_net [odb::dbNet_create $block clknet_sram_$count]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $sram_net
+  foreach entry $pins {
+    [$inst findITerm [lindex $entry 0]] connect $sram_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+utl::info FLW 915 "$count SRAMs clocked from the registers' tree"
+
+# clk_reg's tree to the depth of clk_core's
+#
+# clk_reg drives 80 registers against about 3,400 on clk_core, so its tree came out 0.66 ns shallower
+# at the slow corner. Five buffers after its root buffer make up most of that, which keeps the paths
+# between the two clocks close to those of trees of one depth and leaves less to repair at the
+# register port.
+set root_net [$block findNet clk_reg_root]
+set loads [$root_net getITerms]
+set previous $root_net
+for {set stage 0} {$stage < 5} {incr stage} {
+  set delay [odb::dbInst_create $block $buffer_master clkbuf_reg_delay_$stage]
+  set next [odb::dbNet_create $block clknet_reg_delay_$stage]
+  $next setSigType CLOCK
+  [$delay findITerm A] connect $previous
+  [$delay findITerm X] connect $next
+  set root_box [[$block findInst clk_reg_root_buffer] getBBox]
+  $delay setLocation [$root_box xMin] [expr {[$root_box yMin] - ($stage + 1) * 3780}]
+  $delay setPlacementStatus PLACED
+  set previous $next
+}
+foreach iterm $loads {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $previous
+}
+global_connect
+detailed_placement
+
 # Port budgets count from the built tree's mean arrival, so the constraints are read again now.
 # SDC_FILE is gone by this stage, and UPWELL_FLOW_SDC names the same file.
 set ::clock_tree_built 1

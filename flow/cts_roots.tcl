@@ -51,3 +51,53 @@ set below [ord::microns_to_dbu 20.0]
 insert_root clk_core [expr {([$b0 xMax] + [$b1 xMin]) / 2}] [expr {[$b0 yMin] - $below}]
 insert_root clk_reg [expr {([$line0 xMax] + [$b0 xMin]) / 2}] [expr {[$b0 yMin] - $below}]
 global_connect
+
+# Clock gates beside their registers
+#
+# The placer puts each clock gate near its enable logic, which left the packer's gate 800 um from its
+# registers, with the gated branch of the tree spanning the distance. Each gate now moves to the
+# middle of its registers before the tree is built.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+detailed_placement
+
+# SRAM clock pins off the tree builder's nets
+#
+# The builder gives the macros a tree of their own and then balances it against the registers' tree
+# with chains of delay buffers, which put the state macros' clock 0.3 ns after the latest register
+# and over the insertion delay limit. The macros' clock pins are taken off here and joined to the
+# registers' tree after it is built, in flow/cts.tcl.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 913 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree builder's nets"

@@ -35,13 +35,13 @@ set fifo_macro RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # name, master, orientation, core x, core y, where "top" puts the upper edge on the core's top
 set plan [list \
-  [list b0 $state_macro R0 500 top] \
-  [list b1 $state_macro R0 1225 top] \
-  [list a0 $state_macro MX 500 0] \
-  [list a1 $state_macro MX 1225 0] \
+  [list b0 $state_macro R0 690 top] \
+  [list b1 $state_macro R0 1415 top] \
+  [list a0 $state_macro MX 690 0] \
+  [list a1 $state_macro MX 1415 0] \
   [list fifo $fifo_macro R90 45 0] \
-  [list line2 $line_macro R270 270 0] \
-  [list line1 $line_macro MX 44 763] \
+  [list line2 $line_macro MX 237 0] \
+  [list line1 $line_macro MX 44 823] \
   [list line0 $line_macro R0 44 top]]
 
 # Macros
@@ -117,11 +117,14 @@ foreach row [$block getRows] {
   }
 }
 
-# Pin channels between macros stay free of logic, so that their mouths don't crowd. The clocks,
-# resets and scan pins come down the two northern gaps and the test bus up the southern one.
-keep_out [edge $macro(line0) east] [edge $macro(b0) south] [edge $macro(b0) west] $core_height soft
+# Pin lanes stay free of logic, so that their mouths don't crowd. The core clock and reset come down
+# the 40 um gap between b0 and b1, and the register clock, its reset and the scan pins down a 40 um
+# lane in the middle of the wider gap between line0 and b0. The gap between a0 and a1 stays clear
+# too. The gap between line2 and a0 takes the line2 pins, the test bus and their logic, so it has no
+# keep-out.
+set lane [expr {([edge $macro(line0) east] + [edge $macro(b0) west]) / 2}]
+keep_out [expr {$lane - 20}] [edge $macro(b0) south] [expr {$lane + 20}] $core_height soft
 keep_out [edge $macro(b0) east] [edge $macro(b1) south] [edge $macro(b1) west] $core_height soft
-keep_out [edge $macro(line2) east] 0 [edge $macro(a0) west] [edge $macro(a0) north] soft
 keep_out [edge $macro(a0) east] 0 [edge $macro(a1) west] [edge $macro(a1) north] soft
 
 # East strip that the narrow outline removes, a tenth of the free standard-cell area over the core height
@@ -175,17 +178,20 @@ set north_west [concat [bus_bits {scan_in[*]}] scan_en clk_reg rst_reg_n scan_mo
 set gap [expr {([edge $macro(line0) east] + [edge $macro(b0) west]) / 2}]
 pin_row $north_west north [expr {$gap - 1.44 * ([llength $north_west] - 1) / 2}] 1.44
 
-# Test bus from the south. Its inputs enter the feeder channel between fifo and line2, and the read
-# data leave from the gap east of line2, so that no bus is split around a macro.
-set test_in [concat bist_en [bus_bits {bist_select[*]}] bist_port_b bist_write bist_read \
-  [bus_bits {bist_address[*]}] [bus_bits {bist_mask[*]}] [bus_bits {bist_data_in[*]}]]
-set first [expr {[edge $macro(fifo) east] + 2.0}]
-set room [expr {int(([edge $macro(line2) west] - 2.0 - $first) / 0.96) + 1}]
-if {[llength $test_in] > $room} {
-  utl::error FLW 904 "[llength $test_in] test bus inputs for $room pin places between fifo and line2"
+# Test bus from the south, one bus to a gap: the controls, address and write data between fifo and
+# line2, the write mask between line2 and a0, and the read data between a0 and a1, next to the
+# state bank that registers them
+proc gap_row {names west east} {
+  set start [expr {($west + $east) / 2 - 0.96 * ([llength $names] - 1) / 2}]
+  if {$start < $west + 2.0} {
+    utl::error FLW 904 "[llength $names] pins do not fit in the [expr {$east - $west}] um gap at $west um"
+  }
+  pin_row $names south $start 0.96
 }
-pin_row $test_in south $first 0.96
-pin_row [bus_bits {bist_data_out[*]}] south [expr {[edge $macro(line2) east] + 2.0}] 0.96
+gap_row [concat bist_en [bus_bits {bist_select[*]}] bist_port_b bist_write bist_read \
+  [bus_bits {bist_address[*]}] [bus_bits {bist_data_in[*]}]] [edge $macro(fifo) east] [edge $macro(line2) west]
+gap_row [bus_bits {bist_mask[*]}] [edge $macro(line2) east] [edge $macro(a0) west]
+gap_row [bus_bits {bist_data_out[*]}] [edge $macro(a0) east] [edge $macro(a1) west]
 
 # Input stream on the west edge beside the top of fifo, register port and interrupt above it,
 # toward the pocket between fifo and line1 where the register logic sits

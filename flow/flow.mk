@@ -19,7 +19,7 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/tracks.tcl flow/fastroute.tcl flo
   flow/scan_replace.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl
-FLOW_GRT_INPUTS = flow/route.mk
+FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl
 FLOW_ROUTE_INPUTS = flow/route_fill.tcl
 FLOW_FINAL_INPUTS = flow/final.mk
 
@@ -96,6 +96,10 @@ flow-place: flow-stage-place
 	@CHECK_ODB=$(FLOW_RESULTS)/3_place.odb timeout 600 openroad -no_splash -exit -threads 6 scripts/check_floorplan.tcl \
 	  > $(FLOW_WORK_HOME)/check_floorplan.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/check_floorplan.log; exit 1; }
 	@tail -30 $(FLOW_WORK_HOME)/check_floorplan.log
+	@CHECK_ODB=$(FLOW_RESULTS)/3_place.odb PIN_ORDER=$(FLOW_WORK_HOME)/east_pins_placed.txt timeout 600 \
+	  openroad -no_splash -exit -threads 2 scripts/check_pins.tcl > $(FLOW_WORK_HOME)/check_pins_placed.log 2>&1 \
+	  || { tail -40 $(FLOW_WORK_HOME)/check_pins_placed.log; exit 1; }
+	@tail -3 $(FLOW_WORK_HOME)/check_pins_placed.log
 
 # Slack, paths, cell count and a picture of the placed design
 .PHONY: flow-place-report

@@ -16,8 +16,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # Metal5 stays off the standard cells, since straps there would run beside the rails with nothing to
 # meet, and their short stretches between macros were left unconnected. The TopMetal1 offset puts a
-# strap of each net across the 48 um of rows between fifo and line2 and across the east strip, the
-# narrowest standard-cell areas.
+# strap of each net across the east strip.
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 53.1 -starts_with GROUND
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
@@ -37,7 +36,7 @@ add_pdn_stripe -grid upright_macros -layer Metal5 -width 2.0 -pitch 40.0 -offset
 add_pdn_connect -grid upright_macros -layers {Metal4 Metal5}
 add_pdn_connect -grid upright_macros -layers {Metal5 TopMetal1}
 
-# In the rotated fifo and line2 the Metal4 stripes lie across, parallel to Metal5, so the core's
+# In the rotated fifo the Metal4 stripes lie across, parallel to Metal5, so the core's
 # TopMetal1 straps cross them instead through Metal4 to TopMetal1 via stacks. TopMetal1 straps of
 # the macro grid's own would take the layer over the macro from the core grid and end up as islands.
 define_pdn_grid -name turned_macros -macro -cells $macro_masters -orient {R90 R270 MXR90 MYR90} \

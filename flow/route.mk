@@ -1,5 +1,8 @@
 # Global and detailed routing
 
+# Layer adjustments, set only for the router
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
 # Antenna repair after global routing and again after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

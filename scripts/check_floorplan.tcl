@@ -33,13 +33,13 @@ if {$aspect < 1.5 || $aspect > 1.7} {
 # Macros against the first floorplan, by orientation and core position of the lower-left corner,
 # where "top" means the upper edge on the core's top
 set plan {
-  b0 RM_IHPSG13_2P_1024x32_c2_bm_bist R0 500 top
-  b1 RM_IHPSG13_2P_1024x32_c2_bm_bist R0 1225 top
-  a0 RM_IHPSG13_2P_1024x32_c2_bm_bist MX 500 0
-  a1 RM_IHPSG13_2P_1024x32_c2_bm_bist MX 1225 0
+  b0 RM_IHPSG13_2P_1024x32_c2_bm_bist R0 690 top
+  b1 RM_IHPSG13_2P_1024x32_c2_bm_bist R0 1415 top
+  a0 RM_IHPSG13_2P_1024x32_c2_bm_bist MX 690 0
+  a1 RM_IHPSG13_2P_1024x32_c2_bm_bist MX 1415 0
   fifo RM_IHPSG13_2P_256x32_c2_bm_bist R90 45 0
-  line2 RM_IHPSG13_1P_512x32_c2_bm_bist R270 270 0
-  line1 RM_IHPSG13_1P_512x32_c2_bm_bist MX 44 763
+  line2 RM_IHPSG13_1P_512x32_c2_bm_bist MX 237 0
+  line1 RM_IHPSG13_1P_512x32_c2_bm_bist MX 44 823
   line0 RM_IHPSG13_1P_512x32_c2_bm_bist R0 44 top
 }
 set macro_area 0.0
@@ -140,8 +140,8 @@ if {$crowded > 10} {
   fail "$crowded cells in keep-outs in all"
 }
 
-# Placement blockages over the west strip and the four channels between macros standing side by side
-set expected_blockages 5
+# Placement blockages over the west strip and the three pin lanes between macros
+set expected_blockages 4
 if {[llength [$block getBlockages]] < $expected_blockages} {
   fail "[llength [$block getBlockages]] placement blockages, expected $expected_blockages"
 }

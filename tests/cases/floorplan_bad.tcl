@@ -1,5 +1,5 @@
 # Floorplan faults for scripts/check_floorplan.tcl: reads CHECK_ODB and writes BAD_ODB with line2
-# turned upright, clk_core moved over the east strip and a cell dropped into the west pin strip
+# flipped to R0, clk_core moved over the east strip and a cell dropped into the west pin strip
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
