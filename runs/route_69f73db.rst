@@ -65,3 +65,51 @@ route's wirelength from 6.09 m to 5.21 m.
      - +20%
      - 5.12 m
      - 2,998
+   * - ``line2`` upright facing one open pocket, state macros 190 um east, test bus one bus to a gap
+       (commit 3aef367)
+     - +21%
+     - 5.17 m
+     - 210
+
+The last floorplan is the one committed in 3aef367 and described in the specification. Its remaining
+overflow lies over ``line1``, where the pocket below and the row store above it meet, and the router's
+full 30 iterations are left to clear it in the next run.
+
+Clock tree on the new floorplan
+-------------------------------
+
+On the new placement the tree builder again gave the SRAMs a tree of their own and balanced it against
+the registers' tree with a chain of sixteen delay buffers, so ``a0``'s clock pins came 2.85 ns after
+the edge, over the 2.7 ns cap. Taking the SRAM clock pins off before the tree and giving each macro a
+buffer from the nearest register leaf removed the chain. Moving each clock gate to its registers
+first shortened the gated branches, which had spanned up to 800 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, placement parasitics
+     - SRAM tree balanced by the builder
+     - SRAMs on the register tree, clk_reg deepened
+   * - clk_core insertion delay (min, mean, max)
+     - 2.354, 2.535, 2.849 ns
+     - 1.875, 2.011, 2.200 ns
+   * - clk_core skew
+     - 0.495 ns
+     - 0.325 ns
+   * - clk_reg insertion delay (mean)
+     - 1.294 ns
+     - 1.829 ns
+   * - clk_reg mean minus clk_core mean
+     - -1.241 ns
+     - -0.182 ns
+   * - Worst setup slack after bounded repair
+     - not recorded
+     - -1.309 ns
+   * - ``make clock-report``
+     - FAIL (insertion delay)
+     - PASS
+
+``make port-timing`` on the second tree still failed on the setup of two inputs after the bounded
+repair (``m_axis_tready`` -0.537 ns, ``bist_select[1]`` -0.909 ns at the slow corner), while every
+port met hold at both corners.
+
