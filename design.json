@@ -63,7 +63,9 @@
       "+test=resets",
       "+test=events",
       "+test=stalls",
-      "+test=bist"
+      "+test=bist",
+      "+test=adaptive",
+      "+test=banks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -126,7 +126,8 @@ What a reset does:
      - Unaffected. A running band runs to its end with the settings it copied at its start.
      - Every register returns to its reset value and ``irq`` falls. The AXI4-Lite port accepts nothing
        while the domain is in reset. A band that ends while the register domain is in reset raises no
-       ``DONE``.
+       ``DONE``. A start accepted on the edge on which the register domain enters reset is lost, and
+       the band does not begin until the next start.
    * - both
      - As for ``rst_core_n`` alone.
      - As for ``rst_reg_n`` alone.

@@ -488,13 +488,14 @@ are:
      - The sustained workload, which prints ``FIGURE row_cycles``
    * - ``test=widths``
      - Each template at widths 1 to 3, 5 to 9, 31 to 33 and 16,384, with the adaptive pixel at each end
-       of its range (design review R3)
+       of its range (design review R3), then widths 4,097 to 16,383 that end inside a word
    * - ``test=markers``
      - 0xFF followed by every byte 0x00 to 0x8F and by markers, in mid-band and at band end (R1)
    * - ``test=carry``
      - Carries into code bits already taken, ``12 FF 85`` and ``FF 7F FF 80`` (S5)
    * - ``test=bands``
-     - Back-to-back bands of 4k+1 to 4k+3 bytes, streams shorter and longer than their rows need (R4)
+     - Back-to-back bands of 4k+1 to 4k+3 bytes, streams shorter and longer than their rows need (R4),
+       and a band whose rows end 2,001 bytes before its TLAST
    * - ``test=tags``
      - A long band, a short one and a third with the first one's tag value (S2)
    * - ``test=resets``
@@ -506,6 +507,11 @@ are:
      - Long output backpressure and input starvation
    * - ``test=bist``
      - The test bus on every macro port
+   * - ``test=adaptive``
+     - Every legal adaptive pixel place of each template, on small bands
+   * - ``test=banks``
+     - Write buffers filled toward one macro of copy A, and a sweep still running when the next band
+       starts with the tag of the band before
 
 Beyond the bench, the project's own checks cover what the sign-off command does not measure.
 

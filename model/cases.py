@@ -275,6 +275,80 @@ def workload_case():
     return bands
 
 
+# Every adaptive pixel place of each template, on small bands
+def adaptive_case():
+    rng = random.Random(808)
+    places = [(atx, aty) for aty in (-2, -1) for atx in range(-16, 16)] + [(atx, 0) for atx in range(-16, -3)]
+    bands = []
+    for template in (1, 2, 3):
+        for number, adaptive in enumerate(places):
+            rows = narrow_rows(rng, 40, 3)
+            bands.append(coded_band(template, number % 2, adaptive, rows, "noise"))
+    return bands
+
+
+# Widths above 4,096 pixels that end inside a word, odd and even
+def wide_case():
+    rng = random.Random(909)
+    bands = []
+    for template, width in ((1, 16383), (2, 4097), (3, 8194), (1, 6145), (2, 12321), (3, 16383)):
+        tone = bitmaps.halftone(rng, width, 2, texture=0.2)
+        grain = bitmaps.noise(rng, width, 2, 0.3)
+        rows = bitmaps.side_by_side(tone, grain, width - 40)
+        bands.append(coded_band(template, template % 2, NOMINAL[template], rows, "halftone, noise at the row end"))
+    return bands
+
+
+# Even pixels set and odd ones random, so that in template 1 every second
+# decision of a pair updates b1 in its upper words
+def striped_rows(rng, width, height):
+    rows = bitmaps.noise(rng, width, height, 0.5)
+    for row in rows:
+        row[0::2] = [1] * len(row[0::2])
+    return rows
+
+
+# Noise in every second row, over rows of one value, so that both copy A
+# updates of most pairs go to one macro (a0 under blank rows, a1 under set ones)
+def spaced_rows(rng, width, height, between):
+    rows = bitmaps.noise(rng, width, height, 0.5)
+    for y in range(1, height, 2):
+        rows[y] = [between] * width
+    return rows
+
+
+# A short band whose updates keep b1's port A busy, so that b1 ends its sweep
+# last, between two bands that use b1's upper words under one tag value. Then
+# bands that fill the write buffers of a0 and a1.
+def banks_case():
+    rng = random.Random(1010)
+    trained = striped_rows(rng, 1024, 8)
+    short = [bitmaps.noise(rng, 1800, 1, 0.5)[0]] + striped_rows(rng, 1800, 1)
+    again = striped_rows(rng, 1024, 8)
+    return [
+        coded_band(1, 0, NOMINAL[1], trained, "trains b1's upper words"),
+        coded_band(1, 0, NOMINAL[1], short, "b1 busy through the sweep"),
+        coded_band(1, 0, NOMINAL[1], again, "same tag value as the first"),
+        coded_band(1, 0, NOMINAL[1], spaced_rows(rng, 1024, 24, 0), "noise over blank rows"),
+        coded_band(1, 0, NOMINAL[1], spaced_rows(rng, 1024, 24, 1), "noise over set rows"),
+    ]
+
+
+# More bytes after the end marker than the FIFO holds, so the band ends before
+# its TLAST has arrived
+def tails_case():
+    rng = random.Random(1212)
+    tone = bitmaps.halftone(rng, 150, 6, 0.3)
+    settings = generic.Band(2, 0, NOMINAL[2], 150, 6, tone)
+    data, _ = generic.encode_band(settings)
+    extra = bytes(rng.randrange(0x100) for _ in range(2001))
+    settings.rows = None
+    return [
+        checked_band(settings, data + extra, "2001 bytes after the end marker"),
+        band_with_length(rng, 1, 100, 6, 3, "text"),
+    ]
+
+
 CASES = {
     "small": small_case,
     "widths": widths_case,
@@ -283,6 +357,10 @@ CASES = {
     "bands": bands_case,
     "tags": tags_case,
     "workload": workload_case,
+    "adaptive": adaptive_case,
+    "wide": wide_case,
+    "banks": banks_case,
+    "tails": tails_case,
 }
 
 

@@ -295,14 +295,18 @@ module upwell_grd_tb;
     return 0;
   endfunction
 
+  // Each case file is read in behind the ones before it
   task automatic load_case(input string path);
     int handle;
     string line;
     int lines;
+    int base;
+    int count;
     int position;
     int width;
     int height;
     int bytes;
+    int band;
 
     handle = $fopen(path, "r");
     if (handle == 0) begin
@@ -315,26 +319,28 @@ module upwell_grd_tb;
       end
     end
     $fclose(handle);
-    if (lines < 2 || lines > CASE_DEPTH / 2) begin
+    base = case_end;
+    if (lines < 2 || base + lines > CASE_DEPTH / 2) begin
       fail($sformatf("case file %s holds %0d words", path, lines));
     end
-    $readmemh(path, case_words, 0, lines - 1);
+    $readmemh(path, case_words, base, base + lines - 1);
 
-    band_count = case_words[0];
-    if (band_count < 1 || band_count > BAND_LIMIT / 2) begin
-      fail($sformatf("case file %s gives %0d bands", path, band_count));
+    count = case_words[base];
+    if (count < 1 || band_count + count > BAND_LIMIT / 2) begin
+      fail($sformatf("case file %s gives %0d bands", path, count));
     end
-    position = 1;
-    for (int band = 0; band < band_count; band++) begin
-      if (position + 4 > lines) begin
-        fail($sformatf("case file %s ends inside band %0d", path, band));
+    position = base + 1;
+    for (int number = 0; number < count; number++) begin
+      band = band_count + number;
+      if (position + 4 > base + lines) begin
+        fail($sformatf("case file %s ends inside band %0d", path, number));
       end
       width = case_words[position + 1];
       height = case_words[position + 2];
       bytes = case_words[position + 3];
       if (case_words[position][1:0] == 0 || width < 1 || width > FULL_WIDTH || height < 1 || height > 65535
           || bytes < 1) begin
-        fail($sformatf("case file %s band %0d has settings %08x %0d %0d %0d", path, band, case_words[position],
+        fail($sformatf("case file %s band %0d has settings %08x %0d %0d %0d", path, number, case_words[position],
                        width, height, bytes));
       end
       band_config[band] = case_words[position];
@@ -345,16 +351,17 @@ module upwell_grd_tb;
       band_rows_at[band] = band_data_at[band] + input_beats(band);
       band_flags_at[band] = band_rows_at[band] + height * words_per_row(width);
       position = band_flags_at[band] + height;
-      if (position > lines) begin
-        fail($sformatf("case file %s ends inside band %0d", path, band));
+      if (position > base + lines) begin
+        fail($sformatf("case file %s ends inside band %0d", path, number));
       end
     end
-    if (position != lines) begin
-      fail($sformatf("case file %s has %0d words after its last band", path, lines - position));
+    if (position != base + lines) begin
+      fail($sformatf("case file %s has %0d words after its last band", path, base + lines - position));
     end
-    case_end = lines;
+    band_count += count;
+    case_end = base + lines;
     case_bands = band_count;
-    $display("case %s: %0d bands, %0d words", path, band_count, lines);
+    $display("case %s: %0d bands, %0d words", path, count, lines);
   endtask
 
   // Bands whose output is only counted, for settings at the edges of their ranges
@@ -1356,6 +1363,86 @@ module upwell_grd_tb;
     run_band(band);
   endtask
 
+  // The start pulse resets with its domain, so a start written on the edge that the register
+  // domain enters reset never reaches the core, and the band's input waits for the next start.
+  task automatic start_into_register_reset(input int band, input int phase);
+    longint entry;
+    int serial;
+    logic [31:0] status;
+    begin_step($sformatf("start on the edge that the register domain enters reset, fall after an %s core edge",
+                         pick(phase[0], "odd", "even")));
+    source_queue.push_back(band);
+    program_band(band);
+    wait_source_idle();
+    align_phase(phase);
+    register_reset_fall();
+    entry = register_edge_after(register_fall, 2);
+    wait_edge(entry - 2, "start into a register reset");
+    s_axil_awaddr = ADDRESS_CONTROL;
+    s_axil_wdata = 1;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    do begin
+      @(posedge clk_core);
+    end while (core_edge < entry);
+    if (!s_axil_awready) begin
+      fail("start not accepted on the edge that the register domain enters reset");
+    end
+    @(negedge clk_core);
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    wait_edge(register_fall + 2 * REGISTER_RESET_LENGTH, "start into a register reset");
+    register_reset_rise();
+    access_after_register_reset(1);
+    repeat (200) @(negedge clk_core);
+    read_register(ADDRESS_STATUS, status);
+    if (status !== 0) begin
+      fail($sformatf("STATUS %08x after a start lost to a register reset", status));
+    end
+    expect_register(ADDRESS_INTERRUPT, 0, "interrupt after a start lost to a register reset");
+    program_band(band);
+    start_band(band, serial);
+    finish_band(band, serial);
+  endtask
+
+  // In scan mode the reset inputs reach both domains at once, without the two synchronizer edges
+  task automatic resets_in_scan_mode(input int band);
+    begin_step("both resets in scan mode");
+    checks_on = 0;
+    scan_mode = 1;
+    @(negedge clk_core);
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    core_fall = core_edge;
+    register_fall = core_edge;
+    #1;
+    if (s_axis_tready !== 1'b0 || s_axil_arready !== 1'b0) begin
+      fail("ports still ready after the resets fell in scan mode");
+    end
+    repeat (2 * REGISTER_RESET_LENGTH) @(negedge clk_core);
+    rst_core_n = 1;
+    rst_reg_n = 1;
+    core_rise = core_edge;
+    register_rise = core_edge;
+    #1;
+    if (s_axil_arready !== 1'b1) begin
+      fail("register port not ready as the register reset rose in scan mode");
+    end
+    @(negedge clk_core);
+    if (s_axis_tready !== 1'b1) begin
+      fail("s_axis_tready low on the first core edge after the core reset rose in scan mode");
+    end
+    scan_mode = 0;
+    repeat (4) @(negedge clk_core);
+    checks_on = 1;
+    wait_clear();
+    expect_reset_values("registers after both resets in scan mode");
+    write_register(ADDRESS_ENABLE, ALL_INTERRUPTS);
+    source_queue.push_back(band);
+    run_band(band);
+  endtask
+
   task automatic run_resets();
     traffic_band = 0;
     for (int band = 1; band < band_count; band++) begin
@@ -1379,6 +1466,9 @@ module upwell_grd_tb;
     register_reset_over_done(traffic_band);
     both_resets_in_band(traffic_band, 0);
     both_resets_in_band(traffic_band, 1);
+    start_into_register_reset(traffic_band, 0);
+    start_into_register_reset(traffic_band, 1);
+    resets_in_scan_mode(traffic_band);
     begin_step("bands after the resets");
     for (int band = 0; band < band_count; band++) begin
       source_queue.push_back(band);
@@ -2078,6 +2168,8 @@ module upwell_grd_tb;
 
     failed = 0;
     checks_on = 0;
+    case_end = 0;
+    band_count = 0;
     checked_bands = 0;
     start_count = 0;
     progress_edge = 0;
@@ -2130,14 +2222,23 @@ module upwell_grd_tb;
     register_random = next_random(seed ^ 32'h0F1E2D3C);
 
     case (test_name)
-      "workload", "widths", "markers", "carry", "bands", "tags": case_name = test_name;
+      "workload", "widths", "markers", "carry", "bands", "tags", "adaptive", "banks": case_name = test_name;
       "resets", "events", "stalls", "bist": case_name = "small";
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (!$value$plusargs("case=%s", case_path)) begin
-      case_path = {"tests/cases/", case_name, ".mem"};
+    if ($value$plusargs("case=%s", case_path)) begin
+      load_case(case_path);
+    end else begin
+      load_case({"tests/cases/", case_name, ".mem"});
+
+      // Widths above 4,096 and streams longer than the FIFO
+      if (test_name == "widths") begin
+        load_case("tests/cases/wide.mem");
+      end
+      if (test_name == "bands") begin
+        load_case("tests/cases/tails.mem");
+      end
     end
-    load_case(case_path);
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
 
     @(negedge clk_core);
