@@ -128,18 +128,22 @@ Pair n holds pixels 2n and 2n+1 of a row. Three cycles carry it.
      - Work for pair n
    * - k-1
      - The context former forms the copy A and copy B word addresses from the pixel windows. Pixels of
-       pair n-2 are decided at the end of this cycle, so it forms the addresses for each of their values
-       and selects late. The pixels of pair n-1 are still open, and the words hold a state for each of
-       their values.
+       pair n-2 are decided at the end of this cycle, so it hands over the address parts and masks for
+       their places, and the state bank puts in their values one gate before the macros' address pins.
+       The pixels of pair n-1 are still open, and the words hold a state for each of their values.
    * - k
      - The macros are read (7.3 to 7.7 ns from the clock at the slow corner), and the data travel to the
-       bank output registers beside the MQ core. The word addresses of pair n are compared with those of
-       the updates of pairs n-1 and n-2 and with the write buffer, and the match flags and forwarded
-       bytes are registered.
+       bank output registers beside the MQ core. Each byte comes from its macro or from the forwarded
+       bytes through one select. The word addresses of pair n are compared with those of the updates of
+       pairs n-1 and n-2 and with the write buffer, and the match flags and forwarded bytes are
+       registered. The MQ core works out the selects for the next pair's first state and its second
+       pixel's candidates at the end of this cycle.
    * - k+1
-     - The forwarding select and the late select choose the candidate states. The first decision, then
-       the second, are made, and the decided pixels go to every candidate select and to the addresses of
-       pair n+2.
+     - The registered selects choose the candidate states, the tag check makes stale bytes read as zero,
+       and the probability table is read once for the chosen state. The first decision is made, and the
+       second is worked out for each outcome of the first and each value of the first pixel (five cases)
+       and chosen last. The decided pixels go to every candidate select and to the addresses of pair
+       n+2.
 
 Pair n's first pixel (x = 2n) has two open pixels in its context, x-1 and x-2, which are bits 0 and 1 in
 every template. Its second pixel (x = 2n+1) has three, x-1 (the first pixel of the pair), x-2 and x-3,
@@ -193,8 +197,9 @@ band. Three sources can be newer than the macro's data:
 * the first decision of the same pair, whose updated state is a candidate for the second decision when
   both contexts are equal.
 
-The second decision is speculated on the three outcomes of the first (MPS without renormalization, MPS
-with renormalization, LPS), and the first decision's result selects among them.
+The second decision is speculated on the outcomes of the first (MPS without renormalization, MPS with
+renormalization, LPS, for each value of the first pixel where it is open), and the first decision's
+result selects among them. Forwarded bytes carry the current tag.
 
 Write buffer
 ~~~~~~~~~~~~
@@ -208,7 +213,10 @@ Each of ``a0``, ``a1``, ``b0`` and ``b1`` has its own write buffer. An entry hol
 mask and the bytes. An update to a word already in the buffer joins its entry and overwrites its lane,
 so a word that is read in every cycle, as on the first row of a band over zero rows above, collects all
 of its updates in one entry. Each cycle a macro writes the oldest entry whose word its read port does not
-read on that edge. The loop stalls only when an update finds no free entry. The depth is 8 entries a
+read on that edge. An entry that the read on this edge may meet is held whether or not the loop
+advances, and so is an entry for the word of a pair in the first pipeline stage. The free room is kept
+in a register, sized for the inserts of the pair decided now and of the next one, where a second pixel
+counts in both copy B macros. The loop stalls only when that room runs out. The depth is 8 entries a
 macro, set from the reference model's count on the busy halftone band of the workload. During a stall the
 state reads are disabled and the pipeline holds, and the forwarded bytes of the pairs in flight are
 refreshed from the buffer so that no write drained during the stall is lost.
@@ -225,7 +233,8 @@ A tag value may only be reused once no byte carries it any more. While a band de
 1,024 addresses of each macro on port A in the cycles that the write buffer leaves free. It reads a word,
 and writes the current tag and a zero state into the lanes that are stale, with a byte mask so that the
 lanes of the current band are kept. A lane that the write buffer holds or writes between the sweep's read
-and its write is taken off the sweep's mask. The sweep also never writes a word on the edge that port B
+and its write is taken off the sweep's mask. The drained word and mask are registered and compared
+with the swept words a cycle later, and a drain and a sweep write never share an edge. The sweep also never writes a word on the edge that port B
 reads it. A start is taken only once the sweep of the band before has finished, so a short band keeps
 ``STATUS.BUSY`` high until then. After a core reset the macros hold unknown bytes, so the core first
 writes every word of every state macro with zero states of tag 0 (1,024 cycles) and then sets the

@@ -4,7 +4,8 @@
 // pair issued, and the decided pixels of row y from five pixels back. The
 // pixels of the pair before are open and left to the byte lanes of the state
 // words. The pixels of the pair two back are decided in the cycle the
-// contexts are formed, so they are put in last, from the MQ core.
+// contexts are formed, so we hand over their bit masks and the state bank
+// puts them in last, next to the macros.
 module grd_context
     import grd_pkg::*;
 (
@@ -33,13 +34,25 @@ module grd_context
     output logic        s0_valid,
     output logic        s0_typical,
     output logic        s0_second,
-    output logic [12:0] s0_context_first,
-    output logic [12:0] s0_context_second,
     output logic [12:0] s0_early_first,
     output logic [12:0] s0_early_second,
-    output logic [12:0] s0_late_first,
-    output logic [12:0] s0_late_second
+    output logic [12:0] s0_late_a_first,
+    output logic [12:0] s0_late_b_first,
+    output logic [12:0] s0_late_a_second,
+    output logic [12:0] s0_late_b_second
 );
+
+    // Local copy of the template, one cycle behind band_start and long
+    // before the first pair, so that the context mux has a near select
+    logic [1:0] template;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            template <= 2'd1;
+        end else begin
+            template <= band_template;
+        end
+    end
 
     // Row sizes
     logic [13:0] pair_count;
@@ -98,11 +111,13 @@ module grd_context
     end
 
     // Late pixels of the pair two back
+    logic late_started;
     logic late_first;
     logic late_second;
 
-    assign late_first = pair_index >= 13'd2 && pair_pixels[0];
-    assign late_second = pair_index >= 13'd2 && pair_pixels[1];
+    assign late_started = pair_index >= 13'd2;
+    assign late_first = late_started && pair_pixels[0];
+    assign late_second = late_started && pair_pixels[1];
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -176,23 +191,49 @@ module grd_context
     assign one = one_window[32:0];
     assign two = two_window[32:0];
 
-    // Adaptive pixel, from the windows or the decided pixels of row y
+    // Adaptive pixel settings, decoded into registers here. They change
+    // only at a start, and the decode would otherwise sit in front of the
+    // write buffer's read compare.
     logic signed [7:0] at_x;
     logic [5:0]        at_index_first;
     logic [5:0]        at_index_second;
     logic [3:0]        history_first;
     logic [3:0]        history_second;
-    logic              at_first;
-    logic              at_second;
-    logic              at_late_first_a;
-    logic              at_late_second_a;
-    logic              at_late_second_b;
+    logic              at_row_one;
+    logic              at_row_two;
+    logic              at_left_four;
+    logic              at_left_five;
 
     assign at_x = signed'(band_at_x);
-    assign at_index_first = 6'(at_x + 8'sd16);
-    assign at_index_second = 6'(at_x + 8'sd17);
-    assign history_first = 4'(-at_x - 8'sd5);
-    assign history_second = 4'(-at_x - 8'sd6);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            at_index_first <= 6'd0;
+            at_index_second <= 6'd0;
+            history_first <= 4'd0;
+            history_second <= 4'd0;
+            at_row_one <= 1'b0;
+            at_row_two <= 1'b0;
+            at_left_four <= 1'b0;
+            at_left_five <= 1'b0;
+        end else begin
+            at_index_first <= 6'(at_x + 8'sd16);
+            at_index_second <= 6'(at_x + 8'sd17);
+            history_first <= 4'(-at_x - 8'sd5);
+            history_second <= 4'(-at_x - 8'sd6);
+            at_row_one <= band_at_y == 8'hFF;
+            at_row_two <= band_at_y == 8'hFE;
+            at_left_four <= at_x == -8'sd4;
+            at_left_five <= at_x == -8'sd5;
+        end
+    end
+
+    // Adaptive pixel, from the windows or the decided pixels of row y
+    logic at_first;
+    logic at_second;
+    logic at_late_first_a;
+    logic at_late_second_a;
+    logic at_late_second_b;
 
     always_comb begin
         at_first = 1'b0;
@@ -200,28 +241,22 @@ module grd_context
         at_late_first_a = 1'b0;
         at_late_second_a = 1'b0;
         at_late_second_b = 1'b0;
-        case (band_at_y)
-            8'hFF: begin
-                at_first = one[at_index_first];
-                at_second = one[at_index_second];
-            end
-            8'hFE: begin
-                at_first = two[at_index_first];
-                at_second = two[at_index_second];
-            end
-            default: begin
-                if (at_x == -8'sd4) begin
-                    at_late_first_a = 1'b1;
-                    at_late_second_b = 1'b1;
-                end else if (at_x == -8'sd5) begin
-                    at_first = history[history_first];
-                    at_late_second_a = 1'b1;
-                end else begin
-                    at_first = history[history_first];
-                    at_second = history[history_second];
-                end
-            end
-        endcase
+        if (at_row_one) begin
+            at_first = one[at_index_first];
+            at_second = one[at_index_second];
+        end else if (at_row_two) begin
+            at_first = two[at_index_first];
+            at_second = two[at_index_second];
+        end else if (at_left_four) begin
+            at_late_first_a = 1'b1;
+            at_late_second_b = 1'b1;
+        end else if (at_left_five) begin
+            at_first = history[history_first];
+            at_late_second_a = 1'b1;
+        end else begin
+            at_first = history[history_first];
+            at_second = history[history_second];
+        end
     end
 
     // Contexts with the open and late pixels at 0; late_a marks pixel 2n-4, late_b pixel 2n-3
@@ -239,7 +274,7 @@ module grd_context
         late_b_first = 13'd0;
         late_a_second = 13'd0;
         late_b_second = 13'd0;
-        case (band_template)
+        case (template)
             2'd1: begin
                 early_first = {two[15], two[16], two[17], two[18], one[14], one[15], one[16], one[17], one[18], at_first, 3'b000};
                 early_second = {two[16], two[17], two[18], two[19], one[15], one[16], one[17], one[18], one[19], at_second, 3'b000};
@@ -273,18 +308,18 @@ module grd_context
         if (row_running) begin
             s0_early_first = early_first;
             s0_early_second = early_second;
-            s0_late_first = late_a_first | late_b_first;
-            s0_late_second = late_a_second | late_b_second;
-            s0_context_first = early_first | (late_first ? late_a_first : 13'd0) | (late_second ? late_b_first : 13'd0);
-            s0_context_second = early_second | (late_first ? late_a_second : 13'd0) | (late_second ? late_b_second : 13'd0);
+            s0_late_a_first = late_started ? late_a_first : 13'd0;
+            s0_late_b_first = late_started ? late_b_first : 13'd0;
+            s0_late_a_second = late_started ? late_a_second : 13'd0;
+            s0_late_b_second = late_started ? late_b_second : 13'd0;
             s0_second = {2'b00, pair_index, 1'b1} < {1'b0, band_width};
         end else begin
-            s0_early_first = typical_context(band_template);
+            s0_early_first = typical_context(template);
             s0_early_second = 13'd0;
-            s0_late_first = 13'd0;
-            s0_late_second = 13'd0;
-            s0_context_first = typical_context(band_template);
-            s0_context_second = 13'd0;
+            s0_late_a_first = 13'd0;
+            s0_late_b_first = 13'd0;
+            s0_late_a_second = 13'd0;
+            s0_late_b_second = 13'd0;
             s0_second = 1'b0;
         end
     end

@@ -2,11 +2,11 @@
 //
 // Every cycle the core decides both pixels of the pair in the bank output
 // registers. The first decision uses the state that the previous pair's
-// pixels select, and the second is worked out in parallel for each of the
-// first decision's three outcomes (MPS kept, MPS renormalized, LPS) and then
-// chosen by it. The code register is CHIGH with a window of code bits behind
-// it, and carries into a preceding 0xFF are added through incremented copies
-// of that code vector which are prepared at the start of the cycle.
+// pixels select, with the selects worked out at the end of the cycle before,
+// and the second is worked out for each outcome of the first and each value
+// of the first pixel, then chosen by the first decision. The code register is
+// CHIGH with a window of code bits behind it, and carries into a preceding
+// 0xFF are added through incremented copies of that code vector.
 module grd_mq_core
     import grd_pkg::*;
 (
@@ -38,6 +38,7 @@ module grd_mq_core
     input  logic        s2_second,
     input  logic [12:0] s2_context_first,
     input  logic [12:0] s2_context_second,
+    input  logic        bank_tag,
     input  logic [31:0] bank_a_word,
     input  logic [63:0] bank_b_word,
     output logic [31:0] forward_a_word,
@@ -126,21 +127,33 @@ module grd_mq_core
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
             if (forward_a_second && update_valid[1] && update_context_second[1:0] == 2'(lane)) begin
-                forward_a_word[8*lane +: 8] = {1'b0, update_state_second};
+                forward_a_word[8*lane +: 8] = {bank_tag, update_state_second};
             end else if (forward_a_first && update_valid[0] && update_context_first[1:0] == 2'(lane)) begin
-                forward_a_word[8*lane +: 8] = {1'b0, update_state_first};
+                forward_a_word[8*lane +: 8] = {bank_tag, update_state_first};
             end else begin
                 forward_a_word[8*lane +: 8] = bank_a_word[8*lane +: 8];
             end
         end
         for (int lane = 0; lane < 8; lane++) begin
             if (forward_b_second && update_valid[1] && update_context_second[2:0] == 3'(lane)) begin
-                forward_b_word[8*lane +: 8] = {1'b0, update_state_second};
+                forward_b_word[8*lane +: 8] = {bank_tag, update_state_second};
             end else if (forward_b_first && update_valid[0] && update_context_first[2:0] == 3'(lane)) begin
-                forward_b_word[8*lane +: 8] = {1'b0, update_state_first};
+                forward_b_word[8*lane +: 8] = {bank_tag, update_state_first};
             end else begin
                 forward_b_word[8*lane +: 8] = bank_b_word[8*lane +: 8];
             end
+        end
+    end
+
+    // Local template flag, one cycle behind band_start, so that the lane
+    // bits are placed without a wire from the band controller
+    logic template_two;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            template_two <= 1'b0;
+        end else begin
+            template_two <= band_template[1] && !band_template[0];
         end
     end
 
@@ -148,13 +161,12 @@ module grd_mq_core
     logic [12:0] context_first;
     logic [12:1] context_second_high;
     logic [1:0]  lane_first;
-    logic [2:1]  lane_second;
     logic        contexts_equal;
 
     // The typical prediction context arrives with its lane bits, a pair's are 0
     always_comb begin
         context_first = s2_context_first | {11'd0, lane_bits};
-        if (band_template == 2'd2) begin
+        if (template_two) begin
             context_second_high = s2_context_second[12:1] | {11'd0, lane_bits[0]};
         end else begin
             context_second_high = s2_context_second[12:1] | {10'd0, lane_bits};
@@ -162,44 +174,87 @@ module grd_mq_core
     end
 
     assign lane_first = lane_bits;
-    assign lane_second = context_second_high[2:1];
     assign contexts_equal = context_second_high == context_first[12:1];
 
-    // Table rows of the copy A lanes and of the last pair's updates, all looked up at once
-    qe_row_t     lane_row [4];
-    qe_row_t     update_row [2];
+    // First pixel's state: a forwarded update, a copy A lane of the bank
+    // output register, or index 0 for a byte of an earlier band. Every
+    // select comes from registers, and the tables are read once, after it.
     logic        take_update_second;
     logic        take_update_first;
     logic [3:0]  take_lane;
+    logic [3:0]  lane_current;
     logic [6:0]  state_first;
-    qe_row_t     row_first;
-    qe_entry_t   entry_first;
+    logic [5:0]  index_first;
+    logic        mps_first;
+
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-        assign lane_row[lane] = QE_TABLE[bank_a_word[8*lane +: 6]];
-        assign take_lane[lane] = !take_update_second && !take_update_first && lane_first == 2'(lane);
+        assign lane_current[lane] = bank_a_word[8*lane + 7] == bank_tag;
+        assign take_lane[lane] = !take_update_second && !take_update_first && lane_first == 2'(lane) && lane_current[lane];
     end
 
-    assign update_row[0] = QE_TABLE[update_state_first[5:0]];
-    assign update_row[1] = QE_TABLE[update_state_second[5:0]];
-    assign take_update_second = forward_a_second && update_valid[1] && update_context_second[1:0] == lane_first;
-    assign take_update_first = !take_update_second && forward_a_first && update_valid[0] && update_context_first[1:0] == lane_first;
+    always_comb begin
+        state_first = 7'd0;
+        if (take_update_second) begin
+            state_first = state_first | update_state_second;
+        end
+        if (take_update_first) begin
+            state_first = state_first | update_state_first;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            if (take_lane[lane]) begin
+                state_first = state_first | bank_a_word[8*lane +: 7];
+            end
+        end
+    end
 
-    // First decision's conditions for every source, chosen with the state
-    logic [5:0]  source_lps;
-    logic [5:0]  source_exchange;
-    logic [5:0]  source_keep;
-    logic [5:0]  source_double;
-    logic [5:0]  source_take;
-    qe_row_t     source_row [6];
+    assign index_first = state_first[5:0];
+    assign mps_first = state_first[6];
 
-    // Each flag is a compare of a register with a table constant, made for
-    // every index at once and picked by the source's index
+    // Table rows of the state, of its MPS successor and of its LPS successor
+    qe_row_t     row_first;
+    qe_row_t     row_first_mps;
+    qe_row_t     row_first_lps;
+    qe_entry_t   entry_first;
+
+    assign row_first = QE_TABLE[index_first];
+    assign row_first_mps = QE_AFTER_MPS[index_first];
+    assign row_first_lps = QE_AFTER_LPS[index_first];
+
+    // Qe and the LPS shift start the longest paths, so they are looked up
+    // for every source and selected after the lookup
+    logic       take_stale;
+    logic [5:0] source_index [7];
+    logic [6:0] source_take;
+
+    assign take_stale = !take_update_second && !take_update_first && !lane_current[lane_first];
+    assign source_index[0] = bank_a_word[5:0];
+    assign source_index[1] = bank_a_word[13:8];
+    assign source_index[2] = bank_a_word[21:16];
+    assign source_index[3] = bank_a_word[29:24];
+    assign source_index[4] = update_state_first[5:0];
+    assign source_index[5] = update_state_second[5:0];
+    assign source_index[6] = 6'd0;
+    assign source_take = {take_stale, take_update_second, take_update_first, take_lane};
+
+    always_comb begin
+        entry_first = row_first.entry;
+        entry_first.qe = 16'd0;
+        entry_first.shift = 4'd0;
+        for (int source = 0; source < 7; source++) begin
+            if (source_take[source]) begin
+                entry_first.qe = entry_first.qe | QE_TABLE[source_index[source]].entry.qe;
+                entry_first.shift = entry_first.shift | QE_TABLE[source_index[source]].entry.shift;
+            end
+        end
+    end
+
+    // First decision's conditions, each a compare of a register with a table
+    // constant, made for every index at once and picked by the index
     logic [63:0] index_lps;
     logic [63:0] index_exchange;
     logic [63:0] index_keep;
     logic [63:0] index_double;
-    logic [5:0]  source_index [6];
 
     for (genvar index = 0; index < 64; index++) begin : g_index
         assign index_lps[index] = code_high < QE_TABLE[index].entry.qe;
@@ -208,63 +263,33 @@ module grd_mq_core
         assign index_double[index] = {1'b0, interval} < QE_TABLE[index].double_bound;
     end
 
-    assign source_index[0] = bank_a_word[5:0];
-    assign source_index[1] = bank_a_word[13:8];
-    assign source_index[2] = bank_a_word[21:16];
-    assign source_index[3] = bank_a_word[29:24];
-    assign source_index[4] = update_state_first[5:0];
-    assign source_index[5] = update_state_second[5:0];
-
-    assign source_row[0] = lane_row[0];
-    assign source_row[1] = lane_row[1];
-    assign source_row[2] = lane_row[2];
-    assign source_row[3] = lane_row[3];
-    assign source_row[4] = update_row[0];
-    assign source_row[5] = update_row[1];
-    assign source_take = {take_update_second, take_update_first, take_lane};
-
-    for (genvar source = 0; source < 6; source++) begin : g_source
-        assign source_lps[source] = index_lps[source_index[source]];
-        assign source_exchange[source] = index_exchange[source_index[source]];
-        assign source_keep[source] = index_keep[source_index[source]];
-        assign source_double[source] = index_double[source_index[source]];
-    end
-
-    always_comb begin
-        row_first = '0;
-        state_first = 7'd0;
-        if (take_update_second) begin
-            row_first = row_first | update_row[1];
-            state_first = state_first | update_state_second;
-        end
-        if (take_update_first) begin
-            row_first = row_first | update_row[0];
-            state_first = state_first | update_state_first;
-        end
-        for (int lane = 0; lane < 4; lane++) begin
-            if (take_lane[lane]) begin
-                row_first = row_first | lane_row[lane];
-                state_first = state_first | bank_a_word[8*lane +: 7];
-            end
-        end
-    end
-
-    assign entry_first = row_first.entry;
-
-    // Candidates of the second pixel, one for each value of the first
+    // Candidates of the second pixel, one for each value of the first. The
+    // update selects and the lane come from registers, and a byte of an
+    // earlier band picks the row of index 0 after the lookup.
+    logic [1:0]  take_candidate_second;
+    logic [1:0]  take_candidate_first;
+    logic [2:1]  candidate_lane;
+    logic [7:0]  candidate_byte [2];
+    logic [6:0]  candidate_state [2];
+    logic [1:0]  candidate_current;
     logic [7:0]  candidate_second [2];
     qe_row_t     row_candidate [2];
-    qe_row_t     row_first_mps;
-    qe_row_t     row_first_lps;
-    logic        mps_first;
 
-    assign candidate_second[0] = forward_b_word[8*{lane_second, 1'b0} +: 8];
-    assign candidate_second[1] = forward_b_word[8*{lane_second, 1'b1} +: 8];
-    assign row_candidate[0] = QE_TABLE[candidate_second[0][5:0]];
-    assign row_candidate[1] = QE_TABLE[candidate_second[1][5:0]];
-    assign row_first_mps = QE_TABLE[entry_first.next_mps];
-    assign row_first_lps = QE_TABLE[entry_first.next_lps];
-    assign mps_first = state_first[6];
+    for (genvar value = 0; value < 2; value++) begin : g_candidate
+        assign candidate_byte[value] = bank_b_word[8*{candidate_lane, 1'(value)} +: 8];
+        always_comb begin
+            if (take_candidate_second[value]) begin
+                candidate_state[value] = update_state_second;
+            end else if (take_candidate_first[value]) begin
+                candidate_state[value] = update_state_first;
+            end else begin
+                candidate_state[value] = candidate_byte[value][6:0];
+            end
+        end
+        assign candidate_current[value] = take_candidate_second[value] || take_candidate_first[value] || candidate_byte[value][7] == bank_tag;
+        assign candidate_second[value] = candidate_current[value] ? {1'b0, candidate_state[value]} : 8'd0;
+        assign row_candidate[value] = candidate_current[value] ? QE_TABLE[candidate_state[value][5:0]] : QE_TABLE[0];
+    end
 
     // Code vector and its copies with the pending carries added. Carry marks
     // are at least 15 bits apart, so each half of the 30 reachable bits holds
@@ -292,10 +317,10 @@ module grd_mq_core
     logic [45:0] upper_vector [4];
 
     assign interval_less = interval - entry_first.qe;
-    assign lps_first = |(source_lps & source_take);
-    assign exchange_first = |(source_exchange & source_take);
-    assign keep_first = |(source_keep & source_take);
-    assign double_first = |(source_double & source_take);
+    assign lps_first = index_lps[index_first];
+    assign exchange_first = index_exchange[index_first];
+    assign keep_first = index_keep[index_first];
+    assign double_first = index_double[index_first];
     assign mps_shift_first = double_first ? 5'd2 : 5'd1;
 
     for (genvar variant = 0; variant < 4; variant++) begin : g_upper
@@ -308,12 +333,8 @@ module grd_mq_core
     logic [30:0] outcome_current [3];
     logic [30:0] outcome_next [3];
     logic [14:0] outcome_marks [3];
-    logic [47:0] outcome_window [3];
-    logic [47:0] outcome_mark_window [3];
-    logic [5:0]  outcome_fill [3];
     logic        outcome_pixel [3];
     logic [6:0]  outcome_state [3];
-    qe_row_t     outcome_row [3];
     logic        carry_mps_first;
     logic        carry_lps_first;
     logic [14:0] lps_span_first;
@@ -334,8 +355,19 @@ module grd_mq_core
     assign code_pending = near_mark ? code_vector[1] : code_vector[2];
     assign mps_current = (carry_mps_first ? upper_vector[1] : upper_vector[0]) << mps_shift_first;
     assign mps_next = (carry_mps_first ? upper_vector[3] : upper_pending) << mps_shift_first;
-    assign lps_current = (carry_lps_first ? code_vector[1] : code_vector[0]) << entry_first.shift;
-    assign lps_next = (carry_lps_first ? code_vector[3] : code_pending) << entry_first.shift;
+    // Both carry choices are shifted, so that the carry check runs beside
+    // the shifters instead of before them
+    logic [45:0] lps_plain;
+    logic [45:0] lps_carried;
+    logic [45:0] lps_pending;
+    logic [45:0] lps_both;
+
+    assign lps_plain = code_vector[0] << entry_first.shift;
+    assign lps_carried = code_vector[1] << entry_first.shift;
+    assign lps_pending = code_pending << entry_first.shift;
+    assign lps_both = code_vector[3] << entry_first.shift;
+    assign lps_current = carry_lps_first ? lps_carried : lps_plain;
+    assign lps_next = carry_lps_first ? lps_both : lps_pending;
     assign fill_base = window_fill + unit_bits;
 
     always_comb begin
@@ -345,28 +377,19 @@ module grd_mq_core
         outcome_current[0] = upper_vector[0][45:15];
         outcome_next[0] = upper_pending[45:15];
         outcome_marks[0] = marks[29:15];
-        outcome_window[0] = window_extended;
-        outcome_mark_window[0] = mark_extended;
-        outcome_fill[0] = fill_base;
         outcome_pixel[0] = mps_first;
         outcome_state[0] = state_first;
-        outcome_row[0] = row_first;
 
         outcome_interval[1] = interval_less << mps_shift_first;
         outcome_current[1] = mps_current[45:15];
         outcome_next[1] = mps_next[45:15];
         shifted_marks = marks << mps_shift_first;
         outcome_marks[1] = shifted_marks[29:15];
-        outcome_window[1] = window_extended << mps_shift_first;
-        outcome_mark_window[1] = mark_extended << mps_shift_first;
-        outcome_fill[1] = fill_base - {1'b0, mps_shift_first};
         outcome_pixel[1] = mps_first ^ exchange_first;
         if (exchange_first) begin
             outcome_state[1] = {mps_first ^ entry_first.switch_mps, entry_first.next_lps};
-            outcome_row[1] = row_first_lps;
         end else begin
             outcome_state[1] = {mps_first, entry_first.next_mps};
-            outcome_row[1] = row_first_mps;
         end
 
         outcome_interval[2] = entry_first.qe_normalized;
@@ -374,130 +397,225 @@ module grd_mq_core
         outcome_next[2] = lps_next[45:15];
         shifted_marks = marks << entry_first.shift;
         outcome_marks[2] = shifted_marks[29:15];
-        outcome_window[2] = window_extended << entry_first.shift;
-        outcome_mark_window[2] = mark_extended << entry_first.shift;
-        outcome_fill[2] = fill_base - {2'b00, entry_first.shift};
         outcome_pixel[2] = mps_first ^ !exchange_first;
         if (exchange_first) begin
             outcome_state[2] = {mps_first, entry_first.next_mps};
-            outcome_row[2] = row_first_mps;
         end else begin
             outcome_state[2] = {mps_first ^ entry_first.switch_mps, entry_first.next_lps};
-            outcome_row[2] = row_first_lps;
         end
     end
 
-    // Bounds of the second decision against A after the first, as one sum each
+    // Sign of a - b - c. The three operands are first reduced to two with
+    // full adders, so that the sign comes out of a single subtraction and
+    // no partial difference is shared with other logic.
     function automatic logic below_difference(input logic [19:0] minuend, input logic [19:0] subtrahend, input logic [19:0] bound);
+        logic [19:0] sum;
+        logic [19:0] carry;
         logic [19:0] difference;
-        difference = minuend - subtrahend - bound;
+        sum = minuend ^ ~subtrahend ^ ~bound;
+        carry = {(minuend[18:0] & ~subtrahend[18:0]) | (minuend[18:0] & ~bound[18:0]) | (~subtrahend[18:0] & ~bound[18:0]), 1'b1};
+        difference = sum - ~carry;
         return difference[19];
     endfunction
 
-    // Second decision, once for each outcome of the first
-    logic [15:0] final_code_high [3];
-    logic [15:0] final_interval [3];
-    logic [47:0] final_window [3];
-    logic [47:0] final_mark_window [3];
-    logic [5:0]  final_fill [3];
-    logic        final_pixel [3];
-    logic        final_update [3];
-    logic [6:0]  final_state [3];
+    // CHIGH after a renormalized MPS is V - (Qe << shift) modulo 2^16, with V
+    // the code bits that the shift brings under it. It is below the second
+    // Qe when V - (Qe << shift) - Qe2 is negative, or below -2^16 when the
+    // first subtraction wraps, so the test needs no shifted register.
+    function automatic logic below_wrapped(input logic [15:0] value, input logic [15:0] subtrahend, input logic [15:0] bound);
+        logic [17:0] sum;
+        logic [17:0] carry;
+        logic [17:0] difference;
+        logic [17:0] value_wide;
+        logic [17:0] subtrahend_wide;
+        logic [17:0] bound_wide;
+        value_wide = {2'b00, value};
+        subtrahend_wide = {2'b00, subtrahend};
+        bound_wide = {2'b00, bound};
+        sum = value_wide ^ ~subtrahend_wide ^ ~bound_wide;
+        carry = {(value_wide[16:0] & ~subtrahend_wide[16:0]) | (value_wide[16:0] & ~bound_wide[16:0]) | (~subtrahend_wide[16:0] & ~bound_wide[16:0]), 1'b1};
+        difference = sum - ~carry;
+        return difference[17] && !(value < subtrahend && difference[16]);
+    endfunction
 
-    for (genvar outcome = 0; outcome < 3; outcome++) begin : g_second
-        logic        same_state;
-        logic [6:0]  state;
-        qe_row_t     row;
-        qe_entry_t   entry;
-        logic [15:0] code_current;
-        logic [15:0] interval_second;
-        logic        lps;
-        logic        exchange;
-        logic        keep;
-        logic        double;
-        logic [4:0]  mps_shift;
-        logic [15:0] subtracted_current;
-        logic [15:0] subtracted_next;
-        logic        carry_mps;
-        logic        carry_lps;
-        logic [14:0] lps_span;
-        logic [30:0] mps_vector;
-        logic [30:0] lps_vector;
-        logic [30:0] mps_shifted;
-        logic [30:0] lps_shifted;
+    // States for the second pixel. Its x-1 is the first pixel, which is the
+    // MPS of the first state after an MPS kept or a renormalization that
+    // stays, and its other value otherwise. When both contexts are equal
+    // the second decision uses the first state, updated or not.
+    logic       same_stay;
+    logic       same_flip;
+    logic [6:0] kept_state;
+    logic [6:0] stay_state;
+    logic [6:0] flip_state;
+    qe_row_t    kept_row;
+    qe_row_t    stay_row;
+    qe_row_t    flip_row;
 
-        // The first pixel's own context, updated or not, when both contexts are equal
-        assign same_state = contexts_equal && outcome_pixel[outcome] == context_first[0];
-        assign state = same_state ? outcome_state[outcome] : candidate_second[outcome_pixel[outcome]][6:0];
-        assign row = same_state ? outcome_row[outcome] : row_candidate[outcome_pixel[outcome]];
-        assign entry = row.entry;
+    assign same_stay = contexts_equal && mps_first == context_first[0];
+    assign same_flip = contexts_equal && mps_first != context_first[0];
+    assign kept_state = same_stay ? state_first : candidate_second[mps_first][6:0];
+    assign kept_row = same_stay ? row_first : row_candidate[mps_first];
+    assign stay_state = same_stay ? {mps_first, entry_first.next_mps} : candidate_second[mps_first][6:0];
+    assign stay_row = same_stay ? row_first_mps : row_candidate[mps_first];
+    assign flip_state = same_flip ? {mps_first ^ entry_first.switch_mps, entry_first.next_lps} : candidate_second[!mps_first][6:0];
+    assign flip_row = same_flip ? row_first_lps : row_candidate[!mps_first];
 
-        assign code_current = outcome_current[outcome][30:15];
-        assign interval_second = outcome_interval[outcome] - entry.qe;
+    // Conditions of the second decision for every outcome of the first and
+    // both values of the first pixel, so that none waits for the exchange
+    // test of the first decision: 0 kept, 1 and 2 renormalized MPS staying
+    // and flipping, 3 and 4 LPS staying and flipping
+    localparam int CASES = 5;
 
-        if (outcome == 0) begin : g_kept
-            assign lps = below_difference({4'd0, code_high}, {4'd0, entry_first.qe}, {4'd0, entry.qe});
-            assign exchange = below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.exchange_bound});
-            assign keep = !below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.keep_bound});
-            assign double = below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.double_bound});
-        end else if (outcome == 1) begin : g_renormalized
+    logic        case_lps [CASES];
+    logic        case_exchange [CASES];
+    logic        case_keep [CASES];
+    logic        case_double [CASES];
+    logic [15:0] case_current [CASES];
+    logic [15:0] case_next [CASES];
+    logic [15:0] case_interval [CASES];
+
+    for (genvar index = 0; index < CASES; index++) begin : g_case
+        localparam int OUTCOME = (index + 1) / 2;
+        qe_row_t row;
+
+        if (index == 0) begin : g_kept_row
+            assign row = kept_row;
+        end else if (index == 1 || index == 3) begin : g_stay_row
+            assign row = stay_row;
+        end else begin : g_flip_row
+            assign row = flip_row;
+        end
+
+        // Subtractions of the second Qe, made before the case is known
+        assign case_current[index] = outcome_current[OUTCOME][30:15] - row.entry.qe;
+        assign case_next[index] = outcome_next[OUTCOME][30:15] - row.entry.qe;
+        assign case_interval[index] = outcome_interval[OUTCOME] - row.entry.qe;
+
+        if (index == 0) begin : g_kept
+            assign case_lps[index] = below_difference({4'd0, code_high}, {4'd0, entry_first.qe}, {4'd0, row.entry.qe});
+            assign case_exchange[index] = below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.exchange_bound});
+            assign case_keep[index] = !below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.keep_bound});
+            assign case_double[index] = below_difference({4'd0, interval}, {4'd0, entry_first.qe}, {3'd0, row.double_bound});
+        end else if (index <= 2) begin : g_renormalized
             logic [1:0] exchange_by_shift;
             logic [1:0] keep_by_shift;
             logic [1:0] double_by_shift;
+            logic [1:0] lps_by_shift [2];
+
             assign exchange_by_shift[0] = below_difference({3'd0, interval, 1'b0}, {3'd0, entry_first.qe, 1'b0}, {3'd0, row.exchange_bound});
             assign exchange_by_shift[1] = below_difference({2'd0, interval, 2'b0}, {2'd0, entry_first.qe, 2'b0}, {3'd0, row.exchange_bound});
             assign keep_by_shift[0] = !below_difference({3'd0, interval, 1'b0}, {3'd0, entry_first.qe, 1'b0}, {3'd0, row.keep_bound});
             assign keep_by_shift[1] = !below_difference({2'd0, interval, 2'b0}, {2'd0, entry_first.qe, 2'b0}, {3'd0, row.keep_bound});
             assign double_by_shift[0] = below_difference({3'd0, interval, 1'b0}, {3'd0, entry_first.qe, 1'b0}, {3'd0, row.double_bound});
             assign double_by_shift[1] = below_difference({2'd0, interval, 2'b0}, {2'd0, entry_first.qe, 2'b0}, {3'd0, row.double_bound});
-            assign lps = code_current < entry.qe;
-            assign exchange = exchange_by_shift[double_first];
-            assign keep = keep_by_shift[double_first];
-            assign double = double_by_shift[double_first];
+            for (genvar variant = 0; variant < 2; variant++) begin : g_variant
+                assign lps_by_shift[variant][0] = below_wrapped(code_vector[variant][44:29], {entry_first.qe[14:0], 1'b0}, row.entry.qe);
+                assign lps_by_shift[variant][1] = below_wrapped(code_vector[variant][43:28], {entry_first.qe[13:0], 2'b00}, row.entry.qe);
+            end
+            assign case_lps[index] = lps_by_shift[carry_mps_first][double_first];
+            assign case_exchange[index] = exchange_by_shift[double_first];
+            assign case_keep[index] = keep_by_shift[double_first];
+            assign case_double[index] = double_by_shift[double_first];
         end else begin : g_lps
-            assign lps = code_current < entry.qe;
-            assign exchange = {1'b0, entry_first.qe_normalized} < row.exchange_bound;
-            assign keep = {1'b0, entry_first.qe_normalized} >= row.keep_bound;
-            assign double = {1'b0, entry_first.qe_normalized} < row.double_bound;
+            logic lps_plain_below;
+            logic lps_carried_below;
+
+            assign lps_plain_below = lps_plain[45:30] < row.entry.qe;
+            assign lps_carried_below = lps_carried[45:30] < row.entry.qe;
+            assign case_lps[index] = carry_lps_first ? lps_carried_below : lps_plain_below;
+            assign case_exchange[index] = {1'b0, entry_first.qe_normalized} < row.exchange_bound;
+            assign case_keep[index] = {1'b0, entry_first.qe_normalized} >= row.keep_bound;
+            assign case_double[index] = {1'b0, entry_first.qe_normalized} < row.double_bound;
+        end
+    end
+
+    // Second decision, once for each outcome of the first. The decoder
+    // registers get a value for each way the second decision can go, and the
+    // decision selects among them last.
+    logic        second_lps [3];
+    logic        second_keep [3];
+    logic        second_double [3];
+    logic [15:0] code_one [3];
+    logic [15:0] code_two [3];
+    logic [15:0] code_keep [3];
+    logic [15:0] interval_lps [3];
+    logic [15:0] interval_keep [3];
+    logic [3:0]  shift_lps [3];
+    logic        final_pixel [3];
+    logic        final_update [3];
+    logic [6:0]  final_state [3];
+    logic        flip [3];
+
+    // A renormalized MPS flips the first pixel after an exchange, an LPS
+    // without one
+    assign flip[0] = 1'b0;
+    assign flip[1] = exchange_first;
+    assign flip[2] = !exchange_first;
+
+    for (genvar outcome = 0; outcome < 3; outcome++) begin : g_second
+        logic [6:0]  state;
+        qe_row_t     row;
+        qe_entry_t   entry;
+        logic [15:0] interval_second;
+        logic        lps;
+        logic        exchange;
+        logic        keep;
+        logic        double;
+        logic [15:0] subtracted_current;
+        logic [15:0] subtracted_next;
+        logic [30:0] mps_one;
+        logic [30:0] mps_two;
+
+        if (outcome == 0) begin : g_kept_case
+            assign state = kept_state;
+            assign row = kept_row;
+            assign lps = case_lps[0];
+            assign exchange = case_exchange[0];
+            assign keep = case_keep[0];
+            assign double = case_double[0];
+            assign subtracted_current = case_current[0];
+            assign subtracted_next = case_next[0];
+            assign interval_second = case_interval[0];
+        end else begin : g_chosen_case
+            assign state = flip[outcome] ? flip_state : stay_state;
+            assign row = flip[outcome] ? flip_row : stay_row;
+            assign lps = flip[outcome] ? case_lps[2 * outcome] : case_lps[2 * outcome - 1];
+            assign exchange = flip[outcome] ? case_exchange[2 * outcome] : case_exchange[2 * outcome - 1];
+            assign keep = flip[outcome] ? case_keep[2 * outcome] : case_keep[2 * outcome - 1];
+            assign double = flip[outcome] ? case_double[2 * outcome] : case_double[2 * outcome - 1];
+            assign subtracted_current = flip[outcome] ? case_current[2 * outcome] : case_current[2 * outcome - 1];
+            assign subtracted_next = flip[outcome] ? case_next[2 * outcome] : case_next[2 * outcome - 1];
+            assign interval_second = flip[outcome] ? case_interval[2 * outcome] : case_interval[2 * outcome - 1];
         end
 
-        assign mps_shift = double ? 5'd2 : 5'd1;
-        assign subtracted_current = outcome_current[outcome][30:15] - entry.qe;
-        assign subtracted_next = outcome_next[outcome][30:15] - entry.qe;
+        assign entry = row.entry;
 
-        assign carry_mps = outcome_marks[outcome][14] || (double && outcome_marks[outcome][13]);
-        assign lps_span = ~(15'h7FFF >> entry.shift);
-        assign carry_lps = |(outcome_marks[outcome] & lps_span);
-        assign mps_vector = carry_mps ? {subtracted_next, outcome_next[outcome][14:0]} : {subtracted_current, outcome_current[outcome][14:0]};
-        assign lps_vector = carry_lps ? outcome_next[outcome] : outcome_current[outcome];
-        assign mps_shifted = mps_vector << mps_shift;
-        assign lps_shifted = lps_vector << entry.shift;
+
+        // An MPS shift of one meets the carry mark at the top, a shift of two
+        // also the one below it
+        assign mps_one = outcome_marks[outcome][14] ? {subtracted_next, outcome_next[outcome][14:0]} : {subtracted_current, outcome_current[outcome][14:0]};
+        assign mps_two = (outcome_marks[outcome][14] || outcome_marks[outcome][13]) ? {subtracted_next, outcome_next[outcome][14:0]} : {subtracted_current, outcome_current[outcome][14:0]};
+
+        assign second_lps[outcome] = lps;
+        assign second_keep[outcome] = keep;
+        assign second_double[outcome] = double;
+        assign code_one[outcome] = mps_one[29:14];
+        assign code_two[outcome] = mps_two[28:13];
+        assign code_keep[outcome] = subtracted_current;
+        assign interval_lps[outcome] = entry.qe_normalized;
+        assign interval_keep[outcome] = interval_second;
+        assign shift_lps[outcome] = entry.shift;
 
         always_comb begin
             if (lps) begin
-                final_code_high[outcome] = lps_shifted[30:15];
-                final_interval[outcome] = entry.qe_normalized;
-                final_window[outcome] = outcome_window[outcome] << entry.shift;
-                final_mark_window[outcome] = outcome_mark_window[outcome] << entry.shift;
-                final_fill[outcome] = outcome_fill[outcome] - {2'b00, entry.shift};
                 final_pixel[outcome] = state[6] ^ !exchange;
                 final_update[outcome] = 1'b1;
                 final_state[outcome] = exchange ? {state[6], entry.next_mps} : {state[6] ^ entry.switch_mps, entry.next_lps};
             end else if (keep) begin
-                final_code_high[outcome] = subtracted_current;
-                final_interval[outcome] = interval_second;
-                final_window[outcome] = outcome_window[outcome];
-                final_mark_window[outcome] = outcome_mark_window[outcome];
-                final_fill[outcome] = outcome_fill[outcome];
                 final_pixel[outcome] = state[6];
                 final_update[outcome] = 1'b0;
                 final_state[outcome] = state;
             end else begin
-                final_code_high[outcome] = mps_shifted[30:15];
-                final_interval[outcome] = interval_second << mps_shift;
-                final_window[outcome] = outcome_window[outcome] << mps_shift;
-                final_mark_window[outcome] = outcome_mark_window[outcome] << mps_shift;
-                final_fill[outcome] = outcome_fill[outcome] - {1'b0, mps_shift};
                 final_pixel[outcome] = state[6] ^ exchange;
                 final_update[outcome] = 1'b1;
                 final_state[outcome] = exchange ? {state[6] ^ entry.switch_mps, entry.next_lps} : {state[6], entry.next_mps};
@@ -515,29 +633,98 @@ module grd_mq_core
     logic        pixel_first;
     logic        pixel_second;
 
+    assign chosen = lps_first ? 2'd2 : (keep_first ? 2'd0 : 2'd1);
+    assign pixel_first = outcome_pixel[chosen];
+    assign pixel_second = both_decisions && final_pixel[chosen];
+
+    // Values of the chosen outcome for each way of the second decision
+    logic        chosen_lps;
+    logic        chosen_keep;
+    logic        chosen_double;
+    logic [15:0] chosen_code_lps;
+    logic [15:0] chosen_code_one;
+    logic [15:0] chosen_code_two;
+    logic [15:0] chosen_code_keep;
+    logic [15:0] chosen_interval_lps;
+    logic [15:0] chosen_interval_keep;
+    logic [4:0]  chosen_shift;
+    logic [3:0]  chosen_shift_lps;
+    logic [47:0] chosen_window;
+    logic [47:0] chosen_window_lps;
+    logic [47:0] chosen_mark_window;
+    logic [47:0] chosen_mark_window_lps;
+    logic [5:0]  chosen_fill;
+    logic [5:0]  chosen_fill_lps;
+
+    assign chosen_lps = second_lps[chosen];
+    assign chosen_keep = second_keep[chosen];
+    assign chosen_double = second_double[chosen];
+    assign chosen_code_one = code_one[chosen];
+    assign chosen_code_two = code_two[chosen];
+    assign chosen_code_keep = code_keep[chosen];
+    assign chosen_interval_lps = interval_lps[chosen];
+    assign chosen_interval_keep = interval_keep[chosen];
+
+
+    // After a second LPS the code moves by its shift, with the carry of a
+    // mark that the shift passes
+    logic [30:0] chosen_current;
+    logic [30:0] chosen_next;
+    logic [14:0] chosen_marks;
+    logic [14:0] chosen_span;
+    logic [30:0] chosen_lps_vector;
+    logic [30:0] chosen_lps_shifted;
+
+    assign chosen_current = outcome_current[chosen];
+    assign chosen_next = outcome_next[chosen];
+    assign chosen_marks = outcome_marks[chosen];
+    assign chosen_span = ~(15'h7FFF >> chosen_shift_lps);
+    assign chosen_lps_vector = |(chosen_marks & chosen_span) ? chosen_next : chosen_current;
+    assign chosen_lps_shifted = chosen_lps_vector << chosen_shift_lps;
+    assign chosen_code_lps = chosen_lps_shifted[30:15];
+
+    // The code window and its carry marks are shifted once by the chosen
+    // first decision, early, and then by each way of the second
+    assign chosen_shift = lps_first ? {1'b0, entry_first.shift} : (keep_first ? 5'd0 : mps_shift_first);
+    assign chosen_shift_lps = shift_lps[chosen];
+    assign chosen_window = window_extended << chosen_shift;
+    assign chosen_mark_window = mark_extended << chosen_shift;
+    assign chosen_fill = fill_base - {1'b0, chosen_shift};
+    assign chosen_window_lps = chosen_window << chosen_shift_lps;
+    assign chosen_mark_window_lps = chosen_mark_window << chosen_shift_lps;
+    assign chosen_fill_lps = chosen_fill - {2'b00, chosen_shift_lps};
+
     always_comb begin
-        if (lps_first) begin
-            chosen = 2'd2;
-        end else if (keep_first) begin
-            chosen = 2'd0;
-        end else begin
-            chosen = 2'd1;
-        end
-        pixel_first = outcome_pixel[chosen];
-        if (both_decisions) begin
-            next_code_high = final_code_high[chosen];
-            next_interval = final_interval[chosen];
-            next_window = final_window[chosen];
-            next_mark_window = final_mark_window[chosen];
-            next_fill = final_fill[chosen];
-            pixel_second = final_pixel[chosen];
-        end else begin
+        if (!both_decisions) begin
             next_code_high = outcome_current[chosen][30:15];
             next_interval = outcome_interval[chosen];
-            next_window = outcome_window[chosen];
-            next_mark_window = outcome_mark_window[chosen];
-            next_fill = outcome_fill[chosen];
-            pixel_second = 1'b0;
+            next_window = chosen_window;
+            next_mark_window = chosen_mark_window;
+            next_fill = chosen_fill;
+        end else if (chosen_lps) begin
+            next_code_high = chosen_code_lps;
+            next_interval = chosen_interval_lps;
+            next_window = chosen_window_lps;
+            next_mark_window = chosen_mark_window_lps;
+            next_fill = chosen_fill_lps;
+        end else if (chosen_keep) begin
+            next_code_high = chosen_code_keep;
+            next_interval = chosen_interval_keep;
+            next_window = chosen_window;
+            next_mark_window = chosen_mark_window;
+            next_fill = chosen_fill;
+        end else if (chosen_double) begin
+            next_code_high = chosen_code_two;
+            next_interval = chosen_interval_keep << 2;
+            next_window = chosen_window << 2;
+            next_mark_window = chosen_mark_window << 2;
+            next_fill = chosen_fill - 6'd2;
+        end else begin
+            next_code_high = chosen_code_one;
+            next_interval = chosen_interval_keep << 1;
+            next_window = chosen_window << 1;
+            next_mark_window = chosen_mark_window << 1;
+            next_fill = chosen_fill - 6'd1;
         end
     end
 
@@ -605,6 +792,7 @@ module grd_mq_core
 
     // Pixels of the last pair of the row, and the lane bits of the pair entering S2
     logic [1:0] row_pixels_next;
+    logic [1:0] lane_bits_next;
 
     always_comb begin
         if (decide && !s2_typical) begin
@@ -612,27 +800,42 @@ module grd_mq_core
         end else begin
             row_pixels_next = {previous_first, previous_second};
         end
+        if (band_start || row_start) begin
+            lane_bits_next = 2'b00;
+        end else if (loop_advance) begin
+            lane_bits_next = s1_typical ? s1_context_first[1:0] : row_pixels_next;
+        end else begin
+            lane_bits_next = lane_bits;
+        end
     end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             previous_first <= 1'b0;
             previous_second <= 1'b0;
-            lane_bits <= 2'b00;
         end else if (band_start || row_start) begin
             previous_first <= 1'b0;
             previous_second <= 1'b0;
-            lane_bits <= 2'b00;
         end else begin
             previous_first <= row_pixels_next[1];
             previous_second <= row_pixels_next[0];
-            if (loop_advance) begin
-                lane_bits <= s1_typical ? s1_context_first[1:0] : row_pixels_next;
-            end
         end
     end
 
     // Updates of this pair and their word matches with the next pair
+    logic [1:0] update_valid_next;
+    logic       forward_a_first_next;
+    logic       forward_a_second_next;
+    logic       forward_b_first_next;
+    logic       forward_b_second_next;
+
+    assign update_valid_next[0] = decide && chosen != 2'd0;
+    assign update_valid_next[1] = decide && both_decisions && final_update[chosen];
+    assign forward_a_first_next = s1_context_first[12:2] == context_first[12:2];
+    assign forward_a_second_next = s1_context_first[12:2] == context_second_high[12:2];
+    assign forward_b_first_next = s1_context_second[12:3] == context_first[12:3];
+    assign forward_b_second_next = s1_context_second[12:3] == context_second_high[12:3];
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             update_valid <= 2'b00;
@@ -644,19 +847,60 @@ module grd_mq_core
             forward_a_second <= 1'b0;
             forward_b_first <= 1'b0;
             forward_b_second <= 1'b0;
-        end else if (decide) begin
-            update_valid[0] <= chosen != 2'd0;
-            update_valid[1] <= both_decisions && final_update[chosen];
-            update_context_first <= context_first;
-            update_context_second <= {context_second_high, pixel_first};
-            update_state_first <= outcome_state[chosen];
-            update_state_second <= final_state[chosen];
-            forward_a_first <= s1_context_first[12:2] == context_first[12:2];
-            forward_a_second <= s1_context_first[12:2] == context_second_high[12:2];
-            forward_b_first <= s1_context_second[12:3] == context_first[12:3];
-            forward_b_second <= s1_context_second[12:3] == context_second_high[12:3];
         end else begin
-            update_valid <= 2'b00;
+            update_valid <= update_valid_next;
+            if (decide) begin
+                update_context_first <= context_first;
+                update_context_second <= {context_second_high, pixel_first};
+                update_state_first <= outcome_state[chosen];
+                update_state_second <= final_state[chosen];
+                forward_a_first <= forward_a_first_next;
+                forward_a_second <= forward_a_second_next;
+                forward_b_first <= forward_b_first_next;
+                forward_b_second <= forward_b_second_next;
+            end
+        end
+    end
+
+    // Sources of the next pair's first state, worked out here from the next
+    // register values so that the select starts the cycle from flops. An
+    // update is taken when it went to the same copy A word and lane.
+    logic take_second_next;
+    logic take_first_next;
+
+    assign take_second_next = update_valid_next[1] && forward_a_second_next && {context_second_high[1], pixel_first} == lane_bits_next;
+    assign take_first_next = !take_second_next && update_valid_next[0] && forward_a_first_next && context_first[1:0] == lane_bits_next;
+
+    // The same for the two candidates of the next pair's second pixel, whose
+    // lane holds the open pixels x-2 and x-3
+    logic [12:1] context_second_next;
+    logic [2:1]  candidate_lane_next;
+    logic [1:0]  take_candidate_second_next;
+    logic [1:0]  take_candidate_first_next;
+
+    assign context_second_next = loop_advance ? s1_context_second[12:1] : s2_context_second[12:1];
+    assign candidate_lane_next[2] = context_second_next[2] | (!template_two && lane_bits_next[1]);
+    assign candidate_lane_next[1] = context_second_next[1] | lane_bits_next[0];
+    for (genvar value = 0; value < 2; value++) begin : g_candidate_next
+        assign take_candidate_second_next[value] = update_valid_next[1] && forward_b_second_next && {context_second_high[2:1], pixel_first} == {candidate_lane_next, 1'(value)};
+        assign take_candidate_first_next[value] = !take_candidate_second_next[value] && update_valid_next[0] && forward_b_first_next && context_first[2:0] == {candidate_lane_next, 1'(value)};
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            lane_bits <= 2'b00;
+            take_update_second <= 1'b0;
+            take_update_first <= 1'b0;
+            candidate_lane <= 2'b00;
+            take_candidate_second <= 2'b00;
+            take_candidate_first <= 2'b00;
+        end else begin
+            lane_bits <= lane_bits_next;
+            take_update_second <= take_second_next;
+            take_update_first <= take_first_next;
+            candidate_lane <= candidate_lane_next;
+            take_candidate_second <= take_candidate_second_next;
+            take_candidate_first <= take_candidate_first_next;
         end
     end
 

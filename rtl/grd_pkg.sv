@@ -114,21 +114,21 @@ package grd_pkg;
         endcase
     endfunction
 
-    // Copy A macro select bit, the pixel (x, y-1)
-    function automatic logic copy_a_select(input logic [12:0] state_context, input logic [1:0] template);
-        return (template == 2'd2) ? state_context[4] : state_context[6];
+    // Copy A macro select bit, the pixel (x, y-1). Templates 1 and 3 share
+    // a mapping, since the upper three bits of a 10-bit context are zero.
+    function automatic logic copy_a_select(input logic [12:0] state_context, input logic template_two);
+        return template_two ? state_context[4] : state_context[6];
     endfunction
 
-    function automatic logic [9:0] copy_a_word(input logic [12:0] state_context, input logic [1:0] template);
-        case (template)
-            2'd1:    return {state_context[12:7], state_context[5:2]};
-            2'd2:    return {3'b000, state_context[9:5], state_context[3:2]};
-            default: return {3'b000, state_context[9:7], state_context[5:2]};
-        endcase
+    function automatic logic [9:0] copy_a_word(input logic [12:0] state_context, input logic template_two);
+        if (template_two) begin
+            return {3'b000, state_context[9:5], state_context[3:2]};
+        end
+        return {state_context[12:7], state_context[5:2]};
     endfunction
 
-    function automatic logic [9:0] copy_b_word(input logic [12:0] state_context, input logic [1:0] template);
-        return (template == 2'd1) ? state_context[12:3] : {3'b000, state_context[9:3]};
+    function automatic logic [9:0] copy_b_word(input logic [12:0] state_context);
+        return state_context[12:3];
     endfunction
 
 endpackage

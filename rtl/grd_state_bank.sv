@@ -4,9 +4,10 @@
 // B (b0 with b1) eight states a 64-bit word for its second. Reads go out on
 // port B, and every update goes through a coalescing write buffer of eight
 // entries per macro that drains on port A and forwards its bytes into the bank
-// output registers. A band tag in bit 7 of each state byte makes the states
-// of an earlier band read as zero, and a sweep on port A rewrites stale bytes
-// while a band decodes. After reset every word is cleared once.
+// output registers. A band tag in bit 7 of each state byte marks the states
+// of an earlier band, which the MQ core reads as zero, and a sweep on port A
+// rewrites stale bytes while a band decodes. After reset every word is
+// cleared once.
 module grd_state_bank
     import grd_pkg::*;
 (
@@ -17,17 +18,19 @@ module grd_state_bank
     input  logic [1:0]  band_template,
     output logic        bank_room,
     output logic        bank_idle,
+    output logic        bank_tag,
 
     input  logic        loop_advance,
     input  logic        s0_valid,
     input  logic        s0_typical,
     input  logic        s0_second,
-    input  logic [12:0] s0_context_first,
-    input  logic [12:0] s0_context_second,
     input  logic [12:0] s0_early_first,
     input  logic [12:0] s0_early_second,
-    input  logic [12:0] s0_late_first,
-    input  logic [12:0] s0_late_second,
+    input  logic [12:0] s0_late_a_first,
+    input  logic [12:0] s0_late_b_first,
+    input  logic [12:0] s0_late_a_second,
+    input  logic [12:0] s0_late_b_second,
+    input  logic [1:0]  pair_pixels,
 
     output logic [12:0] s1_context_first,
     output logic [12:0] s1_context_second,
@@ -83,39 +86,84 @@ module grd_state_bank
         end
     end
 
+    assign bank_tag = band_tag;
+
+    // Local copy of the template. The word mapping sits on the read, insert
+    // and drain paths, so it takes its select from a register in the loop
+    // rather than from the band controller. It lags band_start by a cycle,
+    // before any state is read or written.
+    logic template_two;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            template_two <= 1'b0;
+        end else begin
+            template_two <= band_template == 2'd2;
+        end
+    end
+
+    // Contexts of the pair in S0, completed here with the pixels that the
+    // MQ core decides in this cycle, so that they pass one gate on the way
+    // to the macro address pins
+    logic [12:0] s0_context_first;
+    logic [12:0] s0_context_second;
+    logic [12:0] s0_late_first;
+    logic [12:0] s0_late_second;
+
+    assign s0_context_first = s0_early_first | (pair_pixels[0] ? s0_late_a_first : 13'd0) | (pair_pixels[1] ? s0_late_b_first : 13'd0);
+    assign s0_context_second = s0_early_second | (pair_pixels[0] ? s0_late_a_second : 13'd0) | (pair_pixels[1] ? s0_late_b_second : 13'd0);
+    assign s0_late_first = s0_late_a_first | s0_late_b_first;
+    assign s0_late_second = s0_late_a_second | s0_late_b_second;
+
     // Reads of the pair in S0
     logic        read_a_select;
     logic [9:0]  read_word [MACROS];
     logic [9:0]  early_word [MACROS];
     logic [9:0]  late_word [MACROS];
     logic [3:0]  read_now;
+    logic [3:0]  read_possible;
 
-    assign read_a_select = copy_a_select(s0_early_first, band_template);
-    assign read_word[0] = copy_a_word(s0_context_first, band_template);
+    assign read_a_select = copy_a_select(s0_early_first, template_two);
+    assign read_word[0] = copy_a_word(s0_context_first, template_two);
     assign read_word[1] = read_word[0];
-    assign read_word[2] = copy_b_word(s0_context_second, band_template);
+    assign read_word[2] = copy_b_word(s0_context_second);
     assign read_word[3] = read_word[2];
-    assign early_word[0] = copy_a_word(s0_early_first, band_template);
+    assign early_word[0] = copy_a_word(s0_early_first, template_two);
     assign early_word[1] = early_word[0];
-    assign early_word[2] = copy_b_word(s0_early_second, band_template);
+    assign early_word[2] = copy_b_word(s0_early_second);
     assign early_word[3] = early_word[2];
-    assign late_word[0] = copy_a_word(s0_late_first, band_template);
+    assign late_word[0] = copy_a_word(s0_late_first, template_two);
     assign late_word[1] = late_word[0];
-    assign late_word[2] = copy_b_word(s0_late_second, band_template);
+    assign late_word[2] = copy_b_word(s0_late_second);
     assign late_word[3] = late_word[2];
     assign read_now[0] = loop_advance && s0_valid && !read_a_select;
     assign read_now[1] = loop_advance && s0_valid && read_a_select;
     assign read_now[2] = loop_advance && s0_valid;
     assign read_now[3] = loop_advance && s0_valid;
 
-    // Pipeline registers of S1 and S2
+    // Reads that may happen on this edge, whether or not the loop advances
+    assign read_possible[0] = s0_valid && !read_a_select;
+    assign read_possible[1] = s0_valid && read_a_select;
+    assign read_possible[2] = s0_valid;
+    assign read_possible[3] = s0_valid;
+
+    // Pipeline registers of S1 and S2. S1 keeps the contexts in parts, with
+    // the late pixels in their own register, and puts them together in the
+    // next cycle, so that the pixels end in a flop close by.
     logic        s1_valid;
     logic        s1_second;
     logic        s1_a_select;
+    logic [12:0] s1_early_first;
+    logic [12:0] s1_early_second;
+    logic [12:0] s1_late_a_first;
+    logic [12:0] s1_late_b_first;
+    logic [12:0] s1_late_a_second;
+    logic [12:0] s1_late_b_second;
+    logic [1:0]  s1_pixels;
     logic [9:0]  s1_word [MACROS];
-    logic        s1_hold;
+    logic        pair_decided;
 
-    assign s1_hold = s1_valid && !loop_advance;
+    assign pair_decided = loop_advance && s2_valid;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -123,11 +171,13 @@ module grd_state_bank
             s1_typical <= 1'b0;
             s1_second <= 1'b0;
             s1_a_select <= 1'b0;
-            s1_context_first <= 13'd0;
-            s1_context_second <= 13'd0;
-            for (int macro = 0; macro < MACROS; macro++) begin
-                s1_word[macro] <= 10'd0;
-            end
+            s1_early_first <= 13'd0;
+            s1_early_second <= 13'd0;
+            s1_late_a_first <= 13'd0;
+            s1_late_b_first <= 13'd0;
+            s1_late_a_second <= 13'd0;
+            s1_late_b_second <= 13'd0;
+            s1_pixels <= 2'b00;
             s2_valid <= 1'b0;
             s2_typical <= 1'b0;
             s2_second <= 1'b0;
@@ -137,17 +187,99 @@ module grd_state_bank
             s1_valid <= s0_valid;
             s1_typical <= s0_typical;
             s1_second <= s0_second;
-            s1_a_select <= copy_a_select(s0_early_first, band_template);
-            s1_context_first <= s0_context_first;
-            s1_context_second <= s0_context_second;
-            for (int macro = 0; macro < MACROS; macro++) begin
-                s1_word[macro] <= read_word[macro];
-            end
+            s1_a_select <= copy_a_select(s0_early_first, template_two);
+            s1_early_first <= s0_early_first;
+            s1_early_second <= s0_early_second;
+            s1_late_a_first <= s0_late_a_first;
+            s1_late_b_first <= s0_late_b_first;
+            s1_late_a_second <= s0_late_a_second;
+            s1_late_b_second <= s0_late_b_second;
+            s1_pixels <= pair_pixels;
             s2_valid <= s1_valid;
             s2_typical <= s1_typical;
             s2_second <= s1_second;
             s2_context_first <= s1_context_first;
             s2_context_second <= s1_context_second;
+        end
+    end
+
+    assign s1_context_first = s1_early_first | (s1_pixels[0] ? s1_late_a_first : 13'd0) | (s1_pixels[1] ? s1_late_b_first : 13'd0);
+    assign s1_context_second = s1_early_second | (s1_pixels[0] ? s1_late_a_second : 13'd0) | (s1_pixels[1] ? s1_late_b_second : 13'd0);
+    assign s1_word[0] = copy_a_word(s1_context_first, template_two);
+    assign s1_word[1] = s1_word[0];
+    assign s1_word[2] = copy_b_word(s1_context_second);
+    assign s1_word[3] = s1_word[2];
+
+    // Inserts that the pair decided in this cycle and the pair decided in
+    // the next can bring to each macro. The copy B macro of a second pixel
+    // is an open pixel, so it counts in both.
+    logic        next_valid;
+    logic        next_second;
+    logic [12:0] next_context_first;
+    logic [12:0] next_context_second;
+    logic [2:0]  pair_inserts [MACROS];
+
+    always_comb begin
+        if (loop_advance) begin
+            next_valid = s1_valid;
+            next_second = s1_second;
+            next_context_first = s1_context_first;
+            next_context_second = s1_context_second;
+        end else begin
+            next_valid = s2_valid;
+            next_second = s2_second;
+            next_context_first = s2_context_first;
+            next_context_second = s2_context_second;
+        end
+    end
+
+    always_comb begin
+        for (int macro = 0; macro < MACROS; macro++) begin
+            pair_inserts[macro] = 3'd0;
+        end
+        if (pair_decided) begin
+            if (copy_a_select(s2_context_first, template_two)) begin
+                pair_inserts[1] = pair_inserts[1] + 3'd1;
+            end else begin
+                pair_inserts[0] = pair_inserts[0] + 3'd1;
+            end
+            if (s2_second && copy_a_select(s2_context_second, template_two)) begin
+                pair_inserts[1] = pair_inserts[1] + 3'd1;
+            end
+            if (s2_second && !copy_a_select(s2_context_second, template_two)) begin
+                pair_inserts[0] = pair_inserts[0] + 3'd1;
+            end
+            if (s2_context_first[2]) begin
+                pair_inserts[3] = pair_inserts[3] + 3'd1;
+            end else begin
+                pair_inserts[2] = pair_inserts[2] + 3'd1;
+            end
+            if (s2_second) begin
+                pair_inserts[2] = pair_inserts[2] + 3'd1;
+                pair_inserts[3] = pair_inserts[3] + 3'd1;
+            end
+        end
+        if (next_valid) begin
+            if (copy_a_select(next_context_first, template_two)) begin
+                pair_inserts[1] = pair_inserts[1] + 3'd1;
+            end else begin
+                pair_inserts[0] = pair_inserts[0] + 3'd1;
+            end
+            if (next_second && copy_a_select(next_context_second, template_two)) begin
+                pair_inserts[1] = pair_inserts[1] + 3'd1;
+            end
+            if (next_second && !copy_a_select(next_context_second, template_two)) begin
+                pair_inserts[0] = pair_inserts[0] + 3'd1;
+            end
+            if (next_context_first[2]) begin
+                pair_inserts[3] = pair_inserts[3] + 3'd1;
+            end else begin
+                pair_inserts[2] = pair_inserts[2] + 3'd1;
+            end
+            if (next_second) begin
+                pair_inserts[2] = pair_inserts[2] + 3'd1;
+                pair_inserts[3] = pair_inserts[3] + 3'd1;
+            end
         end
     end
 
@@ -166,15 +298,15 @@ module grd_state_bank
     always_comb begin
         for (int update = 0; update < 2; update++) begin
             logic a_select;
-            a_select = copy_a_select(insert_context[update], band_template);
+            a_select = copy_a_select(insert_context[update], template_two);
             insert_lane[update] = insert_context[update][1:0];
             insert_valid[0][update] = update_valid[update] && !a_select;
             insert_valid[1][update] = update_valid[update] && a_select;
             insert_valid[2][update] = update_valid[update] && !insert_context[update][2];
             insert_valid[3][update] = update_valid[update] && insert_context[update][2];
-            insert_word[0][update] = copy_a_word(insert_context[update], band_template);
+            insert_word[0][update] = copy_a_word(insert_context[update], template_two);
             insert_word[1][update] = insert_word[0][update];
-            insert_word[2][update] = copy_b_word(insert_context[update], band_template);
+            insert_word[2][update] = copy_b_word(insert_context[update]);
             insert_word[3][update] = insert_word[2][update];
         end
     end
@@ -250,16 +382,16 @@ module grd_state_bank
 
         assign slot_first = free_low;
         assign slot_second = new_first ? free_next : free_low;
-        assign macro_room[macro] = free_count >= 4'd2 + {3'd0, new_first} + {3'd0, new_second};
         assign macro_empty[macro] = entry_valid == '0;
 
-        // Drain of the oldest entry that no read on this edge can meet
+        // Drain of the oldest entry that no read on this edge can meet.
+        // Entries that a read might meet are held whether or not the loop
+        // advances, so that the stall signal stays off this path.
         logic [ENTRIES-1:0] read_match;
         logic [ENTRIES-1:0] held_match;
         logic [ENTRIES-1:0] eligible;
         logic [ENTRIES-1:0] drain_select;
         logic               drain;
-        logic [2:0]         drain_entry;
 
         always_comb begin
             for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -268,19 +400,52 @@ module grd_state_bank
             end
         end
 
-        assign eligible = entry_valid & ~joined & ~(read_now[macro] ? read_match : '0) & ~(s1_hold ? held_match : '0);
+        assign eligible = entry_valid & ~joined & ~(read_possible[macro] ? read_match : '0) & ~(s1_valid ? held_match : '0);
 
         always_comb begin
-            drain_entry = 3'd0;
             for (int entry = 0; entry < ENTRIES; entry++) begin
                 drain_select[entry] = eligible[entry] && (eligible & entry_older[entry]) == '0;
-                if (drain_select[entry]) begin
-                    drain_entry = 3'(entry);
-                end
             end
         end
 
         assign drain = !clear_active && eligible != '0;
+
+        // Oldest entry, one-hot
+        logic [9:0]  drain_word;
+        logic [3:0]  drain_mask;
+        logic [31:0] drain_data;
+
+        always_comb begin
+            drain_word = 10'd0;
+            drain_mask = 4'd0;
+            drain_data = 32'd0;
+            for (int entry = 0; entry < ENTRIES; entry++) begin
+                if (drain_select[entry]) begin
+                    drain_word = drain_word | entry_word[entry];
+                    drain_mask = drain_mask | entry_mask[entry];
+                    drain_data = drain_data | entry_data[entry];
+                end
+            end
+        end
+
+        // Room for the next pair, kept in a register so that the stall does
+        // not wait on the insert compares
+        logic [3:0] free_kept;
+        logic       room;
+
+        assign free_kept = free_count - {3'd0, new_first} - {3'd0, new_second};
+
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                room <= 1'b1;
+            end else if (drain) begin
+                room <= free_kept + 4'd1 >= {1'b0, pair_inserts[macro]};
+            end else begin
+                room <= free_kept >= {1'b0, pair_inserts[macro]};
+            end
+        end
+
+        assign macro_room[macro] = room;
 
         // Age order; entry_older[y][x] is set when entry x is older than y
         logic [ENTRIES-1:0] older_next [ENTRIES];
@@ -315,7 +480,7 @@ module grd_state_bank
                 end
             end else begin
                 if (drain) begin
-                    entry_valid[drain_entry] <= 1'b0;
+                    entry_valid <= entry_valid & ~drain_select;
                 end
                 for (int entry = 0; entry < ENTRIES; entry++) begin
                     entry_older[entry] <= older_next[entry];
@@ -371,16 +536,39 @@ module grd_state_bank
         logic [3:0] sweep_lanes;
         logic       sweep_conflict;
 
+        // Last drain, compared with the swept words a cycle later. A drain
+        // and a sweep write never share an edge, so the sweep write still
+        // sees the drain of the cycle before it through this record.
+        logic       drained;
+        logic [9:0] drained_word;
+        logic [3:0] drained_mask;
+        logic [1:0] drained_hit;
+
+        always_ff @(posedge clock or negedge reset_n) begin
+            if (!reset_n) begin
+                drained <= 1'b0;
+                drained_word <= 10'd0;
+                drained_mask <= 4'd0;
+            end else begin
+                drained <= drain;
+                drained_word <= drain_word;
+                drained_mask <= drain_mask;
+            end
+        end
+
+        assign drained_hit[0] = drained && drained_word == {sweep_address[9:1], 1'b0};
+        assign drained_hit[1] = drained && drained_word == {sweep_address[9:1], 1'b1};
+
         assign sweep_slot = sweep_phase[0];
         assign sweep_word = {sweep_address[9:1], sweep_slot};
         assign sweep_port_free = sweep_running && !clear_active && !drain;
-        assign sweep_conflict = read_now[macro] && ((sweep_word ^ early_word[macro]) & ~late_word[macro]) == 10'd0;
+        assign sweep_conflict = read_possible[macro] && ((sweep_word ^ early_word[macro]) & ~late_word[macro]) == 10'd0;
         assign sweep_read = sweep_port_free && !sweep_phase[1];
         assign sweep_write = sweep_port_free && sweep_phase[1] && !sweep_conflict;
 
         always_comb begin
             for (int lane = 0; lane < 4; lane++) begin
-                sweep_lanes[lane] = sweep_data[sweep_slot][8*lane + 7] != band_tag && !sweep_touched[sweep_slot][lane];
+                sweep_lanes[lane] = sweep_data[sweep_slot][8*lane + 7] != band_tag && !sweep_touched[sweep_slot][lane] && !(drained_hit[sweep_slot] && drained_mask[lane]);
             end
         end
 
@@ -399,16 +587,21 @@ module grd_state_bank
                 sweep_captured <= sweep_read;
                 if (sweep_read) begin
                     sweep_capture_slot <= sweep_slot;
-                    sweep_touched[sweep_slot] <= 4'd0;
                 end
                 if (sweep_captured) begin
                     sweep_data[sweep_capture_slot] <= port_result_a[macro];
                 end
+
+                // A drain recorded as its word is read is already in the
+                // read data, so keeping its lanes is harmless
                 for (int slot = 0; slot < 2; slot++) begin
-                    if (drain && entry_word[drain_entry] == {sweep_address[9:1], 1'(slot)}) begin
-                        sweep_touched[slot] <= sweep_touched[slot] | entry_mask[drain_entry];
+                    if (sweep_read && sweep_slot == 1'(slot)) begin
+                        sweep_touched[slot] <= drained_hit[slot] ? drained_mask : 4'd0;
+                    end else if (drained_hit[slot]) begin
+                        sweep_touched[slot] <= sweep_touched[slot] | drained_mask;
                     end
                 end
+
                 if (band_start) begin
                     sweep_running <= 1'b1;
                     sweep_address <= 10'd0;
@@ -436,31 +629,21 @@ module grd_state_bank
         logic [31:0] port_a_mask;
         logic [3:0]  lane_mask;
 
+        // The sweep's conflict check reaches the enables only
+        assign port_a_enable = clear_active || drain || sweep_read || sweep_write;
+        assign port_a_write = clear_active || drain || sweep_write;
+        assign port_a_read = sweep_read;
+
         always_comb begin
-            port_a_enable = 1'b0;
-            port_a_write = 1'b0;
-            port_a_read = 1'b0;
-            port_a_address = 10'd0;
-            port_a_data = 32'd0;
-            lane_mask = 4'd0;
             if (clear_active) begin
-                port_a_enable = 1'b1;
-                port_a_write = 1'b1;
                 port_a_address = clear_address;
+                port_a_data = 32'd0;
                 lane_mask = 4'hF;
             end else if (drain) begin
-                port_a_enable = 1'b1;
-                port_a_write = 1'b1;
-                port_a_address = entry_word[drain_entry];
-                port_a_data = entry_data[drain_entry];
-                lane_mask = entry_mask[drain_entry];
-            end else if (sweep_read) begin
-                port_a_enable = 1'b1;
-                port_a_read = 1'b1;
-                port_a_address = sweep_word;
-            end else if (sweep_write) begin
-                port_a_enable = 1'b1;
-                port_a_write = 1'b1;
+                port_a_address = drain_word;
+                port_a_data = drain_data;
+                lane_mask = drain_mask;
+            end else begin
                 port_a_address = sweep_word;
                 port_a_data = {4{band_tag, 7'd0}};
                 lane_mask = sweep_lanes;
@@ -602,16 +785,14 @@ module grd_state_bank
     assign bank_room = macro_room == 4'hF;
     assign bank_idle = !clear_active && sweep_done == 4'hF && macro_empty == 4'hF && update_valid == 2'b00;
 
-    // Bank output registers. Forwarded bytes and their lanes come from
-    // registers, so the macro data only meet the tag check and one select.
+    // Bank output registers. The forwarded bytes and every select come from
+    // registers, so a macro byte passes a single select on its way in. The
+    // tag check is left to the MQ core, and forwarded bytes carry the
+    // current tag.
     logic [3:0]  forward_a_lanes;
     logic [31:0] forward_a_bytes;
     logic [7:0]  forward_b_lanes;
     logic [63:0] forward_b_bytes;
-    logic [31:0] macro_a_word;
-    logic [63:0] macro_b_word;
-    logic [31:0] capture_a;
-    logic [63:0] capture_b;
 
     always_comb begin
         if (s1_a_select) begin
@@ -644,27 +825,34 @@ module grd_state_bank
         end
     end
 
-    assign macro_a_word = s1_a_select ? macro_result[1] : macro_result[0];
-    assign macro_b_word = {macro_result[3], macro_result[2]};
+    // One-hot byte selects
+    logic [3:0]  take_a0;
+    logic [3:0]  take_a1;
+    logic [3:0]  take_a_forward;
+    logic [7:0]  take_b_macro;
+    logic [7:0]  take_b_forward;
+    logic        hold;
+    logic [31:0] capture_a;
+    logic [63:0] capture_b;
+
+    assign hold = !loop_advance;
+    assign take_a0 = {4{loop_advance && !s1_a_select}} & ~forward_a_lanes;
+    assign take_a1 = {4{loop_advance && s1_a_select}} & ~forward_a_lanes;
+    assign take_a_forward = {4{loop_advance}} & forward_a_lanes;
+    assign take_b_macro = {8{loop_advance}} & ~forward_b_lanes;
+    assign take_b_forward = {8{loop_advance}} & forward_b_lanes;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            if (forward_a_lanes[lane]) begin
-                capture_a[8*lane +: 8] = {1'b0, forward_a_bytes[8*lane +: 7]};
-            end else if (macro_a_word[8*lane + 7] == band_tag) begin
-                capture_a[8*lane +: 8] = {1'b0, macro_a_word[8*lane +: 7]};
-            end else begin
-                capture_a[8*lane +: 8] = 8'd0;
-            end
+            capture_a[8*lane +: 8] = ({8{take_a0[lane]}} & macro_result[0][8*lane +: 8])
+                | ({8{take_a1[lane]}} & macro_result[1][8*lane +: 8])
+                | ({8{take_a_forward[lane]}} & forward_a_bytes[8*lane +: 8])
+                | ({8{hold}} & forward_a_word[8*lane +: 8]);
         end
         for (int lane = 0; lane < 8; lane++) begin
-            if (forward_b_lanes[lane]) begin
-                capture_b[8*lane +: 8] = {1'b0, forward_b_bytes[8*lane +: 7]};
-            end else if (macro_b_word[8*lane + 7] == band_tag) begin
-                capture_b[8*lane +: 8] = {1'b0, macro_b_word[8*lane +: 7]};
-            end else begin
-                capture_b[8*lane +: 8] = 8'd0;
-            end
+            capture_b[8*lane +: 8] = ({8{take_b_macro[lane]}} & macro_result[2 + lane / 4][8*(lane % 4) +: 8])
+                | ({8{take_b_forward[lane]}} & forward_b_bytes[8*lane +: 8])
+                | ({8{hold}} & forward_b_word[8*lane +: 8]);
         end
     end
 
@@ -672,46 +860,33 @@ module grd_state_bank
         if (!reset_n) begin
             bank_a_word <= 32'd0;
             bank_b_word <= 64'd0;
-        end else if (loop_advance) begin
+        end else begin
             bank_a_word <= capture_a;
             bank_b_word <= capture_b;
-        end else begin
-            bank_a_word <= forward_a_word;
-            bank_b_word <= forward_b_word;
         end
     end
 
-    // Test bus read data, one edge after the macro's
-    logic [7:0] test_read_last;
-    logic       test_read_pending;
-    logic [31:0] test_read_data;
-
-    always_comb begin
-        test_read_data = 32'd0;
-        for (int macro = 0; macro < MACROS; macro++) begin
-            if (test_read_last[2*macro]) begin
-                test_read_data = port_result_a[macro];
-            end
-            if (test_read_last[2*macro + 1]) begin
-                test_read_data = macro_result[macro];
-            end
-        end
-    end
+    // Test bus read data. Each macro's output is registered with no more
+    // than the port select before it, and the four registers are zero
+    // except after a read of their macro.
+    logic [7:0]  test_read_last;
+    logic [31:0] test_capture [MACROS];
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             test_read_last <= 8'd0;
-            test_read_pending <= 1'b0;
-            bank_test_result <= 32'd0;
-        end else begin
-            test_read_pending <= bank_test_read != 8'd0;
-            if (bank_test_read != 8'd0) begin
-                test_read_last <= bank_test_read;
+            for (int macro = 0; macro < MACROS; macro++) begin
+                test_capture[macro] <= 32'd0;
             end
-            if (test_read_pending) begin
-                bank_test_result <= test_read_data;
+        end else begin
+            test_read_last <= bank_test_read;
+            for (int macro = 0; macro < MACROS; macro++) begin
+                test_capture[macro] <= ({32{test_read_last[2*macro]}} & port_result_a[macro])
+                    | ({32{test_read_last[2*macro + 1]}} & macro_result[macro]);
             end
         end
     end
+
+    assign bank_test_result = test_capture[0] | test_capture[1] | test_capture[2] | test_capture[3];
 
 endmodule

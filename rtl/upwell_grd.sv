@@ -148,17 +148,18 @@ module upwell_grd #(
     logic        typical_pixel;
     logic        bank_idle;
     logic        bank_room;
+    logic        bank_tag;
     logic        issue_hold;
     logic        loop_advance;
     logic        s0_valid;
     logic        s0_typical;
     logic        s0_second;
-    logic [12:0] s0_context_first;
-    logic [12:0] s0_context_second;
     logic [12:0] s0_early_first;
     logic [12:0] s0_early_second;
-    logic [12:0] s0_late_first;
-    logic [12:0] s0_late_second;
+    logic [12:0] s0_late_a_first;
+    logic [12:0] s0_late_b_first;
+    logic [12:0] s0_late_a_second;
+    logic [12:0] s0_late_b_second;
     logic [12:0] s1_context_first;
     logic [12:0] s1_context_second;
     logic        s1_typical;
@@ -321,12 +322,12 @@ module upwell_grd #(
         .s0_valid          (s0_valid),
         .s0_typical        (s0_typical),
         .s0_second         (s0_second),
-        .s0_context_first  (s0_context_first),
-        .s0_context_second (s0_context_second),
         .s0_early_first    (s0_early_first),
         .s0_early_second   (s0_early_second),
-        .s0_late_first     (s0_late_first),
-        .s0_late_second    (s0_late_second)
+        .s0_late_a_first   (s0_late_a_first),
+        .s0_late_b_first   (s0_late_b_first),
+        .s0_late_a_second  (s0_late_a_second),
+        .s0_late_b_second  (s0_late_b_second)
     );
 
     grd_state_bank u_state_bank (
@@ -336,16 +337,18 @@ module upwell_grd #(
         .band_template         (band_template),
         .bank_room             (bank_room),
         .bank_idle             (bank_idle),
+        .bank_tag              (bank_tag),
         .loop_advance          (loop_advance),
         .s0_valid              (s0_valid),
         .s0_typical            (s0_typical),
         .s0_second             (s0_second),
-        .s0_context_first      (s0_context_first),
-        .s0_context_second     (s0_context_second),
         .s0_early_first        (s0_early_first),
         .s0_early_second       (s0_early_second),
-        .s0_late_first         (s0_late_first),
-        .s0_late_second        (s0_late_second),
+        .s0_late_a_first       (s0_late_a_first),
+        .s0_late_b_first       (s0_late_b_first),
+        .s0_late_a_second      (s0_late_a_second),
+        .s0_late_b_second      (s0_late_b_second),
+        .pair_pixels           (pair_pixels),
         .s1_context_first      (s1_context_first),
         .s1_context_second     (s1_context_second),
         .s1_typical            (s1_typical),
@@ -397,6 +400,7 @@ module upwell_grd #(
         .s2_second             (s2_second),
         .s2_context_first      (s2_context_first),
         .s2_context_second     (s2_context_second),
+        .bank_tag              (bank_tag),
         .bank_a_word           (bank_a_word),
         .bank_b_word           (bank_b_word),
         .forward_a_word        (forward_a_word),
