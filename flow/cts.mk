@@ -12,5 +12,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
+# Setup repair after the tree and at global routing works on the worst fifth of the failing endpoints,
+# and after the tree stops after 1,500 moves. On a netlist that still misses by about a nanosecond an
+# unbounded repair ran for over half an hour a stage while the worst slack stayed where it was.
+export TNS_END_PERCENT = 20
+export UPWELL_CTS_REPAIR_ARGS ?= -max_iterations 1500
+
 # Root buffers at the clock entry points
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_roots.tcl
