@@ -3,6 +3,10 @@
 # Layer adjustments, set only for the router
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# The stock 30 rip-up iterations left 55 gcells of overflow at 38% usage on the restructured netlist,
+# all at the mouth of the gap between fifo and line2
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
 # Antenna repair after global routing and again after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
