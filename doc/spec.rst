@@ -460,9 +460,10 @@ bus logic and the row store's write side. The row store's read side lies between
 ``line0``, and ``line1`` sits high enough that the input stream and register port pins fit on the west
 edge between the top of ``fifo`` and the bottom of ``line1``. Rows stop 20 um short of each macro's
 sides and 10 um short of its top and bottom. A 44 um strip along the west edge has no rows and carries
-the west pins. The test bus enters from the south one bus to a gap: controls, address and write data
-between ``fifo`` and ``line2``, the write mask between ``line2`` and ``a0``, and the read data between
-``a0`` and ``a1``.
+the west pins. The test bus enters from the south at every Metal2 track (0.48 um): controls, address
+and write data between ``line2`` and ``a0``, and the write mask and the read data between ``a0`` and
+``a1``. The gap between ``fifo`` and ``line2`` is left to ``fifo``'s pins, since with the test bus
+inputs there as well global routing overflowed at its mouth.
 
 We first turned ``line2`` on its side beside ``fifo``, both facing a channel of 88 um. Global routing
 then found no horizontal capacity over the turned macro and overflowed around it, since ``line2``'s

@@ -178,20 +178,21 @@ set north_west [concat [bus_bits {scan_in[*]}] scan_en clk_reg rst_reg_n scan_mo
 set gap [expr {([edge $macro(line0) east] + [edge $macro(b0) west]) / 2}]
 pin_row $north_west north [expr {$gap - 1.44 * ([llength $north_west] - 1) / 2}] 1.44
 
-# Test bus from the south, one bus to a gap: the controls, address and write data between fifo and
-# line2, the write mask between line2 and a0, and the read data between a0 and a1, next to the
-# state bank that registers them
+# Test bus from the south, at every Metal2 track, through the gaps east of line2 and between a0 and
+# a1: the controls, address and write data beside line2, the write mask and the read data between the
+# state macros, next to the state bank that registers the read data. The gap between fifo and line2
+# is left to fifo's pins, because with the test bus inputs there as well global routing overflowed at
+# its mouth.
 proc gap_row {names west east} {
-  set start [expr {($west + $east) / 2 - 0.96 * ([llength $names] - 1) / 2}]
-  if {$start < $west + 2.0} {
+  set start [expr {ceil((($west + $east) / 2 - 0.48 * ([llength $names] - 1) / 2) / 0.48) * 0.48}]
+  if {$start < $west + 2.0 || $start + 0.48 * ([llength $names] - 1) > $east - 2.0} {
     utl::error FLW 904 "[llength $names] pins do not fit in the [expr {$east - $west}] um gap at $west um"
   }
-  pin_row $names south $start 0.96
+  pin_row $names south $start 0.48
 }
 gap_row [concat bist_en [bus_bits {bist_select[*]}] bist_port_b bist_write bist_read \
-  [bus_bits {bist_address[*]}] [bus_bits {bist_data_in[*]}]] [edge $macro(fifo) east] [edge $macro(line2) west]
-gap_row [bus_bits {bist_mask[*]}] [edge $macro(line2) east] [edge $macro(a0) west]
-gap_row [bus_bits {bist_data_out[*]}] [edge $macro(a0) east] [edge $macro(a1) west]
+  [bus_bits {bist_address[*]}] [bus_bits {bist_data_in[*]}]] [edge $macro(line2) east] [edge $macro(a0) west]
+gap_row [concat [bus_bits {bist_mask[*]}] [bus_bits {bist_data_out[*]}]] [edge $macro(a0) east] [edge $macro(a1) west]
 
 # Input stream on the west edge beside the top of fifo, register port and interrupt above it,
 # toward the pocket between fifo and line1 where the register logic sits
