@@ -41,8 +41,44 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 65,056
      - 776,812
 
+   * - ``cts_808f1f4``
+     - 808f1f4
+     - clock tree, repair stopped by hand
+     - -6.34 before repair
+     - not recorded
+     - not recorded
+     - no global route
+     - not run
+     - about 65,500
+     - not recorded
+
+   * - ``route_69f73db``
+     - 69f73db
+     - global route, stopped without converging
+     - -2.145 after the tree
+     - -960.7
+     - -0.445
+     - 1,335 after two iterations
+     - not run
+     - 65,564
+     - 810,064 (after the tree)
+
+   * - ``place_24e0023``
+     - 24e0023
+     - placement, then the tree (-0.139 after repair)
+     - -0.868
+     - -64.1
+     - -0.478 (before repair), 0.050 after the tree
+     - 55 after 30 iterations, global route stopped
+     - not run
+     - 52,561
+     - 674,794
+
 Records
 -------
 
 * ``place_5937e40.rst``: trial synthesis and first placement of the full design.
 * ``place_95ffa3a.rst``: placement after the first pair-loop restructuring.
+* ``cts_808f1f4.rst``: the first clock tree, a false path from ``scan_mode`` and the tree's repeaters.
+* ``route_69f73db.rst``: the first route attempt, the west floorplan it changed, and the SRAM clocks.
+* ``place_24e0023.rst``: placement of the restructured pair loop and state bank.
