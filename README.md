@@ -26,7 +26,7 @@ commit 24e0023 (the RTL of this README's commit) unless the column says otherwis
 | Setup slack at placement, slow corner, `func` (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.868 ns, +0.827 ns | clk_core open | `place_24e0023` |
 | Setup slack after the tree and its repair | >= 0 ns | -0.139 ns, 25 endpoints | open | `place_24e0023` |
 | Hold slack after the tree, both corners | >= 0 ns | met with the 50 ps repair margin | met before routing | `place_24e0023` |
-| Cell count at synthesis | 28,000 to 34,000 planned, 60,000 ceiling | 41,643 without ABC buffers and macros | over plan | `place_24e0023` |
+| Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 41,643 without ABC buffers and macros | over plan | `place_24e0023` |
 | Insertion delay, slow corner | <= 2.7 ns | clk_core 1.78 to 2.17 ns, clk_reg 1.83 to 1.91 ns (placement parasitics) | met before routing | `make clock-report` on the tree of `place_24e0023` |
 | Skew, slow corner | <= 0.6 ns | clk_core 0.393 ns, clk_reg 0.079 ns | met before routing | the same |
 | Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1; 42% of the free area at placement | shape met, freeze open | `place_24e0023` |
