@@ -17,8 +17,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Filler goes in before detailed routing, where it routes clean, and holds no decap cells, so the fill
-# stage after routing has nothing left to place
-export FILL_CELLS =
-export UPWELL_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
+# Filler without decap cells, after detailed routing. Placed before it, the filler left no site for
+# the antenna diodes that the repair after detailed routing inserts, and legalization failed
+# (DPL-0036) on a design that had routed with no violation.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
