@@ -19,7 +19,7 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/tracks.tcl flow/fastroute.tcl flo
   flow/scan_replace.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl
-FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl
+FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk
 FLOW_FINAL_INPUTS = flow/final.mk
 

@@ -7,11 +7,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # all at the mouth of the gap between fifo and line2
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
-# No timing repair at global routing. Its hold repair inserted a buffer and legalized again at every
-# iteration while the worst hold slack stayed at -0.012 ns for over 100 iterations, as it had at
-# -0.888 ns on an earlier netlist, and it has no bound of its own. The tree's repair leaves hold met
-# with a 50 ps margin, and what remains after routing is repaired on the routed database.
+# The stock repair at global routing is replaced by a bounded one. Its hold repair inserted a buffer
+# and legalized again at every iteration while the worst hold slack stayed at -0.012 ns for over 100
+# iterations, as it had at -0.888 ns on an earlier netlist, and it has no bound of its own.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # Antenna repair after global routing and again after detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
