@@ -13,8 +13,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
-# Antenna repair after global routing and again after detailed routing
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Antenna repair after detailed routing only. Repaired after global routing as well, the diodes left
+# the global routes in a state that the estimate for the design repair refused (EST-0104), and the
+# repair after detailed routing had cleared all 25 violations of the route before.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Filler without decap cells, after detailed routing. Placed before it, the filler left no site for

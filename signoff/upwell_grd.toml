@@ -1,6 +1,9 @@
 include = "signoff/upwell_grd.limits.toml"
 design = "design.json"
 
+# The chip's clock generator divides clk_reg from clk_core's source, so the two keep a fixed phase
+related_clocks = [["clk_core", "clk_reg"]]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/upwell_grd/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/upwell_grd/base/6_final.odb"
@@ -48,3 +51,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops before the power grid and are stitched after global placement, onto ports that the RTL ties low"
+
+# Fixed and unused parts of the register port
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp", "s_axil_rdata[16]", "s_axil_rdata[18]", "s_axil_rdata[19]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[27]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "every access gets an OKAY response, and no register has a bit at these read data positions (the ID's fixed value has them at 0)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "the two low address bits are ignored, since the registers are 32-bit words at byte addresses, and no writable register has a bit in the upper half-word, so its data and strobes are never read"
+
