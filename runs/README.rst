@@ -74,6 +74,28 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 52,561
      - 674,794
 
+   * - ``grt_24e0023``
+     - 24e0023, 614d152
+     - global route, stopped with overflow
+     - -0.139 after the tree
+     - -1.2 (end points)
+     - 0.050 after the tree
+     - 55 (30 iterations), 61 (100 iterations)
+     - not run
+     - about 53,700
+     - not recorded
+
+   * - ``route_7683119``
+     - 7683119 to b92b25b
+     - GDS and the whole sign-off
+     - -2.557 (routed, sign-off, slow)
+     - -1,156 (sum of misses)
+     - -0.220 slow, -0.113 fast
+     - 0
+     - 0 router violations, DRC see the record
+     - 54,814
+     - 734,890
+
 Records
 -------
 
@@ -82,3 +104,5 @@ Records
 * ``cts_808f1f4.rst``: the first clock tree, a false path from ``scan_mode`` and the tree's repeaters.
 * ``route_69f73db.rst``: the first route attempt, the west floorplan it changed, and the SRAM clocks.
 * ``place_24e0023.rst``: placement of the restructured pair loop and state bank.
+* ``grt_24e0023.rst``: global routing of that netlist and the test bus pins.
+* ``route_7683119.rst``: the first routed GDS, its sign-off and the repair it called for.

@@ -6,58 +6,70 @@ carries four of them, one for each color plane. Compressed bands come in from th
 AXI4-Stream on the west edge, and decoded rows leave for the print-head formatter on the east edge. The
 specification is `doc/spec.rst`, and the ports and registers are given in `doc/interface.rst`.
 
-![Placed layout at commit 24e0023](runs/img/place_24e0023_small.png)
+![Routed layout at commit b92b25b](runs/img/route_b92b25b_small.png)
 
-The picture is the placed design of run `place_24e0023`: copies B of the context states (`b0`, `b1`)
-at the top, copies A (`a0`, `a1`) at the bottom, the loop channel between them with the MQ core and
-the state bank's registers in its middle, the FIFO and `line2` facing the feeder pocket in the south
-west, and the row store's `line0` and `line1` in the north west. The block is not routed to the end
-and not signed off.
+The picture is the routed design of commit b92b25b (`runs/route_7683119.rst`): copies B of the
+context states (`b0`, `b1`) at the top, copies A (`a0`, `a1`) at the bottom, the loop channel between
+them with the MQ core and the state bank's registers in its middle, the FIFO and `line2` facing the
+feeder pocket in the south west, and the row store's `line0` and `line1` in the north west. The block
+is routed and has been through the whole sign-off once, and it is not signed off.
 
 ## Targets and results
 
-Targets are the specification's. The figures come from the runs named in the last column, all on
-commit 24e0023 (the RTL of this README's commit) unless the column says otherwise. Run records are in
-`runs/`.
+Targets are the specification's. The routed figures come from the sign-off run on commit b92b25b
+(`runs/signoff.csv`), whose RTL is that of commit 24e0023 and of this README's commit. The other
+runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload` |
-| Setup slack at placement, slow corner, `func` (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.868 ns, +0.827 ns | clk_core open | `place_24e0023` |
-| Setup slack after the tree and its repair | >= 0 ns | -0.139 ns, 25 endpoints | open | `place_24e0023` |
-| Hold slack after the tree, both corners | >= 0 ns | met with the 50 ps repair margin | met before routing | `place_24e0023` |
+| Setup slack, slow corner, routed | >= 0 ns | -2.557 ns, 1,511 endpoints | open | sign-off of b92b25b |
+| Hold slack, routed | >= 0 ns | -0.220 ns slow, -0.113 ns fast, at `fifo`'s data inputs | open | sign-off of b92b25b |
+| Slew, capacitance, fanout | Liberty's limits | 75 pins over slew, 43 over capacitance at the slow corner | open | sign-off of b92b25b |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.868 ns, +0.827 ns | clk_core open | `place_24e0023` |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.48 to 1.73 ns, clk_reg 1.66 to 1.74 ns | met | `make clock-report` on b92b25b |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.245 ns, clk_reg 0.085 ns | met | the same |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | worst setup 0.174 ns, worst hold 0.160 ns | met | `make port-timing` on b92b25b |
+| Static IR drop | <= 3% per rail | within the limit | met | sign-off of b92b25b |
+| Routing, antennas, LVS | clean | no router violation, no antenna, LVS clean | met | sign-off of b92b25b |
+| DRC | no marker | see below | see below | sign-off of b92b25b |
+| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of b92b25b |
 | Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 41,643 without ABC buffers and macros | over plan | `place_24e0023` |
-| Insertion delay, slow corner | <= 2.7 ns | clk_core 1.78 to 2.17 ns, clk_reg 1.83 to 1.91 ns (placement parasitics) | met before routing | `make clock-report` on the tree of `place_24e0023` |
-| Skew, slow corner | <= 0.6 ns | clk_core 0.393 ns, clk_reg 0.079 ns | met before routing | the same |
-| Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1; 42% of the free area at placement | shape met, freeze open | `place_24e0023` |
-| Static IR drop | <= 3% per rail | not run | open | none |
-| Routing layers | signals Metal1 to Metal5 | set in the flow, not routed to the end | open | none |
-| DRC, LVS, antennas | clean | not run | open | none |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | met | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 93% and 95%, 3 survivors | met | `signoff --only mutants` |
+| Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 43.0% at routing | shape met, freeze open | `scripts/outline.tcl` on b92b25b |
+| Coverage | 90% of lines and branches | 99.7% and 99.6% | met | sign-off of b92b25b |
+| Mutants | 26 of 30 and 14 of 20 | 93% and 95%, 3 survivors | met | sign-off of b92b25b |
+| Scan chains | eight, seven on clk_core and one on clk_reg | 515 or 516 flops on each of chains 0 to 6, 80 on chain 7, shifted through | met | `make scan-shift` on b92b25b |
 
 ## What is closed and what is open
 
 Closed:
 
-- The twelve bench runs pass on the RTL through `signoff run --only lock,design,bench`, including the
-  sustained workload, every adaptive pixel place, full write buffers, the byte-rule, carry, band,
-  tag, reset, event, stall and test-bus runs. Coverage and mutants pass.
-- The flow reaches placement from an empty `build/` in about 8 minutes, and its constraint, macro,
-  supply, floorplan and pin checks pass. `signoff run --early` passes `sdc`, `constrained` and
-  `exceptions`.
+- The twelve bench runs pass on the RTL and on both netlists, with coverage and mutants, and the
+  final netlist is proved equal to the synthesized one and to the RTL.
+- The flow runs from an empty `build/` to the GDS in about an hour at six threads. Routing, antennas, the power
+  grid, IR drop and LVS pass sign-off.
 - The clock trees start from root buffers at the plan's entry points, the SRAMs hang on the register
-  tree, and insertion delay and skew meet their limits at both corners before routing.
+  tree, and insertion delay, skew and the ports against the neighbours' trees meet their limits on the
+  routed database. All own checks pass there: `reset-x`, `scan-shift`, `clock-report`, `check-pins`
+  and `port-timing`.
 
-Open, with the reason:
+Open, with the reason (each sign-off miss also stands in `signoff/pending`):
 
-- Placed setup slack on clk_core is -0.868 ns against the trial netlist's -0.5 ns (-0.139 ns after
-  the tree). The worst paths run from the bank output registers through both decisions of the MQ
-  core (`runs/place_24e0023.rst`).
-- Routing. The first route attempt never converged, which led to the present west floorplan
-  (`runs/route_69f73db.rst`). The run of 24e0023 stopped at global routing with 55 gcells of
-  overflow at the mouth of the gap between `fifo` and `line2`, and the test bus now enters east of
-  `line2`. No routed database, GDS or full sign-off exists yet.
+- Timing and electrical limits after routing. The run of b92b25b left out the design repair at global
+  routing together with its unbounded timing repair, so 75 pins missed slew and 43 capacitance, and
+  setup missed by 2.557 ns on 1,511 endpoints behind them. A hook after global routing now repairs the
+  design in full and setup within a bound (commit 5e28e47). Its route had not finished at this
+  commit. No repair of the routed database by ECO exists yet.
+- Placed setup slack on clk_core is -0.868 ns against the trial netlist's -0.5 ns. The worst paths run
+  from the bank output registers through both decisions of the MQ core (`runs/place_24e0023.rst`).
+- The structure and crossings checks failed on the register port's fixed bits and on clk_core and
+  clk_reg not being declared related. Both are listed in `signoff/upwell_grd.toml` since commit
+  9061682 and take effect at the next run.
+- RTL freeze. The RTL is not frozen, because the routed timing with the restored repair is not known
+  yet. On the routed database of b92b25b the standard cells take 734,890 um2 without fill (43.0% of
+  the free core), which gives an outline of 2,140.32 um by 1,338.12 um of core for 50% at 1.6 to 1
+  (die 2,155.68 um by 1,353.24 um, 2,917,152 um2). The state macros and the west column are 2,100 um
+  wide together, so the narrow outline's 2,030 um core will need another west arrangement.
 - Cell count. The synthesized design is about 22% over the plan's range, which the plan sends back to
   review. Most of it is the MQ core (about 15,900 cells) and the state bank's write buffers.
 - Three mutants survive within the bars: `loop_advance` stuck at 0 in the write buffer's room count
@@ -68,8 +80,6 @@ Open, with the reason:
 - The macro wrappers' collision assertions are held off while the unit is in reset. In a simulation
   that starts every flop at 1, the synchronized reset itself reads inactive for the first two edges,
   so an assertion can still fire there.
-- The ports against the neighbours' 2.7 ns trees (`make port-timing`) failed on the setup of two
-  inputs on the tree before this commit's netlist and have not been run on a routed database.
 - The narrow outline and the hand-off views are not built. Flat timing across a hierarchy does not
   apply, since the block is flat.
 
