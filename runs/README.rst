@@ -92,7 +92,7 @@ without fill. The records below give the tools' lines and the diagnosis.
      - -1,156 (sum of misses)
      - -0.220 slow, -0.113 fast
      - 0
-     - 0 router violations, DRC see the record
+     - 0 (router and sign-off DRC)
      - 54,814
      - 734,890
 

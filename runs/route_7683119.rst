@@ -31,7 +31,8 @@ and had taken every free site. Commit b92b25b places it after the antenna repair
 
 Commit b92b25b reached the GDS. Detailed routing took 34 minutes at six threads and ended with no
 violations, and the antenna repair after it cleared 25 violations in two rounds. The whole sign-off
-then ran on the result (``signoff run signoff/upwell_grd.toml -j 10 --record``).
+then ran on the result (``signoff run signoff/upwell_grd.toml -j 10 --record``), which ended with
+``SIGNOFF FAIL``, 25 checks passed and 4 failed, and wrote its figures to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +52,9 @@ then ran on the result (``signoff run signoff/upwell_grd.toml -j 10 --record``).
    * - placement, macros, grid, routing, antenna, parasitics, corners
      - pass
    * - power, ir
-     - pass
-   * - lvs
-     - pass
+     - pass (58.5 mW on the workload)
+   * - drc, lvs
+     - pass (DRC with the main and the extra rules, 47 minutes; density not checked)
    * - electrical
      - fail: 75 pins over slew (worst 3.165 ns against 2.507 ns) and 43 over capacitance (state
        macro outputs at 107 fF against 64 fF) at the slow corner, since the design repair of global

@@ -32,7 +32,7 @@ runs are named in the last column, and their records are in `runs/`.
 | Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | worst setup 0.174 ns, worst hold 0.160 ns | met | `make port-timing` on b92b25b |
 | Static IR drop | <= 3% per rail | within the limit | met | sign-off of b92b25b |
 | Routing, antennas, LVS | clean | no router violation, no antenna, LVS clean | met | sign-off of b92b25b |
-| DRC | no marker | see below | see below | sign-off of b92b25b |
+| DRC | no marker | no marker, main and extra rules (density not checked) | met | sign-off of b92b25b |
 | Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of b92b25b |
 | Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 41,643 without ABC buffers and macros | over plan | `place_24e0023` |
 | Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 43.0% at routing | shape met, freeze open | `scripts/outline.tcl` on b92b25b |
@@ -47,7 +47,8 @@ Closed:
 - The twelve bench runs pass on the RTL and on both netlists, with coverage and mutants, and the
   final netlist is proved equal to the synthesized one and to the RTL.
 - The flow runs from an empty `build/` to the GDS in about an hour at six threads. Routing, antennas, the power
-  grid, IR drop and LVS pass sign-off.
+  grid, IR drop (at 58.5 mW on the workload), DRC and LVS pass sign-off, and the whole run ends with 25
+  checks passed and 4 failed (structure, crossings, slack, electrical).
 - The clock trees start from root buffers at the plan's entry points, the SRAMs hang on the register
   tree, and insertion delay, skew and the ports against the neighbours' trees meet their limits on the
   routed database. All own checks pass there: `reset-x`, `scan-shift`, `clock-report`, `check-pins`
