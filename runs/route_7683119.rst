@@ -83,3 +83,40 @@ repair made it.
 .. image:: img/congestion_b92b25b.png
    :width: 600
 
+Design repair after global routing (commit 5e28e47)
+---------------------------------------------------
+
+The same placement and tree were routed again with the design repair and a bounded setup repair
+after global routing (about 53 minutes from the tree to the GDS), and the timing, electrical,
+structure, crossings, antenna and routing checks were run on the result
+(``--only slack,electrical,structure,crossings,antenna,routing``). Structure, crossings and routing
+passed, so the two listed configuration items are settled. The rest did not improve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - b92b25b
+     - 5e28e47
+   * - Worst setup slack
+     - -2.557 ns, 1,511 endpoints
+     - -2.726 ns, 1,441 endpoints
+   * - Worst hold slack (slow, fast)
+     - -0.220, -0.113 ns
+     - -0.196, -0.099 ns
+   * - Pins over slew, over capacitance
+     - 75, 43
+     - 79, 41
+   * - Antenna violations
+     - 0
+     - 1 (``bist_address[9]``, ratio 237 against 200)
+
+The worst slew is on a net between two gates of the test read-back's OR of the four state macros'
+capture registers (``_141428_``, a ``sg13g2_nor4_1``, driving 3.2 ns into ``_141430_``), and the
+worst capacitance on state macro outputs (``a1`` ``A_DOUT[28]`` at 100 fF against 64 fF). The repair
+judges them with the global route's estimate, while sign-off reads the extracted parasitics with 12%
+more capacitance at the slow corner, so the next attempt gives the design repair a slew and
+capacitance margin and repairs the routed database with its extracted parasitics. Without the antenna
+repair after global routing, the repair after detailed routing had 252 violations to clear and left
+one.
+

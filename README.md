@@ -59,13 +59,16 @@ Open, with the reason (each sign-off miss also stands in `signoff/pending`):
 - Timing and electrical limits after routing. The run of b92b25b left out the design repair at global
   routing together with its unbounded timing repair, so 75 pins missed slew and 43 capacitance, and
   setup missed by 2.557 ns on 1,511 endpoints behind them. A hook after global routing now repairs the
-  design in full and setup within a bound (commit 5e28e47). Its route had not finished at this
-  commit. No repair of the routed database by ECO exists yet.
+  design in full and setup within a bound (commit 5e28e47), but its route still missed (-2.726 ns,
+  79 pins over slew, 41 over capacitance, one antenna), since the repair judges with the global
+  route's estimate and sign-off with extracted parasitics. The next steps are a slew and capacitance
+  margin for that repair and an ECO on the routed database with its extracted parasitics, which does
+  not exist yet.
 - Placed setup slack on clk_core is -0.868 ns against the trial netlist's -0.5 ns. The worst paths run
   from the bank output registers through both decisions of the MQ core (`runs/place_24e0023.rst`).
 - The structure and crossings checks failed on the register port's fixed bits and on clk_core and
   clk_reg not being declared related. Both are listed in `signoff/upwell_grd.toml` since commit
-  9061682 and take effect at the next run.
+  9061682, and both checks passed on the route of commit 5e28e47.
 - RTL freeze. The RTL is not frozen, because the routed timing with the restored repair is not known
   yet. On the routed database of b92b25b the standard cells take 734,890 um2 without fill (43.0% of
   the free core), which gives an outline of 2,140.32 um by 1,338.12 um of core for 50% at 1.6 to 1
