@@ -33,7 +33,7 @@ foreach line [split $sdc_report "\n"] {
 }
 
 # Every endpoint constrained, every register clocked
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks

@@ -25,6 +25,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 # Timing corners, repaired together from placement on
 export CORNERS = slow fast
 
+# Wire parasitics fitted to the sign-off extraction of a routed database, per corner. The platform's
+# figures gave Metal5, which carries about 30% of the signal wire, 0.086 fF/um where the extraction
+# reads 0.199 (nominal), so that global routing estimated the worst slack at -0.49 ns on a database
+# that sign-off read at -2.73 ns; with the fitted figures the estimate on it reads -2.83 ns.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Threads and reports
 export NUM_CORES = 6
 export SKIP_REPORT_METRICS = 1

@@ -8,7 +8,7 @@ foreach macro {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist 
 }
 read_db $::env(FLOW_RESULTS)/3_place.odb
 source constraints/func.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 # Slack

@@ -155,7 +155,7 @@ if {[file exists $spef]} {
   read_spef $spef
   puts "parasitics from $spef"
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source flow/layer_rc.tcl
   estimate_parasitics -placement
   puts "parasitics estimated from placement"
 }
