@@ -191,73 +191,58 @@ module grd_context
     assign one = one_window[32:0];
     assign two = two_window[32:0];
 
-    // Adaptive pixel settings, decoded into registers here. They change
-    // only at a start, and the decode would otherwise sit in front of the
-    // write buffer's read compare.
+    // Adaptive pixel settings, decoded into one-hot masks of the windows and
+    // the row y history. They change only at a start, and a mask needs no
+    // select of high fanout in front of the write buffer's read compare.
     logic signed [7:0] at_x;
-    logic [5:0]        at_index_first;
-    logic [5:0]        at_index_second;
-    logic [3:0]        history_first;
-    logic [3:0]        history_second;
     logic              at_row_one;
     logic              at_row_two;
-    logic              at_left_four;
-    logic              at_left_five;
+    logic              at_row_y;
+    logic [32:0]       one_mask_first;
+    logic [32:0]       one_mask_second;
+    logic [32:0]       two_mask_first;
+    logic [32:0]       two_mask_second;
+    logic [11:0]       history_mask_first;
+    logic [11:0]       history_mask_second;
+    logic              at_late_first_a;
+    logic              at_late_second_a;
+    logic              at_late_second_b;
 
     assign at_x = signed'(band_at_x);
+    assign at_row_one = band_at_y == 8'hFF;
+    assign at_row_two = band_at_y == 8'hFE;
+    assign at_row_y = !at_row_one && !at_row_two;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            at_index_first <= 6'd0;
-            at_index_second <= 6'd0;
-            history_first <= 4'd0;
-            history_second <= 4'd0;
-            at_row_one <= 1'b0;
-            at_row_two <= 1'b0;
-            at_left_four <= 1'b0;
-            at_left_five <= 1'b0;
+            one_mask_first <= 33'd0;
+            one_mask_second <= 33'd0;
+            two_mask_first <= 33'd0;
+            two_mask_second <= 33'd0;
+            history_mask_first <= 12'd0;
+            history_mask_second <= 12'd0;
+            at_late_first_a <= 1'b0;
+            at_late_second_a <= 1'b0;
+            at_late_second_b <= 1'b0;
         end else begin
-            at_index_first <= 6'(at_x + 8'sd16);
-            at_index_second <= 6'(at_x + 8'sd17);
-            history_first <= 4'(-at_x - 8'sd5);
-            history_second <= 4'(-at_x - 8'sd6);
-            at_row_one <= band_at_y == 8'hFF;
-            at_row_two <= band_at_y == 8'hFE;
-            at_left_four <= at_x == -8'sd4;
-            at_left_five <= at_x == -8'sd5;
+            one_mask_first <= at_row_one ? 33'd1 << 6'(at_x + 8'sd16) : 33'd0;
+            one_mask_second <= at_row_one ? 33'd1 << 6'(at_x + 8'sd17) : 33'd0;
+            two_mask_first <= at_row_two ? 33'd1 << 6'(at_x + 8'sd16) : 33'd0;
+            two_mask_second <= at_row_two ? 33'd1 << 6'(at_x + 8'sd17) : 33'd0;
+            history_mask_first <= (at_row_y && at_x <= -8'sd5) ? 12'd1 << 4'(-at_x - 8'sd5) : 12'd0;
+            history_mask_second <= (at_row_y && at_x <= -8'sd6) ? 12'd1 << 4'(-at_x - 8'sd6) : 12'd0;
+            at_late_first_a <= at_row_y && at_x == -8'sd4;
+            at_late_second_a <= at_row_y && at_x == -8'sd5;
+            at_late_second_b <= at_row_y && at_x == -8'sd4;
         end
     end
 
     // Adaptive pixel, from the windows or the decided pixels of row y
     logic at_first;
     logic at_second;
-    logic at_late_first_a;
-    logic at_late_second_a;
-    logic at_late_second_b;
 
-    always_comb begin
-        at_first = 1'b0;
-        at_second = 1'b0;
-        at_late_first_a = 1'b0;
-        at_late_second_a = 1'b0;
-        at_late_second_b = 1'b0;
-        if (at_row_one) begin
-            at_first = one[at_index_first];
-            at_second = one[at_index_second];
-        end else if (at_row_two) begin
-            at_first = two[at_index_first];
-            at_second = two[at_index_second];
-        end else if (at_left_four) begin
-            at_late_first_a = 1'b1;
-            at_late_second_b = 1'b1;
-        end else if (at_left_five) begin
-            at_first = history[history_first];
-            at_late_second_a = 1'b1;
-        end else begin
-            at_first = history[history_first];
-            at_second = history[history_second];
-        end
-    end
+    assign at_first = |(one & one_mask_first) || |(two & two_mask_first) || |(history & history_mask_first);
+    assign at_second = |(one & one_mask_second) || |(two & two_mask_second) || |(history & history_mask_second);
 
     // Contexts with the open and late pixels at 0; late_a marks pixel 2n-4, late_b pixel 2n-3
     logic [12:0] early_first;

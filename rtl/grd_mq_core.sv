@@ -38,7 +38,6 @@ module grd_mq_core
     input  logic        s2_second,
     input  logic [12:0] s2_context_first,
     input  logic [12:0] s2_context_second,
-    input  logic        bank_tag,
     input  logic [31:0] bank_a_word,
     input  logic [63:0] bank_b_word,
     output logic [31:0] forward_a_word,
@@ -72,6 +71,12 @@ module grd_mq_core
     logic        forward_a_second;
     logic        forward_b_first;
     logic        forward_b_second;
+
+    // Second copies of selects of high fanout, stored inverted so that
+    // synthesis does not merge them with the first
+    logic [1:0]  lane_select_inverted;
+    logic [2:1]  candidate_lane_inverted;
+    logic [5:0]  shift_fill_inverted;
 
     // Loop control
     logic decide;
@@ -120,8 +125,20 @@ module grd_mq_core
         unit_bits = offset;
     end
 
-    assign window_extended = code_window | ({unit_packed, 16'd0} >> window_fill);
-    assign mark_extended = carry_mark | ({unit_marks, 16'd0} >> window_fill);
+    assign window_extended = code_window | ({unit_packed, 16'd0} >> ~shift_fill_inverted);
+    assign mark_extended = carry_mark | ({unit_marks, 16'd0} >> ~shift_fill_inverted);
+
+    // Own copy of the state bank's band tag, flipped at the same starts, so
+    // that the tag checks after the bank output registers start from a near flop
+    logic bank_tag;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            bank_tag <= 1'b0;
+        end else if (band_start) begin
+            bank_tag <= !bank_tag;
+        end
+    end
 
     // Forwarding of the previous pair's updates
     always_comb begin
@@ -173,7 +190,7 @@ module grd_mq_core
         end
     end
 
-    assign lane_first = lane_bits;
+    assign lane_first = ~lane_select_inverted;
     assign contexts_equal = context_second_high == context_first[12:1];
 
     // First pixel's state: a forwarded update, a copy A lane of the bank
@@ -249,18 +266,21 @@ module grd_mq_core
         end
     end
 
-    // First decision's conditions, each a compare of a register with a table
-    // constant, made for every index at once and picked by the index
-    logic [63:0] index_lps;
-    logic [63:0] index_exchange;
-    logic [63:0] index_keep;
-    logic [63:0] index_double;
+    // First decision's conditions for every source, each a compare of a
+    // register with that source's table row, picked with the source last
+    logic [6:0] source_lps;
+    logic [6:0] source_exchange;
+    logic [6:0] source_keep;
+    logic [6:0] source_double;
 
-    for (genvar index = 0; index < 64; index++) begin : g_index
-        assign index_lps[index] = code_high < QE_TABLE[index].entry.qe;
-        assign index_exchange[index] = {1'b0, interval} < QE_TABLE[index].exchange_bound;
-        assign index_keep[index] = {1'b0, interval} >= QE_TABLE[index].keep_bound;
-        assign index_double[index] = {1'b0, interval} < QE_TABLE[index].double_bound;
+    for (genvar source = 0; source < 7; source++) begin : g_source
+        qe_row_t source_row;
+
+        assign source_row = QE_TABLE[source_index[source]];
+        assign source_lps[source] = code_high < source_row.entry.qe;
+        assign source_exchange[source] = {1'b0, interval} < source_row.exchange_bound;
+        assign source_keep[source] = {1'b0, interval} >= source_row.keep_bound;
+        assign source_double[source] = {1'b0, interval} < source_row.double_bound;
     end
 
     // Candidates of the second pixel, one for each value of the first. The
@@ -276,7 +296,16 @@ module grd_mq_core
     qe_row_t     row_candidate [2];
 
     for (genvar value = 0; value < 2; value++) begin : g_candidate
-        assign candidate_byte[value] = bank_b_word[8*{candidate_lane, 1'(value)} +: 8];
+        logic [2:1] lane;
+
+        // Each candidate has its own copy of the lane select
+        if (value == 0) begin : g_lane_plain
+            assign lane = candidate_lane;
+        end else begin : g_lane_copy
+            assign lane = ~candidate_lane_inverted;
+        end
+
+        assign candidate_byte[value] = bank_b_word[8*{lane, 1'(value)} +: 8];
         always_comb begin
             if (take_candidate_second[value]) begin
                 candidate_state[value] = update_state_second;
@@ -317,10 +346,10 @@ module grd_mq_core
     logic [45:0] upper_vector [4];
 
     assign interval_less = interval - entry_first.qe;
-    assign lps_first = index_lps[index_first];
-    assign exchange_first = index_exchange[index_first];
-    assign keep_first = index_keep[index_first];
-    assign double_first = index_double[index_first];
+    assign lps_first = |(source_lps & source_take);
+    assign exchange_first = |(source_exchange & source_take);
+    assign keep_first = |(source_keep & source_take);
+    assign double_first = |(source_double & source_take);
     assign mps_shift_first = double_first ? 5'd2 : 5'd1;
 
     for (genvar variant = 0; variant < 4; variant++) begin : g_upper
@@ -535,16 +564,13 @@ module grd_mq_core
     logic        second_lps [3];
     logic        second_keep [3];
     logic        second_double [3];
-    logic [15:0] code_one [3];
-    logic [15:0] code_two [3];
-    logic [15:0] code_keep [3];
-    logic [15:0] interval_lps [3];
-    logic [15:0] interval_keep [3];
     logic [3:0]  shift_lps [3];
     logic        final_pixel [3];
     logic        final_update [3];
     logic [6:0]  final_state [3];
     logic        flip [3];
+    logic [15:0] final_code_high [3];
+    logic [15:0] final_interval [3];
 
     // A renormalized MPS flips the first pixel after an exchange, an LPS
     // without one
@@ -599,11 +625,6 @@ module grd_mq_core
         assign second_lps[outcome] = lps;
         assign second_keep[outcome] = keep;
         assign second_double[outcome] = double;
-        assign code_one[outcome] = mps_one[29:14];
-        assign code_two[outcome] = mps_two[28:13];
-        assign code_keep[outcome] = subtracted_current;
-        assign interval_lps[outcome] = entry.qe_normalized;
-        assign interval_keep[outcome] = interval_second;
         assign shift_lps[outcome] = entry.shift;
 
         always_comb begin
@@ -619,6 +640,35 @@ module grd_mq_core
                 final_pixel[outcome] = state[6] ^ exchange;
                 final_update[outcome] = 1'b1;
                 final_state[outcome] = exchange ? {state[6] ^ entry.switch_mps, entry.next_lps} : {state[6], entry.next_mps};
+            end
+        end
+
+        // CHIGH and A after both decisions, so that the first decision
+        // only picks among finished values
+        logic [14:0] lps_span;
+        logic [30:0] lps_vector;
+        logic [30:0] lps_shifted;
+
+        assign lps_span = ~(15'h7FFF >> entry.shift);
+        assign lps_vector = |(outcome_marks[outcome] & lps_span) ? outcome_next[outcome] : outcome_current[outcome];
+        assign lps_shifted = lps_vector << entry.shift;
+
+        always_comb begin
+            if (!both_decisions) begin
+                final_code_high[outcome] = outcome_current[outcome][30:15];
+                final_interval[outcome] = outcome_interval[outcome];
+            end else if (lps) begin
+                final_code_high[outcome] = lps_shifted[30:15];
+                final_interval[outcome] = entry.qe_normalized;
+            end else if (keep) begin
+                final_code_high[outcome] = subtracted_current;
+                final_interval[outcome] = interval_second;
+            end else if (double) begin
+                final_code_high[outcome] = mps_two[28:13];
+                final_interval[outcome] = interval_second << 2;
+            end else begin
+                final_code_high[outcome] = mps_one[29:14];
+                final_interval[outcome] = interval_second << 1;
             end
         end
     end
@@ -641,12 +691,6 @@ module grd_mq_core
     logic        chosen_lps;
     logic        chosen_keep;
     logic        chosen_double;
-    logic [15:0] chosen_code_lps;
-    logic [15:0] chosen_code_one;
-    logic [15:0] chosen_code_two;
-    logic [15:0] chosen_code_keep;
-    logic [15:0] chosen_interval_lps;
-    logic [15:0] chosen_interval_keep;
     logic [4:0]  chosen_shift;
     logic [3:0]  chosen_shift_lps;
     logic [47:0] chosen_window;
@@ -659,29 +703,8 @@ module grd_mq_core
     assign chosen_lps = second_lps[chosen];
     assign chosen_keep = second_keep[chosen];
     assign chosen_double = second_double[chosen];
-    assign chosen_code_one = code_one[chosen];
-    assign chosen_code_two = code_two[chosen];
-    assign chosen_code_keep = code_keep[chosen];
-    assign chosen_interval_lps = interval_lps[chosen];
-    assign chosen_interval_keep = interval_keep[chosen];
-
-
-    // After a second LPS the code moves by its shift, with the carry of a
-    // mark that the shift passes
-    logic [30:0] chosen_current;
-    logic [30:0] chosen_next;
-    logic [14:0] chosen_marks;
-    logic [14:0] chosen_span;
-    logic [30:0] chosen_lps_vector;
-    logic [30:0] chosen_lps_shifted;
-
-    assign chosen_current = outcome_current[chosen];
-    assign chosen_next = outcome_next[chosen];
-    assign chosen_marks = outcome_marks[chosen];
-    assign chosen_span = ~(15'h7FFF >> chosen_shift_lps);
-    assign chosen_lps_vector = |(chosen_marks & chosen_span) ? chosen_next : chosen_current;
-    assign chosen_lps_shifted = chosen_lps_vector << chosen_shift_lps;
-    assign chosen_code_lps = chosen_lps_shifted[30:15];
+    assign next_code_high = final_code_high[chosen];
+    assign next_interval = final_interval[chosen];
 
     // The code window and its carry marks are shifted once by the chosen
     // first decision, early, and then by each way of the second
@@ -696,32 +719,22 @@ module grd_mq_core
 
     always_comb begin
         if (!both_decisions) begin
-            next_code_high = outcome_current[chosen][30:15];
-            next_interval = outcome_interval[chosen];
             next_window = chosen_window;
             next_mark_window = chosen_mark_window;
             next_fill = chosen_fill;
         end else if (chosen_lps) begin
-            next_code_high = chosen_code_lps;
-            next_interval = chosen_interval_lps;
             next_window = chosen_window_lps;
             next_mark_window = chosen_mark_window_lps;
             next_fill = chosen_fill_lps;
         end else if (chosen_keep) begin
-            next_code_high = chosen_code_keep;
-            next_interval = chosen_interval_keep;
             next_window = chosen_window;
             next_mark_window = chosen_mark_window;
             next_fill = chosen_fill;
         end else if (chosen_double) begin
-            next_code_high = chosen_code_two;
-            next_interval = chosen_interval_keep << 2;
             next_window = chosen_window << 2;
             next_mark_window = chosen_mark_window << 2;
             next_fill = chosen_fill - 6'd2;
         end else begin
-            next_code_high = chosen_code_one;
-            next_interval = chosen_interval_keep << 1;
             next_window = chosen_window << 1;
             next_mark_window = chosen_mark_window << 1;
             next_fill = chosen_fill - 6'd1;
@@ -738,6 +751,22 @@ module grd_mq_core
 
     assign initial_code_high = {1'b0, code_window[47:33]} + {carry_mark[47:33], 1'b0};
 
+    // Fill level of the window. A second copy drives the window shifters,
+    // stored inverted so that synthesis does not merge the two.
+    logic [5:0] fill_next;
+
+    always_comb begin
+        if (band_start) begin
+            fill_next = 6'd0;
+        end else if (initdec_now) begin
+            fill_next = fill_base - 6'd15;
+        end else if (decide) begin
+            fill_next = next_fill;
+        end else begin
+            fill_next = fill_base;
+        end
+    end
+
     // Decoder state
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -746,30 +775,29 @@ module grd_mq_core
             code_window <= 48'd0;
             carry_mark <= 48'd0;
             window_fill <= 6'd0;
+            shift_fill_inverted <= 6'h3F;
             band_active <= 1'b0;
             initdec_pending <= 1'b0;
             initdec_done <= 1'b0;
         end else begin
             initdec_done <= initdec_now;
+            window_fill <= fill_next;
+            shift_fill_inverted <= ~fill_next;
             if (band_start) begin
                 code_window <= 48'd0;
                 carry_mark <= 48'd0;
-                window_fill <= 6'd0;
                 band_active <= 1'b1;
                 initdec_pending <= initdec_start;
             end else begin
                 if (initdec_now) begin
                     code_window <= window_extended << 15;
                     carry_mark <= mark_extended << 15;
-                    window_fill <= fill_base - 6'd15;
                 end else if (decide) begin
                     code_window <= next_window;
                     carry_mark <= next_mark_window;
-                    window_fill <= next_fill;
                 end else begin
                     code_window <= window_extended;
                     carry_mark <= mark_extended;
-                    window_fill <= fill_base;
                 end
                 if (band_end) begin
                     band_active <= 1'b0;
@@ -889,16 +917,20 @@ module grd_mq_core
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             lane_bits <= 2'b00;
+            lane_select_inverted <= 2'b11;
             take_update_second <= 1'b0;
             take_update_first <= 1'b0;
             candidate_lane <= 2'b00;
+            candidate_lane_inverted <= 2'b11;
             take_candidate_second <= 2'b00;
             take_candidate_first <= 2'b00;
         end else begin
             lane_bits <= lane_bits_next;
+            lane_select_inverted <= ~lane_bits_next;
             take_update_second <= take_second_next;
             take_update_first <= take_first_next;
             candidate_lane <= candidate_lane_next;
+            candidate_lane_inverted <= ~candidate_lane_next;
             take_candidate_second <= take_candidate_second_next;
             take_candidate_first <= take_candidate_first_next;
         end

@@ -400,7 +400,6 @@ module upwell_grd #(
         .s2_second             (s2_second),
         .s2_context_first      (s2_context_first),
         .s2_context_second     (s2_context_second),
-        .bank_tag              (bank_tag),
         .bank_a_word           (bank_a_word),
         .bank_b_word           (bank_b_word),
         .forward_a_word        (forward_a_word),
