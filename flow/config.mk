@@ -32,7 +32,7 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Threads and reports
-export NUM_CORES = 6
+export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
 
 # Settings by stage
@@ -41,4 +41,5 @@ include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/final.mk

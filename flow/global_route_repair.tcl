@@ -1,16 +1,26 @@
 # Repair with the global route's parasitics
 #
 # The stock repair at this stage is left out, since its hold repair has no bound. Slew, capacitance
-# and fanout are repaired in full, because without it the routed design missed Liberty's limits on
-# long nets such as the state macros' outputs, and setup gets a bounded pass. Hold stays as the
-# tree's repair left it: -max_iterations does not bound the hold repair, which again ran past 90
-# legalizations at -0.012 ns on one macro input.
+# and fanout are repaired in full with a 20% margin below Liberty's limits, since the extraction after
+# detailed routing read about 120 pins over them where this repair had left none, and setup gets a
+# bounded pass. Hold stays as the tree's repair left it: -max_iterations does not bound the hold
+# repair, which ran past 90 legalizations at -0.012 ns on one macro input. Hold is mended after
+# detailed routing.
 estimate_parasitics -global_routing
-repair_design_helper
-repair_timing_helper -setup -max_iterations 300
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing_helper -setup -max_iterations 1000
 
 # Legalize and route what the repair changed
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# Antennas, last. The stock repair ran before this hook and left diodes that the global-route estimate
+# above refused (EST-0104), and without any repair before detailed routing the router needed five
+# rounds of repair, each a partial route of its own, for about 250 violations.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -13,11 +13,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_st
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
-# Antenna repair after detailed routing only. Repaired after global routing as well, the diodes left
-# the global routes in a state that the estimate for the design repair refused (EST-0104), and the
-# repair after detailed routing had cleared all 25 violations of the route before.
+# The stock antenna repair after global routing is left out: it runs ahead of the repair hook, whose
+# estimate then refuses the diodes (EST-0104). The hook repairs antennas last instead.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Hold ECO with the extracted routes, in the router's session (eco.mk)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 
 # Filler without decap cells, after detailed routing. Placed before it, the filler left no site for
 # the antenna diodes that the repair after detailed routing inserts, and legalization failed

@@ -1,0 +1,117 @@
+# Hold ECO on the routed design, in the session of detailed routing
+#
+# The repairs before detailed routing judge wires by estimate. This step extracts the routed wires,
+# repairs hold against the extraction, legalizes only the new cells and routes again the nets whose
+# pins changed or moved. It runs in the router's own session, as the
+# antenna repair does: read back from the database, the routed design of commit 5e28e47 stopped the
+# router with DRT-1010 on pin stubs, and with those nets cleared it gave 620,000 violations.
+set block [ord::get_db_block]
+
+proc eco_report {label} {
+  puts "== $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# Extraction, with the sign-off's capacitance scale at each corner
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  foreach {corner scale} $::env(UPWELL_CORNER_CAP_SCALE) {
+    set scaled $::env(RESULTS_DIR)/${name}_$corner.spef
+    set target [open $scaled w]
+    puts -nonewline $target [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $target
+    read_spef -corner $corner $scaled
+  }
+}
+eco_extract 5_2_eco_before
+eco_report "routed, extracted"
+
+# Cells and connections as routed
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set connections {}
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set connections [$net getName] [lsort $pins]
+}
+
+# Hold repair. Setup, slew and capacitance are left to the repair after global routing: new nets
+# have no wires until they are routed, so the repair here sees them without wire load (EST-0027), and
+# on the route of commit 7a48069 a fanout buffer that it inserted came out at 1.3 ns once routed,
+# which took setup from -0.82 to -1.24 ns.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+
+# Legalize only the new cells
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    continue
+  }
+  lassign [dict get $placed $name] master location status
+  if {$status eq "PLACED" && $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $placed [$inst getName]]} {
+      set moved 1
+      continue
+    }
+    lassign [dict get $placed [$inst getName]] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      set moved 1
+    }
+  }
+  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]}]
+  if {($moved || $changed) && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 930 "$rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route, then antennas as the stock loop repairs them
+detailed_route {*}$::all_args
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$::all_args
+}
+
+# Timing after the ECO, extracted again
+eco_extract 5_2_eco_after
+eco_report "after the ECO, extracted"
