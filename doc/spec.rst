@@ -140,10 +140,12 @@ Pair n holds pixels 2n and 2n+1 of a row. Three cycles carry it.
        pixel's candidates at the end of this cycle.
    * - k+1
      - The registered selects choose the candidate states, the tag check makes stale bytes read as zero,
-       and the probability table is read once for the chosen state. The first decision is made, and the
-       second is worked out for each outcome of the first and each value of the first pixel (five cases)
-       and chosen last. The decided pixels go to every candidate select and to the addresses of pair
-       n+2.
+       and the probability table is read once for the chosen state. The first decision's conditions
+       (LPS, exchange, keep, double) are compared for each of the seven sources of the first state,
+       from registers, and the source is selected after them. CHIGH and A are worked out for each
+       outcome of the first decision, which then picks one. The second decision is worked out for each
+       outcome of the first and each value of the first pixel (five cases) and chosen last. The decided
+       pixels go to every candidate select and to the addresses of pair n+2.
 
 Pair n's first pixel (x = 2n) has two open pixels in its context, x-1 and x-2, which are bits 0 and 1 in
 every template. Its second pixel (x = 2n+1) has three, x-1 (the first pixel of the pair), x-2 and x-3,

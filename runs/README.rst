@@ -96,6 +96,28 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 54,814
      - 734,890
 
+   * - ``rc_7a48069``
+     - 7a48069
+     - route, then an ECO on it
+     - -1.391 placed, -0.823 routed (extracted), -1.238 after the ECO
+     - -253.1 placed, -106.3 routed
+     - -0.163 routed, -0.011 after the ECO
+     - 0 at global route
+     - 0 (router)
+     - 53,867 placed
+     - 689,109 placed
+
+   * - ``place_30b4f71``
+     - 30b4f71
+     - placement
+     - -0.947
+     - -79.6
+     - not recorded
+     - placer only
+     - not run
+     - 56,313
+     - 719,357
+
 Records
 -------
 
@@ -106,3 +128,4 @@ Records
 * ``place_24e0023.rst``: placement of the restructured pair loop and state bank.
 * ``grt_24e0023.rst``: global routing of that netlist and the test bus pins.
 * ``route_7683119.rst``: the first routed GDS, its sign-off and the repair it called for.
+* ``rc_7a48069.rst``: the flow's wire parasitics fitted to the sign-off extraction, and the first ECO.

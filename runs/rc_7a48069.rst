@@ -75,3 +75,40 @@ The estimate now agrees with sign-off, and the figures the RTL has to meet at pl
 The worst paths at global routing run from the MQ core's ``lane_bits`` through both decisions into the
 row store's ``assembly`` register and the MQ core's ``code_high``, ``code_window`` and ``carry_mark``,
 about 60 cells with 0.2 ns of clock skew against them.
+
+Route and the first ECO on it
+-----------------------------
+
+The same run was taken through detailed routing (``make flow-route``, 56 minutes at six threads, of
+which the five antenna rounds after the route took about 20). The extraction of the routed design
+read better than the global-route estimate, as expected from the estimate's longer wires:
+
+::
+
+   == routed, extracted
+   worst slack max -0.823
+   worst slack min -0.163
+   tns max -106.330
+
+A first ECO was run on that route in the router's session (``flow/eco.tcl`` as of this record, with
+repair of slew, capacitance, setup and hold). Its repair believed -0.501 ns of setup and +0.021 ns
+of hold, but extracted again after the new route it read:
+
+::
+
+   == after the ECO, extracted
+   worst slack max -1.238
+   worst slack min -0.011
+   tns max -153.221
+
+The new worst path, into ``u_state_bank.g_macro[0].sweep_address[6]``, runs through a fanout buffer
+that the ECO's design repair had put on ``u_context.row_running`` (``fanout37187``, 1.29 ns once
+routed). The repair sees new nets without wire load until they are routed (EST-0027), so commit
+b264213 keeps only the hold repair in the ECO and moves the margins for slew and capacitance to the
+repair after global routing. Hold went from -0.163 to -0.011 ns, and the repair reached +0.021 ns by
+its own estimate.
+
+Two earlier forms of the ECO, which read the routed database in a session of their own, never
+routed: the router stopped with DRT-1010 (a wire that is not orthogonal) on the stubs of 34 nets at
+macro pins and ports, and with the wires of every such net cleared it reported 619,784 violations
+after its first pass. The ECO therefore runs as a hook at the end of detailed routing.
