@@ -118,6 +118,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 56,313
      - 719,357
 
+   * - ``route_b264213``
+     - 30b4f71, b264213
+     - GDS and the whole sign-off
+     - -0.185 (routed, sign-off, slow)
+     - -0.401 (sum of misses)
+     - -0.013 fast in shift, met in func
+     - 0
+     - 69,020 sign-off markers (minimum area), router 0
+     - 59,267
+     - 791,570
+
 Records
 -------
 
@@ -129,3 +140,4 @@ Records
 * ``grt_24e0023.rst``: global routing of that netlist and the test bus pins.
 * ``route_7683119.rst``: the first routed GDS, its sign-off and the repair it called for.
 * ``rc_7a48069.rst``: the flow's wire parasitics fitted to the sign-off extraction, and the first ECO.
+* ``route_b264213.rst``: the route with fitted parasitics and the hold ECO, and its sign-off.

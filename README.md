@@ -6,49 +6,55 @@ carries four of them, one for each color plane. Compressed bands come in from th
 AXI4-Stream on the west edge, and decoded rows leave for the print-head formatter on the east edge. The
 specification is `doc/spec.rst`, and the ports and registers are given in `doc/interface.rst`.
 
-![Routed layout at commit b92b25b](runs/img/route_b92b25b_small.png)
+![Routed layout at commit b264213](runs/img/route_b264213_small.png)
 
-The picture is the routed design of commit b92b25b (`runs/route_7683119.rst`): copies B of the
+The picture is the routed design of commit b264213 (`runs/route_b264213.rst`): copies B of the
 context states (`b0`, `b1`) at the top, copies A (`a0`, `a1`) at the bottom, the loop channel between
 them with the MQ core and the state bank's registers in its middle, the FIFO and `line2` facing the
 feeder pocket in the south west, and the row store's `line0` and `line1` in the north west. The block
-is routed and has been through the whole sign-off once, and it is not signed off.
+is routed and has been through the whole sign-off, and it is not signed off.
 
 ## Targets and results
 
-Targets are the specification's. The routed figures come from the sign-off run on commit b92b25b
-(`runs/signoff.csv`), whose RTL is that of commit 24e0023 and of this README's commit. The other
-runs are named in the last column, and their records are in `runs/`.
+Targets are the specification's. The routed figures come from the sign-off run on commit b264213
+(`runs/signoff.csv`, `runs/route_b264213.rst`), whose RTL is that of commit 30b4f71 and of this
+README's commit. The other runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload` |
-| Setup slack, slow corner, routed | >= 0 ns | -2.557 ns, 1,511 endpoints | open | sign-off of b92b25b |
-| Hold slack, routed | >= 0 ns | -0.220 ns slow, -0.113 ns fast, at `fifo`'s data inputs | open | sign-off of b92b25b |
-| Slew, capacitance, fanout | Liberty's limits | 75 pins over slew, 43 over capacitance at the slow corner | open | sign-off of b92b25b |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.868 ns, +0.827 ns | clk_core open | `place_24e0023` |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.48 to 1.73 ns, clk_reg 1.66 to 1.74 ns | met | `make clock-report` on b92b25b |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.245 ns, clk_reg 0.085 ns | met | the same |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | worst setup 0.174 ns, worst hold 0.160 ns | met | `make port-timing` on b92b25b |
-| Static IR drop | <= 3% per rail | within the limit | met | sign-off of b92b25b |
-| Routing, antennas, LVS | clean | no router violation, no antenna, LVS clean | met | sign-off of b92b25b |
-| DRC | no marker | no marker, main and extra rules (density not checked) | met | sign-off of b92b25b |
-| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of b92b25b |
-| Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 41,643 without ABC buffers and macros | over plan | `place_24e0023` |
-| Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 43.0% at routing | shape met, freeze open | `scripts/outline.tcl` on b92b25b |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | met | sign-off of b92b25b |
-| Mutants | 26 of 30 and 14 of 20 | 93% and 95%, 3 survivors | met | sign-off of b92b25b |
-| Scan chains | eight, seven on clk_core and one on clk_reg | 515 or 516 flops on each of chains 0 to 6, 80 on chain 7, shifted through | met | `make scan-shift` on b92b25b |
+| Setup slack, slow corner, routed | >= 0 ns | -0.185 ns on 5 of 9,071 endpoints (test read-back capture) | open | sign-off of b264213 |
+| Hold slack, routed | >= 0 ns | met in func, -0.013 ns in shift at the fast corner on `rst_reg_n` | open | sign-off of b264213 |
+| Slew, capacitance, fanout | Liberty's limits | one macro input over slew (0.645 ns against 0.595 ns) | open | sign-off of b264213 |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.947 ns, +0.76 ns, with wire parasitics fitted to the extraction | clk_core open | `place_30b4f71` |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.449 to 1.794 ns, clk_reg 1.635 to 1.755 ns | met | `make clock-report` on b264213 |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.345 ns, clk_reg 0.120 ns | met | the same |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | met | met | `make port-timing` on b264213 |
+| Static IR drop, power | <= 3% per rail | within the limit | met | sign-off of b264213 |
+| Antennas, LVS | clean | no antenna, LVS clean | met | sign-off of b264213 |
+| Routing check and DRC | no marker | 9,492 and 69,020 markers, nearly all minimum area on Metal2 to Metal4 | open | sign-off of b264213 |
+| Netlist against the RTL (rtl) | equal | 179 of 3,792 registers differ | open | sign-off of b264213 |
+| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of b264213 |
+| Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 43,085 without ABC buffers and macros | over plan | `place_30b4f71` |
+| Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 46.3% at routing | shape met, freeze open | `scripts/outline.tcl` on b264213 |
+| Coverage | 90% of lines and branches | passed | met | sign-off of b264213 |
+| Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors | met | sign-off of b264213 |
+| Scan chains | eight, seven on clk_core and one on clk_reg | 522 to 527 flops on chains 0 to 6, 80 on chain 7, shifted through | met | `make scan-shift` on b264213 |
 
 ## What is closed and what is open
 
 Closed:
 
 - The twelve bench runs pass on the RTL and on both netlists, with coverage and mutants, and the
-  final netlist is proved equal to the synthesized one and to the RTL.
-- The flow runs from an empty `build/` to the GDS in about an hour at six threads. Routing, antennas, the power
-  grid, IR drop (at 58.5 mW on the workload), DRC and LVS pass sign-off, and the whole run ends with 25
-  checks passed and 4 failed (structure, crossings, slack, electrical).
+  final netlist is proved equal to the synthesized one.
+- The flow's wire parasitics are fitted to the sign-off extraction (`scripts/fit_layer_rc.py`,
+  `runs/rc_7a48069.rst`). The platform's figures gave Metal5 less than half its capacitance, so the
+  flow had repaired against -0.49 ns where sign-off read -2.73 ns. With the fitted figures, the
+  repair after global routing (with a 20% slew and capacitance margin and antenna repair last) and a
+  hold ECO against the extracted routes in the router's session, the routed design misses setup by
+  0.185 ns on 5 endpoints, against 2.557 ns on 1,511 before.
+- The flow runs from an empty `build/` to the GDS in about 45 minutes at eight threads. The power
+  grid, IR drop, antennas, LVS, the clocks and the constraint checks pass sign-off.
 - The clock trees start from root buffers at the plan's entry points, the SRAMs hang on the register
   tree, and insertion delay, skew and the ports against the neighbours' trees meet their limits on the
   routed database. All own checks pass there: `reset-x`, `scan-shift`, `clock-report`, `check-pins`
@@ -56,26 +62,26 @@ Closed:
 
 Open, with the reason (each sign-off miss also stands in `signoff/pending`):
 
-- Timing and electrical limits after routing. The run of b92b25b left out the design repair at global
-  routing together with its unbounded timing repair, so 75 pins missed slew and 43 capacitance, and
-  setup missed by 2.557 ns on 1,511 endpoints behind them. A hook after global routing now repairs the
-  design in full and setup within a bound (commit 5e28e47), but its route still missed (-2.726 ns,
-  79 pins over slew, 41 over capacitance, one antenna), since the repair judges with the global
-  route's estimate and sign-off with extracted parasitics. The next steps are a slew and capacitance
-  margin for that repair and an ECO on the routed database with its extracted parasitics, which does
-  not exist yet.
-- Placed setup slack on clk_core is -0.868 ns against the trial netlist's -0.5 ns. The worst paths run
-  from the bank output registers through both decisions of the MQ core (`runs/place_24e0023.rst`).
-- The structure and crossings checks failed on the register port's fixed bits and on clk_core and
-  clk_reg not being declared related. Both are listed in `signoff/upwell_grd.toml` since commit
-  9061682, and both checks passed on the route of commit 5e28e47.
-- RTL freeze. The RTL is not frozen, because the routed timing with the restored repair is not known
-  yet. On the routed database of b92b25b the standard cells take 734,890 um2 without fill (43.0% of
-  the free core), which gives an outline of 2,140.32 um by 1,338.12 um of core for 50% at 1.6 to 1
-  (die 2,155.68 um by 1,353.24 um, 2,917,152 um2). The state macros and the west column are 2,100 um
-  wide together, so the narrow outline's 2,030 um core will need another west arrangement.
-- Cell count. The synthesized design is about 22% over the plan's range, which the plan sends back to
-  review. Most of it is the MQ core (about 15,900 cells) and the state bank's write buffers.
+- Routing check and DRC. The route of commit b264213 has 9,492 minimum-area and 16 spacing markers in
+  the routing check and 69,020 DRC markers, though the router's own passes ended with none. The
+  route of b92b25b passed both; it had neither the antenna repair after global routing nor the hold
+  ECO in the router's session, so those come first in the search.
+- The rtl check. 179 registers' next states and 317 macro inputs of the routed netlist differ from
+  the RTL of commit 30b4f71 (state bank drain and sweep registers, `b1`'s port A address), while the
+  bench passes on the RTL and on both netlists and equiv passes. This is new with that RTL.
+- Setup -0.185 ns on the test read-back capture from the state macros, hold -0.013 ns in shift on
+  `rst_reg_n`, one macro input over slew, and 11 scan ports without a port buffer.
+- Placed setup slack on clk_core is -0.947 ns against the trial netlist's -0.5 ns, measured with the
+  fitted parasitics (the same netlist of commit 24e0023 that read -0.868 ns with the platform's figures
+  reads -1.391 ns with them). The worst paths run from `take_update_first` and `lane_bits` through
+  both decisions into the code window and `carry_mark`.
+- RTL freeze. The RTL is not frozen while the rtl check fails on it. At the route of b264213 the
+  standard cells take 791,570 um2 without fill (46.3% of the free core), which gives a core of
+  2,182.08 um by 1,364.58 um for 50% at 1.6 to 1 (die 2,197.44 um by 1,379.70 um, 3,031,808 um2). The
+  narrow outline's core would be 2,065.89 um wide against the 2,100 um of the state macros and the
+  west column.
+- Cell count. The synthesized design is about 27% over the plan's range, which the plan sends back to
+  review. Most of it is the MQ core and the state bank's write buffers.
 - Three mutants survive within the bars: `loop_advance` stuck at 0 in the write buffer's room count
   (it only adds stalls unless three rare conditions meet in one cycle), the free-entry pick of `b0`
   taking the highest entry (no port difference, since drains go by age), and `b1`'s sweep reading on
@@ -96,8 +102,8 @@ Open, with the reason (each sign-off miss also stands in `signoff/pending`):
 | `model/` | Python reference model (T.88 MQ decoder and encoder, generic region, state packing), case generator, buffer statistics |
 | `tests/cases/` | Test cases written by `model/cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | OpenROAD-flow-scripts configuration and the floorplan, grid, scan, placement and clock-tree hooks |
-| `scripts/` | The project's own checks: floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline |
+| `flow/` | OpenROAD-flow-scripts configuration, fitted wire parasitics, and the floorplan, grid, scan, placement, clock-tree, routing-repair and hold ECO hooks |
+| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline) and the fit of the wire parasitics |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
