@@ -194,6 +194,11 @@ module grd_context
     // Adaptive pixel settings, decoded into one-hot masks of the windows and
     // the row y history. They change only at a start, and a mask needs no
     // select of high fanout in front of the write buffer's read compare.
+    // The second pixel's adaptive pixel lies one place to the right of the
+    // first's, so its masks are the first's shifted by one; only the bits
+    // without a counterpart in the first's masks are registers of their own.
+    // Separate registers for the shared bits would hold the same values, and
+    // synthesis merges them.
     logic signed [7:0] at_x;
     logic              at_row_one;
     logic              at_row_two;
@@ -204,6 +209,9 @@ module grd_context
     logic [32:0]       two_mask_second;
     logic [11:0]       history_mask_first;
     logic [11:0]       history_mask_second;
+    logic              one_mask_second_low;
+    logic              two_mask_second_low;
+    logic              history_mask_second_high;
     logic              at_late_first_a;
     logic              at_late_second_a;
     logic              at_late_second_b;
@@ -216,26 +224,31 @@ module grd_context
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             one_mask_first <= 33'd0;
-            one_mask_second <= 33'd0;
             two_mask_first <= 33'd0;
-            two_mask_second <= 33'd0;
             history_mask_first <= 12'd0;
-            history_mask_second <= 12'd0;
+            one_mask_second_low <= 1'b0;
+            two_mask_second_low <= 1'b0;
+            history_mask_second_high <= 1'b0;
             at_late_first_a <= 1'b0;
             at_late_second_a <= 1'b0;
-            at_late_second_b <= 1'b0;
         end else begin
             one_mask_first <= at_row_one ? 33'd1 << 6'(at_x + 8'sd16) : 33'd0;
-            one_mask_second <= at_row_one ? 33'd1 << 6'(at_x + 8'sd17) : 33'd0;
             two_mask_first <= at_row_two ? 33'd1 << 6'(at_x + 8'sd16) : 33'd0;
-            two_mask_second <= at_row_two ? 33'd1 << 6'(at_x + 8'sd17) : 33'd0;
             history_mask_first <= (at_row_y && at_x <= -8'sd5) ? 12'd1 << 4'(-at_x - 8'sd5) : 12'd0;
-            history_mask_second <= (at_row_y && at_x <= -8'sd6) ? 12'd1 << 4'(-at_x - 8'sd6) : 12'd0;
+            one_mask_second_low <= at_row_one && 6'(at_x + 8'sd17) == 6'd0;
+            two_mask_second_low <= at_row_two && 6'(at_x + 8'sd17) == 6'd0;
+            history_mask_second_high <= at_row_y && at_x <= -8'sd6 && 4'(-at_x - 8'sd6) == 4'd11;
             at_late_first_a <= at_row_y && at_x == -8'sd4;
             at_late_second_a <= at_row_y && at_x == -8'sd5;
-            at_late_second_b <= at_row_y && at_x == -8'sd4;
         end
     end
+
+    // Pixel 2n+k+1 for the second is pixel 2n+k for the first in the windows,
+    // and history bit j for the second is bit j+1 for the first
+    assign one_mask_second = {one_mask_first[31:0], one_mask_second_low};
+    assign two_mask_second = {two_mask_first[31:0], two_mask_second_low};
+    assign history_mask_second = {history_mask_second_high, history_mask_first[11:1]};
+    assign at_late_second_b = at_late_first_a;
 
     // Adaptive pixel, from the windows or the decided pixels of row y
     logic at_first;
