@@ -31,3 +31,9 @@ set_input_delay {*}$core_outside -max 16.0 $core_in
 set_input_delay {*}$core_outside -min 0.0 $core_in
 set_output_delay {*}$core_outside -max 16.0 $core_out
 set_output_delay {*}$core_outside -min 0.0 $core_out
+
+# Each reset port also reaches the first stage of its synchronizer in this mode. That stage resolves
+# any arrival, as in func, so it has no hold check from the port. The reset pins that the port
+# reaches through the scan-mode bypass keep their removal checks.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}] \
+  -to [get_pins {u_core_reset_sync.first_stage*/D u_reg_reset_sync.first_stage*/D}]

@@ -103,6 +103,22 @@ proc settle_end {chain} {
   return [concat [lreplace $chain $last $last] [list $tail]]
 }
 
+# Port buffers. The scan ports are unconnected when the flow buffers the ports, so each one gets its
+# own buffer here, placed at the core's edge next to its pin and legalized with the rest.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+proc scan_port_buffer {block master port} {
+  set core_area [$block getCoreArea]
+  set box [$port getBBox]
+  set margin [ord::microns_to_dbu 10]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_area xMin] + $margin), [$core_area xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_area yMin] + $margin), [$core_area yMax] - $margin)}]
+  set name [string map {[ _ ] {}} [$port getName]]_buffer
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Stitch
 set index 0
 foreach chain $chains {
@@ -110,7 +126,16 @@ foreach chain $chains {
     utl::error FLW 923 "Scan chain $index is empty"
   }
   set chain [settle_end $chain]
-  set data [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set buffer [scan_port_buffer $block $port_buffer $port]
+  set input [$port getNet]
+  if {$input eq "NULL"} {
+    set input [odb::dbNet_create $block [$port getName]]
+    $port connect $input
+  }
+  [$buffer findITerm A] connect $input
+  set data [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm X] connect $data
   foreach inst $chain {
     [$inst findITerm SCD] connect $data
     set output [$inst findITerm Q]
@@ -121,9 +146,13 @@ foreach chain $chains {
     }
   }
 
-  # scan_out moves from its tie cell, and buffers, to the last flop's output
+  # scan_out moves from its tie cell, and buffers, to a buffer on the last flop's output
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
+  set buffer [scan_port_buffer $block $port_buffer $port]
+  [$buffer findITerm A] connect $data
+  set data [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm X] connect $data
   $port connect $data
   while {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
     set driver [$old getFirstOutput]
