@@ -1,11 +1,12 @@
-# Hold ECO on the routed design, in the session of detailed routing
+# Setup sizing and hold ECO on the routed design, in the session of detailed routing
 #
 # The repairs before detailed routing judge wires by estimate. This step extracts the routed wires,
-# repairs hold against the extraction, legalizes only the new cells and routes again the nets whose
-# pins changed or moved. It runs in the router's own session, as the
+# resizes cells for setup and repairs hold against the extraction, legalizes only the new and resized
+# cells and routes again the nets whose pins changed or moved. It runs in the router's own session, as the
 # antenna repair does: read back from the database, the routed design of commit 5e28e47 stopped the
 # router with DRT-1010 on pin stubs, and with those nets cleared it gave 620,000 violations.
 set block [ord::get_db_block]
+set ::eco_dir [file dirname [file normalize [info script]]]
 
 proc eco_report {label} {
   puts "== $label"
@@ -15,12 +16,17 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-# Extraction, with the sign-off's capacitance scale at each corner
+# Extraction in a separate process (flow/eco_extract.tcl), read back with the sign-off's capacitance
+# scale at each corner
 proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set db $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  write_db $db
+  set ::env(UPWELL_EXTRACT_DB) $db
+  set ::env(UPWELL_EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_splash -exit -threads $::env(NUM_CORES) $::eco_dir/eco_extract.tcl \
+    >& $::env(LOG_DIR)/$name.log
+  file delete $db
   set source [open $spef]
   set text [read $source]
   close $source
@@ -49,11 +55,15 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [lsort $pins]
 }
 
-# Hold repair. Setup, slew and capacitance are left to the repair after global routing: new nets
-# have no wires until they are routed, so the repair here sees them without wire load (EST-0027), and
-# on the route of commit 7a48069 a fanout buffer that it inserted came out at 1.3 ns once routed,
-# which took setup from -0.82 to -1.24 ns.
+# Setup by sizing and pin swaps only, then hold. Buffering is left to the repair after global
+# routing: new nets have no wires until they are routed, so a repair here sees them without wire
+# load (EST-0027), and on the route of commit 7a48069 a fanout buffer that it inserted came out at
+# 1.3 ns once routed, which took setup from -0.82 to -1.24 ns. Sizing keeps every net and changes
+# only the resized cells' pins, whose nets are routed again below. On the route of commit b264213
+# the last setup misses were buf_1 drivers of 100 fF routes from the state macros.
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 
 # Legalize only the new cells
