@@ -134,15 +134,16 @@ Pair n holds pixels 2n and 2n+1 of a row. Three cycles carry it.
    * - k
      - The macros are read (7.3 to 7.7 ns from the clock at the slow corner), and the data travel to the
        bank output registers beside the MQ core. Each byte comes from its macro or from the forwarded
-       bytes through one select. The word addresses of pair n are compared with those of the updates of
-       pairs n-1 and n-2 and with the write buffer, and the match flags and forwarded bytes are
-       registered. The MQ core works out the selects for the next pair's first state and its second
-       pixel's candidates at the end of this cycle.
+       bytes through one select, and a macro byte's tag is compared with the current tag on the way.
+       The word addresses of pair n are compared with those of the updates of pairs n-1 and n-2 and
+       with the write buffer, and the match flags and forwarded bytes are registered. The MQ core works
+       out the selects for the next pair's first state and its second pixel's candidates at the end of
+       this cycle, the lane select one-hot, and compares the upper context bits of pair n's two pixels.
    * - k+1
-     - The registered selects choose the candidate states, the tag check makes stale bytes read as zero,
-       and the probability table is read once for the chosen state. The first decision's conditions
-       (LPS, exchange, keep, double) are compared for each of the seven sources of the first state,
-       from registers, and the source is selected after them. CHIGH and A are worked out for each
+     - The registered selects choose the candidate states, the registered tag check makes stale bytes
+       read as zero, and the probability table is read once for the chosen state. The first decision's
+       conditions (LPS, exchange, keep, double) are compared for each of the seven sources of the first
+       state, from registers, and the source is selected after them. CHIGH and A are worked out for each
        outcome of the first decision, which then picks one. The second decision is worked out for each
        outcome of the first and each value of the first pixel (five cases) and chosen last. The decided
        pixels go to every candidate select and to the addresses of pair n+2.
@@ -201,7 +202,8 @@ band. Three sources can be newer than the macro's data:
 
 The second decision is speculated on the outcomes of the first (MPS without renormalization, MPS with
 renormalization, LPS, for each value of the first pixel where it is open), and the first decision's
-result selects among them. Forwarded bytes carry the current tag.
+result selects among them. Forwarded bytes carry the current tag. In the bank output registers bit 7 of
+each byte holds the result of the tag check (1 for a byte of the current band) instead of the tag.
 
 Write buffer
 ~~~~~~~~~~~~

@@ -72,11 +72,13 @@ module grd_mq_core
     logic        forward_b_first;
     logic        forward_b_second;
 
-    // Second copies of selects of high fanout, stored inverted so that
-    // synthesis does not merge them with the first
-    logic [1:0]  lane_select_inverted;
+    // Second copies of selects and states of high fanout, stored inverted so
+    // that synthesis does not merge them with the first. The copies of the
+    // update states stay in the loop, and the outputs go to the state bank.
     logic [2:1]  candidate_lane_inverted;
     logic [5:0]  shift_fill_inverted;
+    logic [6:0]  loop_state_first_inverted;
+    logic [6:0]  loop_state_second_inverted;
 
     // Loop control
     logic decide;
@@ -128,34 +130,22 @@ module grd_mq_core
     assign window_extended = code_window | ({unit_packed, 16'd0} >> ~shift_fill_inverted);
     assign mark_extended = carry_mark | ({unit_marks, 16'd0} >> ~shift_fill_inverted);
 
-    // Own copy of the state bank's band tag, flipped at the same starts, so
-    // that the tag checks after the bank output registers start from a near flop
-    logic bank_tag;
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            bank_tag <= 1'b0;
-        end else if (band_start) begin
-            bank_tag <= !bank_tag;
-        end
-    end
-
-    // Forwarding of the previous pair's updates
+    // Forwarding of the previous pair's updates, which are of the current band
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
             if (forward_a_second && update_valid[1] && update_context_second[1:0] == 2'(lane)) begin
-                forward_a_word[8*lane +: 8] = {bank_tag, update_state_second};
+                forward_a_word[8*lane +: 8] = {1'b1, update_state_second};
             end else if (forward_a_first && update_valid[0] && update_context_first[1:0] == 2'(lane)) begin
-                forward_a_word[8*lane +: 8] = {bank_tag, update_state_first};
+                forward_a_word[8*lane +: 8] = {1'b1, update_state_first};
             end else begin
                 forward_a_word[8*lane +: 8] = bank_a_word[8*lane +: 8];
             end
         end
         for (int lane = 0; lane < 8; lane++) begin
             if (forward_b_second && update_valid[1] && update_context_second[2:0] == 3'(lane)) begin
-                forward_b_word[8*lane +: 8] = {bank_tag, update_state_second};
+                forward_b_word[8*lane +: 8] = {1'b1, update_state_second};
             end else if (forward_b_first && update_valid[0] && update_context_first[2:0] == 3'(lane)) begin
-                forward_b_word[8*lane +: 8] = {bank_tag, update_state_first};
+                forward_b_word[8*lane +: 8] = {1'b1, update_state_first};
             end else begin
                 forward_b_word[8*lane +: 8] = bank_b_word[8*lane +: 8];
             end
@@ -177,7 +167,7 @@ module grd_mq_core
     // Full contexts of the pair, all but the first pixel
     logic [12:0] context_first;
     logic [12:1] context_second_high;
-    logic [1:0]  lane_first;
+    logic        contexts_high_equal;
     logic        contexts_equal;
 
     // The typical prediction context arrives with its lane bits, a pair's are 0
@@ -190,33 +180,38 @@ module grd_mq_core
         end
     end
 
-    assign lane_first = ~lane_select_inverted;
-    assign contexts_equal = context_second_high == context_first[12:1];
+    assign contexts_equal = contexts_high_equal && context_second_high[2:1] == context_first[2:1];
 
     // First pixel's state: a forwarded update, a copy A lane of the bank
     // output register, or index 0 for a byte of an earlier band. Every
-    // select comes from registers, and the tables are read once, after it.
+    // select comes from registers, the lane one-hot, and the tables are
+    // read once, after it.
     logic        take_update_second;
     logic        take_update_first;
+    logic [3:0]  lane_take;
     logic [3:0]  take_lane;
     logic [3:0]  lane_current;
+    logic [6:0]  loop_state_first;
+    logic [6:0]  loop_state_second;
     logic [6:0]  state_first;
     logic [5:0]  index_first;
     logic        mps_first;
 
+    assign loop_state_first = ~loop_state_first_inverted;
+    assign loop_state_second = ~loop_state_second_inverted;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-        assign lane_current[lane] = bank_a_word[8*lane + 7] == bank_tag;
-        assign take_lane[lane] = !take_update_second && !take_update_first && lane_first == 2'(lane) && lane_current[lane];
+        assign lane_current[lane] = bank_a_word[8*lane + 7];
+        assign take_lane[lane] = lane_take[lane] && lane_current[lane];
     end
 
     always_comb begin
         state_first = 7'd0;
         if (take_update_second) begin
-            state_first = state_first | update_state_second;
+            state_first = state_first | loop_state_second;
         end
         if (take_update_first) begin
-            state_first = state_first | update_state_first;
+            state_first = state_first | loop_state_first;
         end
         for (int lane = 0; lane < 4; lane++) begin
             if (take_lane[lane]) begin
@@ -244,13 +239,13 @@ module grd_mq_core
     logic [5:0] source_index [7];
     logic [6:0] source_take;
 
-    assign take_stale = !take_update_second && !take_update_first && !lane_current[lane_first];
+    assign take_stale = |(lane_take & ~lane_current);
     assign source_index[0] = bank_a_word[5:0];
     assign source_index[1] = bank_a_word[13:8];
     assign source_index[2] = bank_a_word[21:16];
     assign source_index[3] = bank_a_word[29:24];
-    assign source_index[4] = update_state_first[5:0];
-    assign source_index[5] = update_state_second[5:0];
+    assign source_index[4] = loop_state_first[5:0];
+    assign source_index[5] = loop_state_second[5:0];
     assign source_index[6] = 6'd0;
     assign source_take = {take_stale, take_update_second, take_update_first, take_lane};
 
@@ -308,14 +303,14 @@ module grd_mq_core
         assign candidate_byte[value] = bank_b_word[8*{lane, 1'(value)} +: 8];
         always_comb begin
             if (take_candidate_second[value]) begin
-                candidate_state[value] = update_state_second;
+                candidate_state[value] = loop_state_second;
             end else if (take_candidate_first[value]) begin
-                candidate_state[value] = update_state_first;
+                candidate_state[value] = loop_state_first;
             end else begin
                 candidate_state[value] = candidate_byte[value][6:0];
             end
         end
-        assign candidate_current[value] = take_candidate_second[value] || take_candidate_first[value] || candidate_byte[value][7] == bank_tag;
+        assign candidate_current[value] = take_candidate_second[value] || take_candidate_first[value] || candidate_byte[value][7];
         assign candidate_second[value] = candidate_current[value] ? {1'b0, candidate_state[value]} : 8'd0;
         assign row_candidate[value] = candidate_current[value] ? QE_TABLE[candidate_state[value][5:0]] : QE_TABLE[0];
     end
@@ -850,6 +845,16 @@ module grd_mq_core
         end
     end
 
+    // Upper context bits of the pair entering S2 compared here, since the
+    // open pixels reach only bits 2 to 0
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            contexts_high_equal <= 1'b1;
+        end else if (loop_advance) begin
+            contexts_high_equal <= s1_context_second[12:3] == s1_context_first[12:3];
+        end
+    end
+
     // Updates of this pair and their word matches with the next pair
     logic [1:0] update_valid_next;
     logic       forward_a_first_next;
@@ -871,6 +876,8 @@ module grd_mq_core
             update_context_second <= 13'd0;
             update_state_first <= 7'd0;
             update_state_second <= 7'd0;
+            loop_state_first_inverted <= 7'h7F;
+            loop_state_second_inverted <= 7'h7F;
             forward_a_first <= 1'b0;
             forward_a_second <= 1'b0;
             forward_b_first <= 1'b0;
@@ -882,6 +889,8 @@ module grd_mq_core
                 update_context_second <= {context_second_high, pixel_first};
                 update_state_first <= outcome_state[chosen];
                 update_state_second <= final_state[chosen];
+                loop_state_first_inverted <= ~outcome_state[chosen];
+                loop_state_second_inverted <= ~final_state[chosen];
                 forward_a_first <= forward_a_first_next;
                 forward_a_second <= forward_a_second_next;
                 forward_b_first <= forward_b_first_next;
@@ -893,11 +902,15 @@ module grd_mq_core
     // Sources of the next pair's first state, worked out here from the next
     // register values so that the select starts the cycle from flops. An
     // update is taken when it went to the same copy A word and lane.
-    logic take_second_next;
-    logic take_first_next;
+    logic       take_second_next;
+    logic       take_first_next;
+    logic [3:0] lane_take_next;
 
     assign take_second_next = update_valid_next[1] && forward_a_second_next && {context_second_high[1], pixel_first} == lane_bits_next;
     assign take_first_next = !take_second_next && update_valid_next[0] && forward_a_first_next && context_first[1:0] == lane_bits_next;
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane_next
+        assign lane_take_next[lane] = !take_second_next && !take_first_next && lane_bits_next == 2'(lane);
+    end
 
     // The same for the two candidates of the next pair's second pixel, whose
     // lane holds the open pixels x-2 and x-3
@@ -917,7 +930,7 @@ module grd_mq_core
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             lane_bits <= 2'b00;
-            lane_select_inverted <= 2'b11;
+            lane_take <= 4'b0001;
             take_update_second <= 1'b0;
             take_update_first <= 1'b0;
             candidate_lane <= 2'b00;
@@ -926,7 +939,7 @@ module grd_mq_core
             take_candidate_first <= 2'b00;
         end else begin
             lane_bits <= lane_bits_next;
-            lane_select_inverted <= ~lane_bits_next;
+            lane_take <= lane_take_next;
             take_update_second <= take_second_next;
             take_update_first <= take_first_next;
             candidate_lane <= candidate_lane_next;

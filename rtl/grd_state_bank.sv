@@ -786,9 +786,9 @@ module grd_state_bank
     assign bank_idle = !clear_active && sweep_done == 4'hF && macro_empty == 4'hF && update_valid == 2'b00;
 
     // Bank output registers. The forwarded bytes and every select come from
-    // registers, so a macro byte passes a single select on its way in. The
-    // tag check is left to the MQ core, and forwarded bytes carry the
-    // current tag.
+    // registers, so a macro byte passes a single select on its way in. Bit 7
+    // is stored as a flag that the byte is of the current band rather than as
+    // the tag, so that the MQ core's selects need no compare with the tag.
     logic [3:0]  forward_a_lanes;
     logic [31:0] forward_a_bytes;
     logic [7:0]  forward_b_lanes;
@@ -842,16 +842,32 @@ module grd_state_bank
     assign take_b_macro = {8{loop_advance}} & ~forward_b_lanes;
     assign take_b_forward = {8{loop_advance}} & forward_b_lanes;
 
+    // Macro bytes with the current flag in place of the tag
+    logic [31:0] flagged_a0;
+    logic [31:0] flagged_a1;
+    logic [63:0] flagged_b;
+
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            capture_a[8*lane +: 8] = ({8{take_a0[lane]}} & macro_result[0][8*lane +: 8])
-                | ({8{take_a1[lane]}} & macro_result[1][8*lane +: 8])
-                | ({8{take_a_forward[lane]}} & forward_a_bytes[8*lane +: 8])
+            flagged_a0[8*lane +: 8] = {macro_result[0][8*lane + 7] == band_tag, macro_result[0][8*lane +: 7]};
+            flagged_a1[8*lane +: 8] = {macro_result[1][8*lane + 7] == band_tag, macro_result[1][8*lane +: 7]};
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+            flagged_b[8*lane +: 8] = {macro_result[2 + lane / 4][8*(lane % 4) + 7] == band_tag, macro_result[2 + lane / 4][8*(lane % 4) +: 7]};
+        end
+    end
+
+    // Forwarded bytes are of the current band, since a start waits for an empty buffer
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            capture_a[8*lane +: 8] = ({8{take_a0[lane]}} & flagged_a0[8*lane +: 8])
+                | ({8{take_a1[lane]}} & flagged_a1[8*lane +: 8])
+                | ({8{take_a_forward[lane]}} & {1'b1, forward_a_bytes[8*lane +: 7]})
                 | ({8{hold}} & forward_a_word[8*lane +: 8]);
         end
         for (int lane = 0; lane < 8; lane++) begin
-            capture_b[8*lane +: 8] = ({8{take_b_macro[lane]}} & macro_result[2 + lane / 4][8*(lane % 4) +: 8])
-                | ({8{take_b_forward[lane]}} & forward_b_bytes[8*lane +: 8])
+            capture_b[8*lane +: 8] = ({8{take_b_macro[lane]}} & flagged_b[8*lane +: 8])
+                | ({8{take_b_forward[lane]}} & {1'b1, forward_b_bytes[8*lane +: 7]})
                 | ({8{hold}} & forward_b_word[8*lane +: 8]);
         end
     end
