@@ -223,13 +223,25 @@ module grd_mq_core
     assign index_first = state_first[5:0];
     assign mps_first = state_first[6];
 
-    // Table rows of the state, of its MPS successor and of its LPS successor
+    // Table rows of the state, of its MPS successor and of its LPS successor.
+    // The state's own row takes Qe and the LPS shift from the selects below,
+    // and its bounds follow from Qe without an adder, since Qe is below 0x8000.
+    qe_row_t     lookup_first;
     qe_row_t     row_first;
     qe_row_t     row_first_mps;
     qe_row_t     row_first_lps;
     qe_entry_t   entry_first;
 
-    assign row_first = QE_TABLE[index_first];
+    always_comb begin
+        row_first = lookup_first;
+        row_first.entry.qe = entry_first.qe;
+        row_first.entry.shift = entry_first.shift;
+        row_first.exchange_bound = {entry_first.qe, 1'b0};
+        row_first.keep_bound = {2'b01, entry_first.qe[14:0]};
+        row_first.double_bound = {1'b0, entry_first.qe[14], !entry_first.qe[14], entry_first.qe[13:0]};
+    end
+
+    assign lookup_first = QE_TABLE[index_first];
     assign row_first_mps = QE_AFTER_MPS[index_first];
     assign row_first_lps = QE_AFTER_LPS[index_first];
 
@@ -250,7 +262,7 @@ module grd_mq_core
     assign source_take = {take_stale, take_update_second, take_update_first, take_lane};
 
     always_comb begin
-        entry_first = row_first.entry;
+        entry_first = lookup_first.entry;
         entry_first.qe = 16'd0;
         entry_first.shift = 4'd0;
         for (int source = 0; source < 7; source++) begin
