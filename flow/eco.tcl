@@ -1,7 +1,7 @@
-# Setup sizing and hold ECO on the routed design, in the session of detailed routing
+# Setup sizing, design-rule repair and hold ECO on the routed design, in the session of detailed routing
 #
 # The repairs before detailed routing judge wires by estimate. This step extracts the routed wires,
-# resizes cells for setup and repairs hold against the extraction, legalizes only the new and resized
+# resizes cells for setup, repairs slew and hold against the extraction, legalizes only the new and resized
 # cells and routes again the nets whose pins changed or moved. It runs in the router's own session, as the
 # antenna repair does: read back from the database, the routed design of commit 5e28e47 stopped the
 # router with DRT-1010 on pin stubs, and with those nets cleared it gave 620,000 violations.
@@ -64,6 +64,13 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
+
+# Slew, capacitance and fanout against the extraction. The repair after global routing left one
+# macro address input of b1 at 0.673 ns against 0.595 ns on the route of commit 5d243bf, driven
+# by a nand3_1 about 330 um away, where the estimate had read it within the 20% margin. The few
+# buffers this adds are routed with the rest below.
+repair_design -verbose
+report_check_types -max_slew -max_capacitance
 repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 
 # Legalize only the new cells
