@@ -129,6 +129,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 59,267
      - 791,570
 
+   * - ``route_5d243bf``
+     - b8f92f7, 5d243bf
+     - GDS and the whole sign-off
+     - -0.571 (routed, sign-off, slow); -1.401 placed
+     - -58.7 (sum of misses); -208.3 placed
+     - +0.004
+     - 0
+     - 0 (router and sign-off DRC)
+     - 59,510
+     - 788,591
+
 Records
 -------
 
@@ -141,3 +152,5 @@ Records
 * ``route_7683119.rst``: the first routed GDS, its sign-off and the repair it called for.
 * ``rc_7a48069.rst``: the flow's wire parasitics fitted to the sign-off extraction, and the first ECO.
 * ``route_b264213.rst``: the route with fitted parasitics and the hold ECO, and its sign-off.
+* ``route_5d243bf.rst``: the ECO's extraction in a process of its own, which cleared the routing and DRC
+  markers, and the first routed run that passes the rtl check.

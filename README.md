@@ -16,45 +16,47 @@ is routed and has been through the whole sign-off, and it is not signed off.
 
 ## Targets and results
 
-Targets are the specification's. The routed figures come from the sign-off run on commit b264213
-(`runs/signoff.csv`, `runs/route_b264213.rst`), whose RTL is that of commit 30b4f71 and of this
+Targets are the specification's. The routed figures come from the sign-off run on commit 5d243bf
+(`runs/signoff.csv`, `runs/route_5d243bf.rst`), whose RTL is that of commit b8f92f7 and of this
 README's commit. The other runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload` |
-| Setup slack, slow corner, routed | >= 0 ns | -0.185 ns on 5 of 9,071 endpoints (test read-back capture) | open | sign-off of b264213 |
-| Hold slack, routed | >= 0 ns | met in func, -0.013 ns in shift at the fast corner on `rst_reg_n` | open | sign-off of b264213 |
-| Slew, capacitance, fanout | Liberty's limits | one macro input over slew (0.645 ns against 0.595 ns) | open | sign-off of b264213 |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.947 ns, +0.76 ns, with wire parasitics fitted to the extraction | clk_core open | `place_30b4f71` |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.449 to 1.794 ns, clk_reg 1.635 to 1.755 ns | met | `make clock-report` on b264213 |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.345 ns, clk_reg 0.120 ns | met | the same |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | met | met | `make port-timing` on b264213 |
-| Static IR drop, power | <= 3% per rail | within the limit | met | sign-off of b264213 |
-| Antennas, LVS | clean | no antenna, LVS clean | met | sign-off of b264213 |
-| Routing check and DRC | no marker | 9,492 and 69,020 markers, nearly all minimum area on Metal2 to Metal4 | open | sign-off of b264213 |
-| Netlist against the RTL (rtl) | equal | 179 of 3,792 registers differ | open | sign-off of b264213 |
-| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of b264213 |
+| Setup slack, slow corner, routed | >= 0 ns | -0.571 ns on 164 of 9,071 endpoints (pair loop into the code window) | open | sign-off of 5d243bf |
+| Hold slack, routed | >= 0 ns | +0.004 ns, both modes | met | sign-off of 5d243bf |
+| Slew, capacitance, fanout | Liberty's limits | one macro input over slew (0.673 ns against 0.595 ns) | open | sign-off of 5d243bf |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -1.401 ns, +0.78 ns | clk_core open | `route_5d243bf` |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.455 to 1.787 ns, clk_reg 1.645 to 1.774 ns | met | `make clock-report` on 5d243bf |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.332 ns, clk_reg 0.129 ns | met | the same |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | met | met | `make port-timing` on 5d243bf |
+| Static IR drop, power | <= 3% per rail | within the limit, 60.4 mW | met | sign-off of 5d243bf |
+| Antennas, LVS | clean | no antenna, LVS clean | met | sign-off of 5d243bf |
+| Routing check and DRC | no marker | none | met | sign-off of 5d243bf |
+| Netlist against the RTL (rtl) | equal | equal | met | sign-off of 5d243bf |
+| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of 5d243bf |
 | Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 43,085 without ABC buffers and macros | over plan | `place_30b4f71` |
-| Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 46.3% at routing | shape met, freeze open | `scripts/outline.tcl` on b264213 |
-| Coverage | 90% of lines and branches | passed | met | sign-off of b264213 |
-| Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors | met | sign-off of b264213 |
-| Scan chains | eight, seven on clk_core and one on clk_reg | 522 to 527 flops on chains 0 to 6, 80 on chain 7, shifted through | met | `make scan-shift` on b264213 |
+| Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 46.1% at routing | shape met, freeze open | `scripts/outline.tcl` on 5d243bf |
+| Coverage | 90% of lines and branches | passed | met | sign-off of 5d243bf |
+| Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors | met | sign-off of 5d243bf |
+| Scan chains | eight, seven on clk_core and one on clk_reg | 522 to 527 flops on chains 0 to 6, 80 on chain 7, shifted through | met | `make scan-shift` on 5d243bf |
 
 ## What is closed and what is open
 
 Closed:
 
 - The twelve bench runs pass on the RTL and on both netlists, with coverage and mutants, and the
-  final netlist is proved equal to the synthesized one.
+  final netlist is proved equal to the synthesized one and matches the RTL (rtl).
 - The flow's wire parasitics are fitted to the sign-off extraction (`scripts/fit_layer_rc.py`,
   `runs/rc_7a48069.rst`). The platform's figures gave Metal5 less than half its capacitance, so the
-  flow had repaired against -0.49 ns where sign-off read -2.73 ns. With the fitted figures, the
-  repair after global routing (with a 20% slew and capacitance margin and antenna repair last) and a
-  hold ECO against the extracted routes in the router's session, the routed design misses setup by
-  0.185 ns on 5 endpoints, against 2.557 ns on 1,511 before.
-- The flow runs from an empty `build/` to the GDS in about 45 minutes at eight threads. The power
-  grid, IR drop, antennas, LVS, the clocks and the constraint checks pass sign-off.
+  flow had repaired against -0.49 ns where sign-off read -2.73 ns.
+- The ECO after detailed routing extracts the routed design in a process of its own, sizes cells for
+  setup and repairs hold. Extracted in the router's session, the design had lost the router's
+  minimum-area patches, which gave 69,020 DRC markers on commit b264213. The routing check and DRC
+  now pass, and hold is met in both modes.
+- The flow runs from an empty `build/` to the GDS in about 72 minutes at eight threads. The power
+  grid, IR drop, antennas, LVS, the clocks and the constraint checks pass sign-off, and every scan
+  port has its port buffer.
 - The clock trees start from root buffers at the plan's entry points, the SRAMs hang on the register
   tree, and insertion delay, skew and the ports against the neighbours' trees meet their limits on the
   routed database. All own checks pass there: `reset-x`, `scan-shift`, `clock-report`, `check-pins`
@@ -62,24 +64,19 @@ Closed:
 
 Open, with the reason (each sign-off miss also stands in `signoff/pending`):
 
-- Routing check and DRC. The route of commit b264213 has 9,492 minimum-area and 16 spacing markers in
-  the routing check and 69,020 DRC markers, though the router's own passes ended with none. The
-  route of b92b25b passed both; it had neither the antenna repair after global routing nor the hold
-  ECO in the router's session, so those come first in the search.
-- The rtl check. 179 registers' next states and 317 macro inputs of the routed netlist differ from
-  the RTL of commit 30b4f71 (state bank drain and sweep registers, `b1`'s port A address), while the
-  bench passes on the RTL and on both netlists and equiv passes. This is new with that RTL.
-- Setup -0.185 ns on the test read-back capture from the state macros, hold -0.013 ns in shift on
-  `rst_reg_n`, one macro input over slew, and 11 scan ports without a port buffer.
-- Placed setup slack on clk_core is -0.947 ns against the trial netlist's -0.5 ns, measured with the
-  fitted parasitics (the same netlist of commit 24e0023 that read -0.868 ns with the platform's figures
-  reads -1.391 ns with them). The worst paths run from `take_update_first` and `lane_bits` through
-  both decisions into the code window and `carry_mark`.
-- RTL freeze. The RTL is not frozen while the rtl check fails on it. At the route of b264213 the
-  standard cells take 791,570 um2 without fill (46.3% of the free core), which gives a core of
-  2,182.08 um by 1,364.58 um for 50% at 1.6 to 1 (die 2,197.44 um by 1,379.70 um, 3,031,808 um2). The
-  narrow outline's core would be 2,065.89 um wide against the 2,100 um of the state macros and the
-  west column.
+- Setup -0.571 ns on 164 endpoints, from the MQ core's lane select and the state bank's output
+  registers through both decisions into `code_window`, `carry_mark` and `code_high`. The worst path
+  has 60 cells, among them four buf_1 in a row left by the setup repair.
+- One macro input over slew (`b1` `A_ADDR[1]`), which the repair after global routing read within
+  its margin.
+- Placed setup slack on clk_core is -1.401 ns against the trial netlist's -0.5 ns, measured with the
+  fitted parasitics. Small netlist changes move this figure by up to 0.5 ns (-0.947 ns for the RTL
+  of commit 30b4f71).
+- RTL freeze. The RTL of commit b8f92f7 is the first to pass the rtl check on a routed run. There the
+  standard cells take 788,591 um2 without fill (46.1% of the free core), which gives a core of
+  2,179.68 um by 1,364.58 um for 50% at 1.6 to 1 (die 2,195.04 um by 1,379.70 um, 3,028,497 um2).
+  The narrow outline's core would be 2,063.73 um wide against the 2,100 um of the state macros and
+  the west column.
 - Cell count. The synthesized design is about 27% over the plan's range, which the plan sends back to
   review. Most of it is the MQ core and the state bank's write buffers.
 - Three mutants survive within the bars: `loop_advance` stuck at 0 in the write buffer's room count
