@@ -4,8 +4,8 @@ Upwell-GRD design review
 The plan was reviewed before design work began, from the requirements and the plan alone, and a second
 review later worked five more cases through it. Each row gives the failing case, its severity, the fix
 now in the specification, and the bench run or flow run that covers it. A row stays open until that
-test or run exists and passes on the current design. Bench runs were run on the RTL only, not yet on a
-netlist. Bench runs are named by their plusargs
+test or run exists and passes on the current design. The sign-off's gate simulation also runs every
+bench run on both netlists. Bench runs are named by their plusargs
 (``test=resets``), flow runs by their record in ``runs/``.
 
 .. list-table::
@@ -54,16 +54,19 @@ netlist. Bench runs are named by their plusargs
      - high
      - The row store and FIFO move to a west region with their own pin channels, and the loop channel is
        475 um tall.
-     - Placement and global-route runs, floorplan check in CI
-     - open
+     - Placement and global-route runs, floorplan check in CI; ``route_90f5e5a`` routes without
+       overflow and CI's floorplan check passes on it
+     - closed
    * - R6
      - The loop budget had no line for the wire from the macro pins, about 830 um for a far byte, and
        scan flops add 0.16 ns.
      - high
      - Bank output registers beside the MQ core, so the wire is in the read cycle. Copy A's macro is
        selected by a bit from the row above.
-     - Placed timing at the slow corner with scan flops, loop paths recorded
-     - open
+     - Sign-off slack of the routed design of commit 90f5e5a (+0.058 ns, on the macro read into the
+       bank output registers), with the loop and macro read paths at placement recorded in its run
+       record
+     - closed
    * - R7
      - A write on the edge that the read port reads the same word makes the other lanes undefined, and
        the kit's model hides it.
@@ -97,8 +100,8 @@ netlist. Bench runs are named by their plusargs
      - The rotated FIFO's Metal4 stripes run parallel to the Metal5 straps, so no strap reaches them.
      - medium
      - A macro grid with TopMetal1 straps crossing the stripes of ``fifo``, the one rotated macro.
-     - Grid and macros checks of the first sign-off run
-     - open
+     - Grid and macros checks of the first sign-off run; both pass on ``route_90f5e5a``
+     - closed
    * - R12
      - ``cells = 60000`` lets the size check pass up to 90,000 cells.
      - medium
@@ -110,8 +113,9 @@ netlist. Bench runs are named by their plusargs
      - ``clk_reg`` entered at the north-west, 700 um from the register port.
      - low
      - ``clk_reg`` enters between ``line0`` and ``b0``.
-     - Clock tree report of the first full pass
-     - open
+     - Clock tree report of the first full pass; ``make clock-report`` passes on ``route_90f5e5a``
+       (clk_reg 1.673 to 1.750 ns at the slow corner)
+     - closed
    * - S1
      - On a band's first row over zero rows above, every pair reads the same copy B word, so updates
        to it could drain only in stalls and the row took about 10,650 cycles.
@@ -136,8 +140,8 @@ netlist. Bench runs are named by their plusargs
        input budgets and the output hold bounds, clk_reg's tree is deepened toward clk_core's, and
        ``scripts/port_timing.tcl`` checks every port against fixed-latency outside clocks at each
        corner.
-     - ``make port-timing`` on the routed database
-     - open
+     - ``make port-timing`` on the routed database; passes on ``route_90f5e5a``
+     - closed
    * - S4
      - With toggles, a reset of one domain alone after an odd number of starts makes a false start or
        drops an interrupt clear.

@@ -140,6 +140,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 59,510
      - 788,591
 
+   * - ``route_90f5e5a``
+     - 90f5e5a
+     - GDS and the whole sign-off, RTL frozen
+     - +0.058 (routed, sign-off, slow); -1.023 placed
+     - 0 (routed); -137.3 placed
+     - +0.016
+     - 0
+     - 0 (router and sign-off DRC)
+     - 59,267
+     - 783,418
+
 Records
 -------
 
@@ -154,3 +165,5 @@ Records
 * ``route_b264213.rst``: the route with fitted parasitics and the hold ECO, and its sign-off.
 * ``route_5d243bf.rst``: the ECO's extraction in a process of its own, which cleared the routing and DRC
   markers, and the first routed run that passes the rtl check.
+* ``route_90f5e5a.rst``: the pair loop's first-state select from near flops, chained repair buffers
+  removed, slew repaired in the ECO, and the route of the frozen RTL that meets every sign-off limit.

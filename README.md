@@ -6,40 +6,58 @@ carries four of them, one for each color plane. Compressed bands come in from th
 AXI4-Stream on the west edge, and decoded rows leave for the print-head formatter on the east edge. The
 specification is `doc/spec.rst`, and the ports and registers are given in `doc/interface.rst`.
 
-![Routed layout at commit b264213](runs/img/route_b264213_small.png)
+![Routed layout at commit 90f5e5a](runs/img/route_90f5e5a_small.png)
 
-The picture is the routed design of commit b264213 (`runs/route_b264213.rst`): copies B of the
+The picture is the routed design of commit 90f5e5a (`runs/route_90f5e5a.rst`): copies B of the
 context states (`b0`, `b1`) at the top, copies A (`a0`, `a1`) at the bottom, the loop channel between
 them with the MQ core and the state bank's registers in its middle, the FIFO and `line2` facing the
-feeder pocket in the south west, and the row store's `line0` and `line1` in the north west. The block
-is routed and has been through the whole sign-off, and it is not signed off.
+feeder pocket in the south west, and the row store's `line0` and `line1` in the north west.
+Every group of the sign-off passed on this route (`runs/route_90f5e5a.rst`).
+
+## RTL freeze
+
+The RTL is frozen at tag `rtl-freeze`. Its RTL is that of commit 90f5e5a, which is the first
+whose routed netlist passes every group of the sign-off. From here an RTL change needs a reason from
+a report, a review or a failing test, named in its commit message.
+
+| Figure at freeze (routed database of commit 90f5e5a, `scripts/outline.tcl`) | Value |
+|---|---|
+| Standard cells, without fill and taps | 59,267 cells, 783,418 um2 |
+| Macros | 1,392,095 um2 |
+| Utilization of the present core (2,230.08 x 1,391.04 um) | 45.8% |
+| Core for 50% at 1.6 to 1 | 2,176.32 um x 1,360.80 um (1.599 to 1) |
+| Die for that core | 2,191.68 um x 1,375.92 um, 3,015,576 um2 |
+| Core width of the narrow outline, after the 115.3 um strip | 2,060.99 um |
+
+The narrow outline's core is narrower than the 2,100 um that the state macros and the west column
+take in the present arrangement, so the refit needs a different west side.
 
 ## Targets and results
 
-Targets are the specification's. The routed figures come from the sign-off run on commit 5d243bf
-(`runs/signoff.csv`, `runs/route_5d243bf.rst`), whose RTL is that of commit b8f92f7 and of this
-README's commit. The other runs are named in the last column, and their records are in `runs/`.
+Targets are the specification's. The routed figures come from the sign-off runs on commit 90f5e5a
+(`runs/signoff.csv`, `runs/route_90f5e5a.rst`), whose RTL and flow are those of this README's
+commit. The other runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload` |
-| Setup slack, slow corner, routed | >= 0 ns | -0.571 ns on 164 of 9,071 endpoints (pair loop into the code window) | open | sign-off of 5d243bf |
-| Hold slack, routed | >= 0 ns | +0.004 ns, both modes | met | sign-off of 5d243bf |
-| Slew, capacitance, fanout | Liberty's limits | one macro input over slew (0.673 ns against 0.595 ns) | open | sign-off of 5d243bf |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -1.401 ns, +0.78 ns | clk_core open | `route_5d243bf` |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.455 to 1.787 ns, clk_reg 1.645 to 1.774 ns | met | `make clock-report` on 5d243bf |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.332 ns, clk_reg 0.129 ns | met | the same |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | met | met | `make port-timing` on 5d243bf |
-| Static IR drop, power | <= 3% per rail | within the limit, 60.4 mW | met | sign-off of 5d243bf |
-| Antennas, LVS | clean | no antenna, LVS clean | met | sign-off of 5d243bf |
-| Routing check and DRC | no marker | none | met | sign-off of 5d243bf |
-| Netlist against the RTL (rtl) | equal | equal | met | sign-off of 5d243bf |
-| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of 5d243bf |
+| Setup slack, routed, every mode and corner | >= 0 ns | +0.058 ns (func, slow, macro read into `bank_a_word[31]`) | met | sign-off of 90f5e5a |
+| Hold slack, routed, every mode and corner | >= 0 ns | +0.016 ns (fast corner) | met | sign-off of 90f5e5a |
+| Slew, capacitance, fanout | Liberty's limits | within them | met | sign-off of 90f5e5a |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -1.023 ns, +0.81 ns | clk_core open | `route_90f5e5a` |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.520 to 1.859 ns, clk_reg 1.673 to 1.750 ns | met | `make clock-report` on 90f5e5a |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.339 ns, clk_reg 0.077 ns | met | the same |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.502 ns worst setup, +0.154 ns worst hold | met | `make port-timing` on 90f5e5a |
+| Static IR drop, power | <= 3% per rail | within the limit, 60.0 mW | met | sign-off of 90f5e5a |
+| Antennas, LVS | clean | no antenna, LVS clean | met | sign-off of 90f5e5a |
+| Routing check and DRC | no marker | none | met | sign-off of 90f5e5a |
+| Netlist against the RTL (rtl) | equal | equal, one compare point of 13,626 by 20,000 random cycles | met | sign-off of 90f5e5a |
+| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of 90f5e5a |
 | Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 43,085 without ABC buffers and macros | over plan | `place_30b4f71` |
-| Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 46.1% at routing | shape met, freeze open | `scripts/outline.tcl` on 5d243bf |
-| Coverage | 90% of lines and branches | passed | met | sign-off of 5d243bf |
-| Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors | met | sign-off of 5d243bf |
-| Scan chains | eight, seven on clk_core and one on clk_reg | 522 to 527 flops on chains 0 to 6, 80 on chain 7, shifted through | met | `make scan-shift` on 5d243bf |
+| Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 45.8% at routing | shape met, 50% outline stated above | `scripts/outline.tcl` on 90f5e5a |
+| Coverage | 90% of lines and branches | passed | met | sign-off of 90f5e5a |
+| Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors | met | sign-off of 90f5e5a |
+| Scan chains | eight, seven on clk_core and one on clk_reg | 527 to 529 flops on chains 0 to 6, 80 on chain 7, shifted through | met | `make scan-shift` on 90f5e5a |
 
 ## What is closed and what is open
 
@@ -47,36 +65,28 @@ Closed:
 
 - The twelve bench runs pass on the RTL and on both netlists, with coverage and mutants, and the
   final netlist is proved equal to the synthesized one and matches the RTL (rtl).
+- Setup and hold are met in both modes at every corner on the routed design. The pair loop starts its
+  first-state select from flops beside the MQ core, the setup repair's chained buffers are removed
+  after global routing, and the ECO after detailed routing sizes cells for setup, repairs slew and
+  fanout, and repairs hold against the extracted routes.
 - The flow's wire parasitics are fitted to the sign-off extraction (`scripts/fit_layer_rc.py`,
-  `runs/rc_7a48069.rst`). The platform's figures gave Metal5 less than half its capacitance, so the
-  flow had repaired against -0.49 ns where sign-off read -2.73 ns.
-- The ECO after detailed routing extracts the routed design in a process of its own, sizes cells for
-  setup and repairs hold. Extracted in the router's session, the design had lost the router's
-  minimum-area patches, which gave 69,020 DRC markers on commit b264213. The routing check and DRC
-  now pass, and hold is met in both modes.
-- The flow runs from an empty `build/` to the GDS in about 72 minutes at eight threads. The power
-  grid, IR drop, antennas, LVS, the clocks and the constraint checks pass sign-off, and every scan
-  port has its port buffer.
-- The clock trees start from root buffers at the plan's entry points, the SRAMs hang on the register
-  tree, and insertion delay, skew and the ports against the neighbours' trees meet their limits on the
-  routed database. All own checks pass there: `reset-x`, `scan-shift`, `clock-report`, `check-pins`
-  and `port-timing`.
+  `runs/rc_7a48069.rst`).
+- The ECO extracts the routed design in a process of its own. Extracted in the router's session, the
+  design had lost the router's minimum-area patches, which gave 69,020 DRC markers on commit b264213.
+- The flow runs from an empty `build/` to the GDS in about 73 minutes at eight threads, and CI
+  (`.ci/run`) passed in 15 minutes from a clean clone of commit 90f5e5a.
+- The clock trees, insertion delay, skew, ports against the neighbours' trees, pins, scan chains and
+  the reset simulation pass the own checks on the routed database: `reset-x`, `scan-shift`,
+  `clock-report`, `check-pins` and `port-timing`.
 
-Open, with the reason (each sign-off miss also stands in `signoff/pending`):
+Open, with the reason:
 
-- Setup -0.571 ns on 164 endpoints, from the MQ core's lane select and the state bank's output
-  registers through both decisions into `code_window`, `carry_mark` and `code_high`. The worst path
-  has 60 cells, among them four buf_1 in a row left by the setup repair.
-- One macro input over slew (`b1` `A_ADDR[1]`), which the repair after global routing read within
-  its margin.
-- Placed setup slack on clk_core is -1.401 ns against the trial netlist's -0.5 ns, measured with the
-  fitted parasitics. Small netlist changes move this figure by up to 0.5 ns (-0.947 ns for the RTL
-  of commit 30b4f71).
-- RTL freeze. The RTL of commit b8f92f7 is the first to pass the rtl check on a routed run. There the
-  standard cells take 788,591 um2 without fill (46.1% of the free core), which gives a core of
-  2,179.68 um by 1,364.58 um for 50% at 1.6 to 1 (die 2,195.04 um by 1,379.70 um, 3,028,497 um2).
-  The narrow outline's core would be 2,063.73 um wide against the 2,100 um of the state macros and
-  the west column.
+- Placed setup slack on clk_core is -1.023 ns against the trial netlist's -0.5 ns. The routed design
+  meets timing, since the repairs after the tree and after routing recover it. The worst placed path
+  runs from `lane_take` through the first state's Qe select and a ripple subtraction into the code
+  window.
+- The macro read into the bank output register's flag bit holds the least margin (+0.058 ns routed,
+  +0.090 ns placed, against +0.45 ns before the flag replaced the tag).
 - Cell count. The synthesized design is about 27% over the plan's range, which the plan sends back to
   review. Most of it is the MQ core and the state bank's write buffers.
 - Three mutants survive within the bars: `loop_advance` stuck at 0 in the write buffer's room count
@@ -87,6 +97,9 @@ Open, with the reason (each sign-off miss also stands in `signoff/pending`):
 - The macro wrappers' collision assertions are held off while the unit is in reset. In a simulation
   that starts every flop at 1, the synchronized reset itself reads inactive for the first two edges,
   so an assertion can still fire there.
+- The ECO's count of nets to route again reads 0 although it adds cells. The router routes the
+  changed nets, as the routing check, DRC and LVS show, and the cause of the count was not looked
+  into.
 - The narrow outline and the hand-off views are not built. Flat timing across a hierarchy does not
   apply, since the block is flat.
 
