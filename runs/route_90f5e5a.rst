@@ -57,7 +57,18 @@ Sign-off
 
 Every group passed on the first sign-off of this commit. It still ended with ``SIGNOFF FAIL``,
 because the pending list of commit 5d243bf named rtl, routing, drc, slack and electrical, and nothing
-failed under those rows. The list is now empty.
+failed under those rows. With the list emptied, the same database went through ``signoff run
+signoff/upwell_grd.toml -j 8 --record`` again, with the locked limits compared:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3046 s
+   figures: bench_row_cycles=8502 synth_cells=90712 die_area_um2=3.1574e+06 core_area_um2=3.1021e+06
+   cell_area_um2=7.8342e+05 wire_length_um=3.7139e+06 power_mw=60 period_ns=10 setup_slack_ns=0.058186
+   hold_slack_ns=0.016323 timed_endpoints=25972 exceptions=8 excepted_endpoints=10 max_delays_ns=30
+   SIGNOFF PASS upwell_grd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC notes that density was not checked, and the SRAM macros are black boxes in DRC and LVS.
 
 The own checks all passed: the reset simulation, the scan shift of eight chains of 80 to 529 flops
 (3,781 in all), the pins, the ports against the neighbours' trees (worst setup 0.502 ns on

@@ -12,7 +12,8 @@ The picture is the routed design of commit 90f5e5a (`runs/route_90f5e5a.rst`): c
 context states (`b0`, `b1`) at the top, copies A (`a0`, `a1`) at the bottom, the loop channel between
 them with the MQ core and the state bank's registers in its middle, the FIFO and `line2` facing the
 feeder pocket in the south west, and the row store's `line0` and `line1` in the north west.
-Every group of the sign-off passed on this route (`runs/route_90f5e5a.rst`).
+The block is signed off at its targets: `signoff run` on this route ended with SIGNOFF PASS, 29
+groups passed (`runs/route_90f5e5a.rst`).
 
 ## RTL freeze
 
