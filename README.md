@@ -87,7 +87,10 @@ Open, with the reason:
   runs from `lane_take` through the first state's Qe select and a ripple subtraction into the code
   window.
 - The macro read into the bank output register's flag bit holds the least margin (+0.058 ns routed,
-  +0.090 ns placed, against +0.45 ns before the flag replaced the tag).
+  +0.090 ns placed, against +0.45 ns before the flag replaced the tag). The flag is set when the
+  word is captured, so a word held in the register across a band start keeps it. By reasoning the
+  first pair of a band always decides on a word read after the start, and the bench passes back-to-back
+  bands, but no assertion checks it.
 - Cell count. The synthesized design is about 27% over the plan's range, which the plan sends back to
   review. Most of it is the MQ core and the state bank's write buffers.
 - Three mutants survive within the bars: `loop_advance` stuck at 0 in the write buffer's room count
