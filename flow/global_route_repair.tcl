@@ -10,38 +10,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper -setup -max_iterations 1000
 
-# Chains of repair buffers. Setup repair leaves rebuffer cells that drive only another buffer once
-# it has moved their other loads away. On the route of commit 5d243bf there were 171, and the worst
-# path ran through four buf_1 in a row (0.54 ns) with 4 to 6 fF on each. A rebuffer cell goes when
-# a buffer at least as strong drives it alone, so the wire behind it keeps its drive.
-proc buffer_strength {inst} {
-  if {[regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> strength]} {
-    return $strength
-  }
-  return 0
-}
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]] || [buffer_strength $inst] == 0 || [$inst isDoNotTouch]} {
-    continue
-  }
-  set driver NULL
-  set sinks 0
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
-    }
-  }
-  if {$driver ne "NULL" && $sinks == 1 && [buffer_strength $driver] >= [buffer_strength $inst]} {
-    lappend chained [$inst getName]
-  }
-}
-utl::info FLW 931 "[llength $chained] chained repair buffers to remove"
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-}
+# Chains of repair buffers (flow/chained_buffers.tcl)
+source $::env(FLOW_DIR)/chained_buffers.tcl
+remove_chained_buffers
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3

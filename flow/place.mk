@@ -8,3 +8,6 @@ export PLACE_DENSITY = 0.70
 # Scan chains are stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# Bound of the setup repair at the end of placement, as after the tree
+export UPWELL_PLACE_REPAIR_ARGS ?= -max_iterations 1500

@@ -203,6 +203,18 @@ module grd_state_bank
         end
     end
 
+    // The bank output registers flag each byte as of the current band when
+    // they capture it, and a held word keeps its flags. A band start must
+    // find S1 and S2 empty, so that every word S2 decides on was captured
+    // after the band tag turned. Held off until reset has acted, since the
+    // flops start at random in gate simulation.
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            assert (!(band_start && (s1_valid || s2_valid)))
+                else $error("grd_state_bank: band start with a pair in S1 or S2");
+        end
+    end
+
     assign s1_context_first = s1_early_first | (s1_pixels[0] ? s1_late_a_first : 13'd0) | (s1_pixels[1] ? s1_late_b_first : 13'd0);
     assign s1_context_second = s1_early_second | (s1_pixels[0] ? s1_late_a_second : 13'd0) | (s1_pixels[1] ? s1_late_b_second : 13'd0);
     assign s1_word[0] = copy_a_word(s1_context_first, template_two);
