@@ -71,6 +71,10 @@ repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_bufferi
 # buffers this adds are routed with the rest below.
 repair_design -verbose
 report_check_types -max_slew -max_capacitance
+
+# Buffers beside drivers that sizing can't help
+source $::eco_dir/eco_drive.tcl
+
 repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 
 # Legalize only the new cells

@@ -20,7 +20,7 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/tracks.tcl flow/fastroute.tcl flo
 FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl flow/chained_buffers.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl
 FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/chained_buffers.tcl
-FLOW_ROUTE_INPUTS = flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl
+FLOW_ROUTE_INPUTS = flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_drive.tcl
 FLOW_FINAL_INPUTS = flow/final.mk
 
 # File prefixes of each stage's ORFS results, logs and reports, and the stages from each one on

@@ -1,10 +1,4 @@
-// Bad input for the state bank's band start assertion
-//
-// The block's bench never starts a band with a pair in S1 or S2, so the
-// assertion that forbids it is made to fire here once: one pair is issued
-// into S0 and moved to S1, and a band start follows in the next cycle.
-// tests/assertions/run.sh builds this bench with Verilator and passes only
-// when the assertion's message appears.
+// Band start with a pair in S1, which the state bank's assertion must catch
 `timescale 1ns / 1ps
 
 module band_start_tb;
