@@ -12,8 +12,9 @@ export UPWELL_ECO_SETUP_MARGIN = 0.05
 
 # Buffers beside drivers that sizing can't help (flow/eco_drive.tcl): macro inputs over 90% of their
 # 0.595 ns slew limit, macro outputs over 90% of their 64 fF limit, and drivers slower than 0.45 ns on
-# the paths that still miss setup
+# paths within 0.2 ns of a setup miss
 export UPWELL_ECO_DRIVE_BUFFER = sg13g2_buf_8
 export UPWELL_ECO_MACRO_SLEW = 0.536
 export UPWELL_ECO_MACRO_CAP = 0.0576
 export UPWELL_ECO_DRIVE_SLEW = 0.45
+export UPWELL_ECO_DRIVE_MARGIN = 0.2

@@ -68,9 +68,11 @@ foreach pin [get_pins -of_objects $macros -filter "direction == output"] {
   lappend buffered [get_full_name $net]
 }
 
-# Slow drivers on the paths that still miss setup
-foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_SETUP_MARGIN) \
-                -group_path_count 100 -endpoint_path_count 1] {
+# Slow drivers on the paths near a setup miss. The margin is wider than the sizing pass's, since the
+# views differ: the path that missed by 0.043 ns on the route of commit e0c8b28 was not picked at a
+# 0.05 ns margin here, and it still missed by 0.002 ns after the drive buffers of commit a512d1f.
+foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_DRIVE_MARGIN) \
+                -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
