@@ -524,8 +524,8 @@ are:
    * - ``test=adaptive``
      - Every legal adaptive pixel place of each template, on small bands
    * - ``test=banks``
-     - Write buffers filled toward one macro of copy A, and a sweep still running when the next band
-       starts with the tag of the band before
+     - Write buffers filled toward one macro of copy A, a sweep still running when the next band
+       starts with the tag of the band before, and a sweep whose last word is read in every pair
 
 Beyond the bench, the project's own checks cover what the sign-off command does not measure.
 

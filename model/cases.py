@@ -317,9 +317,32 @@ def spaced_rows(rng, width, height, between):
     return rows
 
 
+# Noise under every two set rows. In template 1 a noise pixel there has the
+# copy B word 1023, and its x-3 picks b1 for half of them.
+def under_set_rows(rng, width, height, start=()):
+    rows = bitmaps.noise(rng, width, height, 0.5)
+    for y in range(height):
+        if y % 3 == 2:
+            rows[y][:len(start)] = start
+        else:
+            rows[y] = [1] * width
+    return rows
+
+
+# From x = 5 on, the first uses of b1's lanes 4, 5 and 6 in word 1023 are
+# second pixels (x = 5, 9 and 11), so they read copy B before any update
+LANE_FIRST_START = [0, 0, 1, 0, 0, 0, 1, 0, 1, 1, 0]
+
+
 # A short band whose updates keep b1's port A busy, so that b1 ends its sweep
 # last, between two bands that use b1's upper words under one tag value. Then
 # bands that fill the write buffers of a0 and a1.
+#
+# Last, three bands around a sweep that meets the read port on its last word.
+# Set rows read word 1023 of b0 and b1 in every pair, and the sweep gets there
+# about 2,050 cycles after the start, in row 2 or 3 of the 1600-pixel band. It
+# must wait for a free edge there rather than move on, or b1's stale lanes of
+# the band before keep their tag, which the band after reads as its own.
 def banks_case():
     rng = random.Random(1010)
     trained = striped_rows(rng, 1024, 8)
@@ -331,6 +354,9 @@ def banks_case():
         coded_band(1, 0, NOMINAL[1], again, "same tag value as the first"),
         coded_band(1, 0, NOMINAL[1], spaced_rows(rng, 1024, 24, 0), "noise over blank rows"),
         coded_band(1, 0, NOMINAL[1], spaced_rows(rng, 1024, 24, 1), "noise over set rows"),
+        coded_band(1, 0, NOMINAL[1], under_set_rows(rng, 256, 6), "trains word 1023 of b1"),
+        coded_band(1, 0, NOMINAL[1], [[1] * 1600 for _ in range(4)], "set rows, read on the sweep's last word"),
+        coded_band(1, 0, NOMINAL[1], under_set_rows(rng, 256, 6, LANE_FIRST_START), "same tag value as two bands before"),
     ]
 
 
