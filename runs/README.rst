@@ -167,3 +167,5 @@ Records
   markers, and the first routed run that passes the rtl check.
 * ``route_90f5e5a.rst``: the pair loop's first-state select from near flops, chained repair buffers
   removed, slew repaired in the ECO, and the route of the frozen RTL that meets every sign-off limit.
+* ``mutants_tb.rst``: the three surviving mutants, the bands that catch b1's sweep reading in its write
+  phases, and why the other two stay.

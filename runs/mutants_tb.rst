@@ -1,0 +1,123 @@
+Surviving mutants and the banks run (commit f0cf471)
+====================================================
+
+The mutant check of the frozen RTL passed its bars with three survivors. We ran it again to get their
+exact changes, worked out from the RTL whether the ports can see each one, and added a test where they
+can.
+
+.. code-block:: text
+
+   signoff run signoff/upwell_grd.toml --only mutants -j 4 --out build/signoff/mutants
+   PASS  mutants      2 of 2 items passed, 377 s
+   survivor 30 (all): rtl/grd_state_bank.sv:235: u_context.loop_advance stuck at 0 as the condition of
+     'if (loop_advance) begin', in the logic of u_state_bank.next_context_second
+   survivor 31 (all): rtl/grd_state_bank.sv:387: the value after 'if (!entry_valid[entry]) begin' stuck
+     at 1 as the condition of 'if (!found_low) begin', in the logic of u_state_bank.g_macro[2].free_low
+   survivor 96 (control): rtl/grd_state_bank.sv:578: '!sweep_phase[1]' stuck at 1, in the logic of
+     u_state_bank.g_macro[3].sweep_read
+
+Mutant 96, b1's sweep reading in its write phases
+-------------------------------------------------
+
+This one does more than the README said. With ``sweep_read`` high in a write phase, the read also
+advances the sweep's phase. When the write is held back because port B may read the same word on that
+edge, the sweep moves on without writing, and the stale lanes of that b1 word keep the tag of the band
+before. Two starts later the tag comes back, and a second pixel reads those lanes as trained states
+instead of zero states, so the decoded rows are wrong.
+
+The existing bands never had a port B read on the sweep's word at a write phase where it mattered. We
+added three bands to ``test=banks`` (``model/cases.py``, ``tests/cases/banks.mem``). The first trains
+word 1023 of b1 with noise under pairs of set rows. The second is four set rows 1,600 pixels wide, so
+that from row 2 on every pair reads word 1023 of b0 and b1 while b1's sweep reaches that word, about
+2,050 cycles after the start. The third has the first band's tag again, and its noise rows start with
+a fixed pattern so that lanes 4, 5 and 6 of the word are first used by second pixels (x = 5, 9 and 11),
+which read copy B.
+
+We applied the mutant by hand to ``rtl/grd_state_bank.sv`` and ran the bench. Every run then fails on
+the macro wrapper's assertion, which the mutation runs strip, so we also ran the banks binary of that
+build with the assertion's error made non-fatal (``+verilator+error+limit+100000000``):
+
+.. code-block:: text
+
+   FAIL  bench        0 of 12 items passed, 144 s
+   fail run/test=banks: %Error: grd_sram_2p_1024x32.sv:96: Assertion failed in
+     upwell_grd_tb.dut.u_state_bank.u_b1: grd_sram_2p_1024x32: port A reads and writes at once
+   banks, errors not fatal: BENCH FAIL band 7 row 2 word 0 expected cce19344 actual bbbba424
+     (core cycle 51639, banks band 7)
+
+With the RTL restored (``git checkout rtl/grd_state_bank.sv``) every run passes, and the mutant check
+now catches 96 in ``test=banks``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 143 s
+   figures: bench_row_cycles=8502
+   96,control,caught,test=banks,"rtl/grd_state_bank.sv:578: '!sweep_phase[1]' stuck at 1, ..."
+   control: 100 % (at least 70), 20 of 20 caught
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Banks run
+     - 5 bands, 45,940 cycles, 0.33 s
+     - 8 bands, 53,800 cycles, 0.23 s
+   * - All twelve runs (``rtl_simulation_s``)
+     - 13.2 s
+     - 8.5 s
+   * - ``row_cycles``
+     - 8,502
+     - 8,502
+   * - Mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+
+The run times vary with the machine's load, and the banks run adds about 8,000 cycles.
+
+Mutant 30, the room count's next pair
+-------------------------------------
+
+The mutant changes only ``next_context_second``, which picks the copy A macro of the next pair's
+second pixel in ``pair_inserts``. On an advancing cycle it takes the select of the pair in S2 instead
+of S1. When the two differ, one copy A macro is counted one insert short and the other one insert
+over. The extra count only adds a stall.
+
+The short count can lose an update only if the room register sits exactly at its bound, every counted
+insert of both pairs opens a new entry, and the macro drains nothing in the next cycle. For the short
+count the S2 pair's second pixel goes to the other macro, so the two pairs bring at most three
+inserts to the short macro, and at most two entries are free. At least six entries are then valid,
+but only one word of S1 and at most four words of S0 (two late context bits) can be held, and no
+entry joins, since every insert is new. So some entry always drains, and the buffer never
+overflows. Data and order at the ports can't change.
+
+Timing does change. On the workload the worst row takes 8,514 cycles with the mutant against 8,502,
+and the run 36 cycles more (158,328 against 158,292). No check sees that, since the interface leaves
+output timing open and the row time stays under its 8,600-cycle limit. A test would have to hold the
+bench to the figure 8,502 exactly, or model the stall rule cycle by cycle. We did neither, and leave
+that choice open.
+
+Mutant 31, b0's free-entry pick
+-------------------------------
+
+With the mutant, b0's first new entry takes the highest free slot, and the second one still takes the
+second lowest. As long as those differ, only the slot number changes. Drains go by the age matrix,
+forwarding merges every entry of the word, and the room count uses the number of free entries, so
+the ports see the same thing. The workload, banks and widths runs end on the same cycle with and
+without it.
+
+Both inserts land in one slot only when b0 gets two new entries in a cycle with exactly two free.
+That loses the first pixel's update, and the slot then counts as older than itself, which would stop
+its drains. By the same count as for mutant 30 it needs a cycle with four valid b0 entries, all held
+by the read words, and no drain. That is only possible where the copy B word of S0 has two late bits,
+which is template 3 with the adaptive pixel at (-5,0). The bench never reaches this case. Nor did 120
+random bands of templates 1 to 3, with the adaptive pixel at (-4,0) and (-5,0) among others. We did
+not prove it unreachable, so the mutant stays a survivor.
+
+What was not done
+-----------------
+
+We found the conditions above from the RTL, and in a scratch build with displays on the write buffer
+that no committed file contains. The committed test reads only the ports. No gate simulation or
+coverage run was made for the new bands.

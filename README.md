@@ -57,7 +57,7 @@ commit. The other runs are named in the last column, and their records are in `r
 | Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 43,085 without ABC buffers and macros | over plan | `place_30b4f71` |
 | Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 45.8% at routing | shape met, 50% outline stated above | `scripts/outline.tcl` on 90f5e5a |
 | Coverage | 90% of lines and branches | passed | met | sign-off of 90f5e5a |
-| Mutants | 26 of 30 and 14 of 20 | passed, 3 survivors | met | sign-off of 90f5e5a |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20, 2 survivors | met | `runs/mutants_tb.rst` |
 | Scan chains | eight, seven on clk_core and one on clk_reg | 527 to 529 flops on chains 0 to 6, 80 on chain 7, shifted through | met | `make scan-shift` on 90f5e5a |
 
 ## What is closed and what is open
@@ -93,11 +93,13 @@ Open, with the reason:
   bands, but no assertion checks it.
 - Cell count. The synthesized design is about 27% over the plan's range, which the plan sends back to
   review. Most of it is the MQ core and the state bank's write buffers.
-- Three mutants survive within the bars: `loop_advance` stuck at 0 in the write buffer's room count
-  (it only adds stalls unless three rare conditions meet in one cycle), the free-entry pick of `b0`
-  taking the highest entry (no port difference, since drains go by age), and `b1`'s sweep reading on
-  port A in a write phase (which only the wrapper's assertion sees, and the mutation runs strip
-  assertions).
+- Two mutants survive within the bars (`runs/mutants_tb.rst`). `loop_advance` stuck at 0 in the
+  room count's select of the next pair's second context can't lose an update, but it adds stalls, 12
+  cycles on the workload's worst row, and no check holds the bench to the exact row time. The
+  free-entry pick of `b0` taking the highest entry changes nothing at the ports unless two new entries
+  meet exactly two free ones, which needs template 3 with the adaptive pixel at (-5,0) and was not
+  reached. `b1`'s sweep reading in its write phases skipped held writes, and `test=banks` now
+  catches it.
 - The macro wrappers' collision assertions are held off while the unit is in reset. In a simulation
   that starts every flop at 1, the synchronized reset itself reads inactive for the first two edges,
   so an assertion can still fire there.
