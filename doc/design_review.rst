@@ -63,9 +63,9 @@ bench run on both netlists. Bench runs are named by their plusargs
      - high
      - Bank output registers beside the MQ core, so the wire is in the read cycle. Copy A's macro is
        selected by a bit from the row above.
-     - Sign-off slack of the routed design of commit 90f5e5a (+0.058 ns, on the macro read into the
-       bank output registers), with the loop and macro read paths at placement recorded in its run
-       record
+     - Sign-off slack of the routed design of commit 8136624 (+0.024 ns, on the pair loop; the macro
+       read into the bank output registers was the worst path on commit 90f5e5a at +0.058 ns), with
+       the loop and macro read paths at placement recorded in ``route_8136624``
      - closed
    * - R7
      - A write on the edge that the read port reads the same word makes the other lanes undefined, and

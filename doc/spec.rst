@@ -204,6 +204,8 @@ The second decision is speculated on the outcomes of the first (MPS without reno
 renormalization, LPS, for each value of the first pixel where it is open), and the first decision's
 result selects among them. Forwarded bytes carry the current tag. In the bank output registers bit 7 of
 each byte holds the result of the tag check (1 for a byte of the current band) instead of the tag.
+The check is made when a word is captured, and a held word keeps it, so a band must start with S1 and
+S2 empty. The state bank asserts this in simulation.
 
 Write buffer
 ~~~~~~~~~~~~

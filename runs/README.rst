@@ -151,6 +151,28 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 59,267
      - 783,418
 
+   * - ``route_e0c8b28``
+     - e0c8b28
+     - GDS and the whole sign-off, setup repair at placement
+     - -0.043 (routed, sign-off, slow); -0.144 placed (-1.423 before the repair)
+     - -0.043 (sum of misses); -0.728 placed
+     - +0.016
+     - 0
+     - 0 (router and sign-off DRC)
+     - not recorded
+     - not recorded
+
+   * - ``route_8136624``
+     - a512d1f, 8136624
+     - GDS and the whole sign-off, drive buffers in the ECO
+     - +0.024 (routed, sign-off, slow); -0.144 placed
+     - 0 (routed); -0.728 placed
+     - +0.016
+     - 0
+     - 0 (router and sign-off DRC)
+     - 58,921
+     - 782,964
+
 Records
 -------
 
@@ -169,3 +191,6 @@ Records
   removed, slew repaired in the ECO, and the route of the frozen RTL that meets every sign-off limit.
 * ``mutants_tb.rst``: the three surviving mutants, the bands that catch b1's sweep reading in its write
   phases, and why the other two stay.
+* ``route_8136624.rst``: setup repair at the end of placement, chained repair buffers removed there too,
+  and buffers beside drivers that sizing can't help in the ECO, with the failed sign-off of commit
+  e0c8b28 that called for them.
