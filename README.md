@@ -54,7 +54,7 @@ The other runs are named in the last column, and their records are in `runs/`.
 | Static IR drop, power | <= 3% per rail | within the limit, 60.2 mW | met | sign-off of 8136624 |
 | Antennas, LVS | clean | no antenna, LVS clean | met | sign-off of 8136624 |
 | Routing check and DRC | no marker | none | met | sign-off of 8136624 |
-| Netlist against the RTL (rtl) | equal | equal | met | sign-off of 8136624 |
+| Netlist against the RTL (rtl) | equal | equal, one compare point of 13,626 (`code_high[15]`) by 20,000 random cycles | met | sign-off of 8136624 |
 | Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of 8136624 |
 | Cell count at synthesis | 28,000 to 34,000 planned, 90,000 ceiling of the size check | 43,085 without ABC buffers and macros | over plan | `place_30b4f71` |
 | Outline | about 1.6:1, 50% at freeze | 2,230.08 x 1,391.04 um core, 1.60:1, 45.8% at routing | shape met, 50% outline stated above | `scripts/outline.tcl` on 8136624 |
@@ -85,8 +85,8 @@ Closed:
   design had lost the router's minimum-area patches, which gave 69,020 DRC markers on commit b264213.
 - From placement to the GDS the flow took 53 minutes at eight threads (placement 280 s, tree 115 s,
   global route 591 s, route with the ECO 2,037 s, final 142 s, `runs/route_8136624.rst`), and
-  synthesis 83 s on commit 90f5e5a. CI (`.ci/run`) passed in CI_MINUTES minutes from a clean clone of
-  commit CI_COMMIT.
+  synthesis 83 s on commit 90f5e5a. CI (`.ci/run`) passed in 12 minutes from a clean clone of
+  commit a603ebb, with an empty HOME.
 - The clock trees, insertion delay, skew, ports against the neighbours' trees, pins, scan chains and
   the reset simulation pass the own checks on the routed database: `reset-x`, `scan-shift`,
   `clock-report`, `check-pins` and `port-timing`.
