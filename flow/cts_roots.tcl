@@ -1,9 +1,9 @@
 # Clock entry points
 #
-# clk_core comes down the gap between b0 and b1 and clk_reg down the gap between line0 and b0. Each
-# gets a root buffer at the south end of its gap, where the gap opens into the loop channel, so that
-# both trees start from the plan's entry points and not from wherever the port's wire first meets a
-# sink. The tree builder then sees the buffer's output as the clock net.
+# clk_core comes down the gap between b0 and b1 and clk_reg down the lane between line0 and b0. Each
+# gets a root buffer below its pin, 20 um under the north macros' row, where the gap opens into the
+# loop channel, so that both trees start from the plan's entry points and not from wherever the
+# port's wire first meets a sink. The tree builder then sees the buffer's output as the clock net.
 
 set block [ord::get_db_block]
 set root_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -20,17 +20,13 @@ proc find_macro {master part} {
   }
   return [lindex $found 0]
 }
+set b0 [[find_macro RM_IHPSG13_2P_1024x32_c2_bm_bist b0] getBBox]
 
-set state_macro RM_IHPSG13_2P_1024x32_c2_bm_bist
-set line_macro RM_IHPSG13_1P_512x32_c2_bm_bist
-set b0 [[find_macro $state_macro b0] getBBox]
-set b1 [[find_macro $state_macro b1] getBBox]
-set line0 [[find_macro $line_macro line0] getBBox]
-
-# Root buffer 20 um below the gap's south end, clear of the rows cut around the macros
-proc insert_root {clock x y} {
+proc insert_root {clock y} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm $clock] getNet]
+  set port [$block findBTerm $clock]
+  set x [[$port getBBox] xCenter]
+  set port_net [$port getNet]
   set tree_net [odb::dbNet_create $block ${clock}_root]
   $tree_net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
@@ -47,9 +43,9 @@ proc insert_root {clock x y} {
 }
 set ::root_master $root_master
 
-set below [ord::microns_to_dbu 20.0]
-insert_root clk_core [expr {([$b0 xMax] + [$b1 xMin]) / 2}] [expr {[$b0 yMin] - $below}]
-insert_root clk_reg [expr {([$line0 xMax] + [$b0 xMin]) / 2}] [expr {[$b0 yMin] - $below}]
+set below [expr {[$b0 yMin] - [ord::microns_to_dbu 20.0]}]
+insert_root clk_core $below
+insert_root clk_reg $below
 global_connect
 
 # Clock gates beside their registers

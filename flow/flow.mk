@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # Stage inputs
 FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) design.json $(FLOW_CONSTRAINTS) flow/config.mk flow/synth.mk
-FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
+FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/plan.tcl flow/pins.txt flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
   flow/scan_replace.tcl flow/pdn.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl flow/chained_buffers.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl

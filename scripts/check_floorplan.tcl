@@ -23,25 +23,26 @@ set core_y [um [$core yMin]]
 set core_width [expr {[um [$core xMax]] - $core_x}]
 set core_height [expr {[um [$core yMax]] - $core_y}]
 
-# Outline near 1.6 to 1
-set aspect [expr {$core_width / $core_height}]
-puts [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height $aspect]
-if {$aspect < 1.5 || $aspect > 1.7} {
-  fail [format "core aspect %.3f is not about 1.6" $aspect]
+# Outline: the freeze or the narrow one of flow/outline.tcl
+source flow/outline.tcl
+source flow/plan.tcl
+set outline ""
+foreach name {freeze narrow} {
+  set figures [outline_figures $name]
+  if {abs([dict get $figures width] - $core_width) < 0.01 && abs([dict get $figures height] - $core_height) < 0.01} {
+    set outline $name
+  }
+}
+puts [format "core %.2f x %.2f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+if {$outline eq ""} {
+  fail [format "core %.2f x %.2f um is neither outline of flow/outline.tcl" $core_width $core_height]
+  set figures [outline_figures freeze]
+} else {
+  set figures [outline_figures $outline]
+  puts "outline: $outline"
 }
 
-# Macros against the first floorplan, by orientation and core position of the lower-left corner,
-# where "top" means the upper edge on the core's top
-set plan {
-  b0 RM_IHPSG13_2P_1024x32_c2_bm_bist R0 690 top
-  b1 RM_IHPSG13_2P_1024x32_c2_bm_bist R0 1415 top
-  a0 RM_IHPSG13_2P_1024x32_c2_bm_bist MX 690 0
-  a1 RM_IHPSG13_2P_1024x32_c2_bm_bist MX 1415 0
-  fifo RM_IHPSG13_2P_256x32_c2_bm_bist R90 45 0
-  line2 RM_IHPSG13_1P_512x32_c2_bm_bist MX 237 0
-  line1 RM_IHPSG13_1P_512x32_c2_bm_bist MX 44 823
-  line0 RM_IHPSG13_1P_512x32_c2_bm_bist R0 44 top
-}
+# Macros against the arrangement of flow/plan.tcl
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -53,36 +54,34 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 8} {
   fail "[llength $macros] macros, expected 8"
 }
-foreach {part master orientation x y} $plan {
+dict for {part place} [macro_places $core_height] {
   set found {}
   foreach inst $macros {
-    if {[[$inst getMaster] getName] eq $master && [string match "*$part*" [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq [dict get $place master] && [string match "*$part*" [$inst getName]]} {
       lappend found $inst
     }
   }
   if {[llength $found] != 1} {
-    fail "[llength $found] macros of $master match *$part*"
+    fail "[llength $found] macros of [dict get $place master] match *$part*"
     continue
   }
   set inst [lindex $found 0]
   set box [$inst getBBox]
   set placed_x [expr {[um [$box xMin]] - $core_x}]
   set placed_y [expr {[um [$box yMin]] - $core_y}]
-  if {$y eq "top"} {
-    set y [expr {$core_height - [um [$box getDY]]}]
+  if {[$inst getOrient] ne [dict get $place orientation]} {
+    fail "$part is [$inst getOrient], planned [dict get $place orientation]"
   }
-  if {[$inst getOrient] ne $orientation} {
-    fail "$part is [$inst getOrient], planned $orientation"
-  }
-  if {abs($placed_x - $x) > 1.0 || abs($placed_y - $y) > 1.0} {
-    fail [format "%s at core (%.2f, %.2f), planned (%.2f, %.2f)" $part $placed_x $placed_y $x $y]
+  if {abs($placed_x - [dict get $place x]) > 0.005 || abs($placed_y - [dict get $place y]) > 0.005} {
+    fail [format "%s at core (%.2f, %.2f), planned (%.2f, %.2f)" $part $placed_x $placed_y [dict get $place x] [dict get $place y]]
   }
   set macro($part) $inst
 }
 
 # Utilization is standard cells other than fill over the core less the macro footprints. Placement
-# comes before the tree, hold buffers and timing repair, which add 10 to 20% of cell area, so 50%
-# at freeze reads 42% to 45% here. The band leaves a few points on either side of that.
+# comes before the tree, hold buffers and the later repairs, which added about 4% of cell area from
+# placement to the routed freeze database, so the outline's target reads a few points lower here. The
+# band runs from 8 points under the target to 2 over it.
 set cell_area 0.0
 set cell_count 0
 foreach inst [$block getInsts] {
@@ -95,25 +94,24 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-puts [format "standard cells %d, %.0f um2, free core area %.0f um2, utilization %.1f%%" $cell_count $cell_area $free_area $utilization]
-if {$utilization < 38.0 || $utilization > 47.0} {
-  fail [format "utilization %.1f%% at placement is outside 38%% to 47%%" $utilization]
+set target [dict get $figures target]
+puts [format "standard cells %d, %.0f um2, free core area %.0f um2, utilization %.1f%% (target %.1f%%)" $cell_count $cell_area $free_area $utilization $target]
+if {$utilization < $target - 8.0 || $utilization > $target + 2.0} {
+  fail [format "utilization %.1f%% at placement is outside %.1f%% to %.1f%%" $utilization [expr {$target - 8.0}] [expr {$target + 2.0}]]
 }
 
-# East strip of a tenth of the free standard-cell area over the core height
-set east_strip [expr {0.1 * $free_area / $core_height}]
-set east_limit [expr {$core_x + $core_width - $east_strip}]
-puts [format "east strip %.1f um, from die x %.2f" $east_strip $east_limit]
+# Every macro 20 um clear of the narrow outline's east edge
+set narrow_limit [expr {$core_x + [dict get [outline_figures narrow] width] - 20.0}]
 foreach inst $macros {
-  if {[um [[$inst getBBox] xMax]] > $east_limit} {
-    fail "macro [$inst getName] reaches into the east strip"
+  if {[um [[$inst getBBox] xMax]] > $narrow_limit} {
+    fail [format "macro %s ends at x %.2f, east of x %.2f, 20 um inside the narrow outline's east edge" [$inst getName] [um [[$inst getBBox] xMax]] $narrow_limit]
   }
 }
 
 # No cell within 20 um beside or 10 um above and below a macro, and none in the west strip
 set halo_x [ord::microns_to_dbu 20]
 set halo_y [ord::microns_to_dbu 10]
-set strip_end [ord::microns_to_dbu [expr {$core_x + 44}]]
+set strip_end [ord::microns_to_dbu [expr {$core_x + $::west_strip}]]
 set crowded 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -188,8 +186,8 @@ foreach port [$block getBTerms] {
   if {$layer ni {Metal2 Metal3}} {
     fail "pin $name is on $layer"
   }
-  if {$side in {north south} && [um [$box xMax]] > $east_limit} {
-    fail "pin $name lies over the east strip"
+  if {$side in {north south} && [um [$box xMax]] > $narrow_limit} {
+    fail [format "pin %s at x %.2f lies east of x %.2f, 20 um inside the narrow outline's east edge" $name [um [expr {([$box xMin] + [$box xMax]) / 2}]] $narrow_limit]
   }
 }
 puts "$pins signal pins"

@@ -21,16 +21,10 @@ proc um {value} {
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# East strip of a tenth of the free standard-cell area over the core height
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set macro_area [expr {$macro_area + [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
-  }
-}
-set east_strip [expr {0.1 * ($core_width * $core_height - $macro_area) / $core_height}]
-set east_limit [expr {[um [$core xMax]] - $east_strip}]
-puts [format "east strip %.1f um, from die x %.2f" $east_strip $east_limit]
+# North and south pins 20 um clear of the narrow outline's east edge
+source flow/outline.tcl
+source flow/plan.tcl
+set east_limit [expr {[um [$core xMin]] + [dict get [outline_figures narrow] width] - 20.0}]
 
 # Edge of every signal pin, and its place along that edge in dbu
 set sides {
@@ -77,7 +71,7 @@ foreach port [$block getBTerms] {
     fail "pin $name is on the $side edge, wanted $wanted"
   }
   if {$side in {north south} && [um [$box xMax]] > $east_limit} {
-    fail [format "pin %s at x %.2f lies over the east strip" $name [um [$box xCenter]]]
+    fail [format "pin %s at x %.2f lies east of x %.2f, 20 um inside the narrow outline's east edge" $name [um [$box xCenter]] $east_limit]
   }
   set edge_of($name) $side
   if {$side in {north south}} {
@@ -87,6 +81,44 @@ foreach port [$block getBTerms] {
   }
 }
 puts "$count signal pins"
+
+# Every pin at its place in the pin table: north, south and west pins at the same coordinates in both
+# outlines, east pins at the same height on the die's east edge
+set pin_table flow/pins.txt
+if {[info exists ::env(PIN_TABLE)]} {
+  set pin_table $::env(PIN_TABLE)
+}
+set names [array names edge_of]
+if {[catch {pin_places $pin_table $names} table]} {
+  fail "pin table $pin_table: $table"
+  set table {}
+}
+set listed 0
+foreach entry $table {
+  lassign $entry side layer name offset
+  incr listed
+  if {![info exists edge_of($name)]} {
+    fail "table pin $name is not placed"
+    continue
+  }
+  set port [$block findBTerm $name]
+  set box [$port getBBox]
+  set shape [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set placed_layer [[$shape getTechLayer] getName]
+  if {$side in {north south}} {
+    set along [um [$box xCenter]]
+  } else {
+    set along [um [$box yCenter]]
+  }
+  if {$edge_of($name) ne $side || abs($along - $offset) > 0.005 || $placed_layer ne $layer} {
+    fail [format "pin %s on the %s edge at %.3f um on %s, table gives the %s edge at %.2f um on %s" \
+      $name $edge_of($name) $along $placed_layer $side $offset $layer]
+  }
+}
+if {$listed != $count} {
+  fail "the pin table lists $listed of $count signal pins"
+}
+puts "$listed pins compared with $pin_table"
 
 # Every bus in bit order along its edge, west to east or south to north, at one pitch
 foreach name [array names place] {

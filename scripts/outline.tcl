@@ -1,4 +1,4 @@
-# Standard-cell area, utilization and the outline for 50% at 1.6 to 1, of a database (CHECK_ODB)
+# Standard-cell area, utilization and the outlines for 50% at 1.6 to 1, of a database (CHECK_ODB)
 
 if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
   puts "FAIL: no database in CHECK_ODB"
@@ -37,15 +37,11 @@ puts [format "standard cells: %d, %.0f um2 without fill" $cells $cell_area]
 puts [format "macros: %.0f um2" $macro_area]
 puts [format "core: %.2f x %.2f um, %.0f um2, utilization %.1f%%" [um [$core dx]] [um [$core dy]] $core_area $utilization]
 
-# Core for 50% at 1.6 to 1, on the 0.48 um site and 3.78 um row grid, die two rows larger each side
-set wanted [expr {$macro_area + 2.0 * $cell_area}]
-set width [expr {ceil(sqrt(1.6 * $wanted) / 0.48) * 0.48}]
-set height [expr {ceil($wanted / $width / 3.78) * 3.78}]
-set die_width [expr {$width + 2 * 7.68}]
-set die_height [expr {$height + 2 * 7.56}]
-puts [format "outline for 50%%: core %.2f x %.2f um (%.3f to 1), die %.2f x %.2f um, %.0f um2" \
-  $width $height [expr {$width / $height}] $die_width $die_height [expr {$die_width * $die_height}]]
-
-# Strip that the narrow outline removes, a tenth of the free area at 50% over the core height
-set strip [expr {0.1 * ($width * $height - $macro_area) / $height}]
-puts [format "narrow outline: strip of %.1f um, core %.2f um wide" $strip [expr {$width - $strip}]]
+# Outlines for this database's figures, by the rule of flow/outline.tcl
+source flow/outline.tcl
+foreach outline {freeze narrow} {
+  set figures [outline_figures $outline $cell_area $macro_area]
+  dict with figures {}
+  puts [format "%s outline for 50%% at freeze: core %.2f x %.2f um (%.3f to 1), die %.2f x %.2f um, %.0f um2, strip %.2f um, utilization target %.1f%%" \
+    $outline $width $height [expr {$width / $height}] $die_width $die_height [expr {$die_width * $die_height}] $strip $target]
+}
