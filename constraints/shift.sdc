@@ -10,6 +10,17 @@ create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Phase between the two clocks at the pins
+#
+# The chip's clock generator divides both clocks from one source, and the chip must bring their edges
+# to our pins within 0.2 ns of each other. That error adds to the uncertainty of every path between
+# the two clocks, in both directions, for setup and for hold.
+set clock_phase_error 0.2
+foreach {launch capture} {clk_core clk_reg clk_reg clk_core} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {0.3 + $clock_phase_error}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.05 + $clock_phase_error}]
+}
+
 source constraints/boundary.sdc
 
 source /opt/signoff/sdc.tcl
