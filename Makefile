@@ -67,8 +67,19 @@ signoff: flow-stage-final
 	@status=0; signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
+# The test command. Every step runs even when one before it fails, and the target fails if any did.
 ci:
-	bash .ci/run
+	@mkdir -p build; failed=0; \
+	step() { echo "ci: $$1"; shift; "$$@" || { echo "ci: step FAILED"; failed=1; }; }; \
+	step "reference model" $(PYTHON) model/selftest.py; \
+	step "band start assertion on a bad input" tests/assertions/run.sh; \
+	step "lock, design, bench, coverage and mutants" signoff run $(CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j 8 --out build/signoff/ci-bench; \
+	step "flow through placement and its checks" $(MAKE) --no-print-directory flow-place; \
+	step "pin and floorplan checks on bad inputs" tests/floorplan/run.sh $(FLOW_RESULTS)/3_place.odb; \
+	step "early sign-off on the placed database" $(MAKE) --no-print-directory flow-early; \
+	step "four-state reset simulation of the netlist" $(MAKE) --no-print-directory reset-x; \
+	exit $$failed
 
 clean:
 	rm -rf build/flow build/signoff
