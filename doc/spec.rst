@@ -408,6 +408,109 @@ Memories
 Unused data inputs are tied, A_DLY and B_DLY are tied to 1, and each BIST clock pin is on the core clock.
 The 1,024-word macros set the period, since their data take about 7.5 ns to appear.
 
+Size
+----
+
+The flow's synthesis of the frozen RTL (commit 8136624) gives 90,590 standard cells beside the eight
+macros. 47,406 of them are buffers and delay cells that ABC inserts for its own delay estimate, and the
+floorplan stage removes them (``REMOVE_ABC_BUFFERS``) so that placement repairs timing with its own
+buffers. Without them the design is 43,184 cells, 3,781 of them flops. That count replaces the plan's
+estimate of 28,000 to 34,000 cells (design review R12). Placement, the clock trees and the repairs then
+bring the routed design of the same commit to 58,921 cells.
+
+The flat netlist keeps unit names only in its register names, so the count by unit comes from a second
+synthesis of the same RTL with the same settings that keeps each unit as a module of its own (``make
+flow-synth`` with ``SYNTH_OPT_HIER=1``, the unit modules in ``SYNTH_KEEP_MODULES`` and three threads, on
+commit b2f990e). Its total without buffers is 45,840 cells, 6.2% above the flat count, because ABC then
+maps each unit alone and cannot merge logic across unit boundaries. Its buffers (5,390) are not
+comparable with the flat run's for the same reason. Flops agree within 1% in every unit with the
+register names of the flat netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells without buffers
+     - Share
+     - Flops
+     - Flops in the flat netlist
+   * - State banks
+     - ``grd_state_bank``
+     - 22,939
+     - 50.0%
+     - 2,254
+     - 2,246
+   * - MQ decode core
+     - ``grd_mq_core``
+     - 15,413
+     - 33.6%
+     - 223
+     - 221
+   * - Byte feeder
+     - ``grd_byte_feeder``
+     - 2,284
+     - 5.0%
+     - 356
+     - 355
+   * - Context former
+     - ``grd_context``
+     - 1,813
+     - 4.0%
+     - 289
+     - 289
+   * - Row store
+     - ``grd_row_store``
+     - 1,799
+     - 3.9%
+     - 299
+     - 299
+   * - Band control
+     - ``grd_band_ctrl``
+     - 486
+     - 1.1%
+     - 97
+     - 97
+   * - SRAM test port
+     - ``grd_bist``
+     - 459
+     - 1.0%
+     - 121
+     - 121
+   * - Register port
+     - ``grd_regs``
+     - 441
+     - 1.0%
+     - 78
+     - 78
+   * - Output packer
+     - ``grd_packer``
+     - 190
+     - 0.4%
+     - 71
+     - 71
+   * - Reset synchronizers, two
+     - ``grd_reset_sync``
+     - 14
+     -
+     - 4
+     - 4
+   * - Top level
+     - ``upwell_grd``
+     - 2
+     -
+     - 0
+     - 0
+   * - Total
+     -
+     - 45,840
+     -
+     - 3,792
+     - 3,781
+
+The write buffers hold 1,760 of the state banks' 2,254 flops (four macros, eight entries of 55 flops
+each: the valid bit, word, lane mask, four bytes and a row of the age matrix).
+
 Floorplan
 ---------
 
