@@ -105,10 +105,13 @@ bench run on both netlists. Bench runs are named by their plusargs
    * - R12
      - ``cells = 60000`` lets the size check pass up to 90,000 cells.
      - medium
-     - Not changed. The limit is a ceiling against gross error, and the trial synthesis count is
-       compared with 28,000 to 34,000.
-     - Trial synthesis record in ``runs/``
-     - open
+     - The limit stays as a ceiling against gross error. The planned 28,000 to 34,000 cells is
+       corrected to the freeze netlist's count: 43,184 cells without ABC's buffers and the macros,
+       90,590 with the buffers, from the flow's synthesis of commit 8136624. The specification gives
+       the count by unit.
+     - Flow synthesis of commit 8136624 and the floorplan's buffer removal (47,406 cells); a
+       synthesis of the same RTL that keeps the units, 6.2% above the flat count
+     - closed
    * - R13
      - ``clk_reg`` entered at the north-west, 700 um from the register port.
      - low
@@ -159,12 +162,17 @@ bench run on both netlists. Bench runs are named by their plusargs
      - ``test=carry``
      - passes on the RTL at 38b52b4
    * - M1
-     - The model's buffer statistics show that the row time depends on how busy the content is. A
-       halftone with more added noise than the workload's busy band gives a worst row of 8,920 cycles
-       at depth 8, because the copy A select pixel is nearly always 1 in dark areas and both copy A
-       updates of a pair then go to ``a1``.
+     - The row time depends on how busy the content is. A halftone like the workload's busy band with
+       more added noise (buffer statistics ``--halftone 0.7``, seeds 1 and 2) takes 9,051 and 8,998
+       cycles in its worst row on the RTL bench. The ideal buffer model gives 8,899 and 8,831, the
+       range of the 8,920 first found.
      - medium
-     - None yet. The workload's busy band gives 8,360. A select from two pixels of the row above, or a
-       deeper buffer for copy A, is the next step if the figure on the RTL comes close to the limit.
-     - Model buffer statistics, ``test=workload``
+     - None in the frozen RTL. The stalls are the room register's, and in about equal parts for all
+       four macros (469, 458, 355 and 373 cycles short of room in ``a0`` to ``b1`` of 1,645 stall
+       cycles, seed 1), because dense updates fill every buffer while the register keeps room for
+       two more pairs. Deeper buffers let more updates join a buffered word: 20 entries a macro give
+       8,556 and 8,511, and 24 give 8,471 and 8,434, at 5,056 more flops. The RTL is frozen, so this
+       is not made.
+     - Buffer statistics ``--pipeline``, which gives the bench's worst rows exactly (8,502 on the
+       workload); ``test=workload`` with ``+case`` on the ``--write-case`` band
      - open
