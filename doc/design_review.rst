@@ -171,8 +171,10 @@ bench run on both netlists. Bench runs are named by their plusargs
        four macros (469, 458, 355 and 373 cycles short of room in ``a0`` to ``b1`` of 1,645 stall
        cycles, seed 1), because dense updates fill every buffer while the register keeps room for
        two more pairs. Deeper buffers let more updates join a buffered word: 20 entries a macro give
-       8,556 and 8,511, and 24 give 8,471 and 8,434, at 5,056 more flops. The RTL is frozen, so this
-       is not made.
+       8,556 and 8,511, and 24 give 8,471 and 8,434, at 5,056 more flops and a state bank of 64,811
+       cells instead of 22,939. That is not made in the frozen RTL. The specification gives the
+       content for which the limit holds, up to the workload's added noise.
      - Buffer statistics ``--pipeline``, which gives the bench's worst rows exactly (8,502 on the
-       workload); ``test=workload`` with ``+case`` on the ``--write-case`` band
+       workload); ``test=workload`` with ``+case`` on the ``--write-case`` bands; the specification's
+       table under Throughput
      - open

@@ -16,6 +16,43 @@ A 16,384-pixel row holds 8,192 pixel pairs, and the decoder decides one pair a c
 leaves 408 cycles a row for the row turn-around, typical prediction and stalls of the pair loop. The
 workload and the way rows are timed are given under Verification.
 
+The stalls come from the state banks' write buffers, so the row time depends on how densely the content
+updates states. The limit holds for the workload and for halftone of the workload's kind up to its
+added noise (``texture`` 0.5 in the case generator's halftone). Busier halftone misses it. Every stall
+there is a stall for room, in about equal parts for ``a0``, ``a1``, ``b0`` and ``b1``, since dense updates
+fill every buffer while the room register keeps space for two more pairs at one update for each of
+their decisions. Each figure below is the worst decoded row of a 16,384-pixel template 1 band. The
+model's figures come from ``model/buffer_stats.py --pipeline`` (with ``--halftone TEXTURE --seed N`` for
+the halftone bands) and the bench's from ``test=workload`` with ``+case`` on the band that
+``--write-case`` writes, both on the RTL of commit 8136624.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Pipeline model (cycles)
+     - RTL bench (cycles)
+   * - Workload, busy halftone band
+     - 8,502
+     - 8,502
+   * - Halftone, texture 0.5, seeds 1 and 2
+     - 8,553 and 8,507
+     - 8,553 and 8,507
+   * - Halftone, texture 0.6, seeds 1 and 2
+     - 8,785 and 8,855
+     - 8,785 and 8,855
+   * - Halftone, texture 0.7, seeds 1 and 2
+     - 9,051 and 8,998
+     - 9,051 and 8,998
+
+For the texture 0.7 bands the worst row of 9,051 cycles splits into 8,192 pairs, 11 cycles of
+turn-around and pipeline, and 848 stall cycles. Deeper buffers would let more updates join a buffered
+word. With 24 entries a macro the model gives 8,471 and 8,434, but a synthesis of the state bank
+with ``ENTRIES`` at 24 and its counters widened (not part of the design) grows the unit from 22,939 to
+64,811 cells without buffers, mostly in the age matrix and the compares. The ideal buffer model that
+the write-buffer depth was first set from gives 8,899 and 8,831 for the same bands (``model/buffer_stats.py
+--halftone 0.7``), since it drains exactly and does not reserve room.
+
 Units
 -----
 
