@@ -16,6 +16,43 @@ A 16,384-pixel row holds 8,192 pixel pairs, and the decoder decides one pair a c
 leaves 408 cycles a row for the row turn-around, typical prediction and stalls of the pair loop. The
 workload and the way rows are timed are given under Verification.
 
+The stalls come from the state banks' write buffers, so the row time depends on how densely the content
+updates states. The limit holds for the workload and for halftone of the workload's kind up to its
+added noise (``texture`` 0.5 in the case generator's halftone). Busier halftone misses it. Every stall
+there is a stall for room, in about equal parts for ``a0``, ``a1``, ``b0`` and ``b1``, since dense updates
+fill every buffer while the room register keeps space for two more pairs at one update for each of
+their decisions. Each figure below is the worst decoded row of a 16,384-pixel template 1 band. The
+model's figures come from ``model/buffer_stats.py --pipeline`` (with ``--halftone TEXTURE --seed N`` for
+the halftone bands) and the bench's from ``test=workload`` with ``+case`` on the band that
+``--write-case`` writes, both on the RTL of commit 8136624.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Pipeline model (cycles)
+     - RTL bench (cycles)
+   * - Workload, busy halftone band
+     - 8,502
+     - 8,502
+   * - Halftone, texture 0.5, seeds 1 and 2
+     - 8,553 and 8,507
+     - 8,553 and 8,507
+   * - Halftone, texture 0.6, seeds 1 and 2
+     - 8,785 and 8,855
+     - 8,785 and 8,855
+   * - Halftone, texture 0.7, seeds 1 and 2
+     - 9,051 and 8,998
+     - 9,051 and 8,998
+
+For the texture 0.7 bands the worst row of 9,051 cycles splits into 8,192 pairs, 11 cycles of
+turn-around and pipeline, and 848 stall cycles. Deeper buffers would let more updates join a buffered
+word. With 24 entries a macro the model gives 8,471 and 8,434, but a synthesis of the state bank
+with ``ENTRIES`` at 24 and its counters widened (not part of the design) grows the unit from 22,939 to
+64,811 cells without buffers, mostly in the age matrix and the compares. The ideal buffer model that
+the write-buffer depth was first set from gives 8,899 and 8,831 for the same bands (``model/buffer_stats.py
+--halftone 0.7``), since it drains exactly and does not reserve room.
+
 Units
 -----
 
@@ -407,6 +444,109 @@ Memories
 
 Unused data inputs are tied, A_DLY and B_DLY are tied to 1, and each BIST clock pin is on the core clock.
 The 1,024-word macros set the period, since their data take about 7.5 ns to appear.
+
+Size
+----
+
+The flow's synthesis of the frozen RTL (commit 8136624) gives 90,590 standard cells beside the eight
+macros. 47,406 of them are buffers and delay cells that ABC inserts for its own delay estimate, and the
+floorplan stage removes them (``REMOVE_ABC_BUFFERS``) so that placement repairs timing with its own
+buffers. Without them the design is 43,184 cells, 3,781 of them flops. That count replaces the plan's
+estimate of 28,000 to 34,000 cells (design review R12). Placement, the clock trees and the repairs then
+bring the routed design of the same commit to 58,921 cells.
+
+The flat netlist keeps unit names only in its register names, so the count by unit comes from a second
+synthesis of the same RTL with the same settings that keeps each unit as a module of its own (``make
+flow-synth`` with ``SYNTH_OPT_HIER=1``, the unit modules in ``SYNTH_KEEP_MODULES`` and three threads, on
+commit b2f990e). Its total without buffers is 45,840 cells, 6.2% above the flat count, because ABC then
+maps each unit alone and cannot merge logic across unit boundaries. Its buffers (5,390) are not
+comparable with the flat run's for the same reason. Flops agree within 1% in every unit with the
+register names of the flat netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells without buffers
+     - Share
+     - Flops
+     - Flops in the flat netlist
+   * - State banks
+     - ``grd_state_bank``
+     - 22,939
+     - 50.0%
+     - 2,254
+     - 2,246
+   * - MQ decode core
+     - ``grd_mq_core``
+     - 15,413
+     - 33.6%
+     - 223
+     - 221
+   * - Byte feeder
+     - ``grd_byte_feeder``
+     - 2,284
+     - 5.0%
+     - 356
+     - 355
+   * - Context former
+     - ``grd_context``
+     - 1,813
+     - 4.0%
+     - 289
+     - 289
+   * - Row store
+     - ``grd_row_store``
+     - 1,799
+     - 3.9%
+     - 299
+     - 299
+   * - Band control
+     - ``grd_band_ctrl``
+     - 486
+     - 1.1%
+     - 97
+     - 97
+   * - SRAM test port
+     - ``grd_bist``
+     - 459
+     - 1.0%
+     - 121
+     - 121
+   * - Register port
+     - ``grd_regs``
+     - 441
+     - 1.0%
+     - 78
+     - 78
+   * - Output packer
+     - ``grd_packer``
+     - 190
+     - 0.4%
+     - 71
+     - 71
+   * - Reset synchronizers, two
+     - ``grd_reset_sync``
+     - 14
+     -
+     - 4
+     - 4
+   * - Top level
+     - ``upwell_grd``
+     - 2
+     -
+     - 0
+     - 0
+   * - Total
+     -
+     - 45,840
+     -
+     - 3,792
+     - 3,781
+
+The write buffers hold 1,760 of the state banks' 2,254 flops (four macros, eight entries of 55 flops
+each: the valid bit, word, lane mask, four bytes and a row of the age matrix).
 
 Floorplan
 ---------
