@@ -1,0 +1,62 @@
+# Hand-off views of one outline, from a flow results folder, run from the repository root
+#
+#   make views                                   the freeze outline, from this checkout's flow
+#   make views VIEWS_RESULTS=DIR VIEWS_OUT=DIR   any other routed outline
+
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
+VIEWS_OUT ?= build/views/upwell_grd
+VIEWS_JOBS ?= 3
+
+VIEWS_NAME = upwell_grd
+VIEWS_DB = $(abspath $(VIEWS_RESULTS))/6_final.odb
+VIEWS_DIR = $(abspath $(VIEWS_OUT))
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_BASE = $(VIEWS_DIR)/$(VIEWS_NAME)
+VIEWS_CORNERS = slow typical fast
+
+# Corners: capacitance scale of the extraction, and the Liberty views of cells and SRAMs
+views_scale_slow = 1.12
+views_scale_typical = 1.0
+views_scale_fast = 0.88
+views_cells_slow = sg13g2_stdcell_slow_1p08V_125C
+views_cells_typical = sg13g2_stdcell_typ_1p20V_25C
+views_cells_fast = sg13g2_stdcell_fast_1p32V_m40C
+views_memories_slow = slow_1p08V_125C
+views_memories_typical = typ_1p20V_25C
+views_memories_fast = fast_1p32V_m55C
+VIEWS_SRAMS := $(shell sed -n 's/^SRAM_MACROS = //p' flow/config.mk)
+views_liberty = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$(views_cells_$(1)).lib \
+  $(foreach macro,$(VIEWS_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(views_memories_$(1)).lib)
+
+VIEWS_OPENROAD = timeout 1800 openroad -no_splash -exit -threads 1
+VIEWS_FILES = $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE)_power.v $(VIEWS_BASE).lef $(VIEWS_BASE)_pins.txt \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef)
+
+# The freeze outline's flow runs first. Another outline's results folder is taken as it stands.
+.PHONY: views views-files
+views: $(if $(filter $(abspath $(VIEWS_RESULTS)),$(FLOW_RESULTS)),flow-stage-final)
+	@test -f $(VIEWS_DB) || { echo "views: no $(VIEWS_DB)"; exit 1; }
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files && \
+	echo "views: $(VIEWS_OUT) took $$(( $$(date +%s) - start )) s"
+
+views-files: $(VIEWS_FILES)
+
+$(VIEWS_BASE).gds: $(abspath $(VIEWS_RESULTS))/6_final.gds
+	@mkdir -p $(VIEWS_LOGS)
+	cp $< $@
+
+$(VIEWS_BASE).v $(VIEWS_BASE)_power.v $(VIEWS_BASE).lef $(VIEWS_BASE)_pins.txt &: $(VIEWS_DB) flow/views_layout.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views_layout.tcl \
+	  > $(VIEWS_LOGS)/layout.log 2>&1 || { tail -20 $(VIEWS_LOGS)/layout.log; exit 1; }
+
+# Parasitics: one extraction a corner with the kit's nominal rules, as flow/eco_extract.tcl runs it for
+# the ECO, and the corner's capacitance scale as the SPEF's capacitance unit
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef): $(VIEWS_BASE)_%.spef: $(VIEWS_DB) flow/eco_extract.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	UPWELL_EXTRACT_DB=$(VIEWS_DB) UPWELL_EXTRACT_SPEF=$@.nominal RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(VIEWS_OPENROAD) flow/eco_extract.tcl > $(VIEWS_LOGS)/extract_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/extract_$*.log; exit 1; }
+	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $@.nominal)" = 1 || { echo "views: $@.nominal has no single *C_UNIT 1 PF line"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(views_scale_$*) PF/' $@.nominal > $@
+	rm $@.nominal
