@@ -5,10 +5,9 @@ set block [ord::get_db_block]
 set out $::env(VIEWS_OUT)
 set name [$block getName]
 
-# Netlists
-# The plain netlist leaves out fill, taps and antenna diodes, as the flow's 6_final.v does. The netlist
-# with supplies keeps them, so that it can stand beside the GDS in LVS.
-set physical {}
+# Netlists, without the fill and decap cells, which have no signal pin. The antenna diodes stay in both,
+# because the SPEF names their pins.
+set fill {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
     set signals 0
@@ -17,14 +16,13 @@ foreach library [[ord::get_db] getLibs] {
         incr signals
       }
     }
-    if {[$master isFiller] || [$master isEndCap] || [$master getType] eq "CORE_ANTENNACELL"
-        || [$master getType] eq "CORE_WELLTAP" || $signals == 0} {
-      lappend physical [$master getName]
+    if {$signals == 0} {
+      lappend fill [$master getName]
     }
   }
 }
-write_verilog -remove_cells $physical $out/$name.v
-write_verilog -include_pwr_gnd $out/${name}_power.v
+write_verilog -remove_cells $fill $out/$name.v
+write_verilog -include_pwr_gnd -remove_cells $fill $out/${name}_power.v
 
 # Abstract
 write_abstract_lef -bloat_occupied_layers $out/$name.lef
@@ -79,4 +77,4 @@ foreach edge {north east south west} {
   }
 }
 close $table
-puts "views: [llength $rows] signal pins, [llength $physical] physical-only masters left out of $name.v"
+puts "views: [llength $rows] signal pins, the masters [join $fill {, }] left out of the netlists"
