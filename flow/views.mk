@@ -13,6 +13,7 @@ VIEWS_DIR = $(abspath $(VIEWS_OUT))
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_BASE = $(VIEWS_DIR)/$(VIEWS_NAME)
 VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
 
 # Corners: capacitance scale of the extraction, and the Liberty views of cells and SRAMs
 views_scale_slow = 1.12
@@ -30,7 +31,8 @@ views_liberty = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$(views_cells
 
 VIEWS_OPENROAD = timeout 1800 openroad -no_splash -exit -threads 1
 VIEWS_FILES = $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE)_power.v $(VIEWS_BASE).lef $(VIEWS_BASE)_pins.txt \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef)
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef $(VIEWS_BASE)_$(corner).lib) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc)
 
 # The freeze outline's flow runs first. Another outline's results folder is taken as it stands.
 .PHONY: views views-files
@@ -60,3 +62,13 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef): $(VIEWS_BASE)_%
 	@test "$$(grep -c '^\*C_UNIT 1 PF$$' $@.nominal)" = 1 || { echo "views: $@.nominal has no single *C_UNIT 1 PF line"; exit 1; }
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(views_scale_$*) PF/' $@.nominal > $@
 	rm $@.nominal
+
+# Timing models, each corner in a session of its own with only its Liberty and parasitics
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib): $(VIEWS_BASE)_%.lib: $(VIEWS_BASE)_%.spef flow/views_model.tcl $(FLOW_CONSTRAINTS)
+	VIEWS_CORNER=$* VIEWS_LIBERTY="$(call views_liberty,$*)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_OUT=$(VIEWS_DIR) \
+	  $(VIEWS_OPENROAD) flow/views_model.tcl > $(VIEWS_LOGS)/model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$*.log; exit 1; }
+
+# Mode constraints as OpenSTA reads them at the slow corner
+$(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc): $(VIEWS_BASE)_%.sdc: $(VIEWS_BASE)_slow.spef flow/views_model.tcl $(FLOW_CONSTRAINTS)
+	VIEWS_MODE=$* VIEWS_CORNER=slow VIEWS_LIBERTY="$(call views_liberty,slow)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_OUT=$(VIEWS_DIR) \
+	  $(VIEWS_OPENROAD) flow/views_model.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$*.log; exit 1; }
