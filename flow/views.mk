@@ -32,7 +32,7 @@ views_liberty = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$(views_cells
 VIEWS_OPENROAD = timeout 1800 openroad -no_splash -exit -threads 1
 VIEWS_FILES = $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE)_power.v $(VIEWS_BASE).lef $(VIEWS_BASE)_pins.txt \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef $(VIEWS_BASE)_$(corner).lib) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc)
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc) $(VIEWS_BASE)_ports.txt
 
 # The freeze outline's flow runs first. Another outline's results folder is taken as it stands.
 .PHONY: views views-files
@@ -72,3 +72,15 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).lib): $(VIEWS_BASE)_%.
 $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc): $(VIEWS_BASE)_%.sdc: $(VIEWS_BASE)_slow.spef flow/views_model.tcl $(FLOW_CONSTRAINTS)
 	VIEWS_MODE=$* VIEWS_CORNER=slow VIEWS_LIBERTY="$(call views_liberty,slow)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_OUT=$(VIEWS_DIR) \
 	  $(VIEWS_OPENROAD) flow/views_model.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$*.log; exit 1; }
+
+# Port figures of the block and of its model at each corner
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LOGS)/ports_$(corner).txt): $(VIEWS_LOGS)/ports_%.txt: $(VIEWS_BASE)_%.lib $(VIEWS_BASE).v flow/views_figures.tcl
+	VIEWS_CORNER=$* VIEWS_LIBERTY="$(call views_liberty,$*)" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_BASE)_$*.spef VIEWS_NETLIST=$(VIEWS_BASE).v \
+	  $(VIEWS_OPENROAD) flow/views_figures.tcl > $(VIEWS_LOGS)/ports_block_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/ports_block_$*.log; exit 1; }
+	VIEWS_CORNER=$* VIEWS_MODEL=$< VIEWS_WRAPPER=$(VIEWS_LOGS)/wrapper_$*.v VIEWS_NETLIST=$(VIEWS_BASE).v timeout 600 sta -no_splash -exit flow/views_figures.tcl \
+	  > $(VIEWS_LOGS)/ports_model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/ports_model_$*.log; exit 1; }
+	grep -h '^figure \|^untimed ' $(VIEWS_LOGS)/ports_block_$*.log $(VIEWS_LOGS)/ports_model_$*.log > $@
+
+$(VIEWS_BASE)_ports.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LOGS)/ports_$(corner).txt) flow/views_table.tcl
+	tclsh flow/views_table.tcl $(VIEWS_DB) $(filter %.txt,$^) > $@ || { rm -f $@; exit 1; }
+	@cat $@
