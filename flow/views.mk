@@ -35,14 +35,21 @@ VIEWS_FILES = $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE)_power.v $(VIEWS_BA
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc) $(VIEWS_BASE)_ports.txt
 
 # The freeze outline's flow runs first. Another outline's results folder is taken as it stands.
-.PHONY: views views-files
+.PHONY: views views-files check-views
 views: $(if $(filter $(abspath $(VIEWS_RESULTS)),$(FLOW_RESULTS)),flow-stage-final)
 	@test -f $(VIEWS_DB) || { echo "views: no $(VIEWS_DB)"; exit 1; }
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files && \
+	$(MAKE) --no-print-directory check-views && \
 	echo "views: $(VIEWS_OUT) took $$(( $$(date +%s) - start )) s"
 
 views-files: $(VIEWS_FILES)
+
+check-views:
+	@mkdir -p $(VIEWS_LOGS)
+	@VIEWS_OUT=$(VIEWS_DIR) timeout 600 openroad -no_splash -exit -threads 1 scripts/check_views.tcl \
+	  > $(VIEWS_LOGS)/check_views.log 2>&1 || { tail -40 $(VIEWS_LOGS)/check_views.log; exit 1; }
+	@tail -4 $(VIEWS_LOGS)/check_views.log
 
 $(VIEWS_BASE).gds: $(abspath $(VIEWS_RESULTS))/6_final.gds
 	@mkdir -p $(VIEWS_LOGS)
