@@ -60,5 +60,181 @@ memory test the core must be reset before the next band.
 Hand-off views
 --------------
 
-GDS, LEF abstract, Liberty timing model, netlist, SPEF, SDC and the pin order are delivered for each
-outline once the block is routed. They are not built yet.
+``make views`` builds the views of the freeze outline from the flow's results into
+``build/views/upwell_grd``, after the flow itself. Another routed outline takes one more call with its
+flow's results folder and an output folder of its own (``make views VIEWS_RESULTS=... VIEWS_OUT=...``).
+The target ends with a check that the netlist, the pin order, the abstract and the three timing models
+have the same pins, directions and buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``upwell_grd.gds``
+     - The routed layout with fill, a copy of the flow's ``6_final.gds``
+   * - ``upwell_grd.v``, ``upwell_grd_power.v``
+     - The routed netlist without and with the ``VDD`` and ``VSS`` ports. Fill cells are left out, and
+       the antenna diodes stay in, because the SPEF names their pins.
+   * - ``upwell_grd.lef``
+     - Abstract with the signal pins on the edges, ``VDD`` and ``VSS`` on the TopMetal1 straps, and an
+       obstruction over the whole block on Metal1 to TopMetal1
+   * - ``upwell_grd_slow.spef``, ``_typical``, ``_fast``
+     - Parasitics extracted with the kit's rules, capacitance scaled by 1.12, 1.0 and 0.88
+   * - ``upwell_grd_slow.lib``, ``_typical``, ``_fast``
+     - Timing models at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (cells) or -55 C (SRAMs)
+   * - ``upwell_grd_func.sdc``, ``upwell_grd_shift.sdc``
+     - The two modes' constraints as OpenSTA writes them after reading them on the routed block
+   * - ``upwell_grd_pins.txt``
+     - Edge, order, coordinates and layer of every signal pin
+   * - ``upwell_grd_ports.txt``
+     - Port figures of the models beside those of the block, as in the table below
+
+Each model is written in a session of its own, with only its corner's Liberty and parasitics loaded,
+because with several corners in one session the fast model gets the slow clock-to-output. The models
+are written from the function mode without the driving cells of ``constraints/boundary.sdc``, since
+the writer would add the clock port's driving cell to every arc. The supply pins are given as
+``pg_pin`` groups. In the SDC files every port budget counts from the clock pin of one register of the
+block (``-reference_pin``), the register whose arrival is nearest the mean. Common path pessimism
+removal is a setting of the timer and not part of SDC, so a reader must turn it on itself
+(``set sta_crpr_enabled 1`` in OpenSTA).
+
+Port timing of the models
+-------------------------
+
+A timing model replaces the block's paths from and to its ports by arcs, and the chip's timing rests on
+them. We compare them with the block at each corner by giving the routed block (netlist and SPEF) and
+the model, placed alone in a wrapper, the same constraints: the two clocks at their ports with a
+propagated tree, zero input and output delays, no uncertainty and no driving cell, the 5% derates of
+the function mode and 0.020 pF on every output. The figures are times from the clock edge at the clock
+port, for the worst port of each group. Setup and hold are the times that an input must be held
+before and after that edge. The latest and earliest outputs are clock-to-output times, except for the
+earliest register-port output, which is ``s_axil_wready`` following ``s_axil_wvalid`` through logic.
+They come from ``make views`` at commit 351525a on the routed database of commit 8136624
+(``build/views/upwell_grd/upwell_grd_ports.txt``).
+
+.. list-table::
+   :header-rows: 2
+
+   * - Corner
+     - Ports
+     - Setup (ns)
+     -
+     - Hold (ns)
+     -
+     - Latest output (ns)
+     -
+     - Earliest output (ns)
+     -
+   * -
+     -
+     - Model
+     - Block
+     - Model
+     - Block
+     - Model
+     - Block
+     - Model
+     - Block
+   * - Slow
+     - ``s_axis``
+     - 1.612
+     - 1.826
+     - 1.129
+     - 1.206
+     - 4.594
+     - 4.488
+     - 4.099
+     - 3.950
+   * - Slow
+     - ``m_axis``
+     - 0.269
+     - 0.368
+     - 0.882
+     - 0.996
+     - 4.812
+     - 4.797
+     - 3.650
+     - 3.581
+   * - Slow
+     - ``s_axil``
+     - 0.971
+     - 1.160
+     - 1.246
+     - 1.338
+     - 6.641
+     - 6.534
+     - 0.515
+     - 0.441
+   * - Typical
+     - ``s_axis``
+     - 0.856
+     - 0.986
+     - 0.748
+     - 0.799
+     - 2.881
+     - 2.814
+     - 2.581
+     - 2.480
+   * - Typical
+     - ``m_axis``
+     - 0.117
+     - 0.181
+     - 0.573
+     - 0.647
+     - 3.006
+     - 2.997
+     - 2.312
+     - 2.263
+   * - Typical
+     - ``s_axil``
+     - 0.536
+     - 0.637
+     - 0.804
+     - 0.863
+     - 4.075
+     - 4.007
+     - 0.323
+     - 0.274
+   * - Fast
+     - ``s_axis``
+     - 0.462
+     - 0.547
+     - 0.535
+     - 0.570
+     - 1.947
+     - 1.901
+     - 1.746
+     - 1.674
+   * - Fast
+     - ``m_axis``
+     - 0.033
+     - 0.078
+     - 0.426
+     - 0.478
+     - 1.993
+     - 1.987
+     - 1.544
+     - 1.506
+   * - Fast
+     - ``s_axil``
+     - 0.356
+     - 0.356
+     - 0.581
+     - 0.622
+     - 2.708
+     - 2.664
+     - 0.208
+     - 0.177
+
+The models are optimistic at the ports where the chip's margins are decided. They ask up to 0.214 ns
+less setup and up to 0.114 ns less hold than the block, and give the earliest output up to 0.149 ns
+later (0.072 ns at the fast corner, where hold is judged). Only the latest output is pessimistic, by up
+to 0.107 ns. The chip's timing of these ports must therefore be signed off flat, with the netlist and
+the SPEF of the corner, or keep those margins where it uses the models.
+
+Two causes were seen in trial sessions on the same database, which are not part of ``make views``.
+With the derates set to 1.0 in both sessions, the model's and the block's setup at ``s_axis_tvalid``
+agreed at 1.612 ns, so the writer leaves the derates out of the input figures. Each model output also
+carries a pin capacitance (0.0108 pF at ``s_axis_tready``) that the reader adds to the load. With those capacitances set to zero, ``s_axis_tready`` read 4.542 ns
+against the block's 4.488 ns, so they account for about half of the output difference.

@@ -114,8 +114,12 @@ Open, with the reason:
 - The ECO's count of nets to route again reads 0 although it adds cells. The router routes the
   changed nets, as the routing check, DRC and LVS show, and the cause of the count was not looked
   into.
-- The narrow outline and the hand-off views are not built. Flat timing across a hierarchy does not
-  apply, since the block is flat.
+- The narrow outline is not built. Flat timing across a hierarchy does not apply, since the block is
+  flat.
+- `make views` builds the hand-off views (`doc/integration.rst`), so far only from the routed
+  database of commit 8136624. Their timing models ask up to 0.214 ns less setup and 0.114 ns less hold
+  at the stream and register ports than the block does, and give the earliest output up to 0.149 ns
+  late, so the chip must time these ports flat or keep that margin.
 
 ## Layout of the repository
 
@@ -127,7 +131,7 @@ Open, with the reason:
 | `tests/cases/` | Test cases written by `model/cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration, fitted wire parasitics, and the floorplan, grid, scan, placement, clock-tree, routing-repair and hold ECO hooks |
-| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline) and the fit of the wire parasitics |
+| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline, pins of the hand-off views) and the fit of the wire parasitics |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
