@@ -1,7 +1,4 @@
 # Hand-off views of one outline, from a flow results folder, run from the repository root
-#
-#   make views                                   the freeze outline, from this checkout's flow
-#   make views VIEWS_RESULTS=DIR VIEWS_OUT=DIR   any other routed outline
 
 VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_OUT ?= build/views/upwell_grd
