@@ -6,6 +6,10 @@ global_connect
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/tie_cells.tcl
+place_tie_cells
+detailed_placement
+
 # Setup repair of the placed design
 #
 # Placement itself only repairs slew, capacitance and fanout, so the placed netlist kept the sizes

@@ -9,10 +9,10 @@
 #
 # part, master, orientation, x rule, y rule
 #   x: strip GAP | after PART GAP | align PART
-#   y: bottom | top | below PART GAP
+#   y: bottom | up HEIGHT | top | below PART GAP
 set ::macro_plan {
   fifo  RM_IHPSG13_2P_256x32_c2_bm_bist  R90  {strip 1}      bottom
-  line2 RM_IHPSG13_1P_512x32_c2_bm_bist  R270 {after fifo 110} bottom
+  line2 RM_IHPSG13_1P_512x32_c2_bm_bist  R270 {after fifo 170} {up 160}
   a0    RM_IHPSG13_2P_1024x32_c2_bm_bist MX   {after line2 40} bottom
   a1    RM_IHPSG13_2P_1024x32_c2_bm_bist MX   {after a0 39.5}  bottom
   b0    RM_IHPSG13_2P_1024x32_c2_bm_bist R0   {align a0}       top
@@ -47,6 +47,7 @@ proc macro_places {core_height} {
     }
     switch [lindex $y_rule 0] {
       bottom { set y 0.0 }
+      up { set y [expr {floor([lindex $y_rule 1] / 0.42 + 1e-6) * 0.42}] }
       top { set y [expr {floor(($core_height - $height) / 0.42 + 1e-6) * 0.42}] }
       below {
         set y [expr {floor(([dict get $places [lindex $y_rule 1] y] - [lindex $y_rule 2] - $height) / 0.42 + 1e-6) * 0.42}]
