@@ -38,22 +38,98 @@ proc eco_extract {name} {
     read_spef -corner $corner $scaled
   }
 }
+
+# Cells, connections and wires before a round of changes
+proc eco_record {} {
+  set block [ord::get_db_block]
+  set ::eco_placed {}
+  foreach inst [$block getInsts] {
+    dict set ::eco_placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set ::eco_connections {}
+  set ::eco_routed {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set ::eco_connections [$net getName] [lsort $pins]
+    if {[$net getWire] ne "NULL"} {
+      dict set ::eco_routed [$net getName] 1
+    }
+  }
+  global_route -start_incremental
+}
+
+# Legalize the new and resized cells, then route every net whose pins changed or moved. The repairs
+# clear the wires of the nets they touch themselves, as they estimate them again from the global
+# route, so a net is counted by its change and not by the wire it still has. On the route of commit
+# 8136624 the count looked only at wires and read 0 after 20 resized cells and 93 buffers.
+proc eco_route {} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_placed $name]} {
+      continue
+    }
+    lassign [dict get $::eco_placed $name] master location status
+    if {$status eq "PLACED" && $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set added 0
+  set cleared 0
+  set stale 0
+  set lost 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $::eco_placed [$inst getName]]} {
+        set moved 1
+        continue
+      }
+      lassign [dict get $::eco_placed [$inst getName]] master location
+      if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+        set moved 1
+      }
+    }
+    set wired [expr {[$net getWire] ne "NULL"}]
+    if {![dict exists $::eco_connections $name]} {
+      incr added
+    } elseif {$moved || [dict get $::eco_connections $name] ne [lsort $pins]} {
+      if {$wired} {
+        odb::dbWire_destroy [$net getWire]
+        incr stale
+      } elseif {[dict exists $::eco_routed $name]} {
+        incr cleared
+      }
+    } elseif {!$wired && [dict exists $::eco_routed $name]} {
+      incr lost
+    }
+  }
+  utl::info FLW 930 "[expr {$added + $cleared + $stale + $lost}] nets to route again: $added new,\
+    $cleared changed and cleared by the repairs, $stale changed and cleared here, $lost unchanged but cleared"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route {*}$::all_args
+}
+
 eco_extract 5_2_eco_before
 eco_report "routed, extracted"
-
-# Cells and connections as routed
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set connections {}
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  dict set connections [$net getName] [lsort $pins]
-}
 
 # Setup by sizing and pin swaps only, then hold. Buffering is left to the repair after global
 # routing: new nets have no wires until they are routed, so a repair here sees them without wire
@@ -61,7 +137,7 @@ foreach net [$block getNets] {
 # 1.3 ns once routed, which took setup from -0.82 to -1.24 ns. Sizing keeps every net and changes
 # only the resized cells' pins, whose nets are routed again below. On the route of commit b264213
 # the last setup misses were buf_1 drivers of 100 fF routes from the state macros.
-global_route -start_incremental
+eco_record
 repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 
@@ -77,57 +153,8 @@ source $::eco_dir/eco_drive.tcl
 
 repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 
-# Legalize only the new cells
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    continue
-  }
-  lassign [dict get $placed $name] master location status
-  if {$status eq "PLACED" && $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net whose pins changed or moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $placed [$inst getName]]} {
-      set moved 1
-      continue
-    }
-    lassign [dict get $placed [$inst getName]] master location
-    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-      set moved 1
-    }
-  }
-  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]}]
-  if {($moved || $changed) && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 930 "$rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
 # Route, then antennas as the stock loop repairs them
-detailed_route {*}$::all_args
+eco_route
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$::all_args
