@@ -1,10 +1,11 @@
 # Setup sizing, design-rule repair and hold ECO on the routed design, in the session of detailed routing
 #
 # The repairs before detailed routing judge wires by estimate. This step extracts the routed wires,
-# resizes cells for setup, repairs slew and hold against the extraction, legalizes only the new and resized
-# cells and routes again the nets whose pins changed or moved. It runs in the router's own session, as the
-# antenna repair does: read back from the database, the routed design of commit 5e28e47 stopped the
-# router with DRT-1010 on pin stubs, and with those nets cleared it gave 620,000 violations.
+# resizes cells for setup and repairs slew against the extraction, and routes and extracts again
+# before the drive buffers and the hold repair, which are routed in a second round. It runs in the
+# router's own session, as the antenna repair does: read back from the database, the routed design of
+# commit 5e28e47 stopped the router with DRT-1010 on pin stubs, and with those nets cleared it gave
+# 620,000 violations.
 set block [ord::get_db_block]
 set ::eco_dir [file dirname [file normalize [info script]]]
 
@@ -14,6 +15,9 @@ proc eco_report {label} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout
+  puts "== $label, pair loop"
+  report_checks -path_delay max -to [get_pins -of_objects [get_cells u_mq_core.*] -filter "direction == input"] \
+    -fields {cap slew} -digits 3
 }
 
 # Extraction in a separate process (flow/eco_extract.tcl), read back with the sign-off's capacitance
@@ -143,14 +147,20 @@ repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_bufferi
 
 # Slew, capacitance and fanout against the extraction. The repair after global routing left one
 # macro address input of b1 at 0.673 ns against 0.595 ns on the route of commit 5d243bf, driven
-# by a nand3_1 about 330 um away, where the estimate had read it within the 20% margin. The few
-# buffers this adds are routed with the rest below.
+# by a nand3_1 about 330 um away, where the estimate had read it within the 20% margin.
 repair_design -verbose
 report_check_types -max_slew -max_capacitance
 
-# Buffers beside drivers that sizing can't help
-source $::eco_dir/eco_drive.tcl
+# Route and extract the sized design before the drive buffers and hold repair judge it. Without
+# this round they saw every net of a resized cell by the global route's estimate, since the sizing
+# had cleared its wire.
+eco_route
+eco_extract 5_2_eco_sized
+eco_report "sized, routed, extracted"
 
+# Buffers beside drivers that sizing can't help, then hold
+eco_record
+source $::eco_dir/eco_drive.tcl
 repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 
 # Route, then antennas as the stock loop repairs them
