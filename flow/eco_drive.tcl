@@ -27,8 +27,7 @@ proc eco_drive_buffer {net location reason} {
 }
 
 proc eco_location {pin} {
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  set box [$inst getBBox]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
@@ -61,7 +60,7 @@ foreach pin [get_pins -of_objects $macros -filter "direction == output"] {
   if {$capacitance <= $::env(UPWELL_ECO_MACRO_CAP)} {
     continue
   }
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
   eco_drive_buffer $net [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
     "[format %.1f [expr {$capacitance * 1000}]] fF on [get_full_name $pin]"
