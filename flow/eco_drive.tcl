@@ -70,8 +70,12 @@ foreach pin [get_pins -of_objects $macros -filter "direction == output"] {
 # Slow drivers on the paths near a setup miss. The margin is wider than the sizing pass's, since the
 # views differ: the path that missed by 0.043 ns on the route of commit e0c8b28 was not picked at a
 # 0.05 ns margin here, and it still missed by 0.002 ns after the drive buffers of commit a512d1f.
+# Up to ten paths are taken into each endpoint, since many start points of the pair loop meet at
+# each code register. On the route of commit 8136624 the path from candidate_lane_inverted[1] to
+# code_high[5] stood at -0.097 ns here with a nor2_2 at 0.67 ns on it, and with only the worst path
+# into each endpoint searched, that nor2_2 was not buffered.
 foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_DRIVE_MARGIN) \
-                -group_path_count 1000 -endpoint_path_count 1] {
+                -group_path_count 10000 -endpoint_path_count 10 -unique_paths_to_endpoint] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
