@@ -66,9 +66,11 @@ proc eco_record {} {
 }
 
 # Legalize the new and resized cells, then route every net whose pins changed or moved. The repairs
-# clear the wires of the nets they touch themselves, as they estimate them again from the global
-# route, so a net is counted by its change and not by the wire it still has. On the route of commit
-# 8136624 the count looked only at wires and read 0 after 20 resized cells and 93 buffers.
+# and the incremental global route clear the wires of the nets they touch themselves, also of those
+# whose change a repair undid, so a net is counted by its change and by the wire it lost. On the
+# route of commit 8136624 the count looked only at wires and read 0 after 20 resized cells and 93
+# buffers. Taken before the end of the incremental global route, it missed 65 nets that this cleared
+# in the sizing round of commit fc23dab on the same route.
 proc eco_route {} {
   set block [ord::get_db_block]
   set held {}
@@ -88,6 +90,7 @@ proc eco_route {} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   set added 0
   set cleared 0
@@ -128,7 +131,6 @@ proc eco_route {} {
   }
   utl::info FLW 930 "[expr {$added + $cleared + $stale + $lost}] nets to route again: $added new,\
     $cleared changed and cleared by the repairs, $stale changed and cleared here, $lost unchanged but cleared"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   detailed_route {*}$::all_args
 }
 
