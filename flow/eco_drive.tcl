@@ -74,6 +74,9 @@ foreach pin [get_pins -of_objects $macros -filter "direction == output"] {
 # each code register. On the route of commit 8136624 the path from candidate_lane_inverted[1] to
 # code_high[5] stood at -0.097 ns here with a nor2_2 at 0.67 ns on it, and with only the worst path
 # into each endpoint searched, that nor2_2 was not buffered.
+# The buffers go in after the search: a path found before a buffer went in can't be read after it,
+# and the ECO of commit 7800d61 stopped there with signal 11 in Path::prevArc.
+set slow {}
 foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_DRIVE_MARGIN) \
                 -group_path_count 10000 -endpoint_path_count 10 -unique_paths_to_endpoint] {
   foreach point [get_property $path points] {
@@ -82,7 +85,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_DRI
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [get_full_name $net] in $buffered} {
+    if {$net eq "" || [get_full_name $net] in $buffered || [dict exists $slow [get_full_name $net]]} {
       continue
     }
     if {[get_property $pin slew_max] <= $::env(UPWELL_ECO_DRIVE_SLEW)} {
@@ -91,9 +94,13 @@ foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_DRI
     if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    eco_drive_buffer $net [eco_location $pin] \
-      "slew [format %.3f [get_property $pin slew_max]] ns out of [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"
-    lappend buffered [get_full_name $net]
+    dict set slow [get_full_name $net] [list $net [eco_location $pin] \
+      "slew [format %.3f [get_property $pin slew_max]] ns out of [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"]
   }
+}
+dict for {name item} $slow {
+  lassign $item net location reason
+  eco_drive_buffer $net $location $reason
+  lappend buffered $name
 }
 utl::info FLW 941 "$::eco_drive_count drive buffers inserted"
