@@ -137,7 +137,7 @@ proc eco_route {} {
 eco_extract 5_2_eco_before
 eco_report "routed, extracted"
 
-# Setup by sizing and pin swaps only, then hold. Buffering is left to the repair after global
+# Setup by sizing and pin swaps only. Buffering is left to the repair after global
 # routing: new nets have no wires until they are routed, so a repair here sees them without wire
 # load (EST-0027), and on the route of commit 7a48069 a fanout buffer that it inserted came out at
 # 1.3 ns once routed, which took setup from -0.82 to -1.24 ns. Sizing keeps every net and changes
