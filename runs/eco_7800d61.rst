@@ -56,22 +56,28 @@ corner, in the flow's view, which reads the database of commit 8136624 at +0.024
 
    * - Step
      - ECO of commit 8136624
-     - ECO of commit 7800d61
+     - ECO of commit 7800d61, router's session
+     - ECO of commit 422446e, from disk
    * - Routed and extracted, before the ECO
+     - -0.114 ns
      - -0.114 ns
      - -0.114 ns
    * - After sizing, the repairs' own view
      - -0.097 ns (from disk)
      - -0.094 ns
+     - -0.097 ns
    * - After sizing, routed and extracted again
      - 
-     - -0.041 ns (WNS -0.164, TNS -0.364 ns)
+     - -0.041 ns
+     - -0.050 ns
    * - After the drive buffers, the repairs' own view
      - -0.077 ns (from disk)
-     - not reached
+     - stopped (signal 11)
+     - not printed
    * - After the ECO, extracted
      - +0.024 ns
-     - not reached
+     - 
+     - +0.214 ns
 
 The view after sizing was not optimistic: the nets of the resized cells, seen by the global route's
 estimate, made the path 0.053 ns slower than the extraction after routing them. The path did not get
@@ -87,8 +93,28 @@ pass picked all three:
    eco drive 16: _080618_, slew 0.730 ns out of _168166_/Y, slack -0.041 ns
 
 The run then stopped with signal 11 in ``sta::Path::prevArc``, reading a path found before 33 buffers
-had gone in. Commit 422446e inserts the buffers after the search, and from disk it ran through 105
-buffers on the database before the ECO.
+had gone in. Commit 422446e inserts the buffers after the search.
+
+The ECO of commit 422446e was then run from disk on the database written before the ECO, with the
+routes as well. Read back that way the router raised no DRT-1010 this time: it started each round
+from the existing wires (343 violations in the first) and ended every round with none, and the
+antenna loop inserted 2 diodes and ended with no violation. The ECO took 2,172 s at 4 threads:
+
+::
+
+   == sized, routed, extracted         worst slack max -0.160, min -0.273, tns max -0.366
+   [INFO FLW-0941] 41 drive buffers inserted
+   [INFO RSZ-0046] Found 191 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 151 hold buffers.
+   [INFO FLW-0930] 1741 nets to route again: 210 new, 206 changed and cleared by the repairs,
+                   0 changed and cleared here, 1325 unchanged but cleared
+   == after the ECO, extracted          worst slack max -0.160, min 0.041, tns max -0.317
+
+In this view the worst setup path is ``s_axil_awvalid`` to ``s_axil_awready`` against the flow's port
+budget, as before. The worst path into the MQ core's registers is now ``bank_a_word[10]`` to
+``code_high[1]`` at +0.037 ns, where it was the path above at +0.024 ns. Hold ends at +0.041 ns
+against the margin of 0.05 ns, so the buffers' routes still took about 0.01 ns. The hold repair's
+trials cleared 1,325 unchanged nets, which the second route had to route again.
 
 The drive buffers' own view
 ---------------------------
@@ -104,9 +130,9 @@ of the drive pass, would avoid that. Neither was run.
 Not run or still open
 ---------------------
 
-- The ECO of commits 7800d61 to 422446e has not reached the end of a route in the router's session,
-  so its final slack and the effect of the hold margin of 0.05 ns (commit 0e7789a) are not measured.
-  No sign-off ran on it.
+- The ECO of commit 422446e has not run to its end in the router's session, only from disk, and no
+  sign-off ran on its result. The figures above are the flow's view, which matched sign-off on the
+  route of commit 8136624.
 - Splitting heavy loads in the repair after global routing was not tried. On the global-routed
   database of commit 8136624, 95 drivers other than buffers and inverters, at their library's
   largest size, drive 80 fF or more by the fitted estimate, 13 of them within 0.3 ns of a miss, the
