@@ -27,8 +27,7 @@ proc eco_drive_buffer {net location reason} {
 }
 
 proc eco_location {pin} {
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-  set box [$inst getBBox]
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
   return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
@@ -61,7 +60,7 @@ foreach pin [get_pins -of_objects $macros -filter "direction == output"] {
   if {$capacitance <= $::env(UPWELL_ECO_MACRO_CAP)} {
     continue
   }
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
   eco_drive_buffer $net [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
     "[format %.1f [expr {$capacitance * 1000}]] fF on [get_full_name $pin]"
@@ -71,15 +70,22 @@ foreach pin [get_pins -of_objects $macros -filter "direction == output"] {
 # Slow drivers on the paths near a setup miss. The margin is wider than the sizing pass's, since the
 # views differ: the path that missed by 0.043 ns on the route of commit e0c8b28 was not picked at a
 # 0.05 ns margin here, and it still missed by 0.002 ns after the drive buffers of commit a512d1f.
+# Up to ten paths are taken into each endpoint, since many start points of the pair loop meet at
+# each code register. On the route of commit 8136624 the path from candidate_lane_inverted[1] to
+# code_high[5] stood at -0.097 ns here with a nor2_2 at 0.67 ns on it, and with only the worst path
+# into each endpoint searched, that nor2_2 was not buffered.
+# The buffers go in after the search: a path found before a buffer went in can't be read after it,
+# and the ECO of commit 7800d61 stopped there with signal 11 in Path::prevArc.
+set slow {}
 foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_DRIVE_MARGIN) \
-                -group_path_count 1000 -endpoint_path_count 1] {
+                -group_path_count 10000 -endpoint_path_count 10 -unique_paths_to_endpoint] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [get_full_name $net] in $buffered} {
+    if {$net eq "" || [get_full_name $net] in $buffered || [dict exists $slow [get_full_name $net]]} {
       continue
     }
     if {[get_property $pin slew_max] <= $::env(UPWELL_ECO_DRIVE_SLEW)} {
@@ -88,9 +94,13 @@ foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_DRI
     if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    eco_drive_buffer $net [eco_location $pin] \
-      "slew [format %.3f [get_property $pin slew_max]] ns out of [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"
-    lappend buffered [get_full_name $net]
+    dict set slow [get_full_name $net] [list $net [eco_location $pin] \
+      "slew [format %.3f [get_property $pin slew_max]] ns out of [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"]
   }
+}
+dict for {name item} $slow {
+  lassign $item net location reason
+  eco_drive_buffer $net $location $reason
+  lappend buffered $name
 }
 utl::info FLW 941 "$::eco_drive_count drive buffers inserted"
