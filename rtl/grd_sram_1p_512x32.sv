@@ -40,10 +40,17 @@ module grd_sram_1p_512x32 (
   );
 
   // Write-through is never used
-  // Held off until reset has acted, since the flops driving the ports start
-  // at random in gate simulation.
+  // Held off until reset has been seen low, as in the two-port wrappers
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_n && reset_seen) begin
       assert (!(test_enable ? test_write && test_read : enable && write && read))
         else $error("grd_sram_1p_512x32: reads and writes at once");
     end

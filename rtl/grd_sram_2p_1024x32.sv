@@ -84,10 +84,20 @@ module grd_sram_2p_1024x32 (
   // The macro has no collision handling. A word written on one port on the
   // edge the other port reads it comes back undefined in every lane, while
   // the kit's model returns the old word, so we flag the case here.
-  // Held off until reset has acted, since the flops driving the ports start
-  // at random in gate simulation.
+  // Held off until reset has been seen low. A simulation that starts every
+  // flop at 1 also starts the reset synchronizer at 1, so reset_n reads
+  // inactive for the first two edges while the ports are still at random.
+  // The flop feeds only the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_n && reset_seen) begin
       assert (!(a_writes && b_reads && a_word == b_word))
         else $error("grd_sram_2p_1024x32: port A writes word %0d as port B reads it", a_word);
       assert (!(b_writes && a_reads && a_word == b_word))

@@ -206,12 +206,32 @@ module grd_state_bank
     // The bank output registers flag each byte as of the current band when
     // they capture it, and a held word keeps its flags. A band start must
     // find S1 and S2 empty, so that every word S2 decides on was captured
-    // after the band tag turned. Held off until reset has acted, since the
-    // flops start at random in gate simulation.
+    // after the band tag turned. The second check follows the words
+    // themselves: a capture on the edge of a start or while the loop holds
+    // keeps the flags of the band before, and no pair may be decided on
+    // such a word. Both are held off until reset has been seen low, since
+    // the flops start at random in simulation. These flops feed only the
+    // assertions, so synthesis removes them.
+    logic reset_seen = 1'b0;
+    logic words_before_start = 1'b0;
+
     always_ff @(posedge clock) begin
-        if (reset_n) begin
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+            words_before_start <= 1'b0;
+        end else if (band_start) begin
+            words_before_start <= 1'b1;
+        end else if (loop_advance) begin
+            words_before_start <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset_n && reset_seen) begin
             assert (!(band_start && (s1_valid || s2_valid)))
                 else $error("grd_state_bank: band start with a pair in S1 or S2");
+            assert (!(pair_decided && words_before_start))
+                else $error("grd_state_bank: pair decided on a word flagged before the band start");
         end
     end
 

@@ -1,4 +1,4 @@
-// Band start with a pair in S1, which the state bank's assertion must catch
+// Band start with a pair in S2, which is then decided on its held word
 `timescale 1ns / 1ps
 
 module band_start_tb;
@@ -64,10 +64,14 @@ module band_start_tb;
         loop_advance = 1'b1;
         @(negedge clock);
         s0_valid = 1'b0;
+        @(negedge clock);
         loop_advance = 1'b0;
         band_start = 1'b1;
         @(negedge clock);
         band_start = 1'b0;
+        loop_advance = 1'b1;
+        @(negedge clock);
+        loop_advance = 1'b0;
         repeat (3) @(negedge clock);
         $display("band_start_tb: end of stimulus");
         $finish;
