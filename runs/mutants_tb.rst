@@ -121,3 +121,57 @@ What was not done
 We found the conditions above from the RTL, and in a scratch build with displays on the write buffer
 that no committed file contains. The committed test reads only the ports. No gate simulation or
 coverage run was made for the new bands.
+
+Second pass on commit 1a8d210
+-----------------------------
+
+We went back to mutants 30 and 31 with a scratch build of the bench on the frozen RTL, with a stall
+counter and a display on b0's slot pick that no committed file contains, and ran the mutant check
+again on commit 1a8d210. Neither survivor was killed.
+
+.. code-block:: text
+
+   signoff run signoff/upwell_grd.toml --only mutants -j 3 --out build/signoff/mutants
+   PASS  mutants      2 of 2 items passed, 415 s
+   note: survivor 30 (all): rtl/grd_state_bank.sv:255: u_context.loop_advance stuck at 0 as the
+     condition of 'if (loop_advance) begin', in the logic of u_state_bank.next_context_second
+   note: survivor 31 (all): rtl/grd_state_bank.sv:407: the value after 'if (!entry_valid[entry])
+     begin' stuck at 1 as the condition of 'if (!found_low) begin', in the logic of
+     u_state_bank.g_macro[2].free_low
+   mutants_percent 93.3 (28 of 30 caught), control_mutants_percent 100 (20 of 20 caught)
+
+The draw is the same as before. Only the line numbers moved, by the assertion flops above them.
+
+For mutant 30 we looked for a band whose rows have a row time that can be stated exactly. On a
+2,048-pixel band of template 1 with typical prediction off and both streams unstalled, every row
+after the first took 1,024 pairs plus 11 cycles plus the cycles that ``bank_room`` was low, exactly
+(44 rows of four bands). A row with no stall took 1,035 cycles, as did the blank row 1, and a noise
+row over a periodic row took 1,255 cycles with 220 stall cycles. So a bench check that every row of a band takes as long as its
+blank row 1 holds on the frozen RTL wherever the write buffer never runs out of room, and fails on
+any added stall. It rests on the spec's rule that the loop stalls only when that room runs out, and
+on the turn-around being the same on every row. Of 60 candidate bands (two blank rows, then
+periodic rows, sparse noise and halftone), 14 had no stall in any row. We did not get to run the
+mutant on them, because its scratch build did not finish in the time we had, so no band and no
+check were committed. The next step is to run those 14 bands with the mutant applied and keep one
+on which a row takes longer.
+
+For mutant 31 the probe showed the condition on a0 and a1 (five times in 180 bands), but never on
+b0. We ran 630 bands of template 3 with the adaptive pixel at (-5,0): 180 of 512 by 8 pixels
+(noise, periodic rows, runs of one value over noise), and 450 of 12 to 160 pixels with noise rows
+over blank rows, meant to update many fresh contexts in b0. As worked out above,
+b0 needs four valid entries that the read words hold and no drain in the cycle before, which these
+bands did not give. The mutant stays a survivor.
+
+The run table of the bench on commit 1a8d210, with the new assertions:
+
+.. code-block:: text
+
+   signoff run signoff/upwell_grd.toml --only lock,design,bench -j 3 --out build/signoff/bench
+   FAIL  lock         1 of 2 items passed, 0 s
+           fail files: 1 of 1 locked files are missing or changed: signoff/upwell_grd.limits.toml
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 156 s
+   figures: bench_row_cycles=8502
+
+The lock fails because this branch still has the limits file from before the outline joined it as a
+die area goal, which main has since taken.

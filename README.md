@@ -20,7 +20,9 @@ groups passed (`runs/route_8136624.rst`).
 The RTL is frozen at tag `rtl-freeze`. Its RTL is that of commit 90f5e5a, which is the first
 whose routed netlist passes every group of the sign-off. From here an RTL change needs a reason from
 a report, a review or a failing test, named in its commit message. Since the tag, the state bank has
-gained one assertion, that a band start finds S1 and S2 empty (commit e0c8b28), which synthesis drops.
+gained two assertions, that a band start finds S1 and S2 empty (commit e0c8b28) and that no pair is
+decided on a word flagged before a band start (commit 1a8d210), and the memory wrappers' assertions wait
+until reset has been seen low. Synthesis drops all of them.
 
 | Figure (routed database of commit 8136624, `scripts/outline.tcl`) | Value |
 |---|---|
@@ -77,8 +79,14 @@ Closed:
   after the placement's repair. Before the repair the same netlist read -1.423 ns, most of it in
   cells that synthesis had sized without wires (`runs/route_8136624.rst`).
 - A band start must find S1 and S2 empty, since the bank output registers keep the band flag of a
-  held word. The state bank asserts it on every bench run, and `tests/assertions/run.sh` (in CI)
-  shows the assertion firing on a band start with a pair in S1.
+  held word. The state bank asserts it, and that no pair is decided on such a held word, on every
+  bench run, and `tests/assertions/run.sh` (in CI) shows both firing on a band start with a pair in
+  S2.
+- The memory wrappers' and the state bank's assertions wait until reset has been seen low, so that
+  the two edges before the synchronized reset acts no longer count. `tests/assertions/run.sh` starts
+  the wrappers and the state bank behind a reset synchronizer with every flop at 1 and sees no
+  assertion, and sees each wrapper's assertion fire on a collision after reset. The whole block was
+  not simulated from all ones with assertions on.
 - The flow's wire parasitics are fitted to the sign-off extraction (`scripts/fit_layer_rc.py`,
   `runs/rc_7a48069.rst`).
 - The ECO extracts the routed design in a process of its own. Extracted in the router's session, the
@@ -108,9 +116,6 @@ Open, with the reason:
   meet exactly two free ones, which needs template 3 with the adaptive pixel at (-5,0) and was not
   reached. `b1`'s sweep reading in its write phases skipped held writes, and `test=banks` now
   catches it.
-- The macro wrappers' collision assertions are held off while the unit is in reset. In a simulation
-  that starts every flop at 1, the synchronized reset itself reads inactive for the first two edges,
-  so an assertion can still fire there.
 - The ECO's count of nets to route again reads 0 although it adds cells. The router routes the
   changed nets, as the routing check, DRC and LVS show, and the cause of the count was not looked
   into.
