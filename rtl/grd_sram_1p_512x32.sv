@@ -41,6 +41,7 @@ module grd_sram_1p_512x32 (
 
   // Write-through is never used
   // Held off until reset has been seen low, as in the two-port wrappers
+`ifndef SYNTHESIS
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clock) begin
@@ -55,5 +56,6 @@ module grd_sram_1p_512x32 (
         else $error("grd_sram_1p_512x32: reads and writes at once");
     end
   end
+`endif
 
 endmodule

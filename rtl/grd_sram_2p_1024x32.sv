@@ -87,7 +87,8 @@ module grd_sram_2p_1024x32 (
   // Held off until reset has been seen low. A simulation that starts every
   // flop at 1 also starts the reset synchronizer at 1, so reset_n reads
   // inactive for the first two edges while the ports are still at random.
-  // The flop feeds only the assertions, so synthesis removes it.
+  // The flop feeds only the assertions and is left out of synthesis.
+`ifndef SYNTHESIS
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clock) begin
@@ -108,5 +109,6 @@ module grd_sram_2p_1024x32 (
         else $error("grd_sram_2p_1024x32: port B reads and writes at once");
     end
   end
+`endif
 
 endmodule

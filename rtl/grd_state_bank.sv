@@ -211,7 +211,8 @@ module grd_state_bank
     // keeps the flags of the band before, and no pair may be decided on
     // such a word. Both are held off until reset has been seen low, since
     // the flops start at random in simulation. These flops feed only the
-    // assertions, so synthesis removes them.
+    // assertions and are left out of synthesis.
+`ifndef SYNTHESIS
     logic reset_seen = 1'b0;
     logic words_before_start = 1'b0;
 
@@ -234,6 +235,7 @@ module grd_state_bank
                 else $error("grd_state_bank: pair decided on a word flagged before the band start");
         end
     end
+`endif
 
     assign s1_context_first = s1_early_first | (s1_pixels[0] ? s1_late_a_first : 13'd0) | (s1_pixels[1] ? s1_late_b_first : 13'd0);
     assign s1_context_second = s1_early_second | (s1_pixels[0] ? s1_late_a_second : 13'd0) | (s1_pixels[1] ? s1_late_b_second : 13'd0);
