@@ -3,10 +3,15 @@
 FLOW_WORK ?= build/flow
 FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# Results, logs and reports of a flow's work folder
+flow_results = $(1)/results/ihp-sg13g2/upwell_grd/base
+flow_logs = $(1)/logs/ihp-sg13g2/upwell_grd/base
+flow_reports = $(1)/reports/ihp-sg13g2/upwell_grd/base
+
 FLOW_WORK_HOME = $(abspath $(FLOW_WORK))
-FLOW_RESULTS = $(FLOW_WORK_HOME)/results/ihp-sg13g2/upwell_grd/base
-FLOW_LOGS = $(FLOW_WORK_HOME)/logs/ihp-sg13g2/upwell_grd/base
-FLOW_REPORTS = $(FLOW_WORK_HOME)/reports/ihp-sg13g2/upwell_grd/base
+FLOW_RESULTS = $(call flow_results,$(FLOW_WORK_HOME))
+FLOW_LOGS = $(call flow_logs,$(FLOW_WORK_HOME))
+FLOW_REPORTS = $(call flow_reports,$(FLOW_WORK_HOME))
 FLOW_STAMPS = $(FLOW_WORK_HOME)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -42,35 +47,36 @@ FLOW_LATER_final = final
 # A stage runs when the hash of its inputs' content and of the stage before it changes, and then
 # clears its own and every later stage's results first. File dates play no part, so a fresh checkout
 # of unchanged sources rebuilds nothing. ORFS's own targets go by dates, so only its do- targets are
-# used. Arguments: stage, stage before it, inputs, ORFS targets, result.
+# used. Arguments: name of the flow (flow for the freeze outline), stage, stage before it, inputs,
+# command, result, work folder.
 define flow_stage
-.PHONY: flow-stage-$(1)
-flow-stage-$(1): $(if $(2),flow-stage-$(2))
-	@set -e; mkdir -p $(FLOW_STAMPS); \
-	sums=$$$$(sha256sum $(3)); \
-	before=$$$$(cat $(if $(2),$(FLOW_STAMPS)/$(2).hash,/dev/null)); \
+.PHONY: $(1)-stage-$(2)
+$(1)-stage-$(2): $(if $(3),$(1)-stage-$(3))
+	@set -e; mkdir -p $(7)/stamps; \
+	sums=$$$$(sha256sum $(4)); \
+	before=$$$$(cat $(if $(3),$(7)/stamps/$(3).hash,/dev/null)); \
 	hash=$$$$(printf '%s\n%s\n' "$$$$before" "$$$$sums" | sha256sum | cut -c1-64); \
-	if [ -f $(FLOW_RESULTS)/$(5) ] && [ "$$$$hash" = "$$$$(cat $(FLOW_STAMPS)/$(1).hash 2>/dev/null)" ]; then \
-	  echo "flow: $(1) is up to date"; \
+	if [ -f $(call flow_results,$(7))/$(6) ] && [ "$$$$hash" = "$$$$(cat $(7)/stamps/$(2).hash 2>/dev/null)" ]; then \
+	  echo "$(1): $(2) is up to date"; \
 	else \
-	  for stage in $(FLOW_LATER_$(1)); do rm -f $(FLOW_STAMPS)/$$$$stage.hash; done; \
-	  for prefix in $(foreach stage,$(FLOW_LATER_$(1)),$(FLOW_PREFIX_$(stage))); do \
-	    rm -f $(FLOW_RESULTS)/$$$${prefix}* $(FLOW_LOGS)/$$$${prefix}* $(FLOW_REPORTS)/$$$${prefix}*; \
+	  for stage in $(FLOW_LATER_$(2)); do rm -f $(7)/stamps/$$$$stage.hash; done; \
+	  for prefix in $(foreach stage,$(FLOW_LATER_$(2)),$(FLOW_PREFIX_$(stage))); do \
+	    rm -f $(call flow_results,$(7))/$$$${prefix}* $(call flow_logs,$(7))/$$$${prefix}* $(call flow_reports,$(7))/$$$${prefix}*; \
 	  done; \
 	  start=$$$$(date +%s); \
-	  $(ORFS) $(4); \
-	  echo "$$$$hash" > $(FLOW_STAMPS)/$(1).hash; \
-	  echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s"; \
+	  $(5) || exit 1; \
+	  echo "$$$$hash" > $(7)/stamps/$(2).hash; \
+	  echo "$(1): $(2) took $$$$(( $$$$(date +%s) - start )) s"; \
 	fi
 endef
 
-$(eval $(call flow_stage,synth,,$(FLOW_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
-$(eval $(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),do-floorplan,2_floorplan.odb))
-$(eval $(call flow_stage,place,floorplan,$(FLOW_PLACE_INPUTS),do-place,3_place.odb))
-$(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),do-cts,4_cts.odb))
-$(eval $(call flow_stage,grt,cts,$(FLOW_GRT_INPUTS),do-grt,5_1_grt.odb))
-$(eval $(call flow_stage,route,grt,$(FLOW_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
-$(eval $(call flow_stage,final,route,$(FLOW_FINAL_INPUTS),do-finish do-gds,6_final.gds))
+$(eval $(call flow_stage,flow,synth,,$(FLOW_SYNTH_INPUTS),$(ORFS) do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb,$(FLOW_WORK_HOME)))
+$(eval $(call flow_stage,flow,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),$(ORFS) do-floorplan,2_floorplan.odb,$(FLOW_WORK_HOME)))
+$(eval $(call flow_stage,flow,place,floorplan,$(FLOW_PLACE_INPUTS),$(ORFS) do-place,3_place.odb,$(FLOW_WORK_HOME)))
+$(eval $(call flow_stage,flow,cts,place,$(FLOW_CTS_INPUTS),$(ORFS) do-cts,4_cts.odb,$(FLOW_WORK_HOME)))
+$(eval $(call flow_stage,flow,grt,cts,$(FLOW_GRT_INPUTS),$(ORFS) do-grt,5_1_grt.odb,$(FLOW_WORK_HOME)))
+$(eval $(call flow_stage,flow,route,grt,$(FLOW_ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(FLOW_WORK_HOME)))
+$(eval $(call flow_stage,flow,final,route,$(FLOW_FINAL_INPUTS),$(ORFS) do-finish do-gds,6_final.gds,$(FLOW_WORK_HOME)))
 
 # Stages for use
 .PHONY: flow-synth flow-floorplan flow-cts flow-grt flow-route flow-final
@@ -81,33 +87,42 @@ flow-grt: flow-stage-grt
 flow-route: flow-stage-route
 flow-final: flow-stage-final
 
-# Placement, then the checks that CI holds it to: constraints in every SDC, macros, supplies, and the
-# floorplan and scan targets
+# Checks that CI holds a placed design to: constraints in every SDC, macros, supplies, and the
+# floorplan and scan targets. Arguments: results, work folder.
+FLOW_CHECK_THREADS ?= 6
+define place_checks
+@set -e; for sdc in flow func shift; do \
+  layout=$$( [ $$sdc = flow ] && echo 1 || echo 0 ); \
+  log=$(2)/check_place_$$sdc.log; \
+  echo "flow: checking the placed design with constraints/$$sdc.sdc"; \
+  FLOW_RESULTS=$(1) CHECK_SDC=constraints/$$sdc.sdc CHECK_LAYOUT=$$layout timeout 900 \
+    openroad -no_splash -exit -threads $(FLOW_CHECK_THREADS) flow/check_place.tcl > $$log 2>&1 || { grep -B2 -A2 'FAIL\|ERROR\|Error' $$log | tail -40; exit 1; }; \
+  tail -1 $$log; \
+done
+@CHECK_ODB=$(1)/3_place.odb timeout 600 openroad -no_splash -exit -threads $(FLOW_CHECK_THREADS) scripts/check_floorplan.tcl \
+  > $(2)/check_floorplan.log 2>&1 || { tail -40 $(2)/check_floorplan.log; exit 1; }
+@tail -30 $(2)/check_floorplan.log
+@CHECK_ODB=$(1)/3_place.odb PIN_ORDER=$(2)/east_pins_placed.txt timeout 600 \
+  openroad -no_splash -exit -threads 2 scripts/check_pins.tcl > $(2)/check_pins_placed.log 2>&1 \
+  || { tail -40 $(2)/check_pins_placed.log; exit 1; }
+@tail -3 $(2)/check_pins_placed.log
+endef
+
+# Slack, paths, cell count and a picture of a placed design. Arguments: results, work folder.
+define place_report
+FLOW_RESULTS=$(1) FLOW_OUT=$(2) QT_QPA_PLATFORM=offscreen timeout 1200 openroad -no_splash -exit -threads $(FLOW_CHECK_THREADS) \
+  flow/report_place.tcl > $(2)/report_place.log 2>&1 \
+  || { tail -40 $(2)/report_place.log; exit 1; }
+cat $(2)/report_place.log
+endef
+
 .PHONY: flow-place
 flow-place: flow-stage-place
-	@set -e; for sdc in flow func shift; do \
-	  layout=$$( [ $$sdc = flow ] && echo 1 || echo 0 ); \
-	  log=$(FLOW_WORK_HOME)/check_place_$$sdc.log; \
-	  echo "flow: checking the placed design with constraints/$$sdc.sdc"; \
-	  FLOW_RESULTS=$(FLOW_RESULTS) CHECK_SDC=constraints/$$sdc.sdc CHECK_LAYOUT=$$layout timeout 900 \
-	    openroad -no_splash -exit -threads 6 flow/check_place.tcl > $$log 2>&1 || { grep -B2 -A2 'FAIL\|ERROR\|Error' $$log | tail -40; exit 1; }; \
-	  tail -1 $$log; \
-	done
-	@CHECK_ODB=$(FLOW_RESULTS)/3_place.odb timeout 600 openroad -no_splash -exit -threads 6 scripts/check_floorplan.tcl \
-	  > $(FLOW_WORK_HOME)/check_floorplan.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/check_floorplan.log; exit 1; }
-	@tail -30 $(FLOW_WORK_HOME)/check_floorplan.log
-	@CHECK_ODB=$(FLOW_RESULTS)/3_place.odb PIN_ORDER=$(FLOW_WORK_HOME)/east_pins_placed.txt timeout 600 \
-	  openroad -no_splash -exit -threads 2 scripts/check_pins.tcl > $(FLOW_WORK_HOME)/check_pins_placed.log 2>&1 \
-	  || { tail -40 $(FLOW_WORK_HOME)/check_pins_placed.log; exit 1; }
-	@tail -3 $(FLOW_WORK_HOME)/check_pins_placed.log
+	$(call place_checks,$(FLOW_RESULTS),$(FLOW_WORK_HOME))
 
-# Slack, paths, cell count and a picture of the placed design
 .PHONY: flow-place-report
 flow-place-report: flow-stage-place
-	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_OUT=$(FLOW_WORK_HOME) QT_QPA_PLATFORM=offscreen timeout 1200 openroad -no_splash -exit -threads 6 \
-	  flow/report_place.tcl > $(FLOW_WORK_HOME)/report_place.log 2>&1 \
-	  || { tail -40 $(FLOW_WORK_HOME)/report_place.log; exit 1; }
-	cat $(FLOW_WORK_HOME)/report_place.log
+	$(call place_report,$(FLOW_RESULTS),$(FLOW_WORK_HOME))
 
 # Constraints and taps of the placed design, as sign-off judges them
 .PHONY: flow-early
