@@ -25,6 +25,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
 include flow/flow.mk
+include flow/narrow.mk
 
 # Own checks of netlists and layouts, for what the sign-off command doesn't measure
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb

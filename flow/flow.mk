@@ -30,6 +30,7 @@ FLOW_FINAL_INPUTS = flow/final.mk
 
 # File prefixes of each stage's ORFS results, logs and reports, and the stages from each one on
 FLOW_PREFIX_synth = 1_
+FLOW_PREFIX_netlist = 1_
 FLOW_PREFIX_floorplan = 2_
 FLOW_PREFIX_place = 3_
 FLOW_PREFIX_cts = 4_
@@ -37,6 +38,7 @@ FLOW_PREFIX_grt = 5_1_ route.guide
 FLOW_PREFIX_route = 5_2_ 5_3_ 5_route
 FLOW_PREFIX_final = 6_ upwell_grd.
 FLOW_LATER_synth = synth floorplan place cts grt route final
+FLOW_LATER_netlist = netlist floorplan place cts grt route final
 FLOW_LATER_floorplan = floorplan place cts grt route final
 FLOW_LATER_place = place cts grt route final
 FLOW_LATER_cts = cts grt route final

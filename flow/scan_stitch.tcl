@@ -2,6 +2,19 @@
 
 set block [ord::get_db_block]
 
+# Chains that came stitched with the netlist (flow/scan_replace.tcl) stay as they are
+set stitched 0
+foreach inst [$block getInsts] {
+  set data [$inst findITerm SCD]
+  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+if {$stitched > 0} {
+  utl::info FLW 926 "$stitched scan flops are stitched already, the chains stay"
+  return
+}
+
 # The port that clocks a register, through clock gates and buffers
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
