@@ -61,6 +61,17 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; failed=1; }; \
 	done; exit $$failed
 
+# Pins of the narrow outline against the freeze outline's, routed databases of one build
+OUTLINE_FREEZE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+OUTLINE_NARROW_ODB ?= $(NARROW_RESULTS)/6_final.odb
+.PHONY: check-outline-pins
+check-outline-pins:
+	@mkdir -p $(NARROW_WORK_HOME)
+	@FREEZE_ODB=$(OUTLINE_FREEZE_ODB) NARROW_ODB=$(OUTLINE_NARROW_ODB) timeout 600 openroad -no_splash -exit -threads 2 \
+	  scripts/compare_outline_pins.tcl > $(NARROW_WORK_HOME)/compare_outline_pins.log 2>&1 \
+	  || { tail -40 $(NARROW_WORK_HOME)/compare_outline_pins.log; exit 1; }
+	@tail -4 $(NARROW_WORK_HOME)/compare_outline_pins.log
+
 # The block from a clean checkout to the GDS, the whole sign-off and the own checks. Sign-off's
 # figures go to runs/signoff.csv.
 .PHONY: signoff
