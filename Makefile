@@ -27,33 +27,38 @@ mutants:
 include flow/flow.mk
 include flow/narrow.mk
 
-# Own checks of netlists and layouts, for what the sign-off command doesn't measure
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# Own checks of netlists and layouts, for what the sign-off command doesn't measure. They judge the
+# freeze outline unless the stage, netlist, database and log folder are given (signoff-narrow).
+CHECK_STAGE ?= flow-stage-final
+RESET_STAGE ?= flow-stage-synth
+RESET_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_HOME ?= $(FLOW_WORK_HOME)
 CLOCK_ODB ?= $(FINAL_ODB)
 PINS_ODB ?= $(FINAL_ODB)
 .PHONY: reset-x scan-shift clock-report check-pins port-timing own-checks
 
-reset-x: flow-stage-synth
-	$(PYTHON) scripts/reset_x_check.py $(FLOW_RESULTS)/1_2_yosys.v
+reset-x: $(RESET_STAGE)
+	$(PYTHON) scripts/reset_x_check.py $(RESET_NETLIST)
 
-scan-shift: flow-stage-final
+scan-shift: $(CHECK_STAGE)
 	$(PYTHON) scripts/scan_shift_check.py $(FINAL_ODB)
 
-clock-report: flow-stage-final
+clock-report: $(CHECK_STAGE)
 	@CHECK_ODB=$(CLOCK_ODB) timeout 3000 openroad -no_splash -exit -threads 2 scripts/clock_tree_report.tcl \
-	  > $(FLOW_WORK_HOME)/clock_tree_report.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/clock_tree_report.log; exit 1; }
-	@tail -12 $(FLOW_WORK_HOME)/clock_tree_report.log
+	  > $(CHECK_HOME)/clock_tree_report.log 2>&1 || { tail -40 $(CHECK_HOME)/clock_tree_report.log; exit 1; }
+	@tail -12 $(CHECK_HOME)/clock_tree_report.log
 
-check-pins: flow-stage-final
-	@CHECK_ODB=$(PINS_ODB) PIN_ORDER=$(FLOW_WORK_HOME)/east_pins.txt timeout 600 openroad -no_splash -exit -threads 2 \
-	  scripts/check_pins.tcl > $(FLOW_WORK_HOME)/check_pins.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/check_pins.log; exit 1; }
-	@tail -3 $(FLOW_WORK_HOME)/check_pins.log
+check-pins: $(CHECK_STAGE)
+	@CHECK_ODB=$(PINS_ODB) PIN_ORDER=$(CHECK_HOME)/east_pins.txt timeout 600 openroad -no_splash -exit -threads 2 \
+	  scripts/check_pins.tcl > $(CHECK_HOME)/check_pins.log 2>&1 || { tail -40 $(CHECK_HOME)/check_pins.log; exit 1; }
+	@tail -3 $(CHECK_HOME)/check_pins.log
 
 PORT_ODB ?= $(FINAL_ODB)
-port-timing: flow-stage-final
+port-timing: $(CHECK_STAGE)
 	@CHECK_ODB=$(PORT_ODB) timeout 3000 openroad -no_splash -exit -threads 2 scripts/port_timing.tcl \
-	  > $(FLOW_WORK_HOME)/port_timing.log 2>&1 || { tail -40 $(FLOW_WORK_HOME)/port_timing.log; exit 1; }
-	@tail -16 $(FLOW_WORK_HOME)/port_timing.log
+	  > $(CHECK_HOME)/port_timing.log 2>&1 || { tail -40 $(CHECK_HOME)/port_timing.log; exit 1; }
+	@tail -16 $(CHECK_HOME)/port_timing.log
 
 # Every own check runs even when one before it fails, and the target fails if any did
 own-checks:
@@ -72,12 +77,24 @@ check-outline-pins:
 	  || { tail -40 $(NARROW_WORK_HOME)/compare_outline_pins.log; exit 1; }
 	@tail -4 $(NARROW_WORK_HOME)/compare_outline_pins.log
 
-# The block from a clean checkout to the GDS, the whole sign-off and the own checks. Sign-off's
-# figures go to runs/signoff.csv.
-.PHONY: signoff
+# Both outlines from a clean checkout to the GDS, the whole sign-off and the own checks, the freeze
+# outline first. Sign-off's figures go to runs/signoff.csv.
+.PHONY: signoff signoff-narrow
 signoff: flow-stage-final
 	@status=0; signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-narrow || status=1; exit $$status
+
+# The narrow outline from the freeze outline's final netlist, its sign-off, its own checks on its
+# database and the pins of both outlines. The freeze outline is built first.
+NARROW_CONFIG := signoff/upwell_grd_narrow.toml
+signoff-narrow: flow-stage-final
+	@$(MAKE) --no-print-directory narrow-stage-final
+	@status=0; signoff run $(NARROW_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=narrow-stage-final RESET_STAGE=narrow-stage-final \
+	  RESET_NETLIST=$(NARROW_RESULTS)/6_final.odb FINAL_ODB=$(NARROW_RESULTS)/6_final.odb CHECK_HOME=$(NARROW_WORK_HOME) \
+	  || status=1; \
+	$(MAKE) --no-print-directory check-outline-pins || status=1; exit $$status
 
 # The test command. Every step runs even when one before it fails, and the target fails if any did.
 ci:

@@ -152,7 +152,12 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make flow-place-report` | Slack, worst paths, cell count and a picture of the placed design |
 | `make flow-final` | The flow to the GDS |
-| `make signoff` | The flow to the GDS, the whole sign-off with its figures recorded, and the own checks |
+| `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off, its figures recorded, and the own checks |
 | `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins` and `port-timing` |
+| `make narrow-place` | The narrow outline from the freeze outline's final netlist (`NARROW_START`) through placement, then the placed-design checks |
+| `make narrow-place-report` | The placement report of the narrow outline |
+| `make narrow-final` | The narrow outline to the GDS |
+| `make signoff-narrow` | The freeze outline's flow, then the narrow outline's, its sign-off, its own checks and `check-outline-pins` |
+| `make check-outline-pins` | Pins of the two outlines' routed databases: north, south and west pins in place, east pins in order and pitch on the moved edge |
 
 `build/` is not committed. Every stage keeps a hash of its inputs and reruns when their content changes.
