@@ -13,7 +13,7 @@ NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 
 # Start netlist in place of synthesis (flow/strip_netlist.tcl). ORFS then reads it as the synthesized
 # netlist, with the flow's constraints, and the scan hooks find its chains stitched.
-NARROW_NETLIST_INPUTS = $(NARROW_START) flow/narrow.mk flow/strip_netlist.tcl flow/config.mk $(FLOW_CONSTRAINTS)
+NARROW_NETLIST_INPUTS = $(NARROW_START) flow/strip_netlist.tcl flow/config.mk $(FLOW_CONSTRAINTS)
 NARROW_NETLIST = mkdir -p $(NARROW_RESULTS) $(NARROW_LOGS) && \
   { UPWELL_START_ODB=$(abspath $(NARROW_START)) UPWELL_NETLIST=$(NARROW_RESULTS)/1_2_yosys.v timeout 1200 \
     openroad -no_splash -exit -threads 4 flow/strip_netlist.tcl > $(NARROW_LOGS)/1_0_strip.log 2>&1 \
@@ -45,3 +45,8 @@ narrow-place: narrow-stage-place
 .PHONY: narrow-place-report
 narrow-place-report: narrow-stage-place
 	$(call place_report,$(NARROW_RESULTS),$(NARROW_WORK_HOME))
+
+# Constraints and taps of the placed narrow design, as sign-off judges them
+.PHONY: narrow-early
+narrow-early: narrow-stage-place
+	signoff run signoff/upwell_grd_narrow.toml -j 6 --early $(NARROW_RESULTS)/3_place.odb --out build/signoff/narrow_early
