@@ -173,6 +173,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 58,921
      - 782,964
 
+   * - ``narrow_37edd51``
+     - 37edd51
+     - narrow outline, global route failed on congestion (stand-in netlist of commit 8136624)
+     - -0.031 placed, -0.166 after the tree
+     - -0.069 placed
+     - -0.504 placed
+     - 1,232 after the tree (740 at placement)
+     - not run
+     - 55,426
+     - 706,578
+
 Records
 -------
 
@@ -194,3 +205,5 @@ Records
 * ``route_8136624.rst``: setup repair at the end of placement, chained repair buffers removed there too,
   and buffers beside drivers that sizing can't help in the ECO, with the failed sign-off of commit
   e0c8b28 that called for them.
+* ``narrow_37edd51.rst``: the narrow outline from the freeze outline's routed netlist through global
+  routing, on the netlist of commit 8136624, and the congestion along the north state macros.
