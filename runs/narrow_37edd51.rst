@@ -19,8 +19,12 @@ The strip kept 43,681 cells::
 
 Every synthesized logic cell stayed: the inverters number 4,662 and the NAND2 cells 8,245, as in the
 synthesized netlist, and the 3,781 scan flops kept their chains (``FLW-0916``, ``FLW-0926``).
-``signoff run --only frozen`` on the placed narrow database against the stand-in found 0 changes in
-logic, ports and pin order, and ``make narrow-early`` passed on it.
+Sign-off's logic checks were run on the placed narrow database, with a copy of
+``signoff/upwell_grd_narrow.toml`` in the build folder whose ``files.odb`` names ``3_place.odb``:
+``frozen`` against the stand-in found 0 changes in logic, ports and pin order, and ``equiv``,
+``structure``, ``crossings`` and ``rtl`` passed (``rtl`` with one of 13,626 compare points,
+``u_mq_core.code_high[15]``, on random cycles). ``make narrow-early`` and ``scan_shift_check.py`` on
+the same database passed too (eight chains of 80 to 529 flops).
 
 Stage times at four threads were 13 s for the start netlist, 26 s for the floorplan, 541 s for
 placement (6 min 50 s of it global placement), 107 s for the tree and 35 min 22 s for global routing,
