@@ -114,8 +114,11 @@ Open, with the reason:
 - The ECO's count of nets to route again reads 0 although it adds cells. The router routes the
   changed nets, as the routing check, DRC and LVS show, and the cause of the count was not looked
   into.
-- The narrow outline and the hand-off views are not built. Flat timing across a hierarchy does not
-  apply, since the block is flat.
+- The narrow outline is not routed. Its flow places the freeze outline's final netlist again in the
+  narrow core, and on the routed netlist of commit 8136624 global routing failed with 1,232 gcells of
+  overflow along the north state macros' pin edge and in the south-west corner (run narrow_37edd51).
+  The hand-off views are not built either. Flat timing across a hierarchy does not apply, since the
+  block is flat.
 
 ## Layout of the repository
 
