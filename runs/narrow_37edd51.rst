@@ -76,15 +76,16 @@ which failed:
      - -0.120
      - -0.166
      - not run
-     - not run
+     - -0.147
    * - Global-route overflow after the tree (usage)
      - 0 (38.6%)
      - 1,232 (49.8%), failed
      - not run
-     - not run
+     - 795 (48.2%), failed
 
 The freeze column is the stand-in's own run in the old floorplan, from its kept logs. The runs at
-0.62 and 0.78 were ``make narrow-place`` with ``PLACE_DENSITY`` set, each in a folder of its own. The
+0.62 and 0.78 were ``make narrow-place`` with ``PLACE_DENSITY`` set, each in a folder of its own, and
+the one at 0.78 went on with ``make narrow-grt``. The
 database of the run at 0.62 was lost to a later rerun, so only its log's figures stand. The main
 checkout's build of the new floorplan, with floorplan changes that were not committed yet, read 106
 gcells of overflow at placement by the same script and failed global routing after the tree with 54.
@@ -94,7 +95,7 @@ better than the freeze outline's own placement did. Congestion is. Half of the o
 lies in the band from die x 400 to 1,200 um and y 800 to 1,200 um, along the pin edge of b0 and b1 and
 around the clk_reg lane and the two root buffers 20 um below it. Most of the rest lies around fifo and
 line2 in the south-west corner. A lower target density spread the cells and made it worse, and a higher
-one helped a little (578 at 0.78, against 740 at 0.70).
+one helped a little (795 after the tree at 0.78, against 1,232 at 0.70), not enough to route.
 
 Open: the narrow outline does not pass global routing, nor did the main checkout's build of the
 freeze outline in the new floorplan. The band below the north state macros needs more room or fewer
