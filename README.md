@@ -119,8 +119,11 @@ Open, with the reason:
 - The ECO's count of nets to route again reads 0 although it adds cells. The router routes the
   changed nets, as the routing check, DRC and LVS show, and the cause of the count was not looked
   into.
-- The narrow outline is not built. Flat timing across a hierarchy does not apply, since the block is
-  flat.
+- The narrow outline is not routed. Its flow places the freeze outline's final netlist again in the
+  narrow core, and on the routed netlist of commit 8136624 global routing failed with 1,232 gcells of
+  overflow along the north state macros' pin edge and in the south-west corner (run narrow_37edd51).
+  The hand-off views are not built either. Flat timing across a hierarchy does not apply, since the
+  block is flat.
 - `make views` builds the hand-off views (`doc/integration.rst`), so far only from the routed
   database of commit 8136624. Their timing models ask up to 0.214 ns less setup and 0.114 ns less hold
   at the stream and register ports than the block does, and give the earliest output up to 0.149 ns
@@ -161,7 +164,12 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make flow-place-report` | Slack, worst paths, cell count and a picture of the placed design |
 | `make flow-final` | The flow to the GDS |
-| `make signoff` | The flow to the GDS, the whole sign-off with its figures recorded, and the own checks |
+| `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off, its figures recorded, and the own checks |
 | `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins` and `port-timing` |
+| `make narrow-place` | The narrow outline from the freeze outline's final netlist (`NARROW_START`) through placement, then the placed-design checks |
+| `make narrow-place-report` | The placement report of the narrow outline |
+| `make narrow-final` | The narrow outline to the GDS |
+| `make signoff-narrow` | The freeze outline's flow, then the narrow outline's, its sign-off, its own checks and `check-outline-pins` |
+| `make check-outline-pins` | Pins of the two outlines' routed databases: north, south and west pins in place, east pins in order and pitch on the moved edge |
 
 `build/` is not committed. Every stage keeps a hash of its inputs and reruns when their content changes.
