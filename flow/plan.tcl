@@ -2,7 +2,7 @@
 #
 # The state macros hold copy A along the south edge and copy B along the north edge, with the loop
 # channel between them. West of them, the row store's line0 and line1 face each other in the north
-# west, and fifo and line2 face each other across a 110 um channel in the south west, with the
+# west, and fifo and line2 face each other across a 170 um channel in the south west, with the
 # feeder pocket between the two pairs. Each macro follows a neighbour's edge at a gap, or lines up
 # with a neighbour, so that nothing depends on the core's width and the narrow outline keeps every
 # macro and every pin west of its strip.
