@@ -149,8 +149,10 @@ repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_bufferi
 
 # Slew, capacitance and fanout against the extraction. The repair after global routing left one
 # macro address input of b1 at 0.673 ns against 0.595 ns on the route of commit 5d243bf, driven
-# by a nand3_1 about 330 um away, where the estimate had read it within the 20% margin.
-repair_design -verbose
+# by a nand3_1 about 330 um away, where the estimate had read it within the 20% margin. The repair
+# keeps the same 20% margin here: its fanout buffers are judged before their nets have wires, and on
+# the route of commit 0f9092d one of them came out at 303.8 fF against 300 fF once routed.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 report_check_types -max_slew -max_capacitance
 
 # Route and extract the sized design before the drive buffers and hold repair judge it. Without
