@@ -34,8 +34,20 @@ proc remove_chained_buffers {} {
     }
   }
   utl::info FLW 931 "[llength $chained] chained repair buffers to remove"
-  if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
+
+  # One call for each buffer that is still there. With 45 names in one call after the repair at
+  # global routing of commit 9701b9a, remove_buffers stopped with signal 11 in the global router's
+  # removeNet while merging nets, and on earlier routes it had removed more buffers than it was
+  # given (19 for 6), so a buffer of a longer chain can be gone before its own name comes up.
+  set removed 0
+  foreach name $chained {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    remove_buffers $name
+    incr removed
   }
-  return [llength $chained]
+  utl::info FLW 932 "$removed chained repair buffers removed one at a time"
+  return $removed
 }
