@@ -88,6 +88,88 @@ foreach iterm $loads {
   $iterm disconnect
   $iterm connect $previous
 }
+
+# Registers behind a macro
+#
+# The tree builder judges its nets by length as the crow flies, and legalization can put a buffer on
+# the far side of a macro from the registers it clocks. Global routing finds no capacity over any
+# macro, so such a net goes round it. On the route of commit 0f9092d, 16 clock nets reached 70
+# registers that way, and 18 clock pins of fifo's read-back registers east of line2 read up to 295 ps
+# of slew at the typical corner against 150 ps. Each net's registers more than 100 um from its driver,
+# with a macro overlapping the box between the two, get a buffer of their own beside them.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc macro_between {macro_boxes from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  foreach box $macro_boxes {
+    if {min($x1, $x2) < [$box xMax] && max($x1, $x2) > [$box xMin] && min($y1, $y2) < [$box yMax] && max($y1, $y2) > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+set far_limit [ord::microns_to_dbu 100.0]
+set split 0
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [center [[$net getFirstOutput] getBBox]]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set sink [center [$iterm getBBox]]
+    set distance [expr {abs([lindex $sink 0] - [lindex $driver 0]) + abs([lindex $sink 1] - [lindex $driver 1])}]
+    if {$distance > $far_limit && [macro_between $macro_boxes $driver $sink]} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_far_$split]
+  set far_net [odb::dbNet_create $block clknet_far_$split]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [center [$iterm getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  # At the register nearest their centre, which is on a row, since the centre can fall on a macro
+  set center_x [expr {$sum_x / [llength $far]}]
+  set center_y [expr {$sum_y / [llength $far]}]
+  set nearest ""
+  foreach iterm $far {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $center_x) + abs([$box yMin] - $center_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $box
+      set nearest_distance $distance
+    }
+  }
+  $buffer setLocation [$nearest xMin] [$nearest yMin]
+  $buffer setPlacementStatus PLACED
+  incr split
+  incr moved [llength $far]
+}
+utl::info FLW 917 "$split clock nets split, $moved registers behind a macro moved to a buffer of their own"
 global_connect
 detailed_placement
 
