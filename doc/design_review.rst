@@ -178,3 +178,52 @@ bench run on both netlists. Bench runs are named by their plusargs
        workload); ``test=workload`` with ``+case`` on the ``--write-case`` bands; the specification's
        table under Throughput
      - open
+   * - P1
+     - The floorplan can't build either refit. On the 50% core ``b1`` and ``a1`` reach 40 um into the
+       narrow outline's strip (FLW-903), and moving them moves the pins in the gaps between macros.
+     - high
+     - One macro arrangement for both outlines (``flow/plan.tcl``), placed from neighbours' edges, and
+       one committed pin table (``flow/pins.txt``). ``line2`` is turned to face ``fifo`` so that the
+       state macros end 65.7 um west of the narrow edge.
+     - ``make flow-place`` (floorplan and pin checks against the plan and the table),
+       ``tests/floorplan/run.sh``, ``runs/floorplan_cfa48e2.rst``, ``make narrow-grt``
+     - freeze outline routed (``route_0f9092d``); narrow outline placed and globally routed without
+       overflow on that netlist, its route open
+   * - P2
+     - Margins of +0.024 ns (setup) and +0.016 ns (hold) rest on an ECO that judges a view without
+       extraction after its own sizing, with a 0.02 ns hold target.
+     - high
+     - The ECO routes and extracts the sized design before its drive buffers and hold repair, searches
+       ten paths an endpoint for slow drivers, and holds to 0.05 ns. The view without extraction turned
+       out pessimistic. The pair loop's path had been missed because only the worst path into each
+       endpoint was searched.
+     - ``runs/eco_7800d61.rst``, sign-off of ``route_0f9092d``
+     - pair loop +0.024 to +0.064 ns; worst setup +0.001 ns on another path and hold +0.015 ns at a
+       test bus input, so open
+   * - P3
+     - The phase between ``clk_reg`` and ``clk_core`` at the pins has no bound, so a crossing path with
+       hold slack h fails once the chip's skew exceeds h.
+     - medium
+     - The integration notes bound the phase error at 0.2 ns, and every path between the two clocks
+       carries 0.2 ns more uncertainty for setup and hold, in both directions, in the flow and in both
+       sign-off modes.
+     - Sign-off timing of ``route_0f9092d`` (the SDC as read shows 0.5 ns and 0.25 ns between the
+       clocks)
+     - closed
+   * - P4
+     - The README claimed sign-off at the targets while the outline missed 50%, CI had no coverage after
+       the freeze, and some figures had no value or the wrong run.
+     - medium
+     - The README states the outline and figures of the run that made them, CI runs coverage, and
+       reset-x names its netlist.
+     - ``.ci/run`` (``make ci``), the README's targets table
+     - README at the sign-off of ``route_0f9092d``; open while the freeze outline is not signed off
+   * - P5
+     - The CI floorplan check's band (38 to 47%) and plan table fitted only the old core, and no check
+       compared pin coordinates between outlines.
+     - medium
+     - The floorplan check finds the outline from the core, takes its band from the outline's target
+       and its plan from ``flow/plan.tcl``. The pin check compares every pin with ``flow/pins.txt``.
+       Both fail on bad inputs in ``tests/floorplan/run.sh``.
+     - ``make flow-place`` and ``tests/floorplan/run.sh`` in CI
+     - closed; the checks failed on each bad input on the placement of cfa48e2

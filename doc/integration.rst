@@ -7,9 +7,11 @@ ports, registers and reset behaviour are given in the Upwell-GRD interface docum
 Outline and pins
 ----------------
 
-The full-size outline is a rectangle of 2,245.44 um by 1,406.16 um (die) with a core of 2,230.08 um by
-1,391.04 um, about 1.6 to 1. The pins are on the edges below, on Metal2 (north and south) and Metal3 (west
-and east).
+The block comes in two outlines with the same macros and the same north, south and west pins. The
+freeze outline is a die of 2,191.20 um by 1,375.92 um with a core of 2,175.84 um by 1,360.80 um, about
+1.6 to 1. The narrow outline gives the formatter a strip of 115.28 um off the east edge, so its die is
+2,075.52 um by 1,375.92 um. The pins are on the edges below, on Metal2 (north and south) and Metal3 (west
+and east). Their coordinates are in ``flow/pins.txt`` and in the pin order that ``make views`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -21,14 +23,14 @@ and east).
    * - East
      - Decoded output stream
    * - North
-     - ``clk_core``, ``rst_core_n`` (between the ``b0`` and ``b1`` macros), ``clk_reg``, ``rst_reg_n``,
-       ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (between ``line0`` and ``b0``)
+     - ``clk_core``, ``rst_core_n`` (between the ``b0`` and ``b1`` macros, die x 1,295.52 um), ``clk_reg``,
+       ``rst_reg_n``, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (between ``line0`` and ``b0``,
+       from die x 516.00 um)
    * - South
      - SRAM test bus
 
-In the next stepping the formatter to the east takes a strip off the block's east edge. No macro and no
-north or south pin lies in that strip, so the north, south and west pins keep their coordinates, and the
-east pins move with the edge in the same order and pitch.
+No macro and no north or south pin lies in the narrow outline's strip, so the north, south and west pins
+keep their coordinates there, and the east pins move with the edge in the same order, pitch and height.
 
 Clocks and resets
 -----------------
@@ -39,6 +41,11 @@ block's trees are built for an insertion delay of at most 2.7 ns and a skew with
 against which the DMA and the formatter are timed. The port budgets are 5.0 ns on the compressed input
 stream, 4.0 ns on the output stream, 9.0 ns on the register port and ``irq``, and 5.0 ns on the test bus,
 counted from the mean clock arrival at the block's registers.
+
+The two clocks' edges must reach the block's pins within 0.2 ns of their nominal phase, at every
+corner. The block's constraints add that bound to the uncertainty of every path between the two
+clocks, for setup and for hold and in both directions, so a chip whose clock tree keeps the phase
+error between the ``clk_core`` and ``clk_reg`` pins within 0.2 ns meets the block's own timing.
 
 Both resets are asynchronous inputs, each synchronized inside the block on its own clock. Each may be
 asserted alone. Their minimum lengths are in the interface document.

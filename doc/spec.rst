@@ -552,11 +552,21 @@ Floorplan
 ---------
 
 The eight macros cover 1,392,095 um2: four state macros of 685.49 um by 385.37 um, three line buffers
-of 416.64 um by 191.34 um and the FIFO of 702.83 um by 136.97 um. The trial placement holds 764,000 um2
-of standard cells with scan flops, and the clock tree and repairs add about 12% more, about 855,000 um2
-at freeze. Filling half of the core outside the macros then needs 1,710,000 um2 of free area, so the
-core is 3,102,000 um2. At 1.6 to 1 that is 2,230.08 um by 1,391.04 um, on the site grid, with the die
-two rows larger on every side (2,245.44 um by 1,406.16 um).
+of 416.64 um by 191.34 um and the FIFO of 702.83 um by 136.97 um. The routed design at freeze (commit
+8136624) holds 782,964 um2 of standard cells without fill and taps. Filling half of the core outside
+the macros needs 1,565,928 um2 of free area, so the core is 2,958,023 um2. At 1.6 to 1 that gives
+2,175.5 um by 1,359.5 um, which the site grid (0.48 um) and the row grid (3.78 um) round up to
+2,175.84 um by 1,360.80 um. The die is two rows larger on every side, 2,191.20 um by 1,375.92 um.
+
+The narrow outline gives the formatter a strip off our east edge equal to a tenth of the free area,
+156,869 um2 over the core's height, which is 115.28 um. Its core is 2,060.56 um wide, or 2,060.16 um
+on the site grid, so the die is 2,075.52 um by 1,375.92 um and the same cells fill 55.5% of it.
+``flow/outline.tcl`` derives both outlines from these figures, and the flow reads its core and die
+from there.
+
+Both outlines have the same macro arrangement and the same north, south and west pins, so the narrow
+refit moves no macro and no pin west of the strip. ``flow/plan.tcl`` places each macro from a
+neighbour's edge and a gap, with the sizes that the LEF gives, and ``flow/pins.txt`` lists every pin.
 
 .. list-table::
    :header-rows: 1
@@ -568,56 +578,59 @@ two rows larger on every side (2,245.44 um by 1,406.16 um).
      - Pins face
    * - ``b0``, ``b1``
      - R0
-     - 690, 1415
-     - top edge on the core's top
+     - 583.68, 1,308.96
+     - 975.24, top edge on the core's top
      - south, into the loop channel
    * - ``a0``, ``a1``
      - MX
-     - 690, 1415
+     - 583.68, 1,308.96
      - 0
      - north, into the loop channel
    * - ``fifo``
      - R90
-     - 45
+     - 45.12
      - 0
-     - east, into the feeder pocket
+     - east, toward ``line2``
    * - ``line2``
-     - MX
-     - 237
-     - 0
-     - north, into the feeder pocket
+     - R270
+     - 352.32
+     - 159.60
+     - west, toward ``fifo``
    * - ``line1``
      - MX
-     - 44
-     - 823
-     - north
+     - 44.16
+     - 822.78
+     - north, toward ``line0``
    * - ``line0``
      - R0
-     - 44
-     - top edge on the core's top
+     - 44.16
+     - 1,169.28, top edge on the core's top
      - south, toward ``line1``
 
-The loop channel between copies A and B is 620 um tall. It holds the bank output registers and the MQ
-core at its centre, the write buffers around them, the context former at its west end and the packer at
-its east end. The state macros sit as far east as the strip below allows, 690 um from the core's west
-edge, so that the west part of the core is one open pocket of about 500 um by 630 um above ``line2``
-and east of ``fifo``. Both macros there face it, and it holds the feeder, the register port, the test
-bus logic and the row store's write side. The row store's read side lies between ``line1`` and
-``line0``, and ``line1`` sits high enough that the input stream and register port pins fit on the west
-edge between the top of ``fifo`` and the bottom of ``line1``. Rows stop 20 um short of each macro's
-sides and 10 um short of its top and bottom. A 44 um strip along the west edge has no rows and carries
-the west pins. The test bus enters from the south at every Metal2 track (0.48 um): controls, address
-and write data between ``line2`` and ``a0``, and the write mask and the read data between ``a0`` and
-``a1``. The gap between ``fifo`` and ``line2`` is left to ``fifo``'s pins, since with the test bus
-inputs there as well global routing overflowed at its mouth.
+The loop channel between copies A and B is 589.87 um tall. It holds the bank output registers and the
+MQ core at its centre, the write buffers around them, the context former at its west end and the
+packer at its east end. The state macros end at x = 1,994.45 um, 65.71 um west of the narrow edge, and
+the east pins sit at the channel's height on whichever edge the outline has.
 
-We first turned ``line2`` on its side beside ``fifo``, both facing a channel of 88 um. Global routing
-then found no horizontal capacity over the turned macro and overflowed around it, since ``line2``'s
-logic lay east of it and every one of its nets had to cross. The run records give the figures.
+The west side of the core has 540 um beside the state macros, too little for ``fifo`` on its side and
+an upright line buffer next to each other, which is what the earlier arrangement had at 690 um. So
+``line2`` is turned and faces ``fifo`` across a channel of 170 um, which holds the logic of both, and
+it stands 160 um off the core's floor so that the channel opens to the south as well as to the north.
+Global routing finds no capacity over any macro in this flow, so every net between the channel and the
+loop channel goes round ``line2``. The gap of 40 um between ``line2`` and ``a0`` takes the test bus
+controls, address and write data from the south, and the write mask and read data come in between
+``a0`` and ``a1``, each pin on a Metal2 track. ``line1`` and ``line0`` face each other across 155 um in
+the north west, where the row store's read side lies, and a 123 um lane between ``line0`` and ``b0``
+carries the register clock, its reset and the scan pins. The feeder pocket lies between the two pairs,
+east of the top of ``fifo``, and the input stream and register port pins enter it from the west edge at
+the top of ``fifo``. Rows stop 20 um short of each macro's sides and 10 um short of its top and bottom,
+so the 40 um gaps between macros have no rows. A 44 um strip along the west edge has no rows and
+carries the west pins.
 
-The narrow outline removes a tenth of the free area at freeze from the east edge, 171,000 um2 over the
-core's 1,391 um height, which is a strip of about 123 um. The macros end at x = 2,100.5 um, 6.7 um west
-of the strip, so none of them and no north or south pin lies in it.
+The macros' tie cells (100 on ``fifo``, 67 on each state macro and 33 on each line buffer) are placed
+at their pins after placement. Left where the placer put them, up to 140 um away, their wires filled
+the channel along ``fifo``'s pin edge, and global routing gave up with 54 gcells of overflow there.
+The run record of the freeze outline's route compares the arrangements that were tried.
 
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, placed so that
 a strap of each net crosses the east strip. The Metal1 rails join them through via stacks. Over the

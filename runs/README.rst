@@ -173,6 +173,39 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 58,921
      - 782,964
 
+   * - ``place_9ee5eb9``
+     - 9ee5eb9
+     - freeze outline, turned ``line2`` on the floor, global route stopped (not converging)
+     - -0.092 placed
+     - -0.427 placed
+     - -0.462 placed
+     - 599 after 50 iterations
+     - not run
+     - 55,821
+     - 711,539
+
+   * - ``grt_cfa48e2``
+     - cfa48e2
+     - freeze outline, ``line2`` raised, 170 um channel, tie cells at their pins; global route
+     - -0.114 placed; -0.503 after the global-route repair
+     - -2.199 placed; -62.8 global route
+     - -0.546 placed
+     - 0
+     - not run
+     - 56,160
+     - 714,014
+
+   * - ``route_0f9092d``
+     - 0f9092d
+     - freeze outline, GDS and the whole sign-off, two-round ECO; SIGNOFF FAIL on capacitance and clock slew
+     - +0.001 (routed, sign-off, slow); pair loop +0.064
+     - 0 (sign-off)
+     - +0.015
+     - 0
+     - 0 (router and sign-off DRC)
+     - not read
+     - 788,810
+
    * - ``narrow_37edd51``
      - 37edd51
      - narrow outline, global route failed on congestion (stand-in netlist of commit 8136624)
@@ -207,3 +240,9 @@ Records
   e0c8b28 that called for them.
 * ``narrow_37edd51.rst``: the narrow outline from the freeze outline's routed netlist through global
   routing, on the netlist of commit 8136624, and the congestion along the north state macros.
+* ``floorplan_cfa48e2.rst``: one macro arrangement for the freeze and narrow outlines, the arrangements
+  whose global routes failed, and the tie cells that cleared the last overflow.
+* ``eco_7800d61.rst``: why the ECO counted no nets to route again, and why its drive buffers missed
+  the pair loop's slow stages.
+* ``route_0f9092d.rst``: the freeze outline's route with the two-round ECO and the sign-off that found
+  one capacitance pin and 18 clock pins over their limits.
