@@ -198,8 +198,9 @@ bench run on both netlists. Bench runs are named by their plusargs
        out pessimistic. The pair loop's path had been missed because only the worst path into each
        endpoint was searched.
      - ``runs/eco_7800d61.rst``, sign-off of ``route_0f9092d``
-     - pair loop +0.024 to +0.064 ns; worst setup +0.001 ns on another path and hold +0.015 ns at a
-       test bus input, so open
+     - pair loop +0.024 to +0.064 ns on ``route_0f9092d``, with worst setup +0.001 ns on another path
+       and hold +0.015 ns at a test bus input; ``route_02f98c1`` missed hold at the test bus inputs,
+       so open
    * - P3
      - The phase between ``clk_reg`` and ``clk_core`` at the pins has no bound, so a crossing path with
        hold slack h fails once the chip's skew exceeds h.

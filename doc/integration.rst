@@ -117,7 +117,7 @@ the function mode and 0.020 pF on every output. The figures are times from the c
 port, for the worst port of each group. Setup and hold are the times that an input must be held
 before and after that edge. The latest and earliest outputs are clock-to-output times, except for the
 earliest register-port output, which is ``s_axil_wready`` following ``s_axil_wvalid`` through logic.
-They come from ``make views`` at commit 351525a on the routed database of commit 8136624
+They come from ``make views`` on the routed database of commit 02f98c1
 (``build/views/upwell_grd/upwell_grd_ports.txt``).
 
 .. list-table::
@@ -145,102 +145,103 @@ They come from ``make views`` at commit 351525a on the routed database of commit
      - Block
    * - Slow
      - ``s_axis``
-     - 1.612
-     - 1.826
-     - 1.129
-     - 1.206
-     - 4.594
-     - 4.488
-     - 4.099
-     - 3.950
+     - 1.536
+     - 1.750
+     - 1.334
+     - 1.422
+     - 4.745
+     - 4.643
+     - 4.251
+     - 4.107
    * - Slow
      - ``m_axis``
-     - 0.269
-     - 0.368
-     - 0.882
-     - 0.996
-     - 4.812
-     - 4.797
-     - 3.650
-     - 3.581
-   * - Slow
-     - ``s_axil``
-     - 0.971
-     - 1.160
-     - 1.246
-     - 1.338
-     - 6.641
-     - 6.534
-     - 0.515
-     - 0.441
-   * - Typical
-     - ``s_axis``
-     - 0.856
-     - 0.986
-     - 0.748
-     - 0.799
-     - 2.881
-     - 2.814
-     - 2.581
-     - 2.480
-   * - Typical
-     - ``m_axis``
-     - 0.117
-     - 0.181
-     - 0.573
-     - 0.647
-     - 3.006
-     - 2.997
-     - 2.312
-     - 2.263
-   * - Typical
-     - ``s_axil``
+     - 1.476
+     - 1.637
+     - 0.464
      - 0.536
-     - 0.637
-     - 0.804
-     - 0.863
-     - 4.075
-     - 4.007
-     - 0.323
-     - 0.274
+     - 4.841
+     - 4.737
+     - 3.803
+     - 3.650
+   * - Slow
+     - ``s_axil``
+     - 2.221
+     - 2.486
+     - 1.309
+     - 1.407
+     - 6.562
+     - 6.467
+     - 0.626
+     - 0.562
+   * - Typical
+     - ``s_axis``
+     - 0.815
+     - 0.947
+     - 0.872
+     - 0.929
+     - 2.975
+     - 2.911
+     - 2.676
+     - 2.577
+   * - Typical
+     - ``m_axis``
+     - 0.791
+     - 0.889
+     - 0.334
+     - 0.380
+     - 3.020
+     - 2.954
+     - 2.425
+     - 2.319
+   * - Typical
+     - ``s_axil``
+     - 1.191
+     - 1.350
+     - 0.849
+     - 0.912
+     - 4.092
+     - 4.032
+     - 0.384
+     - 0.341
    * - Fast
      - ``s_axis``
-     - 0.462
-     - 0.547
-     - 0.535
-     - 0.570
-     - 1.947
-     - 1.901
-     - 1.746
-     - 1.674
+     - 0.443
+     - 0.530
+     - 0.612
+     - 0.652
+     - 2.017
+     - 1.972
+     - 1.813
+     - 1.741
    * - Fast
      - ``m_axis``
-     - 0.033
-     - 0.078
-     - 0.426
-     - 0.478
-     - 1.993
-     - 1.987
-     - 1.544
-     - 1.506
+     - 0.393
+     - 0.455
+     - 0.267
+     - 0.309
+     - 2.023
+     - 1.977
+     - 1.660
+     - 1.584
    * - Fast
      - ``s_axil``
-     - 0.356
-     - 0.356
-     - 0.581
-     - 0.622
-     - 2.708
-     - 2.664
-     - 0.208
-     - 0.177
+     - 0.654
+     - 0.758
+     - 0.612
+     - 0.656
+     - 2.761
+     - 2.719
+     - 0.243
+     - 0.213
 
-The models are optimistic at the ports where the chip's margins are decided. They ask up to 0.214 ns
-less setup and up to 0.114 ns less hold than the block, and give the earliest output up to 0.149 ns
-later (0.072 ns at the fast corner, where hold is judged). Only the latest output is pessimistic, by up
-to 0.107 ns. The chip's timing of these ports must therefore be signed off flat, with the netlist and
+The models are optimistic at the ports where the chip's margins are decided. They ask up to 0.265 ns
+less setup and up to 0.098 ns less hold than the block, and give the earliest output up to 0.153 ns
+later (0.076 ns at the fast corner, where hold is judged). Only the latest output is pessimistic, by up
+to 0.104 ns. The chip's timing of these ports must therefore be signed off flat, with the netlist and
 the SPEF of the corner, or keep those margins where it uses the models.
 
-Two causes were seen in trial sessions on the same database, which are not part of ``make views``.
+Two causes were seen in trial sessions on the routed database of commit 8136624, which are not part
+of ``make views``.
 With the derates set to 1.0 in both sessions, the model's and the block's setup at ``s_axis_tvalid``
 agreed at 1.612 ns, so the writer leaves the derates out of the input figures. Each model output also
 carries a pin capacitance (0.0108 pF at ``s_axis_tready``) that the reader adds to the load. With those capacitances set to zero, ``s_axis_tready`` read 4.542 ns

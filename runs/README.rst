@@ -206,6 +206,28 @@ without fill. The records below give the tools' lines and the diagnosis.
      - not read
      - 788,810
 
+   * - ``route_02f98c1``
+     - 02f98c1
+     - freeze outline from synthesis, GDS and the whole sign-off; SIGNOFF FAIL on setup, hold and capacitance
+     - -0.230 (routed, sign-off, slow); pair loop +0.120 in the flow's view
+     - -0.230 (sign-off)
+     - -0.356 (slow, test bus inputs)
+     - 0
+     - see its record
+     - not read
+     - not read
+
+   * - ``narrow_02f98c1``
+     - 02f98c1
+     - narrow outline from the netlist of 0f9092d, global route
+     - -1.658 after the global-route repair
+     - -154.1 global route
+     - not read
+     - 0
+     - not run
+     - 58,419
+     - not read
+
    * - ``narrow_37edd51``
      - 37edd51
      - narrow outline, global route failed on congestion (stand-in netlist of commit 8136624)
@@ -246,3 +268,5 @@ Records
   the pair loop's slow stages.
 * ``route_0f9092d.rst``: the freeze outline's route with the two-round ECO and the sign-off that found
   one capacitance pin and 18 clock pins over their limits.
+* ``route_02f98c1.rst``: the route with the clock buffers behind macros and the ECO's margin, which
+  passed the clock slew check and missed setup, hold at the test bus inputs and one capacitance pin.

@@ -14,11 +14,12 @@ loop channel between them with the MQ core and the state bank's registers in its
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-The block is not signed off at the freeze outline yet. Its last complete sign-off, on the route of
-commit 0f9092d, ended with SIGNOFF FAIL on two checks, one pin over its capacitance limit by 1.3% and
-18 clock pins over the typical-corner slew limit, and the own clock report read 0.641 ns of skew
-against 0.6 ns. Commits 3f3e668 and 02f98c1 fix both causes in the flow, and their route has not
-finished sign-off.
+The block is not signed off at the freeze outline. Its closest sign-off, on the route of commit
+0f9092d, ended with SIGNOFF FAIL on two checks, one pin over its capacitance limit by 1.3% and 18
+clock pins over the typical-corner slew limit, and the own clock report read 0.641 ns of skew against
+0.6 ns. The flow of this README's commit (02f98c1) fixes the clock slew, but its own route failed
+sign-off on a setup miss of 0.230 ns, hold misses of up to 0.356 ns at the test bus inputs and one pin
+at 300.2 fF (`runs/route_02f98c1.rst`).
 
 ## Outlines
 
@@ -29,8 +30,8 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
-| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.3% on the route of 0f9092d | routed, sign-off failed on two checks |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | placed and globally routed without overflow from the netlist of 0f9092d, not signed off |
+| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.3% on the route of 0f9092d | routed, sign-off failed (two checks on 0f9092d, three on 02f98c1) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | globally routed without overflow from the netlist of 0f9092d (setup -1.658 ns after the repair), not routed to the end, not signed off |
 
 ## RTL freeze
 
@@ -46,9 +47,9 @@ ABC's buffers) and that of commit 2990a35 on to 90,712.
 
 Targets are the specification's. The routed figures come from the flow of commit 0f9092d, built from
 its global route in a build folder of its own, and the sign-off and own checks run on it
-(`runs/route_0f9092d.rst`, `runs/signoff.csv`). This README's commit has the RTL assertions above and
-three flow fixes that this route does not have. The other runs are named in the last column, and
-their records are in `runs/`.
+(`runs/route_0f9092d.rst`). That route is the closest to sign-off so far. The flow of this README's
+commit routed worse (`runs/route_02f98c1.rst`), and `runs/signoff.csv` holds the figures of that later
+sign-off. The other runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
@@ -114,11 +115,16 @@ Open, with the reason:
 - The freeze outline is not signed off. On the route of 0f9092d a fanout buffer that the ECO's design
   repair inserted drove 303.8 fF against 300 fF once routed, and 18 clock pins read 295 ps at the
   typical corner. Those registers lie east of `line2` and their clock net came round it from the
-  west. 70 registers on 16 clock nets were behind a macro that way, and one of them set the 0.641 ns
-  clk_core skew. Commit 3f3e668 gives the ECO's repair a 20% margin and commit 02f98c1 gives such
-  registers a clock buffer of their own, and their route is the next sign-off.
+  west, and one of the 70 registers behind a macro set the 0.641 ns clk_core skew. Commits 3f3e668 and
+  02f98c1 give the ECO's repair a 20% margin and such registers a clock buffer of their own. Their
+  route passed the clock slew check but missed setup by 0.230 ns (`pair_index[2]` to `a1`), hold by up
+  to 0.356 ns at 48 endpoints, mostly test bus inputs whose capture clock comes 0.65 ns after the mean
+  arrival through a tree stage round a macro, and capacitance by 0.2 fF. The flow repairs port hold
+  against the neighbours' deeper trees, not against sign-off's budgets, so it did not see the hold
+  misses. The tree's upper stages round macros and the ECO's margin are the next work.
 - The narrow outline is not routed to the end. On the netlist of 0f9092d it places and globally
-  routes without overflow (`make narrow-grt`); its route, sign-off and own checks have not run.
+  routes without overflow (`make narrow-grt`), but the repair after global routing left -1.658 ns
+  (TNS -154 ns). Its route, sign-off and own checks have not finished.
 - The hand-off views have been built only from the routed database of commit 8136624. Their timing
   models ask up to 0.214 ns less setup and 0.114 ns less hold at the stream and register ports than
   the block does, and give the earliest output up to 0.149 ns late, so the chip must time these ports
