@@ -38,6 +38,11 @@ Sign-off failed on slack and electrical, and passed the clock slew check that th
 - capacitance: ``fanout37683/X`` at 300.2 fF against 300 fF, a fanout buffer of the ECO's repair, so
   the 20% margin did not hold once its nets were routed.
 
+DRC, LVS, rtl, coverage, mutants and the other 27 groups passed (``SIGNOFF FAIL``, 27 passed; power
+61.9 mW, 796,000 um2 of standard cells, synthesis 90,712 cells). The own checks passed reset-x,
+scan-shift, check-pins and port-timing, and failed clock-report: clk_core spans 1.658 to 2.276 ns at
+the slow corner, a skew of 0.619 ns against 0.6 ns (clk_reg 0.185 ns).
+
 This route is further from sign-off than the route of commit 0f9092d. Not looked into: which nets of
 the tree above the leaves go round macros, and why the ECO's margin did not keep the fanout buffer
 under its limit.
