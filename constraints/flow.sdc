@@ -14,10 +14,10 @@ source constraints/func_common.sdc
 # The DMA, the formatter and the register port's master are timed against clock trees 2.7 ns deep,
 # deeper than our own. Once the tree is built, the difference to our mean arrival at the slow corner
 # is added to every input delay and taken off the outputs' hold bound, so that repair meets the ports
-# as the neighbours see them. The inputs' early bound moves too, since a neighbour's data can't change
-# before its own clock, and the AXI4-Lite ready outputs, which follow the valid inputs through logic,
-# would otherwise show a hold miss that can't happen. The same difference is applied at the fast
-# corner, where the true one is about half as large, so output hold is repaired with some margin.
+# as the neighbours see them. The same difference is applied at the fast corner, where the true one is
+# about half as large, so output hold is repaired with some margin. The inputs' early bound stays at
+# the specification's 0 ns, the stricter of the two: with it moved by the same difference, the route
+# of commit 02f98c1 left 48 input registers of the test bus up to 0.356 ns short of hold at sign-off.
 # Sign-off's modes keep the specification's budgets, and scripts/port_timing.tcl times the ports
 # against the neighbours' trees at each corner.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -25,18 +25,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set reg_lag [expr {max(0.0, 2.7 - [mean_clock_arrival clk_reg slow])}]
 
   set_input_delay {*}$core_outside -max [expr {5.0 + $core_lag}] $stream_in
-  set_input_delay {*}$core_outside -min $core_lag $stream_in
   set_output_delay {*}$core_outside -min [expr {-$core_lag}] [get_ports s_axis_tready]
 
   set_output_delay {*}$core_outside -min [expr {-$core_lag}] $stream_out
   set_input_delay {*}$core_outside -max [expr {4.0 + $core_lag}] [get_ports m_axis_tready]
-  set_input_delay {*}$core_outside -min $core_lag [get_ports m_axis_tready]
 
   set_input_delay {*}$reg_outside -max [expr {9.0 + $reg_lag}] $register_in
-  set_input_delay {*}$reg_outside -min $reg_lag $register_in
   set_output_delay {*}$reg_outside -min [expr {-$reg_lag}] $register_out
 
   set_input_delay {*}$core_outside -max [expr {5.0 + $core_lag}] $test_in
-  set_input_delay {*}$core_outside -min $core_lag $test_in
   set_output_delay {*}$core_outside -min [expr {-$core_lag}] [get_ports {bist_data_out[*]}]
+
+  # Paths from an input straight to an output, such as the AXI4-Lite ready outputs, which follow the
+  # valid inputs through logic, change no earlier than the neighbour's own clock, which the early
+  # bound of 0 ns above leaves out. Their hold is left to sign-off's budgets, where both ends count
+  # from one arrival, and to scripts/port_timing.tcl, which times them against the neighbours' trees.
+  # Repaired here, they would get delay that neither of those asks for.
+  set_false_path -hold -from [all_inputs -no_clocks] -to [all_outputs]
 }

@@ -20,3 +20,7 @@ export UPWELL_CTS_REPAIR_ARGS ?= -max_iterations 1500
 
 # Root buffers at the clock entry points
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_roots.tcl
+
+# A clock buffer moves onto one of its loads where that shortens the wire from its driver to it and on
+# to its farthest load by more than this many um (flow/cts_relocate.tcl)
+export UPWELL_CTS_RELOCATE_GAIN = 50

@@ -89,6 +89,10 @@ foreach iterm $loads {
   $iterm connect $previous
 }
 
+# Clock buffers pulled away from their loads by legalization (flow/cts_relocate.tcl)
+source [file join [file dirname [info script]] cts_relocate.tcl]
+cts_relocate
+
 # Registers behind a macro
 #
 # The tree builder judges its nets by length as the crow flies, and legalization can put a buffer on

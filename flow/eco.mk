@@ -20,3 +20,7 @@ export UPWELL_ECO_MACRO_SLEW = 0.536
 export UPWELL_ECO_MACRO_CAP = 0.0576
 export UPWELL_ECO_DRIVE_SLEW = 0.45
 export UPWELL_ECO_DRIVE_MARGIN = 0.2
+
+# A hold buffer on a path near a setup miss goes where the hold slack through it, less its own delay,
+# keeps the hold margin and this much more at every corner, for the wire that joins its two nets
+export UPWELL_ECO_HOLD_EXCESS_GUARD = 0.03

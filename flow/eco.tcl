@@ -162,9 +162,15 @@ eco_route
 eco_extract 5_2_eco_sized
 eco_report "sized, routed, extracted"
 
-# Buffers beside drivers that sizing can't help, then hold
+# Hold buffers that a setup miss carries and hold no longer needs (flow/eco_hold_excess.tcl), buffers
+# beside drivers that sizing can't help, slew, capacitance and fanout against this extraction, then
+# hold. The first round's repair judged its own fanout buffers before their nets had wires, and on the
+# route of commit 02f98c1 one of them drove 300.2 fF against 300 fF at sign-off.
 eco_record
+source $::eco_dir/eco_hold_excess.tcl
+eco_hold_excess
 source $::eco_dir/eco_drive.tcl
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 2 -verbose
 
 # Route, then antennas as the stock loop repairs them

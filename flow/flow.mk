@@ -23,9 +23,9 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) design.json $(FLOW_CONSTRAINTS) flow/config.mk f
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/plan.tcl flow/pins.txt flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
   flow/scan_replace.tcl flow/pdn.tcl flow/layer_rc.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl flow/chained_buffers.tcl flow/tie_cells.tcl
-FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl
+FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl flow/cts_relocate.tcl
 FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/chained_buffers.tcl
-FLOW_ROUTE_INPUTS = flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_drive.tcl
+FLOW_ROUTE_INPUTS = flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_drive.tcl flow/eco_hold_excess.tcl
 FLOW_FINAL_INPUTS = flow/final.mk
 
 # File prefixes of each stage's ORFS results, logs and reports, and the stages from each one on
