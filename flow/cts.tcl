@@ -173,7 +173,7 @@ foreach net [$block getNets] {
   incr split
   incr moved [llength $far]
 }
-utl::info FLW 917 "$split clock nets split, $moved registers behind a macro moved to a buffer of their own"
+utl::info FLW 964 "$split clock nets split, $moved registers behind a macro moved to a buffer of their own"
 global_connect
 detailed_placement
 

@@ -112,7 +112,7 @@ proc cts_relocate {} {
     }
     if {$best ne "" && $cost - $best_cost > $gain_limit} {
       set box [$best getBBox]
-      utl::info FLW 918 [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f), %.0f um shorter" [$inst getName] \
+      utl::info FLW 960 [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f), %.0f um shorter" [$inst getName] \
         [ord::dbu_to_microns [lindex $here 0]] [ord::dbu_to_microns [lindex $here 1]] \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [expr {$cost - $best_cost}]]]
       $inst setLocation [$box xMin] [$box yMin]
@@ -120,6 +120,6 @@ proc cts_relocate {} {
       incr total_gain [expr {$cost - $best_cost}]
     }
   }
-  utl::info FLW 919 [format "%d of %d clock buffers moved toward their loads, %.0f um shorter in all" $moved \
+  utl::info FLW 961 [format "%d of %d clock buffers moved toward their loads, %.0f um shorter in all" $moved \
     [llength $order] [ord::dbu_to_microns $total_gain]]
 }

@@ -85,11 +85,11 @@ proc eco_hold_excess {} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output_net
       incr removed
-      utl::info FLW 931 [format "%s removed from a path at %.3f ns of setup slack; hold slack without it: %s" \
+      utl::info FLW 962 [format "%s removed from a path at %.3f ns of setup slack; hold slack without it: %s" \
         $name $setup_slack [join $text ", "]]
     } else {
       incr kept
     }
   }
-  utl::info FLW 932 "$removed hold buffers removed from paths near a setup miss, $kept kept"
+  utl::info FLW 963 "$removed hold buffers removed from paths near a setup miss, $kept kept"
 }

@@ -34,5 +34,5 @@ proc place_tie_cells {} {
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     incr moved
   }
-  utl::info FLW 940 "$moved tie cells moved to their macro pins"
+  utl::info FLW 965 "$moved tie cells moved to their macro pins"
 }
