@@ -37,7 +37,7 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_HOME ?= $(FLOW_WORK_HOME)
 CLOCK_ODB ?= $(FINAL_ODB)
 PINS_ODB ?= $(FINAL_ODB)
-.PHONY: reset-x scan-shift clock-report check-pins port-timing own-checks
+.PHONY: reset-x scan-shift clock-report check-pins port-timing utilization own-checks
 
 reset-x: $(RESET_STAGE)
 	$(PYTHON) scripts/reset_x_check.py $(RESET_NETLIST)
@@ -61,9 +61,15 @@ port-timing: $(CHECK_STAGE)
 	  > $(CHECK_HOME)/port_timing.log 2>&1 || { tail -40 $(CHECK_HOME)/port_timing.log; exit 1; }
 	@tail -16 $(CHECK_HOME)/port_timing.log
 
+utilization: $(CHECK_STAGE)
+	@CHECK_ODB=$(FINAL_ODB) timeout 600 openroad -no_splash -exit -threads 2 scripts/utilization.tcl \
+	  > $(CHECK_HOME)/utilization.log 2>&1 || { tail -20 $(CHECK_HOME)/utilization.log; exit 1; }
+	@grep -q '^utilization: PASS' $(CHECK_HOME)/utilization.log || { tail -20 $(CHECK_HOME)/utilization.log; exit 1; }
+	@tail -4 $(CHECK_HOME)/utilization.log
+
 # Every own check runs even when one before it fails, and the target fails if any did
 own-checks:
-	@failed=0; for target in reset-x scan-shift clock-report check-pins port-timing; do \
+	@failed=0; for target in reset-x scan-shift clock-report check-pins port-timing utilization; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; failed=1; }; \
 	done; exit $$failed
 

@@ -82,16 +82,10 @@ dict for {part place} [macro_places $core_height] {
 # comes before the tree, hold buffers and the later repairs, which added about 4% of cell area from
 # placement to the routed freeze database, so the outline's target reads a few points lower here. The
 # band runs from 8 points under the target to 2 over it.
-set cell_area 0.0
-set cell_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  incr cell_count
-}
+source scripts/cell_area.tcl
+set used [cell_utilization $block]
+set cell_count [dict get $used cells]
+set cell_area [dict get $used cell_area]
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set target [dict get $figures target]
