@@ -217,6 +217,28 @@ without fill. The records below give the tools' lines and the diagnosis.
      - not read
      - not read
 
+   * - ``route_4070831``
+     - 4070831
+     - freeze outline from synthesis, GDS and the whole sign-off; SIGNOFF FAIL on one antenna net, three macro pins and port skew
+     - +0.024 (routed, sign-off, slow); pair loop +0.182 in the flow's view
+     - 0 (sign-off)
+     - +0.014 (fast, sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - not read
+     - 794,867 (``make utilization``)
+
+   * - ``narrow_4070831``
+     - 4070831
+     - narrow outline from the netlist of 0f9092d, global route stopped after the antenna repair (GRT-0232)
+     - -0.644 after the global-route repair, -1.245 after legalizing
+     - -136.2 global route
+     - not read
+     - stopped on congestion
+     - not run
+     - not read
+     - not read
+
    * - ``narrow_02f98c1``
      - 02f98c1
      - narrow outline from the netlist of 0f9092d, global route
@@ -270,3 +292,6 @@ Records
   one capacitance pin and 18 clock pins over their limits.
 * ``route_02f98c1.rst``: the route with the clock buffers behind macros and the ECO's margin, which
   passed the clock slew check and missed setup, hold at the test bus inputs and one capacitance pin.
+* ``route_4070831.rst``: clock buffers moved back to their loads, the specification's hold budget at
+  the inputs in the flow, and hold buffers taken off setup misses, with the sign-off that met setup and
+  hold and missed on one antenna net, three macro pins and the skew of the test bus registers.

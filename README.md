@@ -6,20 +6,20 @@ carries four of them, one for each color plane. Compressed bands come in from th
 AXI4-Stream on the west edge, and decoded rows leave for the print-head formatter on the east edge. The
 specification is `doc/spec.rst`, and the ports and registers are given in `doc/interface.rst`.
 
-![Routed layout at commit 0f9092d](runs/img/route_0f9092d_small.png)
+![Routed layout at commit 4070831](runs/img/route_4070831_small.png)
 
-The picture is the routed design of commit 0f9092d on the freeze outline (`runs/route_0f9092d.rst`):
+The picture is the routed design of commit 4070831 on the freeze outline (`runs/route_4070831.rst`):
 copies B of the context states (`b0`, `b1`) at the top, copies A (`a0`, `a1`) at the bottom, the
 loop channel between them with the MQ core and the state bank's registers in its middle, `fifo` and
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-The block is not signed off at the freeze outline. Its closest sign-off, on the route of commit
-0f9092d, ended with SIGNOFF FAIL on two checks, one pin over its capacitance limit by 1.3% and 18
-clock pins over the typical-corner slew limit, and the own clock report read 0.641 ns of skew against
-0.6 ns. The flow of this README's commit (02f98c1) fixes the clock slew, but its own route failed
-sign-off on a setup miss of 0.230 ns, hold misses of up to 0.356 ns at the test bus inputs and one pin
-at 300.2 fF (`runs/route_02f98c1.rst`).
+The block is not signed off at the freeze outline. The route of this README's flow (commit 4070831)
+met setup (+0.024 ns) and hold (+0.014 ns) at sign-off, and ended with SIGNOFF FAIL on three checks:
+one net over the antenna ratio, three macro pins of `a0` over their slew or load limit, and eight test
+bus registers whose clock arrives up to 0.630 ns after the mean against 0.5 ns. The own clock report
+failed on the same registers (0.837 ns of clk_core skew against 0.6 ns). Their clock net goes round
+`line2` (`runs/route_4070831.rst`). The narrow outline is not routed.
 
 ## Outlines
 
@@ -30,8 +30,8 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
-| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.3% on the route of 0f9092d | routed, sign-off failed (two checks on 0f9092d, three on 02f98c1) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | globally routed without overflow from the netlist of 0f9092d (setup -1.658 ns after the repair), not routed to the end, not signed off |
+| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of 4070831 (`make utilization`) | routed, sign-off failed on three checks (route of 4070831) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | from the netlist of 0f9092d, global routing stopped on congestion after the antenna repair with the flow of 4070831; not routed, not signed off |
 
 ## RTL freeze
 
@@ -45,34 +45,37 @@ ABC's buffers) and that of commit 2990a35 on to 90,712.
 
 ## Targets and results
 
-Targets are the specification's. The routed figures come from the flow of commit 0f9092d, built from
-its global route in a build folder of its own, and the sign-off and own checks run on it
-(`runs/route_0f9092d.rst`). That route is the closest to sign-off so far. The flow of this README's
-commit routed worse (`runs/route_02f98c1.rst`), and `runs/signoff.csv` holds the figures of that later
-sign-off. The other runs are named in the last column, and their records are in `runs/`.
+Targets are the specification's. The routed figures come from the flow of commit 4070831, built from
+synthesis with `make flow-final`, and from `signoff run signoff/upwell_grd.toml -j 8 --record` and
+`make own-checks` on it (`runs/route_4070831.rst`). `runs/signoff.csv` holds that sign-off's figures.
+The other runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload` |
-| Setup slack, routed, every mode and corner | >= 0 ns | +0.001 ns (func, slow, `template_two` to `sweep_address[7]`), pair loop +0.064 ns | met | sign-off of 0f9092d |
-| Hold slack, routed, every mode and corner | >= 0 ns | +0.015 ns (fast, `bist_mask[7]` to `u_bist.test_mask[7]`) | met | sign-off of 0f9092d |
-| Slew, capacitance, fanout | Liberty's limits | `fanout37284/X` 303.8 fF against 300 fF, the rest within them | missed | sign-off of 0f9092d |
-| Clock-pin slew at the typical corner | <= 150 ps | 295 ps on 18 of 3,781 pins | missed | sign-off of 0f9092d |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.114 ns (TNS -2.199 ns) | met | `make flow-place-report` on cfa48e2 |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.456 to 2.096 ns, clk_reg 1.679 to 1.811 ns | met | `make clock-report` on 0f9092d |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.641 ns, clk_reg 0.132 ns | missed on clk_core | the same |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.238 ns worst setup (`s_axis_tvalid`), +0.177 ns worst hold (`s_axil_awvalid`, fast) | met | `make port-timing` on 0f9092d |
-| Static IR drop | <= 3% per rail | 0.180% on VDD (2.16 mV), 0.147% on VSS | met | sign-off of 0f9092d |
-| Power on the workload, typical | none | 60.2 mW | | sign-off of 0f9092d |
-| Antennas, LVS | clean | no antenna, LVS clean | met | sign-off of 0f9092d |
-| Routing check and DRC | no marker | none | met | sign-off of 0f9092d |
-| Netlist against the RTL (rtl) | equal | 110 of 110 outputs and 3,867 of 3,868 register next states proved, one (`code_high[15]`) by random cycles | met | sign-off of 0f9092d |
-| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of 0f9092d |
-| Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,182 without ABC buffers and macros, 90,590 with them | met | sign-off of 0f9092d (size) |
-| Die area | <= 3,015,000 um2 | 3,014,916 um2 | met | sign-off of 0f9092d |
-| Coverage | 90% of lines and branches | 99.71% of lines (1,358 of 1,362), 99.64% of branches (554 of 556) | met | sign-off of 0f9092d |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 control; survivors 30 and 31 | met | sign-off of 0f9092d, `runs/mutants_tb.rst` |
-| Scan chains | eight, seven on clk_core and one on clk_reg | 527 to 529 flops on chains 0 to 6, 80 on chain 7, shifted 1,122 cycles | met | `make scan-shift` on 0f9092d |
+| Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload`, sign-off of 4070831 |
+| Setup slack, routed, every mode and corner | >= 0 ns | +0.024 ns (func, slow, `a1` read to `bank_a_word[11]`), pair loop +0.182 ns in the flow's extracted view | met | sign-off of 4070831 |
+| Hold slack, routed, every mode and corner | >= 0 ns | +0.014 ns (func, fast, `u_bist.test_data[8]` to `a0`) | met | sign-off of 4070831 |
+| Slew, capacitance, fanout | Liberty's limits | `a0` `A_BIST_DIN[30]` and `B_BIST_DIN[30]` 0.628 ns against 0.595 ns, `a0` `B_DOUT[29]` 70.1 fF against 64 fF | missed | sign-off of 4070831 |
+| Antenna ratio | 200 | one net, `net37987` on Metal2, 322.5 | missed | sign-off of 4070831 |
+| Port registers' clock, slow corner | within 0.5 ns of the mean | 8 of 200 over, up to 0.630 ns (`u_bist.access_select[1]`) | missed | sign-off of 4070831 |
+| Clock-pin slew at the typical corner | <= 150 ps | within | met | sign-off of 4070831 |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | met | flow of 4070831, placement |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.594 to 2.431 ns, clk_reg 1.708 to 1.853 ns | met | `make clock-report` on 4070831 |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.837 ns, clk_reg 0.144 ns | missed on clk_core | the same |
+| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.733 to 1.269 ns (0.536 ns), clk_reg 0.768 to 0.837 ns (0.070 ns) | met | the same |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.390 ns worst setup (`s_axis_tvalid`, slow), +0.168 ns worst hold (`s_axil_wready`, fast) | met | `make port-timing` on 4070831 |
+| Static IR drop | <= 3% per rail | 0.304% (3.65 mV) | met | sign-off of 4070831 |
+| Power on the workload, typical | none | 61.6 mW | | sign-off of 4070831 |
+| LVS | clean | clean | met | sign-off of 4070831 |
+| Routing check and DRC | no marker | none | met | sign-off of 4070831 |
+| Netlist against the RTL (rtl) | equal | 13,625 of 13,626 compare points proved, one (`code_high[15]`) by 20,000 random cycles | met | sign-off of 4070831 |
+| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of 4070831 |
+| Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | met | sign-off of 4070831 |
+| Cell utilization, freeze outline | 50% | 50.7%, 794,867 um2 of standard cells without fill, decap, taps and diodes | met | `make utilization` on 4070831 |
+| Die area | <= 3,015,000 um2 | 3,014,916 um2 | met | sign-off of 4070831 |
+| Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | met | sign-off of 4070831 |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 control; survivors 30 and 31 | met | sign-off of 4070831, `runs/mutants_tb.rst` |
+| Scan chains | eight, seven on clk_core and one on clk_reg | 80 to 529 flops on eight chains, shifted 1,122 cycles | met | `make scan-shift` on 4070831 |
 
 ## What is closed and what is open
 
@@ -91,6 +94,10 @@ Closed:
   nets it routes again (336 and 5,569 on the route of 0f9092d, where it used to read 0). The pair
   loop's worst path went from +0.024 ns on the route of 8136624 to +0.064 ns (`runs/eco_7800d61.rst`,
   `runs/route_0f9092d.rst`).
+- The flow repairs input hold at the specification's 0 ns early bound, and the ECO takes hold
+  buffers off paths near a setup miss where hold keeps its margin without them. The route of
+  4070831 met hold (+0.014 ns) and setup (+0.024 ns) at sign-off, where that of 02f98c1 had missed
+  by 0.356 and 0.230 ns (`runs/route_4070831.rst`).
 - `clk_reg` and `clk_core` must reach the pins within 0.2 ns of their nominal phase, and every path
   between them carries that bound as uncertainty, for setup and hold, both ways
   (`doc/integration.rst`).
@@ -112,33 +119,33 @@ Closed:
 
 Open, with the reason:
 
-- The freeze outline is not signed off. On the route of 0f9092d a fanout buffer that the ECO's design
-  repair inserted drove 303.8 fF against 300 fF once routed, and 18 clock pins read 295 ps at the
-  typical corner. Those registers lie east of `line2` and their clock net came round it from the
-  west, and one of the 70 registers behind a macro set the 0.641 ns clk_core skew. Commits 3f3e668 and
-  02f98c1 give the ECO's repair a 20% margin and such registers a clock buffer of their own. Their
-  route passed the clock slew check but missed setup by 0.230 ns (`pair_index[2]` to `a1`), hold by up
-  to 0.356 ns at 48 endpoints, mostly test bus inputs whose capture clock comes 0.65 ns after the mean
-  arrival through a tree stage round a macro, and capacitance by 0.2 fF. The flow repairs port hold
-  against the neighbours' deeper trees, not against sign-off's budgets, so it did not see the hold
-  misses. The tree's upper stages round macros and the ECO's margin are the next work.
-- The narrow outline is not routed to the end. On the netlist of 0f9092d it places and globally
-  routes without overflow (`make narrow-grt`), but the repair after global routing left -1.658 ns
-  (TNS -154 ns). Its route, sign-off and own checks have not finished.
-- The hand-off views have been built only from the routed database of commit 8136624. Their timing
-  models ask up to 0.214 ns less setup and 0.114 ns less hold at the stream and register ports than
-  the block does, and give the earliest output up to 0.149 ns late, so the chip must time these ports
-  flat or keep that margin.
-- Setup margin on the route of 0f9092d is +0.001 ns, on a path from the MQ core's `template_two`
-  register to the state bank's sweep address. Hold is +0.015 ns at an input port of the test bus,
-  since the flow repairs port hold against the neighbours' deeper trees.
+- The freeze outline is not signed off. On the route of 4070831 setup and hold are met at sign-off,
+  and three checks fail. Eight test bus registers south of `line2` are clocked up to 0.630 ns after the
+  mean against the 0.5 ns bound for port registers, which also sets the own clock report's 0.837 ns
+  of clk_core skew. Their tree stage `clkbuf_6_4_0` drives 0.35 pF, about 1.5 mm of wire round
+  `line2`, where the loads are 300 um away. `flow/cts_relocate.tcl` judges buffers by Manhattan
+  distance and so did not see it. Two inputs and one output of `a0` are over their slew and load
+  limits (0.628 ns against 0.595 ns, 70.1 fF against 64 fF), after buffers that the ECO's last round
+  added without wires, and one net breaks the antenna ratio (322.5 against 200). The flow's own
+  view after the ECO read setup 0.4 ns worse than sign-off did.
+- Legalizing the repair after global routing took setup from -0.316 to -0.619 ns on the route of
+  4070831. Repair buffers over macros move up to 400 um, but on a placed-parasitics trial moving them
+  off first changed nothing, so the cause is not found.
+- The narrow outline is not routed. With the flow of 4070831, the netlist of 0f9092d stopped in
+  global routing after the antenna repair on congestion (GRT-0232), where it had routed without
+  overflow before. Its route, sign-off, own checks and views are not done, and no release is made.
+- The hand-off views have been built only from the routed databases of commits 8136624 and 02f98c1,
+  not from that of 4070831. On 8136624 their timing models asked up to 0.214 ns less setup and 0.114 ns less hold at the stream and register
+  ports than the block does, and gave the earliest output up to 0.149 ns late, so the chip must time
+  these ports flat or keep that margin.
+- Margins at sign-off are thin: +0.024 ns of setup and +0.014 ns of hold on the route of 4070831.
 - Two mutants survive within the bars (`runs/mutants_tb.rst`). `loop_advance` stuck at 0 in the room
   count's select only adds stalls, and no check holds the bench to the exact row time. The free-entry
   pick of `b0` changes nothing at the ports unless two new entries meet exactly two free slots, which
   630 template 3 bands with the adaptive pixel at (-5,0) did not reach. No better test exists for
   either yet.
-- The ECO's route stage took 4,210 s, twice the one-round ECO, mostly in routing the nets that the hold
-  repair's undone trials cleared.
+- The ECO's route stage took 5,170 s on the route of 4070831, mostly in routing the nets that the hold
+  repair's undone trials cleared (7,277 nets in its second round).
 - Flat timing across a hierarchy does not apply, since the block is flat.
 
 ## Layout of the repository
@@ -177,7 +184,8 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make flow-place-report` | Slack, worst paths, cell count and a picture of the placed design |
 | `make flow-final` | The flow to the GDS |
 | `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off, its figures recorded, and the own checks |
-| `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins` and `port-timing` |
+| `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing` and `utilization` |
+| `make utilization` | Standard-cell utilization of the routed database, by outline |
 | `make views` | Hand-off views of an outline into `build/` (results and output folders as make variables), then `scripts/check_views.tcl` |
 | `make narrow-grt` | The narrow outline from `NARROW_START` through global routing |
 | `make narrow-place` | The narrow outline from the freeze outline's final netlist (`NARROW_START`) through placement, then the placed-design checks |
