@@ -1,18 +1,9 @@
-# Clock buffers pulled away from their loads by legalization
+# Clock buffers pulled away from their loads
 #
-# The tree builder places each buffer of its upper stages between the loads it drives, and where that
-# point falls on a macro, legalization moves the buffer to the nearest free row, which can lie on the
-# far side of the macro. On the route of commit 02f98c1, clkbuf_6_3_0 of clk_core stood at (572, 427)
-# in the channel beside line2 while its driver and both its loads stood near (540, 140), so its input
-# wire went 570 um up and back down: 0.53 ns at the slow corner, which made the test bus registers'
-# clock 0.65 ns later than the mean and set the tree's 0.619 ns skew.
-#
-# Each clock buffer is judged by the length from its driver to it plus the length from it to its
-# farthest load, as Manhattan distances. Where standing on one of its loads (a row position, since
-# the loads are cells) shortens that by more than UPWELL_CTS_RELOCATE_GAIN um, the buffer moves
-# there, and detailed placement legalizes it afterwards. Stages are judged from the leaves up, so a
-# buffer sees its loads where they end up: judged from the root down, clkbuf_5_1_0 above was drawn up
-# to clkbuf_6_3_0 in the channel, which then had no reason to come back down.
+# Legalization moves a tree buffer that lands on a macro to the nearest free row, which can be on the
+# macro's far side (clkbuf_6_3_0 on the route of commit 02f98c1, 570 um up and back). Each buffer,
+# leaves first, moves onto one of its loads where that shortens driver-to-buffer plus
+# buffer-to-farthest-load by over UPWELL_CTS_RELOCATE_GAIN um.
 proc cts_relocate_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

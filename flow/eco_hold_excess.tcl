@@ -1,21 +1,16 @@
-# Hold buffers that a setup miss carries and hold no longer needs
+# Surplus hold buffers on setup misses
 #
-# Hold repair after the tree judges placed wires and the tree as it then stood. On the route of commit
-# 02f98c1 the one setup miss at sign-off (-0.230 ns, u_context.pair_index[2] to A_DIN[6] of a1) ran
-# through two of its delay cells, 1.5 ns at the slow corner, while the hold slack through the last of
-# them was still 0.38 ns at the fast corner with its 0.29 ns delay in place. On the routed and
-# extracted design, each hold buffer of the resizer (named holdN) on a path within
-# UPWELL_ECO_SETUP_MARGIN of a setup miss is removed where, at every corner, the worst hold slack
-# through it less its own delay there stays above UPWELL_ECO_HOLD_MARGIN with
-# UPWELL_ECO_HOLD_EXCESS_GUARD ns to spare for its wire. Removals go one at a time, so each judges
-# the timing that the removals before it left.
+# The tree's hold repair judged placed wires. On the route of commit 02f98c1 the -0.230 ns setup miss
+# into a1's A_DIN[6] ran through two of its delay cells while the routed hold slack through them was
+# 0.38 ns. A resizer hold buffer on a path near a setup miss is removed where, at every corner, the
+# hold slack through it less its own delay keeps the hold margin plus a guard for the joining wire.
 proc eco_hold_excess {} {
   set block [ord::get_db_block]
   set margin $::env(UPWELL_ECO_HOLD_MARGIN)
   set guard $::env(UPWELL_ECO_HOLD_EXCESS_GUARD)
   set corners $::env(CORNERS)
 
-  # Hold buffers on the worst path to each endpoint near a setup miss
+  # Hold buffers near setup misses
   set candidates {}
   foreach end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $::env(UPWELL_ECO_SETUP_MARGIN)] {
@@ -72,8 +67,7 @@ proc eco_hold_excess {} {
       set removable 0
     }
     if {$removable} {
-      # By hand: remove_buffers took none of them (RSZ-0026, 0 removed). The loads go over to the
-      # buffer's input net, whose changed pins then send it to be routed again.
+      # By odb, since remove_buffers took none of them (RSZ-0026)
       foreach iterm [$output_net getITerms] {
         if {[$iterm getInst] ne $inst} {
           $iterm disconnect
