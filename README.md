@@ -14,8 +14,8 @@ loop channel between them with the MQ core and the state bank's registers in its
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-The block is not signed off at the freeze outline. The route of this README's flow (commit 4070831)
-met setup (+0.024 ns) and hold (+0.014 ns) at sign-off, and ended with SIGNOFF FAIL on three checks:
+The block is not signed off at the freeze outline. The route of commit 4070831, whose flow differs from
+this README's commit only in comments, met setup (+0.024 ns) and hold (+0.014 ns) at sign-off, and ended with SIGNOFF FAIL on three checks:
 one net over the antenna ratio, three macro pins of `a0` over their slew or load limit, and eight test
 bus registers whose clock arrives up to 0.630 ns after the mean against 0.5 ns. The own clock report
 failed on the same registers (0.837 ns of clk_core skew against 0.6 ns). Their clock net goes round
