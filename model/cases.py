@@ -375,6 +375,26 @@ def tails_case():
     ]
 
 
+# Halftone under two blank rows. Clearing the first 32 pixels of row 2 takes
+# out the three cycles in which the loop stalled for room, so every row after
+# the first must take as long as the blank row 1.
+STEADY_BANDS = (
+    (38, 0.1, ((2, 0, 32),)),
+)
+
+
+def steady_case():
+    bands = []
+    for seed, texture, cleared in STEADY_BANDS:
+        rng = random.Random(seed)
+        rows = bitmaps.blank(2048, 2) + bitmaps.halftone(rng, 2048, 6, texture=texture)
+        for y, x, length in cleared:
+            rows[y][x:x + length] = [0] * length
+        note = f"halftone under two blank rows, no stall, seed {seed}"
+        bands.append(coded_band(1, 0, NOMINAL[1], rows, note))
+    return bands
+
+
 CASES = {
     "small": small_case,
     "widths": widths_case,
@@ -387,6 +407,7 @@ CASES = {
     "wide": wide_case,
     "banks": banks_case,
     "tails": tails_case,
+    "steady": steady_case,
 }
 
 

@@ -270,6 +270,7 @@ module upwell_grd_tb;
   int band_data_at [BAND_LIMIT];
   int band_rows_at [BAND_LIMIT];
   int band_flags_at [BAND_LIMIT];
+  bit band_steady [BAND_LIMIT];
 
   function automatic int words_per_row(input int width);
     return (width + 31) / 32;
@@ -350,6 +351,7 @@ module upwell_grd_tb;
       band_data_at[band] = position + 4;
       band_rows_at[band] = band_data_at[band] + input_beats(band);
       band_flags_at[band] = band_rows_at[band] + height * words_per_row(width);
+      band_steady[band] = 0;
       position = band_flags_at[band] + height;
       if (position > base + lines) begin
         fail($sformatf("case file %s ends inside band %0d", path, number));
@@ -364,6 +366,31 @@ module upwell_grd_tb;
     $display("case %s: %0d bands, %0d words", path, count, lines);
   endtask
 
+  // Bands that must never stall, each starting with two blank rows
+  int steady_bands;
+  int steady_rows;
+  int steady_rows_due;
+  longint steady_row_one;
+
+  task automatic load_steady_case(input string path);
+    int first;
+    first = band_count;
+    load_case(path);
+    for (int band = first; band < band_count; band++) begin
+      if (band_height[band] < 3) begin
+        fail($sformatf("steady band %0d has %0d rows", band, band_height[band]));
+      end
+      for (int word = 0; word < 2 * words_per_row(band_width[band]); word++) begin
+        if (case_words[band_rows_at[band] + word] != 0) begin
+          fail($sformatf("steady band %0d does not start with two blank rows", band));
+        end
+      end
+      band_steady[band] = 1;
+      steady_bands++;
+      steady_rows_due += band_height[band] - 1;
+    end
+  endtask
+
   // Bands whose output is only counted, for settings at the edges of their ranges
   task automatic add_band(input int settings, input int width, input int height, input int bytes, output int band);
     band = band_count;
@@ -375,6 +402,7 @@ module upwell_grd_tb;
     band_data_at[band] = case_end;
     band_rows_at[band] = -1;
     band_flags_at[band] = -1;
+    band_steady[band] = 0;
     for (int word = 0; word < input_beats(band); word++) begin
       case_words[case_end + word] = 0;
     end
@@ -524,8 +552,29 @@ module upwell_grd_tb;
   longint predicted_worst;
   int predicted_count;
 
+  // The loop stalls only when a write buffer runs out of room. In a steady band it never does, so
+  // with both streams free every row after the first takes as long as the blank row 1.
+  task automatic steady_row_timing(input int band, input int row, input longint cycles);
+    if (source_gap_percent != 0 || source_burst || source_pause_until > sink_row_edge || sink_ready_percent != 100
+        || sink_burst || sink_hold_until > sink_row_edge) begin
+      fail($sformatf("steady band %0d timed with a stream held", band));
+    end
+    if (row == 1) begin
+      steady_row_one = cycles;
+    end else if (row > 1 && cycles != steady_row_one) begin
+      fail($sformatf("steady band %0d row %0d takes %0d cycles, its blank row 1 took %0d", band, row, cycles,
+                     steady_row_one));
+    end
+    if (row >= 1) begin
+      steady_rows++;
+    end
+  endtask
+
   task automatic sink_row_timing(input int band, input int row, input longint cycles);
     int template_number;
+    if (band_steady[band]) begin
+      steady_row_timing(band, row, cycles);
+    end
     if (measure_rows && band_width[band] == FULL_WIDTH) begin
       template_number = band_config[band] & 3;
       if (case_words[band_flags_at[band] + row][0]) begin
@@ -2171,6 +2220,9 @@ module upwell_grd_tb;
     case_end = 0;
     band_count = 0;
     checked_bands = 0;
+    steady_bands = 0;
+    steady_rows = 0;
+    steady_rows_due = 0;
     start_count = 0;
     progress_edge = 0;
     step = "setup";
@@ -2238,6 +2290,9 @@ module upwell_grd_tb;
       if (test_name == "bands") begin
         load_case("tests/cases/tails.mem");
       end
+      if (test_name == "banks") begin
+        load_steady_case("tests/cases/steady.mem");
+      end
     end
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
 
@@ -2268,6 +2323,12 @@ module upwell_grd_tb;
     end
     if (checked_bands == 0) begin
       fail("no band was checked");
+    end
+    if (steady_rows != steady_rows_due) begin
+      fail($sformatf("%0d rows of steady bands timed, %0d due", steady_rows, steady_rows_due));
+    end
+    if (steady_bands > 0) begin
+      $display("steady bands %0d, rows timed against row 1: %0d", steady_bands, steady_rows);
     end
     $display("bands checked %0d, input beats %0d, output beats %0d, core cycles %0d", checked_bands,
              source_beats_total, sink_beats_total, core_edge);
