@@ -226,8 +226,9 @@ def stage_queue(band, row):
 
 
 # Cycles of each decoded row, stall cycles and the stall cycles in which each
-# macro had no room
-def pipeline_simulate(band, rows, depth):
+# macro had no room. Cycles in which a macro takes two new entries with exactly
+# two free are counted into crowded, when it is given.
+def pipeline_simulate(band, rows, depth, crowded=None):
     template = band.settings.template
     late_a, late_b = late_masks(template, band.settings.adaptive)
     entries = {macro: [] for macro in MACROS}
@@ -288,6 +289,8 @@ def pipeline_simulate(band, rows, depth):
                         new.append(word)
                 if len(buffer) + len(new) > depth:
                     raise AssertionError(f"{macro} overflows although its room was set")
+                if crowded is not None and len(new) == 2 and len(buffer) == depth - 2:
+                    crowded[macro] += 1
                 eligible = [number for number in range(len(buffer)) if number not in joined | held[macro]]
                 need = sum(reserved(template, stage)[macro] for stage in (decided, following) if stage is not None)
                 room[macro] = depth - len(buffer) - len(new) + len(eligible[:1]) >= need

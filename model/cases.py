@@ -2,6 +2,7 @@
 # Testbench case files in tests/cases/
 
 import argparse
+import collections
 import os
 import random
 
@@ -334,11 +335,30 @@ def under_set_rows(rng, width, height, start=()):
 LANE_FIRST_START = [0, 0, 1, 0, 0, 0, 1, 0, 1, 1, 0]
 
 
+# Noise rows of template 3 with the adaptive pixel at (-5,0), the one setting
+# in which a read of b0 holds four buffered words, those that differ only in
+# the two pixels of the pair decided on that edge. In row 1 of this seed's
+# band the pairs over a clear pixel in a run of set ones bring two new words
+# each while the reads hold the four, so b0 takes two new entries with exactly
+# two free. The pipeline model confirms it.
+def crowded_band(seed):
+    import buffer_stats
+
+    rng = random.Random(seed)
+    rows = [bitmaps.noise(rng, 100, 1, rng.choice((0.1, 0.3, 0.5, 0.7, 0.9)))[0] for _ in range(8)]
+    band = coded_band(3, 0, (-5, 0), rows, "b0 takes two new entries with two free")
+    crowded = collections.Counter()
+    buffer_stats.pipeline_simulate(band, buffer_stats.band_rows(band), 8, crowded)
+    if crowded["b0"] == 0:
+        raise AssertionError(f"seed {seed} no longer gives b0 two new entries with two free")
+    return band
+
+
 # A short band whose updates keep b1's port A busy, so that b1 ends its sweep
 # last, between two bands that use b1's upper words under one tag value. Then
 # bands that fill the write buffers of a0 and a1.
 #
-# Last, three bands around a sweep that meets the read port on its last word.
+# Then three bands around a sweep that meets the read port on its last word.
 # Set rows read word 1023 of b0 and b1 in every pair, and the sweep gets there
 # about 2,050 cycles after the start, in row 2 or 3 of the 1600-pixel band. It
 # must wait for a free edge there rather than move on, or b1's stale lanes of
@@ -357,6 +377,7 @@ def banks_case():
         coded_band(1, 0, NOMINAL[1], under_set_rows(rng, 256, 6), "trains word 1023 of b1"),
         coded_band(1, 0, NOMINAL[1], [[1] * 1600 for _ in range(4)], "set rows, read on the sweep's last word"),
         coded_band(1, 0, NOMINAL[1], under_set_rows(rng, 256, 6, LANE_FIRST_START), "same tag value as two bands before"),
+        crowded_band(6830),
     ]
 
 
