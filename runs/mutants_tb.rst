@@ -175,3 +175,97 @@ The run table of the bench on commit 1a8d210, with the new assertions:
 
 The lock fails because this branch still has the limits file from before the outline joined it as a
 die area goal, which main has since taken.
+
+Tests for mutants 30 and 31 (commits 517b907 and b4d02e5)
+---------------------------------------------------------
+
+Both survivors now have a test in ``test=banks``, and the mutant check catches all 30 of its draw.
+We found each band in a scratch copy of the bench with the mutant applied by hand and with displays
+that no committed file contains. The committed bench reads only the ports and cycle counts.
+
+For mutant 30 the banks run loads a second case file, ``tests/cases/steady.mem``. Its one band is
+2,048 pixels of template 1 halftone (seed 38, texture 0.1) under two blank rows, with typical
+prediction off. The halftone alone stalled for room for three cycles, in rows 3 and 5, and clearing
+the first 32 pixels of row 2 takes all three out. The bench checks that the band starts with two
+blank rows and that both streams are free, and then fails any row after the first that does not take
+as long as row 1. On the frozen RTL every row from row 1 on takes 1,035 cycles. With the mutant the
+room count of a copy A macro is one over somewhere in row 4, and that row takes 1,036 cycles:
+
+.. code-block:: text
+
+   BENCH FAIL steady band 9 row 4 takes 1036 cycles, its blank row 1 took 1035 (core cycle 61178,
+     banks band 9)
+
+We got there by search. Of 760 candidate bands of 2,048 pixels under two blank rows (periodic rows,
+noise, halftone and text), the mutant lengthened rows only in bands in which the frozen RTL stalled
+too. A greedy search then cleared stretches of 32 to 256 pixels in the rows of seed 38 until the
+frozen RTL had no stall and the mutant still had one, and a last pass dropped every cleared stretch
+that was not needed. The check also failed, as it should, on a copy of the case file with one pixel
+set in row 0 (``steady band 9 does not start with two blank rows``). Its checks for held streams and
+for the count of timed rows have not been seen to fail.
+
+For mutant 31 the pipeline model of ``model/buffer_stats.py`` now counts the cycles in which a macro
+takes two new entries with exactly two free. Of 8,000 seeds of 100 by 8 noise rows of template 3
+with the adaptive pixel at (-5,0), seven reached that for b0 with typical prediction off and seven
+with it on, six of them the same. As the first pass worked out, it needs four b0 entries that the
+read holds and no drain. It happens in the middle of a row, where a run of one value lies in the row
+above. Every read of b0 there holds the four words that differ only in the two late pixels, so none
+of them drains. When a pixel of the other value passes through the row above, each pair brings two
+fresh words, and b0 goes from four entries to six. About one band in 1,100 gets there, so the 630
+bands of the second pass could well miss it. We took seed 6830 (row 1, cycle 90 of the model) as the
+ninth band of ``banks.mem``, and the generator fails if the model stops counting that cycle for b0.
+The display in the scratch RTL fired once on that band. With the mutant both entries land in one
+slot, and the band hangs with or without the macro wrapper's assertions:
+
+.. code-block:: text
+
+   BENCH FAIL no interrupt for band 8 within 28400 cycles (core cycle 82021, banks band 8)
+
+The mutant check on each commit:
+
+.. code-block:: text
+
+   signoff run signoff/upwell_grd.toml --only lock,design,bench,mutants -j 2 --out build/signoff/mutants
+
+   on 517b907
+   PASS  bench        16 of 16 items passed, 224 s
+   PASS  mutants      2 of 2 items passed, 426 s
+           note: survivor 31 (all): rtl/grd_state_bank.sv:409: the value after 'if (!entry_valid[entry])
+             begin' stuck at 1 as the condition of 'if (!found_low) begin', in the logic of
+             u_state_bank.g_macro[2].free_low
+   30,all,caught,test=banks,"rtl/grd_state_bank.sv:257: u_context.loop_advance stuck at 0 ..."
+
+   on b4d02e5
+   PASS  bench        16 of 16 items passed, 223 s
+   PASS  mutants      2 of 2 items passed, 378 s
+   figures: bench_row_cycles=8502
+   30,all,caught,test=banks,"rtl/grd_state_bank.sv:257: u_context.loop_advance stuck at 0 ..."
+   31,all,caught,test=banks,"rtl/grd_state_bank.sv:409: the value after 'if (!entry_valid[entry]) ..."
+   mutants_percent 100 (30 of 30), control_mutants_percent 100 (20 of 20)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (4070831)
+     - After (b4d02e5)
+   * - Banks run
+     - 8 bands, 53,800 cycles, 0.21 s
+     - 10 bands, 64,504 cycles, 0.25 s
+   * - All twelve runs (``rtl_simulation_s``)
+     - 7.9 s
+     - 8.3 s
+   * - ``row_cycles``
+     - 8,502
+     - 8,502
+   * - Mutants caught, all and control
+     - 28 of 30, 20 of 20 (on 1a8d210)
+     - 30 of 30, 20 of 20
+
+The before figures of the runs come from ``signoff run signoff/upwell_grd.toml --only
+lock,design,bench -j 2 --out build/signoff/bench`` on 4070831, and the after figures from the mutant
+check on b4d02e5. The banks times are Verilator's CPU seconds, and every run time varies with the
+machine's load. We ran no coverage, gate simulation or random seeds other than the bench's own for
+the new bands, and the row-time check holds only for content that never stalls, so the workload's
+rows are still held to nothing but the specification's limit. The README's open item on the two
+survivors and the banks row of the specification's run table do not mention the new bands yet.
