@@ -680,7 +680,9 @@ are:
      - Every legal adaptive pixel place of each template, on small bands
    * - ``test=banks``
      - Write buffers filled toward one macro of copy A, a sweep still running when the next band
-       starts with the tag of the band before, and a sweep whose last word is read in every pair
+       starts with the tag of the band before, a sweep whose last word is read in every pair, a
+       halftone band that never stalls, whose every row must take as long as its blank row 1, and a
+       template 3 band in which ``b0`` takes two new entries with exactly two free
 
 Beyond the bench, the project's own checks cover what the sign-off command does not measure.
 

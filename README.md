@@ -74,7 +74,7 @@ The other runs are named in the last column, and their records are in `runs/`.
 | Cell utilization, freeze outline | 50% | 50.7%, 794,867 um2 of standard cells without fill, decap, taps and diodes | met | `make utilization` on 4070831 |
 | Die area | <= 3,015,000 um2 | 3,014,916 um2 | met | sign-off of 4070831 |
 | Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | met | sign-off of 4070831 |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 control; survivors 30 and 31 | met | sign-off of 4070831, `runs/mutants_tb.rst` |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | met | `signoff run --only lock,design,bench,coverage,mutants` on e386560, `runs/mutants_tb.rst` (28 of 30 on the sign-off of 4070831) |
 | Scan chains | eight, seven on clk_core and one on clk_reg | 80 to 529 flops on eight chains, shifted 1,122 cycles | met | `make scan-shift` on 4070831 |
 
 ## What is closed and what is open
@@ -108,6 +108,9 @@ Closed:
 - Row time on content (M1): the specification gives the content for which 8,600 cycles hold, and the
   model's pipeline option matches the bench's worst rows exactly. Size (R12) is closed with the
   freeze netlist's count and a count by unit in the specification.
+- Mutants 30 and 31 are caught in `test=banks`. A halftone band that never stalls holds every row to the
+  time of its blank row 1, and a template 3 band with the adaptive pixel at (-5,0) gives `b0` two new
+  entries with exactly two free (`runs/mutants_tb.rst`).
 - CI runs the README's test command, `make ci`, with coverage.
 - Placement ends with a bounded setup repair, so placements of one netlist on the four arrangements
   tried read between -0.092 and -0.118 ns.
@@ -139,11 +142,6 @@ Open, with the reason:
   ports than the block does, and gave the earliest output up to 0.149 ns late, so the chip must time
   these ports flat or keep that margin.
 - Margins at sign-off are thin: +0.024 ns of setup and +0.014 ns of hold on the route of 4070831.
-- Two mutants survive within the bars (`runs/mutants_tb.rst`). `loop_advance` stuck at 0 in the room
-  count's select only adds stalls, and no check holds the bench to the exact row time. The free-entry
-  pick of `b0` changes nothing at the ports unless two new entries meet exactly two free slots, which
-  630 template 3 bands with the adaptive pixel at (-5,0) did not reach. No better test exists for
-  either yet.
 - The ECO's route stage took 5,170 s on the route of 4070831, mostly in routing the nets that the hold
   repair's undone trials cleared (7,277 nets in its second round).
 - Flat timing across a hierarchy does not apply, since the block is flat.
