@@ -26,6 +26,7 @@ FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl flow/chain
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl flow/cts_relocate.tcl
 FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/chained_buffers.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_drive.tcl flow/eco_hold_excess.tcl
+FLOW_ECO_INPUTS = flow/eco.mk flow/eco_final.tcl flow/eco_final_steps.tcl flow/eco_extract.tcl
 FLOW_FINAL_INPUTS = flow/final.mk
 
 # File prefixes of each stage's ORFS results, logs and reports, and the stages from each one on
@@ -36,14 +37,16 @@ FLOW_PREFIX_place = 3_
 FLOW_PREFIX_cts = 4_
 FLOW_PREFIX_grt = 5_1_ route.guide
 FLOW_PREFIX_route = 5_2_ 5_3_ 5_route
+FLOW_PREFIX_eco = 5_4_
 FLOW_PREFIX_final = 6_ upwell_grd.
-FLOW_LATER_synth = synth floorplan place cts grt route final
-FLOW_LATER_netlist = netlist floorplan place cts grt route final
-FLOW_LATER_floorplan = floorplan place cts grt route final
-FLOW_LATER_place = place cts grt route final
-FLOW_LATER_cts = cts grt route final
-FLOW_LATER_grt = grt route final
-FLOW_LATER_route = route final
+FLOW_LATER_synth = synth floorplan place cts grt route eco final
+FLOW_LATER_netlist = netlist floorplan place cts grt route eco final
+FLOW_LATER_floorplan = floorplan place cts grt route eco final
+FLOW_LATER_place = place cts grt route eco final
+FLOW_LATER_cts = cts grt route eco final
+FLOW_LATER_grt = grt route eco final
+FLOW_LATER_route = route eco final
+FLOW_LATER_eco = eco final
 FLOW_LATER_final = final
 
 # A stage runs when the hash of its inputs' content and of the stage before it changes, and then
@@ -78,15 +81,22 @@ $(eval $(call flow_stage,flow,place,floorplan,$(FLOW_PLACE_INPUTS),$(ORFS) do-pl
 $(eval $(call flow_stage,flow,cts,place,$(FLOW_CTS_INPUTS),$(ORFS) do-cts,4_cts.odb,$(FLOW_WORK_HOME)))
 $(eval $(call flow_stage,flow,grt,cts,$(FLOW_GRT_INPUTS),$(ORFS) do-grt,5_1_grt.odb,$(FLOW_WORK_HOME)))
 $(eval $(call flow_stage,flow,route,grt,$(FLOW_ROUTE_INPUTS),$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(FLOW_WORK_HOME)))
-$(eval $(call flow_stage,flow,final,route,$(FLOW_FINAL_INPUTS),$(ORFS) do-finish do-gds,6_final.gds,$(FLOW_WORK_HOME)))
+
+# Last repairs on the routed design (flow/eco_final.tcl). They start from the router's database, so a
+# rerun of this stage alone repeats them, and their result takes the place of the route's.
+FLOW_ECO = $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  cp $(call flow_results,$(2))/5_4_eco.odb $(call flow_results,$(2))/5_route.odb
+$(eval $(call flow_stage,flow,eco,route,$(FLOW_ECO_INPUTS),$(call FLOW_ECO,$(ORFS),$(FLOW_WORK_HOME)),5_4_eco.odb,$(FLOW_WORK_HOME)))
+$(eval $(call flow_stage,flow,final,eco,$(FLOW_FINAL_INPUTS),$(ORFS) do-finish do-gds,6_final.gds,$(FLOW_WORK_HOME)))
 
 # Stages for use
-.PHONY: flow-synth flow-floorplan flow-cts flow-grt flow-route flow-final
+.PHONY: flow-synth flow-floorplan flow-cts flow-grt flow-route flow-eco flow-final
 flow-synth: flow-stage-synth
 flow-floorplan: flow-stage-floorplan
 flow-cts: flow-stage-cts
 flow-grt: flow-stage-grt
 flow-route: flow-stage-route
+flow-eco: flow-stage-eco
 flow-final: flow-stage-final
 
 # Checks that CI holds a placed design to: constraints in every SDC, macros, supplies, and the

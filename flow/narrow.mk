@@ -9,7 +9,9 @@ NARROW_RESULTS = $(call flow_results,$(NARROW_WORK_HOME))
 NARROW_LOGS = $(call flow_logs,$(NARROW_WORK_HOME))
 
 NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow
+  WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_repair_narrow.tcl
+NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_repair_narrow.tcl
 
 # Start netlist in place of synthesis (flow/strip_netlist.tcl). ORFS then reads it as the synthesized
 # netlist, with the flow's constraints, and the scan hooks find its chains stitched.
@@ -26,9 +28,10 @@ $(eval $(call flow_stage,narrow,netlist,,$(NARROW_NETLIST_INPUTS),$(NARROW_NETLI
 $(eval $(call flow_stage,narrow,floorplan,netlist,$(FLOW_FLOORPLAN_INPUTS),$(NARROW_ORFS) do-floorplan,2_floorplan.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,place,floorplan,$(FLOW_PLACE_INPUTS),$(NARROW_ORFS) do-place,3_place.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,cts,place,$(FLOW_CTS_INPUTS),$(NARROW_ORFS) do-cts,4_cts.odb,$(NARROW_WORK_HOME)))
-$(eval $(call flow_stage,narrow,grt,cts,$(FLOW_GRT_INPUTS),$(NARROW_ORFS) do-grt,5_1_grt.odb,$(NARROW_WORK_HOME)))
+$(eval $(call flow_stage,narrow,grt,cts,$(NARROW_GRT_INPUTS),$(NARROW_ORFS) do-grt,5_1_grt.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,route,grt,$(FLOW_ROUTE_INPUTS),$(NARROW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(NARROW_WORK_HOME)))
-$(eval $(call flow_stage,narrow,final,route,$(FLOW_FINAL_INPUTS),$(NARROW_ORFS) do-finish do-gds,6_final.gds,$(NARROW_WORK_HOME)))
+$(eval $(call flow_stage,narrow,eco,route,$(FLOW_ECO_INPUTS),$(call FLOW_ECO,$(NARROW_ORFS),$(NARROW_WORK_HOME)),5_4_eco.odb,$(NARROW_WORK_HOME)))
+$(eval $(call flow_stage,narrow,final,eco,$(FLOW_FINAL_INPUTS),$(NARROW_ORFS) do-finish do-gds,6_final.gds,$(NARROW_WORK_HOME)))
 
 # Stages for use. None of them builds the freeze outline: they start from whatever NARROW_START holds.
 .PHONY: narrow-netlist narrow-floorplan narrow-place narrow-cts narrow-grt narrow-route narrow-final
@@ -37,6 +40,7 @@ narrow-floorplan: narrow-stage-floorplan
 narrow-cts: narrow-stage-cts
 narrow-grt: narrow-stage-grt
 narrow-route: narrow-stage-route
+narrow-eco: narrow-stage-eco
 narrow-final: narrow-stage-final
 
 narrow-place: narrow-stage-place

@@ -1,0 +1,87 @@
+# Last repairs on the routed design, in a session of its own after the route stage
+#
+# The ECO in the router's session (flow/eco.tcl) ends with a second route of several thousand nets and
+# the antenna loop, and nothing judges the design after that. On the route of commit 4070831 sign-off
+# then found three things that this step repairs, each on an extraction of the routed design:
+# - A clock leaf buffer 0.69 ns later than the other leaves. The router had taken its feed, and the
+#   net above it, round the line buffer macro in detours of 1.9 and 2.5 mm. A leaf that ends later
+#   than the median leaf by more than eco_final_clock_late is moved onto the input net of a nearby
+#   leaf that ends on time, at the same depth of the tree.
+# - A macro input at 0.628 ns against its 0.595 ns slew limit and a macro output at 70 fF against
+#   64 fF, on nets that the second route had routed longer. Macro pins over 90% of their limits get a
+#   strong buffer as in the router's ECO, and the other nets the design-rule repair of the router's
+#   session, with its 20% margin, against this extraction. Setup is then repaired by sizing only.
+# - A gate pin at antenna ratio 322.5 on Metal2 against 200, where five rounds of diodes had not
+#   helped: legalization had put each diode 25 to 35 um away, joined above Metal2. A pin that the
+#   stock repair leaves over the limit gets the smallest cell of its function whose gate area brings
+#   the ratio under eco_final_antenna_fill of the limit.
+# Hold is repaired again, since an earlier clock at a leaf's registers makes every path out of them
+# earlier. Each round routes only the nets that changed, and the last extraction is reported.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set ::eco_dir [file dirname [file normalize [info script]]]
+source $::eco_dir/eco_final_steps.tcl
+
+# A leaf is late when it ends this much after the median leaf of its clock, and it may move onto the
+# input net of a leaf that ends within eco_final_clock_on_time of the median and has a pin within
+# eco_final_clock_reach um of it, with no macro between them. Liberty's fanout limit of 8 binds the
+# tree's nets too.
+set ::eco_final_clock_late 0.25
+set ::eco_final_clock_on_time 0.1
+set ::eco_final_clock_reach 300
+set ::eco_final_clock_fanout 8
+
+# Antenna pins are resized to reach this share of the limit
+set ::eco_final_antenna_fill 0.8
+
+# Rounds of repairs, each followed by a route and an extraction. Each route can take a macro pin over
+# its limit again: on the route of commit 4070831 the first round's left one fifo input at 0.620 ns.
+set ::eco_final_rounds 3
+
+set block [ord::get_db_block]
+set routing_args [eco_final_routing_args]
+
+eco_final_extract 5_4_eco_0
+eco_final_report "routed, extracted"
+for {set round 1} {$round <= $::eco_final_rounds} {incr round} {
+  set late [eco_final_late_leaves]
+  set rule_misses [eco_final_rule_misses]
+  set antenna_pins [eco_final_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antenna_$round.rpt]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 970 "round $round: [llength $late] late clock leaves, $rule_misses slew and capacitance\
+    misses, [llength $antenna_pins] antenna pins, worst hold slack [format %.3f $hold] ns"
+  if {[llength $late] == 0 && $rule_misses == 0 && [llength $antenna_pins] == 0
+      && $hold >= $::env(UPWELL_ECO_HOLD_MARGIN)} {
+    break
+  }
+  eco_final_record
+  eco_final_move_leaves $late
+  eco_final_macro_pins
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  eco_final_resize_antenna_pins $antenna_pins
+  repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+  eco_final_route $routing_args
+  for {set repair 0} {$repair < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr repair} {
+    repair_antennas
+    detailed_route {*}$routing_args
+  }
+  eco_final_extract 5_4_eco_$round
+  eco_final_report "round $round, routed, extracted"
+}
+
+set late [eco_final_late_leaves]
+set antenna_pins [eco_final_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antenna.rpt]
+utl::info FLW 971 "after the last round: [llength $late] late clock leaves, [eco_final_rule_misses] slew\
+  and capacitance misses, [llength $antenna_pins] antenna pins"
+
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+check_placement
+if {![design_is_routed]} {
+  utl::error FLW 972 "The design has unrouted nets after the last repairs"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
