@@ -187,8 +187,8 @@ bench run on both netlists. Bench runs are named by their plusargs
        state macros end 65.7 um west of the narrow edge.
      - ``make flow-place`` (floorplan and pin checks against the plan and the table),
        ``tests/floorplan/run.sh``, ``runs/floorplan_cfa48e2.rst``, ``make narrow-grt``
-     - freeze outline routed (``route_0f9092d``); narrow outline placed and globally routed without
-       overflow on that netlist, its route open
+     - freeze outline routed and signed off (``route_c09bc06``); narrow outline placed and globally
+       routed from that route's netlist with ``make narrow-grt``, its route open
    * - P2
      - Margins of +0.024 ns (setup) and +0.016 ns (hold) rest on an ECO that judges a view without
        extraction after its own sizing, with a 0.02 ns hold target.
@@ -197,10 +197,10 @@ bench run on both netlists. Bench runs are named by their plusargs
        ten paths an endpoint for slow drivers, and holds to 0.05 ns. The view without extraction turned
        out pessimistic. The pair loop's path had been missed because only the worst path into each
        endpoint was searched.
-     - ``runs/eco_7800d61.rst``, sign-off of ``route_0f9092d``
-     - pair loop +0.024 to +0.064 ns on ``route_0f9092d``, with worst setup +0.001 ns on another path
-       and hold +0.015 ns at a test bus input; ``route_02f98c1`` missed hold at the test bus inputs,
-       so open
+     - ``runs/eco_7800d61.rst``, sign-off of ``route_0f9092d``, sign-off of ``route_c09bc06``
+     - closed on ``route_c09bc06``: setup +0.093 ns (a macro read path), hold +0.050 ns at sign-off,
+       after the last ECO stage repairs hold to 0.05 ns on its own extraction after the route
+       (``route_0f9092d`` read +0.001 ns and +0.015 ns, and ``route_02f98c1`` missed hold)
    * - P3
      - The phase between ``clk_reg`` and ``clk_core`` at the pins has no bound, so a crossing path with
        hold slack h fails once the chip's skew exceeds h.
@@ -218,7 +218,7 @@ bench run on both netlists. Bench runs are named by their plusargs
      - The README states the outline and figures of the run that made them, CI runs coverage, and
        reset-x names its netlist.
      - ``.ci/run`` (``make ci``), the README's targets table
-     - README at the sign-off of ``route_0f9092d``; open while the freeze outline is not signed off
+     - README at the sign-off of ``route_c09bc06``, which passed; closed for the freeze outline
    * - P5
      - The CI floorplan check's band (38 to 47%) and plan table fitted only the old core, and no check
        compared pin coordinates between outlines.

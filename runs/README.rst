@@ -228,6 +228,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - not read
      - 794,867 (``make utilization``)
 
+   * - ``route_c09bc06``
+     - c09bc06
+     - freeze outline from the placement of 4070831 (same inputs), the last ECO stage, GDS and the whole sign-off; SIGNOFF PASS
+     - +0.093 (routed, sign-off, slow); -0.375 in the flow's view, at two register-port outputs against the flow's budget
+     - 0 (sign-off)
+     - +0.050 (fast, sign-off)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 60,007 placed (sign-off)
+     - 795,418 (``make utilization``)
+
    * - ``narrow_4070831``
      - 4070831
      - narrow outline from the netlist of 0f9092d, global route stopped after the antenna repair (GRT-0232)
@@ -295,3 +306,6 @@ Records
 * ``route_4070831.rst``: clock buffers moved back to their loads, the specification's hold budget at
   the inputs in the flow, and hold buffers taken off setup misses, with the sign-off that met setup and
   hold and missed on one antenna net, three macro pins and the skew of the test bus registers.
+* ``route_c09bc06.rst``: the last ECO stage after the route, which moves clock leaves that the
+  router's detours made late, buffers macro pins over their limits and resizes antenna pins that
+  diodes did not mend, with the sign-off that passed.

@@ -6,20 +6,19 @@ carries four of them, one for each color plane. Compressed bands come in from th
 AXI4-Stream on the west edge, and decoded rows leave for the print-head formatter on the east edge. The
 specification is `doc/spec.rst`, and the ports and registers are given in `doc/interface.rst`.
 
-![Routed layout at commit 4070831](runs/img/route_4070831_small.png)
+![Routed layout at commit c09bc06](runs/img/route_c09bc06_small.png)
 
-The picture is the routed design of commit 4070831 on the freeze outline (`runs/route_4070831.rst`):
+The picture is the routed design of commit c09bc06 on the freeze outline (`runs/route_c09bc06.rst`):
 copies B of the context states (`b0`, `b1`) at the top, copies A (`a0`, `a1`) at the bottom, the
 loop channel between them with the MQ core and the state bank's registers in its middle, `fifo` and
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-The block is not signed off at the freeze outline. The route of commit 4070831, whose flow differs from
-this README's commit only in comments, met setup (+0.024 ns) and hold (+0.014 ns) at sign-off, and ended with SIGNOFF FAIL on three checks:
-one net over the antenna ratio, three macro pins of `a0` over their slew or load limit, and eight test
-bus registers whose clock arrives up to 0.630 ns after the mean against 0.5 ns. The own clock report
-failed on the same registers (0.837 ns of clk_core skew against 0.6 ns). Their clock net goes round
-`line2` (`runs/route_4070831.rst`). The narrow outline is not routed.
+The freeze outline passes sign-off on the route of commit c09bc06: SIGNOFF PASS with setup +0.093 ns
+and hold +0.050 ns, and every own check passing (`runs/route_c09bc06.rst`). That build reused the
+synthesis, floorplan and placement of commit 4070831's build, whose inputs for those stages are the
+same; a build from an empty folder was not finished when these figures were written. The narrow
+outline is not routed and not signed off, and no release is made.
 
 ## Outlines
 
@@ -30,8 +29,8 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
-| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of 4070831 (`make utilization`) | routed, sign-off failed on three checks (route of 4070831) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | from the netlist of 0f9092d, global routing stopped on congestion after the antenna repair with the flow of 4070831; not routed, not signed off |
+| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | from the final netlist of c09bc06, globally routed with the antenna repair allowed over capacity, setup -3.375 ns after legalizing the global-route repair; not routed, not signed off |
 
 ## RTL freeze
 
@@ -45,37 +44,38 @@ ABC's buffers) and that of commit 2990a35 on to 90,712.
 
 ## Targets and results
 
-Targets are the specification's. The routed figures come from the flow of commit 4070831, built from
-synthesis with `make flow-final`, and from `signoff run signoff/upwell_grd.toml -j 8 --record` and
-`make own-checks` on it (`runs/route_4070831.rst`). `runs/signoff.csv` holds that sign-off's figures.
-The other runs are named in the last column, and their records are in `runs/`.
+Targets are the specification's. The routed figures come from the flow of commit c09bc06: `make
+flow-route` and `make flow-final` from the placement of commit 4070831's build (same inputs), then
+`signoff run signoff/upwell_grd.toml -j 8 --record` and `make own-checks` on it
+(`runs/route_c09bc06.rst`). `runs/signoff.csv` holds that sign-off's figures. The other runs are
+named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload`, sign-off of 4070831 |
-| Setup slack, routed, every mode and corner | >= 0 ns | +0.024 ns (func, slow, `a1` read to `bank_a_word[11]`), pair loop +0.182 ns in the flow's extracted view | met | sign-off of 4070831 |
-| Hold slack, routed, every mode and corner | >= 0 ns | +0.014 ns (func, fast, `u_bist.test_data[8]` to `a0`) | met | sign-off of 4070831 |
-| Slew, capacitance, fanout | Liberty's limits | `a0` `A_BIST_DIN[30]` and `B_BIST_DIN[30]` 0.628 ns against 0.595 ns, `a0` `B_DOUT[29]` 70.1 fF against 64 fF | missed | sign-off of 4070831 |
-| Antenna ratio | 200 | one net, `net37987` on Metal2, 322.5 | missed | sign-off of 4070831 |
-| Port registers' clock, slow corner | within 0.5 ns of the mean | 8 of 200 over, up to 0.630 ns (`u_bist.access_select[1]`) | missed | sign-off of 4070831 |
-| Clock-pin slew at the typical corner | <= 150 ps | within | met | sign-off of 4070831 |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | met | flow of 4070831, placement |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.594 to 2.431 ns, clk_reg 1.708 to 1.853 ns | met | `make clock-report` on 4070831 |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.837 ns, clk_reg 0.144 ns | missed on clk_core | the same |
-| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.733 to 1.269 ns (0.536 ns), clk_reg 0.768 to 0.837 ns (0.070 ns) | met | the same |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.390 ns worst setup (`s_axis_tvalid`, slow), +0.168 ns worst hold (`s_axil_wready`, fast) | met | `make port-timing` on 4070831 |
-| Static IR drop | <= 3% per rail | 0.304% (3.65 mV) | met | sign-off of 4070831 |
-| Power on the workload, typical | none | 61.6 mW | | sign-off of 4070831 |
-| LVS | clean | clean | met | sign-off of 4070831 |
-| Routing check and DRC | no marker | none | met | sign-off of 4070831 |
-| Netlist against the RTL (rtl) | equal | 13,625 of 13,626 compare points proved, one (`code_high[15]`) by 20,000 random cycles | met | sign-off of 4070831 |
-| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of 4070831 |
-| Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | met | sign-off of 4070831 |
-| Cell utilization, freeze outline | 50% | 50.7%, 794,867 um2 of standard cells without fill, decap, taps and diodes | met | `make utilization` on 4070831 |
-| Die area | <= 3,015,000 um2 | 3,014,916 um2 | met | sign-off of 4070831 |
-| Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | met | sign-off of 4070831 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | met | `signoff run --only lock,design,bench,coverage,mutants` on e386560, `runs/mutants_tb.rst` (28 of 30 on the sign-off of 4070831) |
-| Scan chains | eight, seven on clk_core and one on clk_reg | 80 to 529 flops on eight chains, shifted 1,122 cycles | met | `make scan-shift` on 4070831 |
+| Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload`, sign-off of c09bc06 |
+| Setup slack, routed, every mode and corner | >= 0 ns | +0.093 ns (func, slow, `a1` read to `test_capture[68]`) | met | sign-off of c09bc06 |
+| Hold slack, routed, every mode and corner | >= 0 ns | +0.050 ns (func, fast, `entry_data[229]` to `b0`) | met | sign-off of c09bc06 |
+| Slew, capacitance, fanout | Liberty's limits | no pin over | met | sign-off of c09bc06 |
+| Antenna ratio | 200 | no net over | met | sign-off of c09bc06 |
+| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.221 ns at most | met | sign-off of c09bc06 |
+| Clock-pin slew at the typical corner | <= 150 ps | 93 ps | met | sign-off of c09bc06 |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | met | flow of 4070831, placement (the placement used by c09bc06) |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.592 to 1.976 ns, clk_reg 1.710 to 1.854 ns | met | `make clock-report` on c09bc06 |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.385 ns, clk_reg 0.144 ns | met | the same |
+| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.731 to 0.967 ns (0.236 ns), clk_reg 0.768 to 0.838 ns (0.069 ns) | met | the same |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.404 ns worst setup (`s_axis_tvalid`, slow), +0.171 ns worst hold (`s_axil_wready`, fast) | met | `make port-timing` on c09bc06 |
+| Static IR drop | <= 3% per rail | 0.272% (3.27 mV) | met | sign-off of c09bc06 |
+| Power on the workload, typical | none | 61.5 mW | | sign-off of c09bc06 |
+| LVS | clean | clean | met | sign-off of c09bc06 |
+| Routing check and DRC | no marker | none | met | sign-off of c09bc06 |
+| Netlist against the RTL (rtl) | equal | 13,625 of 13,626 compare points proved, one (`code_high[15]`) by 20,000 random cycles | met | sign-off of c09bc06 |
+| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of c09bc06 |
+| Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | met | sign-off of c09bc06 |
+| Cell utilization, freeze outline | 50% | 50.7%, 795,418 um2 of standard cells without fill, decap, taps and diodes | met | `make utilization` on c09bc06 |
+| Die area | <= 3,015,000 um2 | 3,014,916 um2 | met | sign-off of c09bc06 |
+| Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | met | sign-off of c09bc06 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | met | sign-off of c09bc06, `runs/mutants_tb.rst` |
+| Scan chains | eight, seven on clk_core and one on clk_reg | 80 to 529 flops on eight chains, shifted 1,122 cycles | met | `make scan-shift` on c09bc06 |
 
 ## What is closed and what is open
 
@@ -119,31 +119,38 @@ Closed:
   a session of its own, netlists, SPEF, SDC and the pin order), and `scripts/check_views.tcl` reads
   them back (`runs/views_8136624.rst`).
 - The reset simulation (`reset-x`) runs on the synthesized netlist, the scan shift on the routed one.
+- The freeze outline passes sign-off (route of c09bc06). A stage after the route (`flow/eco_final.tcl`)
+  judges the routed design on its extraction: it moves clock leaves that end over 0.25 ns after the
+  median onto a nearby on-time net, buffers macro pins over 90% of their limits, resizes a pin that
+  diodes leave over the antenna ratio, repairs setup by sizing and hold, and routes what changed. On
+  that route it moved eight leaves that the router had fed round `line2` (clk_core skew 0.837 to 0.385
+  ns in the own report), buffered three `a0` pins and resized one antenna pin.
+- The flow's view read setup 0.4 ns worse than sign-off because its worst paths are `s_axil_awready`
+  and `s_axil_wready` against the output budget of `constraints/flow.sdc`. Its worst clk_core endpoint
+  reads as sign-off's (+0.093 ns on the route of c09bc06).
 
 Open, with the reason:
 
-- The freeze outline is not signed off. On the route of 4070831 setup and hold are met at sign-off,
-  and three checks fail. Eight test bus registers south of `line2` are clocked up to 0.630 ns after the
-  mean against the 0.5 ns bound for port registers, which also sets the own clock report's 0.837 ns
-  of clk_core skew. Their tree stage `clkbuf_6_4_0` drives 0.35 pF, about 1.5 mm of wire round
-  `line2`, where the loads are 300 um away. `flow/cts_relocate.tcl` judges buffers by Manhattan
-  distance and so did not see it. Two inputs and one output of `a0` are over their slew and load
-  limits (0.628 ns against 0.595 ns, 70.1 fF against 64 fF), after buffers that the ECO's last round
-  added without wires, and one net breaks the antenna ratio (322.5 against 200). The flow's own
-  view after the ECO read setup 0.4 ns worse than sign-off did.
+- The freeze outline's sign-off comes from a build that reused the synthesis, floorplan and placement
+  of commit 4070831's build (same inputs). A build of the same flow from an empty folder was started
+  and had not ended when these figures were written. Routes are not repeated exactly: the route of
+  c09bc06 differed from that of 4070831 in the ECO's count of nets (7,280 against 7,277).
 - Legalizing the repair after global routing took setup from -0.316 to -0.619 ns on the route of
-  4070831. Repair buffers over macros move up to 400 um, but on a placed-parasitics trial moving them
-  off first changed nothing, so the cause is not found.
-- The narrow outline is not routed. With the flow of 4070831, the netlist of 0f9092d stopped in
-  global routing after the antenna repair on congestion (GRT-0232), where it had routed without
-  overflow before. Its route, sign-off, own checks and views are not done, and no release is made.
+  4070831, and from -0.486 to -3.375 ns on the narrow outline (cells moved up to 385 um). On the
+  narrow outline the worst path after it is the core reset's distribution, whose inverter ended
+  over 400 um from its driver. Repair buffers over macros move up to 400 um, but on a placed-parasitics
+  trial moving them off first changed nothing, so the cause is not found.
+- The narrow outline is not routed. From the final netlist of c09bc06 it passed global routing with
+  the antenna repair allowed to end over capacity (`flow/global_route_repair_narrow.tcl`), at -3.375 ns
+  after legalizing, and its route was stopped. Its route, sign-off, own checks and views are not done,
+  and no release is made.
 - The hand-off views have been built only from the routed databases of commits 8136624 and 02f98c1,
-  not from that of 4070831. On 8136624 their timing models asked up to 0.214 ns less setup and 0.114 ns less hold at the stream and register
+  not from that of c09bc06. On 8136624 their timing models asked up to 0.214 ns less setup and 0.114 ns less hold at the stream and register
   ports than the block does, and gave the earliest output up to 0.149 ns late, so the chip must time
   these ports flat or keep that margin.
-- Margins at sign-off are thin: +0.024 ns of setup and +0.014 ns of hold on the route of 4070831.
-- The ECO's route stage took 5,170 s on the route of 4070831, mostly in routing the nets that the hold
-  repair's undone trials cleared (7,277 nets in its second round).
+- Margins at sign-off are thin: +0.093 ns of setup and +0.050 ns of hold on the route of c09bc06.
+- The router's ECO took most of the route stage's 4,876 s on the route of c09bc06, mostly in routing
+  the nets that the hold repair's undone trials cleared (7,280 nets in its second round).
 - Flat timing across a hierarchy does not apply, since the block is flat.
 
 ## Layout of the repository
@@ -155,7 +162,7 @@ Open, with the reason:
 | `model/` | Python reference model (T.88 MQ decoder and encoder, generic region, state packing), case generator, buffer statistics |
 | `tests/cases/` | Test cases written by `model/cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | OpenROAD-flow-scripts configuration, fitted wire parasitics, and the floorplan, grid, scan, placement, clock-tree, routing-repair and hold ECO hooks |
+| `flow/` | OpenROAD-flow-scripts configuration, fitted wire parasitics, the floorplan, grid, scan, placement, clock-tree, routing-repair and hold ECO hooks, and the last ECO stage after the route |
 | `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline, pins of the hand-off views) and the fit of the wire parasitics |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
@@ -180,6 +187,7 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make flow-place` | Synthesis, floorplan and placement, then the constraint, macro, supply and floorplan checks |
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make flow-place-report` | Slack, worst paths, cell count and a picture of the placed design |
+| `make flow-eco` | The flow through the last ECO stage after the route |
 | `make flow-final` | The flow to the GDS |
 | `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off, its figures recorded, and the own checks |
 | `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing` and `utilization` |
