@@ -56,6 +56,41 @@ Power
 The block's supplies are ``VDD`` and ``VSS`` on TopMetal1 straps. Metal5 carries the block's own
 horizontal straps. TopMetal2 is free for the chip's grid.
 
+Figures by outline
+------------------
+
+Insertion delay and skew are the clock arrivals at the registers from ``make clock-report``, power is
+sign-off's on the simulated workload at the typical corner, and the drop is sign-off's static analysis
+with the supplies held ideal at the TopMetal1 pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Freeze outline, route of commit c09bc06
+     - Narrow outline
+   * - ``clk_core``, slow corner
+     - 1.592 to 1.976 ns, skew 0.385 ns (3,727 sinks)
+     - not routed
+   * - ``clk_core``, fast corner
+     - 0.731 to 0.967 ns, skew 0.236 ns
+     - not routed
+   * - ``clk_reg``, slow corner
+     - 1.710 to 1.854 ns, skew 0.144 ns (80 sinks)
+     - not routed
+   * - ``clk_reg``, fast corner
+     - 0.768 to 0.838 ns, skew 0.069 ns
+     - not routed
+   * - Power on the workload
+     - 61.5 mW (clock 20.1 mW, macros 14.5 mW)
+     - not routed
+   * - Static IR drop
+     - 0.272% (3.27 mV)
+     - not routed
+   * - Worst setup and hold at sign-off
+     - +0.093 ns, +0.050 ns
+     - not routed
+
 Test
 ----
 
@@ -117,7 +152,7 @@ the function mode and 0.020 pF on every output. The figures are times from the c
 port, for the worst port of each group. Setup and hold are the times that an input must be held
 before and after that edge. The latest and earliest outputs are clock-to-output times, except for the
 earliest register-port output, which is ``s_axil_wready`` following ``s_axil_wvalid`` through logic.
-They come from ``make views`` on the routed database of commit 02f98c1
+They come from ``make views`` on the routed database of commit c09bc06
 (``build/views/upwell_grd/upwell_grd_ports.txt``).
 
 .. list-table::
@@ -145,99 +180,99 @@ They come from ``make views`` on the routed database of commit 02f98c1
      - Block
    * - Slow
      - ``s_axis``
-     - 1.536
-     - 1.750
-     - 1.334
-     - 1.422
-     - 4.745
-     - 4.643
-     - 4.251
-     - 4.107
+     - 1.492
+     - 1.699
+     - 0.964
+     - 1.062
+     - 4.762
+     - 4.666
+     - 4.275
+     - 4.134
    * - Slow
      - ``m_axis``
-     - 1.476
-     - 1.637
-     - 0.464
-     - 0.536
-     - 4.841
-     - 4.737
-     - 3.803
-     - 3.650
+     - 1.539
+     - 1.702
+     - 0.615
+     - 0.694
+     - 5.140
+     - 5.033
+     - 4.049
+     - 3.894
    * - Slow
      - ``s_axil``
-     - 2.221
-     - 2.486
-     - 1.309
-     - 1.407
-     - 6.562
-     - 6.467
-     - 0.626
-     - 0.562
+     - 2.856
+     - 3.153
+     - 1.180
+     - 1.277
+     - 6.689
+     - 6.596
+     - 0.592
+     - 0.528
    * - Typical
      - ``s_axis``
-     - 0.815
-     - 0.947
-     - 0.872
-     - 0.929
-     - 2.975
-     - 2.911
-     - 2.676
-     - 2.577
+     - 0.794
+     - 0.922
+     - 0.674
+     - 0.737
+     - 2.980
+     - 2.920
+     - 2.689
+     - 2.591
    * - Typical
      - ``m_axis``
-     - 0.791
-     - 0.889
-     - 0.334
-     - 0.380
-     - 3.020
-     - 2.954
-     - 2.425
-     - 2.319
+     - 0.819
+     - 0.917
+     - 0.472
+     - 0.525
+     - 3.248
+     - 3.181
+     - 2.620
+     - 2.514
    * - Typical
      - ``s_axil``
-     - 1.191
-     - 1.350
-     - 0.849
-     - 0.912
-     - 4.092
-     - 4.032
-     - 0.384
-     - 0.341
+     - 1.592
+     - 1.770
+     - 0.772
+     - 0.831
+     - 4.164
+     - 4.105
+     - 0.365
+     - 0.324
    * - Fast
      - ``s_axis``
-     - 0.443
-     - 0.530
-     - 0.612
-     - 0.652
-     - 2.017
-     - 1.972
-     - 1.813
-     - 1.741
-   * - Fast
-     - ``m_axis``
-     - 0.393
-     - 0.455
-     - 0.267
-     - 0.309
-     - 2.023
+     - 0.435
+     - 0.520
+     - 0.498
+     - 0.546
+     - 2.020
      - 1.977
-     - 1.660
-     - 1.584
+     - 1.820
+     - 1.748
+   * - Fast
+     - ``m_axis``
+     - 0.400
+     - 0.463
+     - 0.394
+     - 0.432
+     - 2.205
+     - 2.158
+     - 1.789
+     - 1.714
    * - Fast
      - ``s_axil``
-     - 0.654
-     - 0.758
-     - 0.612
-     - 0.656
+     - 0.922
+     - 1.038
+     - 0.561
+     - 0.606
+     - 2.803
      - 2.761
-     - 2.719
-     - 0.243
-     - 0.213
+     - 0.234
+     - 0.205
 
-The models are optimistic at the ports where the chip's margins are decided. They ask up to 0.265 ns
-less setup and up to 0.098 ns less hold than the block, and give the earliest output up to 0.153 ns
-later (0.076 ns at the fast corner, where hold is judged). Only the latest output is pessimistic, by up
-to 0.104 ns. The chip's timing of these ports must therefore be signed off flat, with the netlist and
+The models are optimistic at the ports where the chip's margins are decided. They ask up to 0.297 ns
+less setup and up to 0.098 ns less hold than the block, and give the earliest output up to 0.155 ns
+later (0.075 ns at the fast corner, where hold is judged). Only the latest output is pessimistic, by up
+to 0.107 ns. The chip's timing of these ports must therefore be signed off flat, with the netlist and
 the SPEF of the corner, or keep those margins where it uses the models.
 
 Two causes were seen in trial sessions on the routed database of commit 8136624, which are not part

@@ -129,5 +129,14 @@ cycles), clock-report, check-pins, port-timing and utilization. Coverage read 99
 
 .. image:: img/route_c09bc06_small.png
 
-Not done on this route: ``make views``. The build above reused the synthesis, floorplan and placement
-of 4070831's build; a build of commit c09bc06 from an empty folder was started after it.
+Hand-off views
+--------------
+
+``make views VIEWS_RESULTS=<this build's results> VIEWS_JOBS=2`` on this route took 180 s from an empty
+output folder, and its check passed (309 signal pins and 17 buses in the netlists, the pin table, the
+LEF and the three timing models). Against the block, the models ask up to 0.297 ns less setup and
+0.098 ns less hold at the stream and register ports and give the earliest output up to 0.155 ns late
+(``upwell_grd_ports.txt``, in the integration notes).
+
+The build above reused the synthesis, floorplan and placement of 4070831's build; a build of commit
+c09bc06 from an empty folder was started after it.

@@ -144,10 +144,10 @@ Open, with the reason:
   the antenna repair allowed to end over capacity (`flow/global_route_repair_narrow.tcl`), at -3.375 ns
   after legalizing, and its route was stopped. Its route, sign-off, own checks and views are not done,
   and no release is made.
-- The hand-off views have been built only from the routed databases of commits 8136624 and 02f98c1,
-  not from that of c09bc06. On 8136624 their timing models asked up to 0.214 ns less setup and 0.114 ns less hold at the stream and register
-  ports than the block does, and gave the earliest output up to 0.149 ns late, so the chip must time
-  these ports flat or keep that margin.
+- The freeze outline's hand-off views are built from the route of c09bc06 and pass their check. Their
+  timing models ask up to 0.297 ns less setup and 0.098 ns less hold at the stream and register ports
+  than the block does, and give the earliest output up to 0.155 ns late, so the chip must time these
+  ports flat or keep that margin (`doc/integration.rst`). The narrow outline has no views.
 - Margins at sign-off are thin: +0.093 ns of setup and +0.050 ns of hold on the route of c09bc06.
 - The router's ECO took most of the route stage's 4,876 s on the route of c09bc06, mostly in routing
   the nets that the hold repair's undone trials cleared (7,280 nets in its second round).
