@@ -239,6 +239,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 60,007 placed (sign-off)
      - 795,418 (``make utilization``)
 
+   * - ``narrow_c09bc06``
+     - c09bc06
+     - narrow outline from the final netlist of c09bc06, global route with the antenna repair allowed over capacity; route stopped (DPL-0036 in the router's ECO)
+     - -0.486 after the global-route repair, -3.375 after legalizing; -2.201 routed (router's extraction)
+     - -100.96 global route
+     - -0.213 routed (router's extraction)
+     - 0 at the global route
+     - not run
+     - not read
+     - not read
+
    * - ``narrow_4070831``
      - 4070831
      - narrow outline from the netlist of 0f9092d, global route stopped after the antenna repair (GRT-0232)
@@ -309,3 +320,5 @@ Records
 * ``route_c09bc06.rst``: the last ECO stage after the route, which moves clock leaves that the
   router's detours made late, buffers macro pins over their limits and resizes antenna pins that
   diodes did not mend, with the sign-off that passed.
+* ``narrow_c09bc06.rst``: the narrow outline's global route with the antenna repair allowed over
+  capacity, where legalization moves the repair's cells, and the route that stopped in the router's ECO.

@@ -30,7 +30,7 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
 | Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | from the final netlist of c09bc06, globally routed with the antenna repair allowed over capacity, setup -3.375 ns after legalizing the global-route repair; not routed, not signed off |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | from the final netlist of c09bc06, globally routed with the antenna repair allowed over capacity (setup -3.375 ns after legalizing); route stopped in the router's ECO on DPL-0036; not signed off |
 
 ## RTL freeze
 
@@ -136,14 +136,17 @@ Open, with the reason:
   and had not ended when these figures were written. Routes are not repeated exactly: the route of
   c09bc06 differed from that of 4070831 in the ECO's count of nets (7,280 against 7,277).
 - Legalizing the repair after global routing took setup from -0.316 to -0.619 ns on the route of
-  4070831, and from -0.486 to -3.375 ns on the narrow outline (cells moved up to 385 um). On the
-  narrow outline the worst path after it is the core reset's distribution, whose inverter ended
-  over 400 um from its driver. Repair buffers over macros move up to 400 um, but on a placed-parasitics
-  trial moving them off first changed nothing, so the cause is not found.
+  4070831, and from -0.486 to -3.375 ns on the narrow outline. The largest moves are the repair's wire
+  repeaters, placed on macros or in the west pin strip where there are no rows (384.5 um on the narrow
+  outline). Read from disk, the same legalization cost only 0.18 ns, so part of the loss comes from the
+  incremental global route in the flow's session; the cause is not settled (`runs/narrow_c09bc06.rst`).
 - The narrow outline is not routed. From the final netlist of c09bc06 it passed global routing with
   the antenna repair allowed to end over capacity (`flow/global_route_repair_narrow.tcl`), at -3.375 ns
-  after legalizing, and its route was stopped. Its route, sign-off, own checks and views are not done,
-  and no release is made.
+  after legalizing. Its route stopped in the router's ECO, where legalization found no site for two
+  wire repeaters on the macros (DPL-0036). Moving cells off the rows toward their connections before
+  legalizing cut its largest move from 384.5 to 58.6 um, but the incremental global route then stopped
+  on congestion, so that trial was dropped (`runs/narrow_c09bc06.rst`). Its route, sign-off, own checks
+  and views are not done, and no release is made.
 - The freeze outline's hand-off views are built from the route of c09bc06 and pass their check. Their
   timing models ask up to 0.297 ns less setup and 0.098 ns less hold at the stream and register ports
   than the block does, and give the earliest output up to 0.155 ns late, so the chip must time these
