@@ -198,7 +198,7 @@ bench run on both netlists. Bench runs are named by their plusargs
        out pessimistic. The pair loop's path had been missed because only the worst path into each
        endpoint was searched.
      - ``runs/eco_7800d61.rst``, sign-off of ``route_0f9092d``, sign-off of ``route_c09bc06``
-     - closed on ``route_c09bc06``: setup +0.093 ns (a macro read path), hold +0.050 ns at sign-off,
+     - closed on ``route_c09bc06``: setup +0.061 ns (a macro read path), hold +0.050 ns at sign-off,
        after the last ECO stage repairs hold to 0.05 ns on its own extraction after the route
        (``route_0f9092d`` read +0.001 ns and +0.015 ns, and ``route_02f98c1`` missed hold)
    * - P3

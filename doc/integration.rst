@@ -67,28 +67,28 @@ with the supplies held ideal at the TopMetal1 pin shapes.
    :header-rows: 1
 
    * - Figure
-     - Freeze outline, route of commit c09bc06
+     - Freeze outline, route of commit c09bc06 from an empty build folder
      - Narrow outline
    * - ``clk_core``, slow corner
-     - 1.592 to 1.976 ns, skew 0.385 ns (3,727 sinks)
+     - 1.593 to 1.976 ns, skew 0.383 ns (3,727 sinks)
      - not routed
    * - ``clk_core``, fast corner
-     - 0.731 to 0.967 ns, skew 0.236 ns
+     - 0.731 to 0.969 ns, skew 0.237 ns
      - not routed
    * - ``clk_reg``, slow corner
-     - 1.710 to 1.854 ns, skew 0.144 ns (80 sinks)
+     - 1.711 to 1.855 ns, skew 0.144 ns (80 sinks)
      - not routed
    * - ``clk_reg``, fast corner
-     - 0.768 to 0.838 ns, skew 0.069 ns
+     - 0.769 to 0.838 ns, skew 0.069 ns
      - not routed
    * - Power on the workload
      - 61.5 mW (clock 20.1 mW, macros 14.5 mW)
      - not routed
    * - Static IR drop
-     - 0.272% (3.27 mV)
+     - 0.273% (3.27 mV)
      - not routed
    * - Worst setup and hold at sign-off
-     - +0.093 ns, +0.050 ns
+     - +0.061 ns, +0.050 ns
      - not routed
 
 Test
@@ -152,7 +152,7 @@ the function mode and 0.020 pF on every output. The figures are times from the c
 port, for the worst port of each group. Setup and hold are the times that an input must be held
 before and after that edge. The latest and earliest outputs are clock-to-output times, except for the
 earliest register-port output, which is ``s_axil_wready`` following ``s_axil_wvalid`` through logic.
-They come from ``make views`` on the routed database of commit c09bc06
+They come from ``make views`` on the routed database of commit c09bc06 built from an empty folder
 (``build/views/upwell_grd/upwell_grd_ports.txt``).
 
 .. list-table::
@@ -180,99 +180,99 @@ They come from ``make views`` on the routed database of commit c09bc06
      - Block
    * - Slow
      - ``s_axis``
-     - 1.492
-     - 1.699
-     - 0.964
-     - 1.062
-     - 4.762
-     - 4.666
-     - 4.275
-     - 4.134
+     - 1.496
+     - 1.703
+     - 0.965
+     - 1.063
+     - 4.758
+     - 4.663
+     - 4.272
+     - 4.131
    * - Slow
      - ``m_axis``
-     - 1.539
-     - 1.702
-     - 0.615
-     - 0.694
-     - 5.140
-     - 5.033
-     - 4.049
-     - 3.894
+     - 1.473
+     - 1.632
+     - 0.616
+     - 0.696
+     - 5.143
+     - 5.038
+     - 4.042
+     - 3.887
    * - Slow
      - ``s_axil``
-     - 2.856
-     - 3.153
-     - 1.180
-     - 1.277
-     - 6.689
-     - 6.596
-     - 0.592
-     - 0.528
+     - 2.830
+     - 3.125
+     - 1.181
+     - 1.278
+     - 6.690
+     - 6.597
+     - 0.580
+     - 0.503
    * - Typical
      - ``s_axis``
-     - 0.794
-     - 0.922
-     - 0.674
+     - 0.797
+     - 0.924
+     - 0.675
      - 0.737
-     - 2.980
-     - 2.920
-     - 2.689
-     - 2.591
+     - 2.977
+     - 2.916
+     - 2.686
+     - 2.588
    * - Typical
      - ``m_axis``
-     - 0.819
-     - 0.917
-     - 0.472
-     - 0.525
-     - 3.248
-     - 3.181
-     - 2.620
-     - 2.514
+     - 0.781
+     - 0.878
+     - 0.473
+     - 0.526
+     - 3.250
+     - 3.184
+     - 2.619
+     - 2.513
    * - Typical
      - ``s_axil``
-     - 1.592
-     - 1.770
+     - 1.577
+     - 1.754
      - 0.772
      - 0.831
-     - 4.164
-     - 4.105
-     - 0.365
-     - 0.324
+     - 4.165
+     - 4.106
+     - 0.358
+     - 0.309
    * - Fast
      - ``s_axis``
-     - 0.435
-     - 0.520
+     - 0.438
+     - 0.522
      - 0.498
-     - 0.546
-     - 2.020
-     - 1.977
-     - 1.820
-     - 1.748
+     - 0.548
+     - 2.018
+     - 1.975
+     - 1.818
+     - 1.746
    * - Fast
      - ``m_axis``
-     - 0.400
-     - 0.463
-     - 0.394
-     - 0.432
-     - 2.205
-     - 2.158
+     - 0.377
+     - 0.439
+     - 0.395
+     - 0.434
+     - 2.207
+     - 2.161
      - 1.789
      - 1.714
    * - Fast
      - ``s_axil``
-     - 0.922
-     - 1.038
+     - 0.916
+     - 1.032
      - 0.561
-     - 0.606
+     - 0.607
      - 2.803
      - 2.761
-     - 0.234
-     - 0.205
+     - 0.231
+     - 0.196
 
-The models are optimistic at the ports where the chip's margins are decided. They ask up to 0.297 ns
+The models are optimistic at the ports where the chip's margins are decided. They ask up to 0.295 ns
 less setup and up to 0.098 ns less hold than the block, and give the earliest output up to 0.155 ns
 later (0.075 ns at the fast corner, where hold is judged). Only the latest output is pessimistic, by up
-to 0.107 ns. The chip's timing of these ports must therefore be signed off flat, with the netlist and
+to 0.105 ns. The chip's timing of these ports must therefore be signed off flat, with the netlist and
 the SPEF of the corner, or keep those margins where it uses the models.
 
 Two causes were seen in trial sessions on the routed database of commit 8136624, which are not part

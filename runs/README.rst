@@ -230,14 +230,14 @@ without fill. The records below give the tools' lines and the diagnosis.
 
    * - ``route_c09bc06``
      - c09bc06
-     - freeze outline from the placement of 4070831 (same inputs), the last ECO stage, GDS and the whole sign-off; SIGNOFF PASS
-     - +0.093 (routed, sign-off, slow); -0.375 in the flow's view, at two register-port outputs against the flow's budget
+     - freeze outline with the last ECO stage, GDS and the whole sign-off, twice: from the placement of 4070831 (same inputs), and from an empty folder; SIGNOFF PASS both
+     - +0.093 and +0.061 (routed, sign-off, slow); -0.375 in the flow's view, at two register-port outputs against the flow's budget
      - 0 (sign-off)
-     - +0.050 (fast, sign-off)
+     - +0.050 (fast, sign-off), both
      - 0
      - 0 (router and sign-off DRC)
-     - 60,007 placed (sign-off)
-     - 795,418 (``make utilization``)
+     - 60,007 and 60,025 placed (sign-off)
+     - 795,418 and 795,500 (``make utilization``)
 
    * - ``narrow_c09bc06``
      - c09bc06

@@ -138,5 +138,52 @@ LEF and the three timing models). Against the block, the models ask up to 0.297 
 0.098 ns less hold at the stream and register ports and give the earliest output up to 0.155 ns late
 (``upwell_grd_ports.txt``, in the integration notes).
 
-The build above reused the synthesis, floorplan and placement of 4070831's build; a build of commit
-c09bc06 from an empty folder was started after it.
+The build above reused the synthesis, floorplan and placement of 4070831's build.
+
+Build from an empty folder
+--------------------------
+
+With ``build/flow`` and ``build/signoff/upwell_grd`` moved aside, ``make flow-final`` at commit
+c09bc06 rebuilt the flow at eight threads, and ``signoff run signoff/upwell_grd.toml -j 8 --record``,
+``make own-checks`` and ``make views`` ran on it. ``runs/signoff.csv`` is recorded from this run, and
+the README's figures come from it.
+
+.. code-block:: text
+
+   flow: synth took 99 s, floorplan 13 s, place 326 s, cts 87 s, grt 569 s, route 5956 s,
+         eco 1434 s, final 165 s
+   placed: worst slack max -0.100, tns max -0.477 (as in 4070831's build)
+   route:  FLW-0930 707 and 7280 nets to route again (as in the first build)
+   eco:    round 1: the same eight leaves moved, 95 nets routed again; round 2: 8 slew and
+           capacitance misses, 11 nets; round 3: nothing found
+   PASS  antenna, electrical, slack (42 of 42), clocks, drc (2320 s)
+   figures: ... setup_slack_ns=0.061011 hold_slack_ns=0.050215 ...
+   SIGNOFF PASS upwell_grd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build from an empty folder
+   * - Worst setup
+     - +0.061 ns (func, slow, ``a1`` read to ``test_capture[68]``)
+   * - Worst hold
+     - +0.050 ns (func, fast, ``entry_data[136]`` to ``b1``)
+   * - Port skew, clock skew and clock slew at sign-off
+     - 0.220 ns, 0.397 ns, 93 ps
+   * - Own clock report, slow
+     - clk_core 1.593 to 1.976 ns (0.383 ns), clk_reg 1.711 to 1.855 ns (0.144 ns)
+   * - Own clock report, fast
+     - clk_core 0.731 to 0.969 ns (0.237 ns), clk_reg 0.769 to 0.838 ns (0.069 ns)
+   * - Ports against the neighbours' trees
+     - +0.400 ns setup (``s_axis_tvalid``, slow), +0.162 ns hold (``s_axil_wready``, fast)
+   * - IR drop, power
+     - 0.273% (3.27 mV), 61.5 mW
+   * - Utilization
+     - 50.7%, 795,500 um2
+   * - Views
+     - ``make views`` 108 s, check passed; models ask up to 0.295 ns less setup and 0.098 ns less
+       hold, earliest output up to 0.155 ns late
+
+The own checks all passed: reset-x, scan-shift, clock-report, check-pins, port-timing and
+utilization.

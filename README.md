@@ -14,11 +14,10 @@ loop channel between them with the MQ core and the state bank's registers in its
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-The freeze outline passes sign-off on the route of commit c09bc06: SIGNOFF PASS with setup +0.093 ns
-and hold +0.050 ns, and every own check passing (`runs/route_c09bc06.rst`). That build reused the
-synthesis, floorplan and placement of commit 4070831's build, whose inputs for those stages are the
-same; a build from an empty folder was not finished when these figures were written. The narrow
-outline is not routed and not signed off, and no release is made.
+The freeze outline is signed off. Built from an empty build folder with the flow of commit c09bc06,
+it ends with SIGNOFF PASS (setup +0.061 ns, hold +0.050 ns), and every own check passes
+(`runs/route_c09bc06.rst`). The narrow outline is not routed and not signed off, and no release is
+made.
 
 ## Outlines
 
@@ -44,34 +43,34 @@ ABC's buffers) and that of commit 2990a35 on to 90,712.
 
 ## Targets and results
 
-Targets are the specification's. The routed figures come from the flow of commit c09bc06: `make
-flow-route` and `make flow-final` from the placement of commit 4070831's build (same inputs), then
-`signoff run signoff/upwell_grd.toml -j 8 --record` and `make own-checks` on it
+Targets are the specification's. The routed figures come from the flow of commit c09bc06, built
+from an empty build folder with `make flow-final` at eight threads, then `signoff run
+signoff/upwell_grd.toml -j 8 --record`, `make own-checks` and `make views` on it
 (`runs/route_c09bc06.rst`). `runs/signoff.csv` holds that sign-off's figures. The other runs are
 named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload`, sign-off of c09bc06 |
-| Setup slack, routed, every mode and corner | >= 0 ns | +0.093 ns (func, slow, `a1` read to `test_capture[68]`) | met | sign-off of c09bc06 |
-| Hold slack, routed, every mode and corner | >= 0 ns | +0.050 ns (func, fast, `entry_data[229]` to `b0`) | met | sign-off of c09bc06 |
+| Setup slack, routed, every mode and corner | >= 0 ns | +0.061 ns (func, slow, `a1` read to `test_capture[68]`) | met | sign-off of c09bc06 |
+| Hold slack, routed, every mode and corner | >= 0 ns | +0.050 ns (func, fast, `entry_data[136]` to `b1`) | met | sign-off of c09bc06 |
 | Slew, capacitance, fanout | Liberty's limits | no pin over | met | sign-off of c09bc06 |
 | Antenna ratio | 200 | no net over | met | sign-off of c09bc06 |
-| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.221 ns at most | met | sign-off of c09bc06 |
+| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.220 ns at most | met | sign-off of c09bc06 |
 | Clock-pin slew at the typical corner | <= 150 ps | 93 ps | met | sign-off of c09bc06 |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | met | flow of 4070831, placement (the placement used by c09bc06) |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.592 to 1.976 ns, clk_reg 1.710 to 1.854 ns | met | `make clock-report` on c09bc06 |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.385 ns, clk_reg 0.144 ns | met | the same |
-| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.731 to 0.967 ns (0.236 ns), clk_reg 0.768 to 0.838 ns (0.069 ns) | met | the same |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.404 ns worst setup (`s_axis_tvalid`, slow), +0.171 ns worst hold (`s_axil_wready`, fast) | met | `make port-timing` on c09bc06 |
-| Static IR drop | <= 3% per rail | 0.272% (3.27 mV) | met | sign-off of c09bc06 |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | met | flow of c09bc06, placement |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.593 to 1.976 ns, clk_reg 1.711 to 1.855 ns | met | `make clock-report` on c09bc06 |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.383 ns, clk_reg 0.144 ns | met | the same |
+| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.731 to 0.969 ns (0.237 ns), clk_reg 0.769 to 0.838 ns (0.069 ns) | met | the same |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.400 ns worst setup (`s_axis_tvalid`, slow), +0.162 ns worst hold (`s_axil_wready`, fast) | met | `make port-timing` on c09bc06 |
+| Static IR drop | <= 3% per rail | 0.273% (3.27 mV) | met | sign-off of c09bc06 |
 | Power on the workload, typical | none | 61.5 mW | | sign-off of c09bc06 |
 | LVS | clean | clean | met | sign-off of c09bc06 |
 | Routing check and DRC | no marker | none | met | sign-off of c09bc06 |
 | Netlist against the RTL (rtl) | equal | 13,625 of 13,626 compare points proved, one (`code_high[15]`) by 20,000 random cycles | met | sign-off of c09bc06 |
 | Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of c09bc06 |
 | Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | met | sign-off of c09bc06 |
-| Cell utilization, freeze outline | 50% | 50.7%, 795,418 um2 of standard cells without fill, decap, taps and diodes | met | `make utilization` on c09bc06 |
+| Cell utilization, freeze outline | 50% | 50.7%, 795,500 um2 of standard cells without fill, decap, taps and diodes | met | `make utilization` on c09bc06 |
 | Die area | <= 3,015,000 um2 | 3,014,916 um2 | met | sign-off of c09bc06 |
 | Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | met | sign-off of c09bc06 |
 | Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | met | sign-off of c09bc06, `runs/mutants_tb.rst` |
@@ -119,22 +118,21 @@ Closed:
   a session of its own, netlists, SPEF, SDC and the pin order), and `scripts/check_views.tcl` reads
   them back (`runs/views_8136624.rst`).
 - The reset simulation (`reset-x`) runs on the synthesized netlist, the scan shift on the routed one.
-- The freeze outline passes sign-off (route of c09bc06). A stage after the route (`flow/eco_final.tcl`)
+- The freeze outline passes sign-off, built from an empty folder (route of c09bc06). A stage after the route (`flow/eco_final.tcl`)
   judges the routed design on its extraction: it moves clock leaves that end over 0.25 ns after the
   median onto a nearby on-time net, buffers macro pins over 90% of their limits, resizes a pin that
   diodes leave over the antenna ratio, repairs setup by sizing and hold, and routes what changed. On
-  that route it moved eight leaves that the router had fed round `line2` (clk_core skew 0.837 to 0.385
-  ns in the own report), buffered three `a0` pins and resized one antenna pin.
+  its first build it moved eight leaves that the router had fed round `line2` (clk_core skew 0.837 to
+  0.385 ns in the own report), buffered three `a0` pins and resized one antenna pin.
 - The flow's view read setup 0.4 ns worse than sign-off because its worst paths are `s_axil_awready`
   and `s_axil_wready` against the output budget of `constraints/flow.sdc`. Its worst clk_core endpoint
-  reads as sign-off's (+0.093 ns on the route of c09bc06).
+  read as sign-off's (+0.093 ns on the first build of c09bc06).
 
 Open, with the reason:
 
-- The freeze outline's sign-off comes from a build that reused the synthesis, floorplan and placement
-  of commit 4070831's build (same inputs). A build of the same flow from an empty folder was started
-  and had not ended when these figures were written. Routes are not repeated exactly: the route of
-  c09bc06 differed from that of 4070831 in the ECO's count of nets (7,280 against 7,277).
+- Builds of one flow repeat only nearly. Two builds of c09bc06 (one reusing the placement of 4070831's
+  build, one from an empty folder) both passed sign-off, at setup +0.093 and +0.061 ns; the second's
+  last ECO needed two rounds of repairs where the first's needed one.
 - Legalizing the repair after global routing took setup from -0.316 to -0.619 ns on the route of
   4070831, and from -0.486 to -3.375 ns on the narrow outline. The largest moves are the repair's wire
   repeaters, placed on macros or in the west pin strip where there are no rows (384.5 um on the narrow
@@ -151,7 +149,7 @@ Open, with the reason:
   timing models ask up to 0.297 ns less setup and 0.098 ns less hold at the stream and register ports
   than the block does, and give the earliest output up to 0.155 ns late, so the chip must time these
   ports flat or keep that margin (`doc/integration.rst`). The narrow outline has no views.
-- Margins at sign-off are thin: +0.093 ns of setup and +0.050 ns of hold on the route of c09bc06.
+- Margins at sign-off are thin: +0.061 ns of setup and +0.050 ns of hold on the route of c09bc06.
 - The router's ECO took most of the route stage's 4,876 s on the route of c09bc06, mostly in routing
   the nets that the hold repair's undone trials cleared (7,280 nets in its second round).
 - Flat timing across a hierarchy does not apply, since the block is flat.
