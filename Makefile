@@ -84,6 +84,11 @@ check-outline-pins:
 	  || { tail -40 $(NARROW_WORK_HOME)/compare_outline_pins.log; exit 1; }
 	@tail -4 $(NARROW_WORK_HOME)/compare_outline_pins.log
 
+# The comparison above on the same pair, and on spoiled copies of the narrow database, where it has to fail
+.PHONY: outline-tests
+outline-tests:
+	tests/outline/run.sh $(OUTLINE_FREEZE_ODB) $(OUTLINE_NARROW_ODB)
+
 # Both outlines from a clean checkout to the GDS, the whole sign-off and the own checks, the freeze
 # outline first. Sign-off's figures go to runs/signoff.csv.
 .PHONY: signoff signoff-narrow
@@ -101,7 +106,8 @@ signoff-narrow: flow-stage-final
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=narrow-stage-final RESET_STAGE=narrow-stage-final \
 	  RESET_NETLIST=$(NARROW_RESULTS)/6_final.odb FINAL_ODB=$(NARROW_RESULTS)/6_final.odb CHECK_HOME=$(NARROW_WORK_HOME) \
 	  || status=1; \
-	$(MAKE) --no-print-directory check-outline-pins || status=1; exit $$status
+	$(MAKE) --no-print-directory check-outline-pins || status=1; \
+	$(MAKE) --no-print-directory outline-tests || status=1; exit $$status
 
 # The test command. Every step runs even when one before it fails, and the target fails if any did.
 ci:

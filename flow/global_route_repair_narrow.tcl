@@ -7,6 +7,10 @@
 # gcell of no capacity (trial with the flow of commit 4070831). The detailed router judges the real
 # shapes there. On the freeze outline the repair ends within capacity, so the hook there has no such
 # allowance.
+# Cells that the repair puts off the rows are moved toward their connections before legalizing
+# (flow/legalize_narrow.tcl).
+source [file join [file dirname [file normalize [info script]]] legalize_narrow.tcl]
+
 rename repair_antennas upwell_repair_antennas_within_capacity
 proc repair_antennas {args} {
   upwell_repair_antennas_within_capacity {*}$args -allow_congestion

@@ -10,8 +10,23 @@ NARROW_LOGS = $(call flow_logs,$(NARROW_WORK_HOME))
 
 NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow \
-  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_repair_narrow.tcl
-NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_repair_narrow.tcl
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_repair_narrow.tcl \
+  POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco_narrow.tcl
+
+# Threads from the route on. At eight, the second route of the router's ECO on the netlist of commit
+# c09bc06 stopped with DRT-0206 (a wire that leaves a pin unreached, nets _066697_ and net555). The
+# router's results depend on the thread count, and runs repeat exactly at a fixed one.
+NARROW_LATE_CORES ?= 7
+NARROW_LATE = $(NARROW_ORFS) NUM_CORES=$(NARROW_LATE_CORES)
+
+# The freeze outline's hooks after global routing, in the router's ECO and in the last ECO, each with
+# the cells that its repairs put off the rows moved toward their connections before legalizing
+# (flow/legalize_narrow.tcl)
+NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_repair_narrow.tcl flow/legalize_narrow.tcl
+NARROW_ROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco_narrow.tcl flow/legalize_narrow.tcl
+NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/eco_final_narrow.tcl flow/legalize_narrow.tcl
+NARROW_ECO = $(NARROW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_narrow.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+  cp $(NARROW_RESULTS)/5_4_eco.odb $(NARROW_RESULTS)/5_route.odb
 
 # Start netlist in place of synthesis (flow/strip_netlist.tcl). ORFS then reads it as the synthesized
 # netlist, with the flow's constraints, and the scan hooks find its chains stitched.
@@ -29,9 +44,9 @@ $(eval $(call flow_stage,narrow,floorplan,netlist,$(FLOW_FLOORPLAN_INPUTS),$(NAR
 $(eval $(call flow_stage,narrow,place,floorplan,$(FLOW_PLACE_INPUTS),$(NARROW_ORFS) do-place,3_place.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,cts,place,$(FLOW_CTS_INPUTS),$(NARROW_ORFS) do-cts,4_cts.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,grt,cts,$(NARROW_GRT_INPUTS),$(NARROW_ORFS) do-grt,5_1_grt.odb,$(NARROW_WORK_HOME)))
-$(eval $(call flow_stage,narrow,route,grt,$(FLOW_ROUTE_INPUTS),$(NARROW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(NARROW_WORK_HOME)))
-$(eval $(call flow_stage,narrow,eco,route,$(FLOW_ECO_INPUTS),$(call FLOW_ECO,$(NARROW_ORFS),$(NARROW_WORK_HOME)),5_4_eco.odb,$(NARROW_WORK_HOME)))
-$(eval $(call flow_stage,narrow,final,eco,$(FLOW_FINAL_INPUTS),$(NARROW_ORFS) do-finish do-gds,6_final.gds,$(NARROW_WORK_HOME)))
+$(eval $(call flow_stage,narrow,route,grt,$(NARROW_ROUTE_INPUTS),$(NARROW_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(NARROW_WORK_HOME)))
+$(eval $(call flow_stage,narrow,eco,route,$(NARROW_ECO_INPUTS),$(NARROW_ECO),5_4_eco.odb,$(NARROW_WORK_HOME)))
+$(eval $(call flow_stage,narrow,final,eco,$(FLOW_FINAL_INPUTS),$(NARROW_LATE) do-finish do-gds,6_final.gds,$(NARROW_WORK_HOME)))
 
 # Stages for use. None of them builds the freeze outline: they start from whatever NARROW_START holds.
 .PHONY: narrow-netlist narrow-floorplan narrow-place narrow-cts narrow-grt narrow-route narrow-final

@@ -31,9 +31,19 @@ VIEWS_FILES = $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE)_power.v $(VIEWS_BA
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE)_$(corner).spef $(VIEWS_BASE)_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE)_$(mode).sdc) $(VIEWS_BASE)_ports.txt
 
-# The freeze outline's flow runs first. Another outline's results folder is taken as it stands.
-.PHONY: views views-files check-views
-views: $(if $(filter $(abspath $(VIEWS_RESULTS)),$(FLOW_RESULTS)),flow-stage-final)
+# Both outlines, each into a folder of its own: the freeze outline's, then the narrow outline's, each
+# after its flow (flow/flow.mk, flow/narrow.mk)
+VIEWS_NARROW_OUT ?= build/views/upwell_grd_narrow
+.PHONY: views
+views:
+	@$(MAKE) --no-print-directory views-outline
+	@$(MAKE) --no-print-directory narrow-stage-final
+	@$(MAKE) --no-print-directory views-outline VIEWS_RESULTS=$(NARROW_RESULTS) VIEWS_OUT=$(VIEWS_NARROW_OUT)
+
+# One outline. The freeze outline's flow runs first. Another outline's results folder is taken as it
+# stands.
+.PHONY: views-outline views-files check-views
+views-outline: $(if $(filter $(abspath $(VIEWS_RESULTS)),$(FLOW_RESULTS)),flow-stage-final)
 	@test -f $(VIEWS_DB) || { echo "views: no $(VIEWS_DB)"; exit 1; }
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files && \

@@ -1,0 +1,5 @@
+# The last ECO on the narrow outline: the freeze outline's (flow/eco_final.tcl), with the cells that
+# its repairs put off the rows moved toward their connections before legalizing
+# (flow/legalize_narrow.tcl)
+source [file join [file dirname [file normalize [info script]]] legalize_narrow.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_final.tcl]
