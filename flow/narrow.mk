@@ -11,23 +11,30 @@ NARROW_LOGS = $(call flow_logs,$(NARROW_WORK_HOME))
 NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_repair_narrow.tcl \
-  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_narrow.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco_narrow.tcl
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_narrow.tcl POST_DETAIL_ROUTE_TCL=
 
-# Threads from the route on. At eight, the second route of the router's ECO on the netlist of commit
-# c09bc06 stopped with DRT-0206 (a wire that leaves a pin unreached, nets _066697_ and net555). The
-# router's results depend on the thread count, and runs repeat exactly at a fixed one.
+# Hooks that differ from the freeze outline's:
+# - After global routing, the freeze outline's hook with its antenna repair allowed over capacity
+#   (flow/global_route_repair_narrow.tcl), and cells that its repair puts off the rows moved toward
+#   their connections before legalizing (flow/legalize_narrow.tcl, also in the last ECO).
+# - No ECO in the router's session. On the netlist of commit c09bc06 its second route stopped with
+#   DRT-0206 at six, seven and eight threads and with the router's net order seeded otherwise: the
+#   wires of net555 and _066697_ ended where their pins would lie one row up. The last ECO
+#   (flow/eco_final.tcl) makes the same kinds of repair in a session of its own that reads the routed
+#   database, and routes after each round.
+# - Every detailed route clears the wires of cells moved since the last route first, and runs once
+#   more in another net order if it stops with DRT-0206 (flow/route_narrow.tcl).
+NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_repair_narrow.tcl flow/legalize_narrow.tcl
+NARROW_ROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) flow/route_narrow.tcl
+NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/eco_final_narrow.tcl flow/legalize_narrow.tcl flow/route_narrow.tcl
+
+# Threads from the route on, pinned, since the router's results depend on the thread count
 NARROW_LATE_CORES ?= 7
-
-# Seed of the router's net order for an ECO route run again after DRT-0206 (flow/route_narrow.tcl)
-export UPWELL_ECO_RETRY_SEED ?= 7
 NARROW_LATE = $(NARROW_ORFS) NUM_CORES=$(NARROW_LATE_CORES)
 
-# The freeze outline's hooks after global routing, in the router's ECO and in the last ECO, each with
-# the cells that its repairs put off the rows moved toward their connections before legalizing
-# (flow/legalize_narrow.tcl)
-NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_repair_narrow.tcl flow/legalize_narrow.tcl
-NARROW_ROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) flow/eco_narrow.tcl flow/legalize_narrow.tcl flow/route_narrow.tcl
-NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/eco_final_narrow.tcl flow/legalize_narrow.tcl flow/route_narrow.tcl
+# Seed of the router's net order for a route run again after DRT-0206 (flow/route_narrow.tcl)
+export UPWELL_ECO_RETRY_SEED ?= 7
+
 NARROW_ECO = $(NARROW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_narrow.tcl RUN_LOG_NAME_STEM=5_4_eco && \
   cp $(NARROW_RESULTS)/5_4_eco.odb $(NARROW_RESULTS)/5_route.odb
 
