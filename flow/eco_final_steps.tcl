@@ -124,7 +124,41 @@ proc eco_final_macro_between {a b} {
   return 0
 }
 
-# Move each late leaf onto the input net of the nearest on-time leaf of its clock that can take it
+# Where a clock net's tree starts: the first driver up the tree that is not a buffer or an inverter
+# (a clock gate's output, the clock port, or another cell), with the number of inverters on the way.
+# A leaf may only move between nets of one start. On the narrow outline the move compared clock names
+# alone, and it moved four leaf buffers of the feeder's gated clock (u_byte_feeder.result_clock) onto
+# the ungated tree of clk_core, so that 16 test result registers lost their clock gate; sign-off's
+# frozen-netlist check found the changed logic.
+proc eco_final_clock_start {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set ports {}
+      foreach bterm [$net getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      return [list port [lsort $ports] $inverters]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+      return [list [$inst getName]/[[$driver getMTerm] getName] $inverters]
+    }
+    if {$kind eq "inv"} {
+      incr inverters
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list [$inst getName] unconnected $inverters]
+    }
+  }
+  return [list deep [$net getName] $inverters]
+}
+
+# Move each late leaf onto the input net of the nearest on-time leaf of its clock, from the same start
+# of the tree (eco_final_clock_start), that can take it
 proc eco_final_move_leaves {late} {
   if {[llength $late] == 0} {
     return
@@ -142,6 +176,7 @@ proc eco_final_move_leaves {late} {
     set leaf [$block findInst $name]
     set input [$leaf findITerm A]
     set here [eco_final_center [$input getBBox]]
+    set start [eco_final_clock_start [$input getNet]]
     set best ""
     set best_distance $reach
     dict for {other other_item} $leaves {
@@ -150,7 +185,8 @@ proc eco_final_move_leaves {late} {
         continue
       }
       set net [[[$block findInst $other] findITerm A] getNet]
-      if {$net eq [$input getNet] || [llength [$net getITerms]] > $::eco_final_clock_fanout} {
+      if {$net eq [$input getNet] || [llength [$net getITerms]] > $::eco_final_clock_fanout
+          || [eco_final_clock_start $net] ne $start} {
         continue
       }
       foreach iterm [$net getITerms] {

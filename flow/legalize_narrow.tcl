@@ -66,7 +66,10 @@ proc upwell_move_to_rows {} {
         && ![upwell_inside $cx $cy $blocked]} {
       continue
     }
-    # Centre of the other pins on its signal nets
+    # Centre of the other pins on its signal nets, by their shapes. The flow of commit b5fca7e took
+    # each pin at the centre of its cell, which for a macro pin is the macro's centre: a buffer put
+    # at a macro pin went toward the middle of the macro's edge, and line1's A_DOUT[6] read 113.7 fF
+    # at sign-off after the last ECO had buffered it at 89.4 fF.
     set sx 0
     set sy 0
     set count 0
@@ -79,7 +82,7 @@ proc upwell_move_to_rows {} {
         if {[$other getInst] eq $inst} {
           continue
         }
-        set pin [[$other getInst] getBBox]
+        set pin [$other getBBox]
         set sx [expr {$sx + ([$pin xMin] + [$pin xMax]) / 2}]
         set sy [expr {$sy + ([$pin yMin] + [$pin yMax]) / 2}]
         incr count
