@@ -9,7 +9,8 @@ Outline and pins
 
 The block comes in two outlines with the same macros and the same north, south and west pins. The
 freeze outline is a die of 2,191.20 um by 1,375.92 um with a core of 2,175.84 um by 1,360.80 um, about
-1.6 to 1. The narrow outline gives the formatter a strip of 115.28 um off the east edge, so its die is
+1.6 to 1. The narrow outline gives the formatter a strip of 115.68 um off the east edge (a tenth of the free
+standard-cell area at freeze is 115.28 um; the core's width is rounded down to the site grid), so its die is
 2,075.52 um by 1,375.92 um. The pins are on the edges below, on Metal2 (north and south) and Metal3 (west
 and east). Their coordinates are in ``flow/pins.txt`` and in the pin order that ``make views`` writes.
 
@@ -68,28 +69,28 @@ with the supplies held ideal at the TopMetal1 pin shapes.
 
    * - Figure
      - Freeze outline, route of commit c09bc06 from an empty build folder
-     - Narrow outline
+     - Narrow outline, flow of commit b5fca7e (not signed off, ``runs/narrow_b5fca7e.rst``)
    * - ``clk_core``, slow corner
      - 1.593 to 1.976 ns, skew 0.383 ns (3,727 sinks)
-     - not routed
+     - 1.563 to 2.013 ns, skew 0.450 ns (3,727 sinks)
    * - ``clk_core``, fast corner
      - 0.731 to 0.969 ns, skew 0.237 ns
-     - not routed
+     - 0.777 to 1.046 ns, skew 0.269 ns
    * - ``clk_reg``, slow corner
      - 1.711 to 1.855 ns, skew 0.144 ns (80 sinks)
-     - not routed
+     - 1.750 to 1.928 ns, skew 0.178 ns (80 sinks)
    * - ``clk_reg``, fast corner
      - 0.769 to 0.838 ns, skew 0.069 ns
-     - not routed
+     - 0.803 to 0.883 ns, skew 0.080 ns
    * - Power on the workload
      - 61.5 mW (clock 20.1 mW, macros 14.5 mW)
-     - not routed
+     - 60.9 mW
    * - Static IR drop
      - 0.273% (3.27 mV)
-     - not routed
+     - 0.200% (2.40 mV)
    * - Worst setup and hold at sign-off
      - +0.061 ns, +0.050 ns
-     - not routed
+     - -0.190 ns (missed), +0.050 ns
 
 Test
 ----
@@ -102,10 +103,10 @@ memory test the core must be reset before the next band.
 Hand-off views
 --------------
 
-``make views`` builds the views of the freeze outline from the flow's results into
-``build/views/upwell_grd``, after the flow itself. Another routed outline takes one more call with its
-flow's results folder and an output folder of its own (``make views VIEWS_RESULTS=... VIEWS_OUT=...``).
-The target ends with a check that the netlist, the pin order, the abstract and the three timing models
+``make views`` builds the views of both outlines, each after its flow: the freeze outline's into
+``build/views/upwell_grd`` and the narrow outline's into ``build/views/upwell_grd_narrow``. One
+outline's views take ``make views-outline`` with its flow's results folder and an output folder of its
+own (``VIEWS_RESULTS=... VIEWS_OUT=...``). The target ends with a check that the netlist, the pin order, the abstract and the three timing models
 have the same pins, directions and buses.
 
 .. list-table::
@@ -281,3 +282,18 @@ With the derates set to 1.0 in both sessions, the model's and the block's setup 
 agreed at 1.612 ns, so the writer leaves the derates out of the input figures. Each model output also
 carries a pin capacitance (0.0108 pF at ``s_axis_tready``) that the reader adds to the load. With those capacitances set to zero, ``s_axis_tready`` read 4.542 ns
 against the block's 4.488 ns, so they account for about half of the output difference.
+
+Known and open
+--------------
+
+- The freeze outline is signed off on the route of commit c09bc06 with thin margins: +0.061 ns of
+  setup and +0.050 ns of hold. The flow at commit 6d2602b changes its last ECO's clock-leaf move, and
+  the freeze outline has not been built again with it.
+- The narrow outline is not signed off. On the route of commit b5fca7e it misses setup by 0.190 ns in
+  the pair loop, leaves two slew and five capacitance pins and one clock pin over their limits, and
+  its last ECO took 16 test result registers of the feeder off their clock gate
+  (``runs/narrow_b5fca7e.rst``). Its figures above are that route's, for planning only; its views
+  build and pass their check, but must not be used for the chip's sign-off.
+- The timing models are optimistic at the stream and register ports (above), so those ports are to be
+  timed flat, or with the margins given there.
+- Row time on content: the specification gives the content for which the 8,600-cycle row time holds.

@@ -239,6 +239,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 60,007 and 60,025 placed (sign-off)
      - 795,418 and 795,500 (``make utilization``)
 
+   * - ``narrow_b5fca7e``
+     - b5fca7e
+     - narrow outline from the final netlist of the clean build of c09bc06, routed, last ECO, GDS; sign-off fails (setup, slew and capacitance, one clock pin, frozen logic)
+     - -0.190 (sign-off); -0.662 after legalizing at the global route
+     - -0.882 (sign-off)
+     - +0.050 (sign-off)
+     - 0 at the global route
+     - clean (sign-off)
+     - 59,695 (``make utilization``)
+     - 793,517 (``make utilization``)
+
    * - ``narrow_c09bc06``
      - c09bc06
      - narrow outline from the final netlist of c09bc06, global route with the antenna repair allowed over capacity; route stopped (DPL-0036 in the router's ECO)
@@ -322,3 +333,6 @@ Records
   diodes did not mend, with the sign-off that passed.
 * ``narrow_c09bc06.rst``: the narrow outline's global route with the antenna repair allowed over
   capacity, where legalization moves the repair's cells, and the route that stopped in the router's ECO.
+* ``narrow_b5fca7e.rst``: the narrow outline with repair cells moved onto rows before legalizing, the
+  router's ECO that stopped on DRT-0206 and was left out, the last ECO's rounds, and the sign-off that
+  found the clock-gate fault of the leaf move.

@@ -16,8 +16,12 @@ the north west. The east part beyond `b1` and `a1` is the strip that the narrow 
 
 The freeze outline is signed off. Built from an empty build folder with the flow of commit c09bc06,
 it ends with SIGNOFF PASS (setup +0.061 ns, hold +0.050 ns), and every own check passes
-(`runs/route_c09bc06.rst`). The narrow outline is not routed and not signed off, and no release is
-made.
+(`runs/route_c09bc06.rst`). The narrow outline is routed from that build's final netlist with the
+flow of commit b5fca7e, and its sign-off fails (`runs/narrow_b5fca7e.rst`): setup -0.190 ns in the
+pair loop, two slew and five capacitance pins, one clock pin's slew, and 16 test result registers
+that the last ECO's clock-leaf move took off their clock gate. The two faults of the flow behind the
+last two are mended in commit 6d2602b, which has not been run, and the narrow outline's misses stand
+in `signoff/pending`. No release is made.
 
 ## Outlines
 
@@ -29,7 +33,16 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
 | Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 55.5% planned | from the final netlist of c09bc06, globally routed with the antenna repair allowed over capacity (setup -3.375 ns after legalizing); route stopped in the router's ECO on DPL-0036; not signed off |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.2% on the route of b5fca7e (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of b5fca7e; sign-off fails (`runs/narrow_b5fca7e.rst`) |
+
+The narrow outline's figures on the route of b5fca7e, from its sign-off and own checks
+(`runs/narrow_b5fca7e.rst`): setup -0.190 ns (14 endpoints, `u_mq_core.lane_bits[0]` to
+`u_mq_core.code_high[1]`), hold +0.050 ns, IR drop 0.200% (2.40 mV), power 60.9 mW on the workload, DRC and LVS clean; clk_core 1.563 to 2.013 ns (skew 0.450 ns) slow and 0.777 to
+1.046 ns (0.269 ns) fast, clk_reg 1.750 to 1.928 ns (0.178 ns) slow and 0.803 to 0.883 ns (0.080 ns)
+fast (`make clock-report`); ports against the neighbours' trees +0.419 ns setup (`s_axis_tvalid`,
+slow) and +0.185 ns hold (`s_axil_wready`, fast) (`make port-timing`); pins as on the freeze
+outline, the east ones moved with the edge (`make check-outline-pins`). Its hand-off views build and
+pass their check (`make views-outline` into `build/views/upwell_grd_narrow`, 82 s).
 
 ## RTL freeze
 
@@ -127,6 +140,12 @@ Closed:
 - The flow's view read setup 0.4 ns worse than sign-off because its worst paths are `s_axil_awready`
   and `s_axil_wready` against the output budget of `constraints/flow.sdc`. Its worst clk_core endpoint
   read as sign-off's (+0.093 ns on the first build of c09bc06).
+- The pin comparison of the two outlines (`make check-outline-pins`) passes on the routes of c09bc06
+  (freeze) and b5fca7e (narrow), and `tests/outline/run.sh` (`make outline-tests`, in
+  `signoff-narrow`) shows it failing on a north pin moved along the edge and on two swapped east pins.
+- `make views` builds both outlines' views, each after its flow. The narrow outline's, built from the
+  route of b5fca7e with `make views-outline`, pass their check (its models' port figures are not
+  entered in the integration notes yet).
 
 Open, with the reason:
 
@@ -134,21 +153,30 @@ Open, with the reason:
   build, one from an empty folder) both passed sign-off, at setup +0.093 and +0.061 ns; the second's
   last ECO needed two rounds of repairs where the first's needed one.
 - Legalizing the repair after global routing took setup from -0.316 to -0.619 ns on the route of
-  4070831, and from -0.486 to -3.375 ns on the narrow outline. The largest moves are the repair's wire
-  repeaters, placed on macros or in the west pin strip where there are no rows (384.5 um on the narrow
-  outline). Read from disk, the same legalization cost only 0.18 ns, so part of the loss comes from the
-  incremental global route in the flow's session; the cause is not settled (`runs/narrow_c09bc06.rst`).
-- The narrow outline is not routed. From the final netlist of c09bc06 it passed global routing with
-  the antenna repair allowed to end over capacity (`flow/global_route_repair_narrow.tcl`), at -3.375 ns
-  after legalizing. Its route stopped in the router's ECO, where legalization found no site for two
-  wire repeaters on the macros (DPL-0036). Moving cells off the rows toward their connections before
-  legalizing cut its largest move from 384.5 to 58.6 um, but the incremental global route then stopped
-  on congestion, so that trial was dropped (`runs/narrow_c09bc06.rst`). Its route, sign-off, own checks
-  and views are not done, and no release is made.
+  4070831. On the narrow outline the repair's wire repeaters land on macros and in the west pin strip,
+  where there are no rows, and legalization moved one 384.5 um (`runs/narrow_c09bc06.rst`). There
+  `flow/legalize_narrow.tcl` now puts such cells on the row point nearest their connections first:
+  the largest move fell to 45.1 um and setup after legalizing to -0.662 ns, from -3.375 ns
+  (`runs/narrow_b5fca7e.rst`). The freeze outline's flow does not have this step.
+- The narrow outline fails sign-off on the route of b5fca7e (`runs/narrow_b5fca7e.rst`, rows in
+  `signoff/pending`). Setup misses by 0.190 ns at 14 endpoints of the pair loop, where the last ECO
+  repairs setup by sizing only. Two slew pins (`wire37432/A` at 4.811 ns) and five capacitance pins
+  (`line1`'s `A_DOUT[6]` at 113.7 fF) stay over their limits: the buffers that the ECO put at macro
+  pins were legalized toward the macro's centre, since `flow/legalize_narrow.tcl` took a macro pin at
+  its cell's centre. One clock pin reads 180.95 ps of slew at the typical corner. The ECO's clock-leaf
+  move put four leaf buffers of the feeder's gated clock onto the ungated `clk_core` tree, and
+  sign-off's frozen-netlist and equivalence checks found the 16 test result registers behind them
+  changed. Commit 6d2602b mends the leaf move (same start of the tree only) and the pin centre, and has
+  not been run: its change to `flow/eco_final_steps.tcl` also reruns the freeze outline's last ECO and
+  final stages, whose figures above come from the flow of c09bc06.
+- The freeze outline's ECO in the router's session stopped the narrow outline's route with DRT-0206 in
+  its second route, on the same two nets at six, seven and eight threads and with the router's order
+  seeded otherwise. The narrow route stage leaves that ECO out, and its last ECO repairs in a session of
+  its own (`flow/narrow.mk`). The router's fault is not understood.
 - The freeze outline's hand-off views are built from the route of c09bc06 and pass their check. Their
   timing models ask up to 0.297 ns less setup and 0.098 ns less hold at the stream and register ports
   than the block does, and give the earliest output up to 0.155 ns late, so the chip must time these
-  ports flat or keep that margin (`doc/integration.rst`). The narrow outline has no views.
+  ports flat or keep that margin (`doc/integration.rst`). The narrow outline's views come from a route that fails sign-off.
 - Margins at sign-off are thin: +0.061 ns of setup and +0.050 ns of hold on the route of c09bc06.
 - The router's ECO took most of the route stage's 4,876 s on the route of c09bc06, mostly in routing
   the nets that the hold repair's undone trials cleared (7,280 nets in its second round).
@@ -193,12 +221,14 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off, its figures recorded, and the own checks |
 | `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing` and `utilization` |
 | `make utilization` | Standard-cell utilization of the routed database, by outline |
-| `make views` | Hand-off views of an outline into `build/` (results and output folders as make variables), then `scripts/check_views.tcl` |
+| `make views` | Hand-off views of both outlines into `build/views/upwell_grd` and `build/views/upwell_grd_narrow`, each after its flow, each followed by `scripts/check_views.tcl` |
+| `make views-outline` | Hand-off views of one outline (results and output folders as make variables) |
 | `make narrow-grt` | The narrow outline from `NARROW_START` through global routing |
 | `make narrow-place` | The narrow outline from the freeze outline's final netlist (`NARROW_START`) through placement, then the placed-design checks |
 | `make narrow-place-report` | The placement report of the narrow outline |
 | `make narrow-final` | The narrow outline to the GDS |
-| `make signoff-narrow` | The freeze outline's flow, then the narrow outline's, its sign-off, its own checks and `check-outline-pins` |
+| `make signoff-narrow` | The freeze outline's flow, then the narrow outline's, its sign-off, its own checks, `check-outline-pins` and `outline-tests` |
 | `make check-outline-pins` | Pins of the two outlines' routed databases: north, south and west pins in place, east pins in order and pitch on the moved edge |
+| `make outline-tests` | `tests/outline/run.sh`: the pin comparison on the two routed databases, and on two spoiled copies of the narrow one, where it has to fail |
 
 `build/` is not committed. Every stage keeps a hash of its inputs and reruns when their content changes.
