@@ -90,19 +90,25 @@ outline-tests:
 	tests/outline/run.sh $(OUTLINE_FREEZE_ODB) $(OUTLINE_NARROW_ODB)
 
 # Both outlines from a clean checkout to the GDS, the whole sign-off and the own checks, the freeze
-# outline first. Sign-off's figures go to runs/signoff.csv.
+# outline first. The freeze outline's sign-off runs beside the narrow outline's flow, which starts from
+# its final netlist, and its output goes to build/signoff_upwell_grd.log until it ends. SIGNOFF_ARGS
+# go to both sign-off runs: --record by default, which writes their figures to runs/signoff.csv, and
+# --release for a release, which holds the figures to that file instead.
+SIGNOFF_ARGS ?= --record
 .PHONY: signoff signoff-narrow
 signoff: flow-stage-final
-	@status=0; signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
+	@status=0; mkdir -p build; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_upwell_grd.log 2>&1 & freeze=$$!; \
+	$(MAKE) --no-print-directory narrow-stage-final || status=1; \
+	wait $$freeze || status=1; tail -40 build/signoff_upwell_grd.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-narrow || status=1; exit $$status
-
 # The narrow outline from the freeze outline's final netlist, its sign-off, its own checks on its
 # database and the pins of both outlines. The freeze outline is built first.
 NARROW_CONFIG := signoff/upwell_grd_narrow.toml
 signoff-narrow: flow-stage-final
 	@$(MAKE) --no-print-directory narrow-stage-final
-	@status=0; signoff run $(NARROW_CONFIG) -j $(THREADS) --record || status=1; \
+	@status=0; signoff run $(NARROW_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=narrow-stage-final RESET_STAGE=narrow-stage-final \
 	  RESET_NETLIST=$(NARROW_RESULTS)/6_final.odb FINAL_ODB=$(NARROW_RESULTS)/6_final.odb CHECK_HOME=$(NARROW_WORK_HOME) \
 	  || status=1; \

@@ -89,6 +89,116 @@ foreach iterm $loads {
   $iterm connect $previous
 }
 
+# Registers far from their leaf (narrow outline only, UPWELL_CTS_FAR_REGISTER in um, set by
+# flow/narrow.mk)
+#
+# On the narrow route of commit b5fca7e the tree builder put the packer's output register
+# u_packer.m_axis_tdata[1] (which also ends scan chain 2 at the north pins, and so stands 1.4 mm west
+# of the other output registers) on a leaf with three registers at the east edge. Its leaf buffer
+# stood 1,125 um from it, and its clock pin read 181 ps of slew at the typical corner against 150 ps.
+# A register further than the limit from its leaf's driver moves onto the leaf, of the same start of
+# the tree (the first driver up the tree that is not a buffer or an inverter, the same number of
+# inverters and the same depth), whose driver is nearest to it and at most half as far, if that leaf
+# has room under Liberty's fanout limit of 8. The freeze outline's tree, with which it was signed off,
+# has no register further than 415 um from its leaf's driver.
+proc cts_tree_start {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set ports {}
+      foreach bterm [$net getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      return [list port [lsort $ports] $inverters $depth]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
+      return [list [$inst getName]/[[$driver getMTerm] getName] $inverters $depth]
+    }
+    if {$kind eq "inv"} {
+      incr inverters
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list [$inst getName] unconnected $inverters $depth]
+    }
+  }
+  return [list deep [$net getName] $inverters $depth]
+}
+proc cts_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc cts_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc cts_is_register_clock {iterm} {
+  return [expr {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+    && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]}]
+}
+if {[info exists ::env(UPWELL_CTS_FAR_REGISTER)]} {
+  set far_register [ord::microns_to_dbu $::env(UPWELL_CTS_FAR_REGISTER)]
+  # Leaf nets: driven by a buffer or an inverter, with a register clock pin among their loads
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[cts_is_register_clock $iterm]} {
+        lappend leaf_nets $net
+        break
+      }
+    }
+  }
+  set starts [dict create]
+  foreach net $leaf_nets {
+    dict set starts [$net getName] [cts_tree_start $net]
+  }
+  set far_moved 0
+  foreach net $leaf_nets {
+    set driver [cts_point [$net getFirstOutput]]
+    set start [dict get $starts [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {![cts_is_register_clock $iterm]} {
+        continue
+      }
+      set sink [cts_point $iterm]
+      set distance [cts_distance $sink $driver]
+      if {$distance <= $far_register} {
+        continue
+      }
+      set best ""
+      set best_distance [expr {$distance / 2}]
+      foreach other $leaf_nets {
+        if {$other eq $net || [dict get $starts [$other getName]] ne $start || [llength [$other getITerms]] > 8} {
+          continue
+        }
+        set other_distance [cts_distance $sink [cts_point [$other getFirstOutput]]]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      set name [[$iterm getInst] getName]
+      if {$best eq ""} {
+        utl::warn FLW 985 [format "%s is %.0f um from its leaf's driver on %s, and no leaf of the same start has room within half of that" \
+          $name [ord::dbu_to_microns $distance] [$net getName]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      utl::info FLW 986 [format "%s moved from %s (driver %.0f um away) to %s (%.0f um away)" $name [$net getName] \
+        [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+      incr far_moved
+    }
+  }
+  utl::info FLW 987 "$far_moved registers far from their leaf's driver moved to a nearer leaf"
+}
+
 # Clock buffers pulled away from their loads by legalization (flow/cts_relocate.tcl)
 source [file join [file dirname [info script]] cts_relocate.tcl]
 cts_relocate

@@ -1,16 +1,16 @@
-# Cells off the rows, moved toward their connections before each legalization (narrow outline)
+# Cells off the rows, moved onto them before each legalization (narrow outline)
 #
-# On the narrow outline the design-rule repair after global routing, and the one in the router's ECO,
-# put wire repeaters on the macros and in the west pin strip, where there are no rows, since they
-# place a repeater along the wire with no regard for what lies under it. Legalization then moved them
-# to the nearest free site: on the netlist of commit c09bc06 up to 384.5 um away (wire38023, from the
-# south edge of a0), and in the router's ECO it found no site at all for two of them (DPL-0036).
+# On the narrow outline the design-rule repair after global routing, and the last ECO's repairs, put
+# wire repeaters on the macros and in the west pin strip, where there are no rows, since they place a
+# repeater along the wire with no regard for what lies under it. Legalization then moved them to the
+# nearest free site: on the netlist of commit c09bc06 up to 384.5 um away (wire38023, from the south
+# edge of a0), and in the router's ECO it found no site at all for two of them (DPL-0036).
 #
-# Sourced by the narrow outline's hooks after global routing (flow/global_route_repair_narrow.tcl),
-# in the router's ECO (flow/eco_narrow.tcl) and in the last ECO (flow/eco_final_narrow.tcl):
+# Sourced by the narrow outline's hook after global routing (flow/global_route_repair_narrow.tcl) and
+# by its last ECO (flow/eco_final_narrow.tcl):
 # - before each detailed_placement, every movable cell whose centre lies on no row, or in a hard
-#   blockage, is put on the point of a row nearest the centre of the pins it connects to, so that
-#   legalization has a short move left;
+#   blockage, is put on the row point with the least wire to the pins it connects to, and among equals
+#   the one nearest its place, so that legalization has a short move left;
 # - the incremental global route after such a legalization may end over capacity. On a trial at
 #   commit c09bc06 the moves above left it stopped with GRT-0232, and the detailed router judges the
 #   real shapes there (as the antenna repair on this outline does, flow/global_route_repair_narrow.tcl).
@@ -41,6 +41,18 @@ proc upwell_inside {x y boxes} {
   return 0
 }
 
+# The range of medians of a list of numbers: the two middle values of an even count, the middle one
+# twice of an odd count
+proc upwell_median_range {values} {
+  set sorted [lsort -integer $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    set middle [lindex $sorted [expr {$count / 2}]]
+    return [list $middle $middle]
+  }
+  return [list [lindex $sorted [expr {$count / 2 - 1}]] [lindex $sorted [expr {$count / 2}]]]
+}
+
 proc upwell_move_to_rows {} {
   set block [ord::get_db_block]
   lassign [upwell_rows_and_blockages] rows blocked
@@ -66,13 +78,12 @@ proc upwell_move_to_rows {} {
         && ![upwell_inside $cx $cy $blocked]} {
       continue
     }
-    # Centre of the other pins on its signal nets, by their shapes. The flow of commit b5fca7e took
-    # each pin at the centre of its cell, which for a macro pin is the macro's centre: a buffer put
-    # at a macro pin went toward the middle of the macro's edge, and line1's A_DOUT[6] read 113.7 fF
-    # at sign-off after the last ECO had buffered it at 89.4 fF.
-    set sx 0
-    set sy 0
-    set count 0
+    # The other pins on its signal nets, by their shapes. The flow of commit b5fca7e took each pin at
+    # the centre of its cell, which for a macro pin is the macro's centre: a buffer put at a macro pin
+    # went toward the middle of the macro's edge, and line1's A_DOUT[6] read 113.7 fF at sign-off
+    # after the last ECO had buffered it at 89.4 fF.
+    set xs {}
+    set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -83,23 +94,28 @@ proc upwell_move_to_rows {} {
           continue
         }
         set pin [$other getBBox]
-        set sx [expr {$sx + ([$pin xMin] + [$pin xMax]) / 2}]
-        set sy [expr {$sy + ([$pin yMin] + [$pin yMax]) / 2}]
-        incr count
+        lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
       }
       foreach bterm [$net getBTerms] {
         set pin [$bterm getBBox]
-        set sx [expr {$sx + ([$pin xMin] + [$pin xMax]) / 2}]
-        set sy [expr {$sy + ([$pin yMin] + [$pin yMax]) / 2}]
-        incr count
+        lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
       }
     }
-    if {$count == 0} {
+    if {[llength $xs] == 0} {
       continue
     }
-    set tx [expr {$sx / $count}]
-    set ty [expr {$sy / $count}]
-    # Nearest point of a row to that centre, outside the hard blockages, on the row's site grid
+    # The cell goes to the row point with the least wire to those pins (the sum of the distances, least
+    # on a median of them), and among equals to the one nearest its place. On the trial of the flow of
+    # commit 6d2602b, the centre of the pins sent a wire repeater that stood halfway along its wire
+    # 1,053.5 um to the middle of its loads (wire37294, from the south edge by fifo to a0's north
+    # edge), and the repeaters of the west ports from the pin strip to the middle of their loads.
+    lassign [upwell_median_range $xs] x_low x_high
+    lassign [upwell_median_range $ys] y_low y_high
+    set tx [expr {min(max($cx, $x_low), $x_high)}]
+    set ty [expr {min(max($cy, $y_low), $y_high)}]
+    # Row points on the site grid, outside the hard blockages
     set width [$box getDX]
     set height [$box getDY]
     set best ""
@@ -110,9 +126,14 @@ proc upwell_move_to_rows {} {
       if {[upwell_inside [expr {$px + $width / 2}] [expr {$y0 + $height / 2}] $blocked]} {
         continue
       }
-      set distance [expr {abs($px + $width / 2 - $tx) + abs($y0 + $height / 2 - $ty)}]
-      if {$best eq "" || $distance < $best_distance} {
+      set wire 0
+      foreach x $xs y $ys {
+        set wire [expr {$wire + abs($px + $width / 2 - $x) + abs($y0 + $height / 2 - $y)}]
+      }
+      set distance [expr {abs($px + $width / 2 - $cx) + abs($y0 + $height / 2 - $cy)}]
+      if {$best eq "" || $wire < $best_wire || ($wire == $best_wire && $distance < $best_distance)} {
         set best [list $px $y0]
+        set best_wire $wire
         set best_distance $distance
       }
     }
@@ -123,10 +144,16 @@ proc upwell_move_to_rows {} {
     set move [expr {abs($px - [$box xMin]) + abs($py - [$box yMin])}]
     incr total $move
     set largest [expr {max($largest, $move)}]
+    if {$move > [ord::microns_to_dbu 100]} {
+      utl::info FLW 989 [format "%s (%s) moved %.1f um from (%.1f, %.1f) to (%.1f, %.1f), aimed at (%.1f, %.1f)" \
+        [$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns $move] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns $px] \
+        [ord::dbu_to_microns $py] [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty]]
+    }
     $inst setLocation $px $py
     incr moved
   }
-  utl::info FLW 982 [format "%d cells off the rows moved toward their connections, %.1f um in all, %.1f um at most" \
+  utl::info FLW 982 [format "%d cells off the rows moved to the row point with the least wire, %.1f um in all, %.1f um at most" \
     $moved [ord::dbu_to_microns $total] [ord::dbu_to_microns $largest]]
 }
 

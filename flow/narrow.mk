@@ -8,8 +8,9 @@ NARROW_WORK_HOME = $(abspath $(NARROW_WORK))
 NARROW_RESULTS = $(call flow_results,$(NARROW_WORK_HOME))
 NARROW_LOGS = $(call flow_logs,$(NARROW_WORK_HOME))
 
+include flow/narrow_cts.mk
 NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow \
+  WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow $(NARROW_CTS_SETTINGS) \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_repair_narrow.tcl \
   PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_narrow.tcl POST_DETAIL_ROUTE_TCL=
 
@@ -24,6 +25,7 @@ NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 #   database, and routes after each round.
 # - Every detailed route clears the wires of cells moved since the last route first, and runs once
 #   more in another net order if it stops with DRT-0206 (flow/route_narrow.tcl).
+NARROW_CTS_INPUTS = $(FLOW_CTS_INPUTS) flow/narrow_cts.mk
 NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_repair_narrow.tcl flow/legalize_narrow.tcl
 NARROW_ROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) flow/route_narrow.tcl
 NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/eco_final_narrow.tcl flow/legalize_narrow.tcl flow/route_narrow.tcl
@@ -52,7 +54,7 @@ NARROW_NETLIST = mkdir -p $(NARROW_RESULTS) $(NARROW_LOGS) && \
 $(eval $(call flow_stage,narrow,netlist,,$(NARROW_NETLIST_INPUTS),$(NARROW_NETLIST),1_synth.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,floorplan,netlist,$(FLOW_FLOORPLAN_INPUTS),$(NARROW_ORFS) do-floorplan,2_floorplan.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,place,floorplan,$(FLOW_PLACE_INPUTS),$(NARROW_ORFS) do-place,3_place.odb,$(NARROW_WORK_HOME)))
-$(eval $(call flow_stage,narrow,cts,place,$(FLOW_CTS_INPUTS),$(NARROW_ORFS) do-cts,4_cts.odb,$(NARROW_WORK_HOME)))
+$(eval $(call flow_stage,narrow,cts,place,$(NARROW_CTS_INPUTS),$(NARROW_ORFS) do-cts,4_cts.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,grt,cts,$(NARROW_GRT_INPUTS),$(NARROW_ORFS) do-grt,5_1_grt.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,route,grt,$(NARROW_ROUTE_INPUTS),$(NARROW_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(NARROW_WORK_HOME)))
 $(eval $(call flow_stage,narrow,eco,route,$(NARROW_ECO_INPUTS),$(NARROW_ECO),5_4_eco.odb,$(NARROW_WORK_HOME)))
