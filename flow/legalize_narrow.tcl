@@ -9,8 +9,8 @@
 # Sourced by the narrow outline's hook after global routing (flow/global_route_repair_narrow.tcl) and
 # by its last ECO (flow/eco_final_narrow.tcl):
 # - before each detailed_placement, every movable cell whose centre lies on no row, or in a hard
-#   blockage, is put on the row point with the least wire to the pins it connects to, and among equals
-#   the one nearest its place, so that legalization has a short move left;
+#   blockage, is put on the row point with the least wire to its nets (each at the median of its other
+#   pins), and among equals the one nearest its place, so that legalization has a short move left;
 # - the incremental global route after such a legalization may end over capacity. On a trial at
 #   commit c09bc06 the moves above left it stopped with GRT-0232, and the detailed router judges the
 #   real shapes there (as the antenna repair on this outline does, flow/global_route_repair_narrow.tcl).
@@ -78,10 +78,10 @@ proc upwell_move_to_rows {} {
         && ![upwell_inside $cx $cy $blocked]} {
       continue
     }
-    # The other pins on its signal nets, by their shapes. The flow of commit b5fca7e took each pin at
-    # the centre of its cell, which for a macro pin is the macro's centre: a buffer put at a macro pin
-    # went toward the middle of the macro's edge, and line1's A_DOUT[6] read 113.7 fF at sign-off
-    # after the last ECO had buffered it at 89.4 fF.
+    # Each signal net of the cell counts once, at the median of its other pins (by their shapes). The
+    # flow of commit b5fca7e took each pin at the centre of its cell, which for a macro pin is the
+    # macro's centre: a buffer put at a macro pin went toward the middle of the macro's edge, and
+    # line1's A_DOUT[6] read 113.7 fF at sign-off after the last ECO had buffered it at 89.4 fF.
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -89,28 +89,36 @@ proc upwell_move_to_rows {} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
+      set net_xs {}
+      set net_ys {}
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst} {
           continue
         }
         set pin [$other getBBox]
-        lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        lappend net_xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        lappend net_ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
       }
       foreach bterm [$net getBTerms] {
         set pin [$bterm getBBox]
-        lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        lappend net_xs [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        lappend net_ys [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      }
+      if {[llength $net_xs]} {
+        lappend xs [lindex [upwell_median_range $net_xs] 0]
+        lappend ys [lindex [upwell_median_range $net_ys] 0]
       }
     }
     if {[llength $xs] == 0} {
       continue
     }
-    # The cell goes to the row point with the least wire to those pins (the sum of the distances, least
-    # on a median of them), and among equals to the one nearest its place. On the trial of the flow of
-    # commit 6d2602b, the centre of the pins sent a wire repeater that stood halfway along its wire
-    # 1,053.5 um to the middle of its loads (wire37294, from the south edge by fifo to a0's north
-    # edge), and the repeaters of the west ports from the pin strip to the middle of their loads.
+    # The cell goes to the row point with the least wire to those points (the sum of the distances,
+    # least on a median of them), and among equals to the one nearest its place. A buffer thus stays
+    # between its driver and its loads, as near its place as the rows allow. On the trial of the flow
+    # of commit 6d2602b, the centre of all pins sent a wire repeater that stood halfway along its wire
+    # 1,053.5 um to the middle of its loads (wire37294). With each pin counted (commit 10b82cd) a
+    # repeater still went to its loads when it drove several: wire37459 moved 299 um and its nand3_1
+    # driver read 3.2 ns of slew at sign-off, and line1's A_DOUT[6] buffer left 79.6 fF on the pin.
     lassign [upwell_median_range $xs] x_low x_high
     lassign [upwell_median_range $ys] y_low y_high
     set tx [expr {min(max($cx, $x_low), $x_high)}]

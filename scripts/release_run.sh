@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Release run: a clean checkout of one commit in a new folder, then, from an empty build folder,
+# 'make signoff SIGNOFF_ARGS=--release' (both outlines to the GDS, each with 'signoff run --release'
+# and its own checks) and 'make views' (both outlines' hand-off views and their check).
+#
+#   scripts/release_run.sh COMMIT FOLDER
+#
+# FOLDER must not exist. Each step's command, exit status and time go to FOLDER/release_run.txt, and
+# its output to FOLDER/release_<step>.log. Every step runs even when one before it fails, and the
+# script fails if any did.
+set -uo pipefail
+commit=${1:?usage: scripts/release_run.sh COMMIT FOLDER}
+folder=${2:?usage: scripts/release_run.sh COMMIT FOLDER}
+source_repository=$(git -C "$(dirname "$0")/.." rev-parse --show-toplevel)
+
+if [ -e "$folder" ]; then
+  echo "release: $folder exists" >&2
+  exit 1
+fi
+mkdir -p "$folder"
+folder=$(cd "$folder" && pwd)
+git clone -q "$source_repository" "$folder/checkout" || exit 1
+cd "$folder/checkout" || exit 1
+git checkout -q "$commit" || exit 1
+if [ -e build ]; then
+  echo "release: the checkout has a build folder" >&2
+  exit 1
+fi
+
+record=$folder/release_run.txt
+{
+  echo "commit $(git rev-parse HEAD)"
+  echo "checkout $folder/checkout"
+  echo "started $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+} > "$record"
+
+failed=0
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  "$@" > "$folder/release_$name.log" 2>&1
+  local status=$?
+  echo "step $name: $* -> exit $status in $(( $(date +%s) - start )) s" >> "$record"
+  [ $status -eq 0 ] || failed=1
+}
+step signoff make signoff SIGNOFF_ARGS=--release
+step views make views
+echo "ended $(date -u +%Y-%m-%dT%H:%M:%SZ)" >> "$record"
+grep -h '^SIGNOFF ' "$folder"/release_signoff.log "$folder"/checkout/build/signoff_upwell_grd.log >> "$record" 2>/dev/null
+cat "$record"
+exit $failed
