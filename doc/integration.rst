@@ -287,13 +287,12 @@ Known and open
 --------------
 
 - The freeze outline is signed off on the route of commit c09bc06 with thin margins: +0.061 ns of
-  setup and +0.050 ns of hold. The flow at commit 6d2602b changes its last ECO's clock-leaf move, and
-  the freeze outline has not been built again with it.
-- The narrow outline is not signed off. On the route of commit b5fca7e it misses setup by 0.190 ns in
-  the pair loop, leaves two slew and five capacitance pins and one clock pin over their limits, and
-  its last ECO took 16 test result registers of the feeder off their clock gate
-  (``runs/narrow_b5fca7e.rst``). Its figures above are that route's, for planning only; its views
-  build and pass their check, but must not be used for the chip's sign-off.
+  setup and +0.050 ns of hold. The last ECO of commit 6d2602b, rerun on that route, gives the same
+  final database byte for byte (``runs/narrow_10b82cd.rst``).
+- The narrow outline is not signed off. On the route of commit 10b82cd it misses setup by 0.377 ns in
+  the pair loop and leaves two slew and two capacitance pins over their limits
+  (``runs/narrow_10b82cd.rst``). Its figures above are those of the route of commit b5fca7e, for
+  planning only; its views build and pass their check, but must not be used for the chip's sign-off.
 - The timing models are optimistic at the stream and register ports (above), so those ports are to be
   timed flat, or with the margins given there.
 - Row time on content: the specification gives the content for which the 8,600-cycle row time holds.

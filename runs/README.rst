@@ -239,6 +239,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 60,007 and 60,025 placed (sign-off)
      - 795,418 and 795,500 (``make utilization``)
 
+   * - ``narrow_10b82cd``
+     - 10b82cd
+     - narrow outline: far registers moved in the tree, a second repair after global routing, routed, last ECO, GDS; sign-off cut short after its timing groups
+     - -0.377 (sign-off); -0.566 at the global route
+     - -3.103 (sign-off)
+     - +0.052 (last ECO's extraction)
+     - 0 at the global route
+     - 0 (router); sign-off DRC not run
+     - not counted
+     - not counted
+
    * - ``narrow_b5fca7e``
      - b5fca7e
      - narrow outline from the final netlist of the clean build of c09bc06, routed, last ECO, GDS; sign-off fails (setup, slew and capacitance, one clock pin, frozen logic)
@@ -336,3 +347,6 @@ Records
 * ``narrow_b5fca7e.rst``: the narrow outline with repair cells moved onto rows before legalizing, the
   router's ECO that stopped on DRT-0206 and was left out, the last ECO's rounds, and the sign-off that
   found the clock-gate fault of the leaf move.
+* ``narrow_10b82cd.rst``: the freeze outline's last ECO of 6d2602b equal byte for byte, trials of the
+  narrow tree and of legalizing the repair after global routing, the far registers and the second
+  repair of 10b82cd, and a sign-off cut short that found setup -0.377 ns in the pair loop.

@@ -16,12 +16,14 @@ the north west. The east part beyond `b1` and `a1` is the strip that the narrow 
 
 The freeze outline is signed off. Built from an empty build folder with the flow of commit c09bc06,
 it ends with SIGNOFF PASS (setup +0.061 ns, hold +0.050 ns), and every own check passes
-(`runs/route_c09bc06.rst`). The narrow outline is routed from that build's final netlist with the
-flow of commit b5fca7e, and its sign-off fails (`runs/narrow_b5fca7e.rst`): setup -0.190 ns in the
-pair loop, two slew and five capacitance pins, one clock pin's slew, and 16 test result registers
-that the last ECO's clock-leaf move took off their clock gate. The two faults of the flow behind the
-last two are mended in commit 6d2602b, which has not been run, and the narrow outline's misses stand
-in `signoff/pending`. No release is made.
+(`runs/route_c09bc06.rst`). The last ECO of commit 6d2602b, rerun on that route, gives a final
+database equal byte for byte, so the sign-off stands for it (`runs/narrow_10b82cd.rst`). The narrow
+outline is not signed off. Its route with the flow of commit 10b82cd no longer changes the feeder's
+16 test result registers and has no clock pin over its slew limit, but misses setup by 0.377 ns in the
+pair loop and leaves two slew and two capacitance pins over their limits; that sign-off was cut short
+after its timing groups (`runs/narrow_10b82cd.rst`). Commit 6ec1556 adds useful skew to the narrow
+outline's last ECO and keeps repair buffers between their drivers and loads; its route is the next
+record. The narrow outline's misses stand in `signoff/pending`. No release is made.
 
 ## Outlines
 
@@ -33,7 +35,7 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
 | Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.2% on the route of b5fca7e (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of b5fca7e; sign-off fails (`runs/narrow_b5fca7e.rst`) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.2% on the route of b5fca7e (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flows of b5fca7e (sign-off fails, `runs/narrow_b5fca7e.rst`) and 10b82cd (setup -0.377 ns, sign-off cut short, `runs/narrow_10b82cd.rst`) |
 
 The narrow outline's figures on the route of b5fca7e, from its sign-off and own checks
 (`runs/narrow_b5fca7e.rst`): setup -0.190 ns (14 endpoints, `u_mq_core.lane_bits[0]` to
@@ -155,20 +157,23 @@ Open, with the reason:
 - Legalizing the repair after global routing took setup from -0.316 to -0.619 ns on the route of
   4070831. On the narrow outline the repair's wire repeaters land on macros and in the west pin strip,
   where there are no rows, and legalization moved one 384.5 um (`runs/narrow_c09bc06.rst`). There
-  `flow/legalize_narrow.tcl` now puts such cells on the row point nearest their connections first:
-  the largest move fell to 45.1 um and setup after legalizing to -0.662 ns, from -3.375 ns
-  (`runs/narrow_b5fca7e.rst`). The freeze outline's flow does not have this step.
-- The narrow outline fails sign-off on the route of b5fca7e (`runs/narrow_b5fca7e.rst`, rows in
-  `signoff/pending`). Setup misses by 0.190 ns at 14 endpoints of the pair loop, where the last ECO
-  repairs setup by sizing only. Two slew pins (`wire37432/A` at 4.811 ns) and five capacitance pins
-  (`line1`'s `A_DOUT[6]` at 113.7 fF) stay over their limits: the buffers that the ECO put at macro
-  pins were legalized toward the macro's centre, since `flow/legalize_narrow.tcl` took a macro pin at
-  its cell's centre. One clock pin reads 180.95 ps of slew at the typical corner. The ECO's clock-leaf
-  move put four leaf buffers of the feeder's gated clock onto the ungated `clk_core` tree, and
-  sign-off's frozen-netlist and equivalence checks found the 16 test result registers behind them
-  changed. Commit 6d2602b mends the leaf move (same start of the tree only) and the pin centre, and has
-  not been run: its change to `flow/eco_final_steps.tcl` also reruns the freeze outline's last ECO and
-  final stages, whose figures above come from the flow of c09bc06.
+  `flow/legalize_narrow.tcl` puts such cells on the row point with the least wire to their nets
+  first (6ec1556), and a second repair follows the legalization (10b82cd). The freeze outline's flow
+  has neither step.
+- The narrow outline is not signed off. On the route of b5fca7e (`runs/narrow_b5fca7e.rst`) the last
+  ECO's clock-leaf move took 16 feeder registers off their clock gate and a register stood 1,125 um
+  from its leaf; commits 6d2602b and 10b82cd mend both, and on the route of 10b82cd frozen, equiv and
+  clocks pass (`runs/narrow_10b82cd.rst`). Setup still misses by 0.377 ns at 16 endpoints of the pair
+  loop (`u_mq_core.lane_bits[0]` to `u_mq_core.code_high[6]`), where the last ECO can only size, and
+  two repeaters' drivers and one `line1` output stay over their slew and capacitance limits, because
+  legalization moved their buffers toward the loads. That sign-off was ended by mistake after its
+  timing groups, so drc, lvs, ir, rtl, gatesim and mutants did not run on it. Commit 6ec1556 adds
+  useful skew to the last ECO (`flow/eco_skew_narrow.tcl`) and keeps such buffers between driver and
+  loads; its route is not signed off yet. The misses stand in `signoff/pending`.
+- Legalizing the repair after global routing costs the narrow outline 0.3 to 1.3 ns of setup; a second
+  repair from legal places (10b82cd) brings it back to about -0.57 ns. Trials of moving tree buffers
+  by the sum of their loads' distances read worse at global routing and were left out
+  (`runs/narrow_10b82cd.rst`).
 - The freeze outline's ECO in the router's session stopped the narrow outline's route with DRT-0206 in
   its second route, on the same two nets at six, seven and eight threads and with the router's order
   seeded otherwise. The narrow route stage leaves that ECO out, and its last ECO repairs in a session of
