@@ -289,10 +289,12 @@ Known and open
 - The freeze outline is signed off on the route of commit c09bc06 with thin margins: +0.061 ns of
   setup and +0.050 ns of hold. The last ECO of commit 6d2602b, rerun on that route, gives the same
   final database byte for byte (``runs/narrow_10b82cd.rst``).
-- The narrow outline is not signed off. On the route of commit 10b82cd it misses setup by 0.377 ns in
-  the pair loop and leaves two slew and two capacitance pins over their limits
-  (``runs/narrow_10b82cd.rst``). Its figures above are those of the route of commit b5fca7e, for
-  planning only; its views build and pass their check, but must not be used for the chip's sign-off.
+- The narrow outline is not signed off. On the route of commit 6ec1556 its sign-off fails only on
+  ``line1``'s ``A_DOUT[6]`` (96.6 fF against 64 fF, and -0.003 ns of setup behind it), and the own
+  clock report reads clk_core's skew at 0.706 ns against 0.6 ns (``runs/narrow_6ec1556.rst``). Its
+  last ECO delays the clock of some capture registers by up to 0.29 ns (useful skew), so hold at
+  those registers leans on the block's own hold repair. Its figures above are those of the route of
+  commit b5fca7e, for planning only; its views must not be used for the chip's sign-off.
 - The timing models are optimistic at the stream and register ports (above), so those ports are to be
   timed flat, or with the margins given there.
 - Row time on content: the specification gives the content for which the 8,600-cycle row time holds.

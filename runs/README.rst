@@ -239,6 +239,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 60,007 and 60,025 placed (sign-off)
      - 795,418 and 795,500 (``make utilization``)
 
+   * - ``narrow_6ec1556``
+     - 6ec1556
+     - narrow outline: least-wire rows by net, useful skew in the last ECO, routed, GDS; sign-off fails on line1's A_DOUT[6] only
+     - -0.003 (sign-off); -0.678 at the global route
+     - -0.003 (sign-off)
+     - +0.050 (sign-off)
+     - 0 at the global route
+     - clean (sign-off)
+     - not counted
+     - 795,770 (sign-off cell area)
+
    * - ``narrow_10b82cd``
      - 10b82cd
      - narrow outline: far registers moved in the tree, a second repair after global routing, routed, last ECO, GDS; sign-off cut short after its timing groups
@@ -350,3 +361,5 @@ Records
 * ``narrow_10b82cd.rst``: the freeze outline's last ECO of 6d2602b equal byte for byte, trials of the
   narrow tree and of legalizing the repair after global routing, the far registers and the second
   repair of 10b82cd, and a sign-off cut short that found setup -0.377 ns in the pair loop.
+* ``narrow_6ec1556.rst``: useful skew in the narrow outline's last ECO, the route whose sign-off fails
+  only on line1's A_DOUT[6], and the own clock report's clk_core skew of 0.706 ns.

@@ -18,12 +18,12 @@ The freeze outline is signed off. Built from an empty build folder with the flow
 it ends with SIGNOFF PASS (setup +0.061 ns, hold +0.050 ns), and every own check passes
 (`runs/route_c09bc06.rst`). The last ECO of commit 6d2602b, rerun on that route, gives a final
 database equal byte for byte, so the sign-off stands for it (`runs/narrow_10b82cd.rst`). The narrow
-outline is not signed off. Its route with the flow of commit 10b82cd no longer changes the feeder's
-16 test result registers and has no clock pin over its slew limit, but misses setup by 0.377 ns in the
-pair loop and leaves two slew and two capacitance pins over their limits; that sign-off was cut short
-after its timing groups (`runs/narrow_10b82cd.rst`). Commit 6ec1556 adds useful skew to the narrow
-outline's last ECO and keeps repair buffers between their drivers and loads; its route is the next
-record. The narrow outline's misses stand in `signoff/pending`. No release is made.
+outline is not signed off. Its route with the flow of commit 6ec1556, which adds useful skew to the
+last ECO, passes 28 groups of its sign-off, the pair loop and hold among them, and fails on one pin:
+`line1`'s `A_DOUT[6]` at 96.6 fF against 64 fF, and setup -0.003 ns on the path behind it
+(`runs/narrow_6ec1556.rst`). Commit b80a6e3 mends the buffer placement behind that pin and has not
+been signed off. The own clock report of that route finds clk_core's skew at 0.706 ns against 0.6 ns
+at the slow corner. The narrow outline's misses stand in `signoff/pending`. No release is made.
 
 ## Outlines
 
@@ -35,7 +35,7 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
 | Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.2% on the route of b5fca7e (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flows of b5fca7e (sign-off fails, `runs/narrow_b5fca7e.rst`) and 10b82cd (setup -0.377 ns, sign-off cut short, `runs/narrow_10b82cd.rst`) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.2% on the route of b5fca7e (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flows of b5fca7e (sign-off fails, `runs/narrow_b5fca7e.rst`) and 10b82cd (setup -0.377 ns, sign-off cut short, `runs/narrow_10b82cd.rst`) and 6ec1556 (sign-off fails on one pin, `runs/narrow_6ec1556.rst`) |
 
 The narrow outline's figures on the route of b5fca7e, from its sign-off and own checks
 (`runs/narrow_b5fca7e.rst`): setup -0.190 ns (14 endpoints, `u_mq_core.lane_bits[0]` to
@@ -162,14 +162,19 @@ Open, with the reason:
   has neither step.
 - The narrow outline is not signed off. On the route of b5fca7e (`runs/narrow_b5fca7e.rst`) the last
   ECO's clock-leaf move took 16 feeder registers off their clock gate and a register stood 1,125 um
-  from its leaf; commits 6d2602b and 10b82cd mend both, and on the route of 10b82cd frozen, equiv and
-  clocks pass (`runs/narrow_10b82cd.rst`). Setup still misses by 0.377 ns at 16 endpoints of the pair
-  loop (`u_mq_core.lane_bits[0]` to `u_mq_core.code_high[6]`), where the last ECO can only size, and
-  two repeaters' drivers and one `line1` output stay over their slew and capacitance limits, because
-  legalization moved their buffers toward the loads. That sign-off was ended by mistake after its
-  timing groups, so drc, lvs, ir, rtl, gatesim and mutants did not run on it. Commit 6ec1556 adds
-  useful skew to the last ECO (`flow/eco_skew_narrow.tcl`) and keeps such buffers between driver and
-  loads; its route is not signed off yet. The misses stand in `signoff/pending`.
+  from its leaf; commits 6d2602b and 10b82cd mend both. On the route of 10b82cd the pair loop missed
+  setup by 0.377 ns, where the last ECO can only size (`runs/narrow_10b82cd.rst`). Commit 6ec1556
+  adds useful skew to the narrow outline's last ECO (`flow/eco_skew_narrow.tcl`: launch registers one
+  buffer earlier, capture registers onto a later leaf or behind a clock delay cell) and keeps repair
+  buffers between driver and loads; on its route the pair loop meets setup and sign-off fails only on
+  `line1`'s `A_DOUT[6]` (96.6 fF, and -0.003 ns of setup behind it), whose last-ECO buffer was
+  legalized 208 um away to the row below the macro (`runs/narrow_6ec1556.rst`). Commit b80a6e3 puts
+  such buffers on the nearest row point and is not signed off yet.
+- The own clock report of the narrow route of 6ec1556 reads clk_core's skew at 0.706 ns (1.538 to
+  2.243 ns) against the specification's 0.6 ns at the slow corner. The latest sink is a feeder test
+  result register on the feeder's gated clock, four of whose leaves the last ECO finds late and
+  cannot move within that gated tree; the skew step's cap of 0.55 ns counts only registers on
+  buffer-driven leaves. Not mended.
 - Legalizing the repair after global routing costs the narrow outline 0.3 to 1.3 ns of setup; a second
   repair from legal places (10b82cd) brings it back to about -0.57 ns. Trials of moving tree buffers
   by the sum of their loads' distances read worse at global routing and were left out
