@@ -239,6 +239,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 60,007 and 60,025 placed (sign-off)
      - 795,418 and 795,500 (``make utilization``)
 
+   * - ``narrow_b80a6e3``
+     - b80a6e3
+     - narrow outline: the route of 6ec1556 with macro-pin buffers on the nearest row in the last ECO; SIGNOFF PASS; own clock report over its skew target (0.705 ns)
+     - +0.034 (sign-off); -0.678 at the global route
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0 at the global route
+     - clean (sign-off)
+     - 59,735 (``make utilization``)
+     - 794,357 (``make utilization``)
+
    * - ``narrow_6ec1556``
      - 6ec1556
      - narrow outline: least-wire rows by net, useful skew in the last ECO, routed, GDS; sign-off fails on line1's A_DOUT[6] only
@@ -363,3 +374,5 @@ Records
   repair of 10b82cd, and a sign-off cut short that found setup -0.377 ns in the pair loop.
 * ``narrow_6ec1556.rst``: useful skew in the narrow outline's last ECO, the route whose sign-off fails
   only on line1's A_DOUT[6], and the own clock report's clk_core skew of 0.706 ns.
+* ``narrow_b80a6e3.rst``: the narrow outline's signed-off route, with its own checks (clk_core skew
+  0.705 ns over its target), views and pictures.

@@ -14,16 +14,20 @@ loop channel between them with the MQ core and the state bank's registers in its
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-The freeze outline is signed off. Built from an empty build folder with the flow of commit c09bc06,
-it ends with SIGNOFF PASS (setup +0.061 ns, hold +0.050 ns), and every own check passes
-(`runs/route_c09bc06.rst`). The last ECO of commit 6d2602b, rerun on that route, gives a final
-database equal byte for byte, so the sign-off stands for it (`runs/narrow_10b82cd.rst`). The narrow
-outline is not signed off. Its route with the flow of commit 6ec1556, which adds useful skew to the
-last ECO, passes 28 groups of its sign-off, the pair loop and hold among them, and fails on one pin:
-`line1`'s `A_DOUT[6]` at 96.6 fF against 64 fF, and setup -0.003 ns on the path behind it
-(`runs/narrow_6ec1556.rst`). Commit b80a6e3 mends the buffer placement behind that pin and has not
-been signed off. The own clock report of that route finds clk_core's skew at 0.706 ns against 0.6 ns
-at the slow corner. The narrow outline's misses stand in `signoff/pending`. No release is made.
+Both outlines pass sign-off. The freeze outline, built from an empty build folder with the flow of
+commit c09bc06, ends with SIGNOFF PASS (setup +0.061 ns, hold +0.050 ns), and every own check passes
+(`runs/route_c09bc06.rst`); the last ECO of commit 6d2602b, rerun on that route, gives the same final
+database byte for byte (`runs/narrow_10b82cd.rst`). The narrow outline, routed from that build's final
+netlist with the flow of commit b80a6e3, ends with SIGNOFF PASS (setup +0.034 ns, hold +0.050 ns) and
+its views build and pass their check (`runs/narrow_b80a6e3.rst`). One own check fails on it: the
+clock report reads clk_core's skew at 0.705 ns against the specification's 0.6 ns at the slow corner,
+set by the feeder's late gated leaves. That, and a release run from a clean checkout, are open; no
+release is made. `signoff/pending` is empty.
+
+![Narrow outline, routed layout at commit b80a6e3](runs/img/narrow_b80a6e3_small.png)
+
+The narrow outline at commit b80a6e3 (`runs/narrow_b80a6e3.rst`): the same macros and north, south
+and west pins, with the east edge 115.68 um further west.
 
 ## Outlines
 
@@ -35,16 +39,17 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
 | Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.2% on the route of b5fca7e (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flows of b5fca7e (sign-off fails, `runs/narrow_b5fca7e.rst`) and 10b82cd (setup -0.377 ns, sign-off cut short, `runs/narrow_10b82cd.rst`) and 6ec1556 (sign-off fails on one pin, `runs/narrow_6ec1556.rst`) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of b80a6e3 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of b80a6e3, SIGNOFF PASS; clk_core skew 0.705 ns over its target (`runs/narrow_b80a6e3.rst`) |
 
-The narrow outline's figures on the route of b5fca7e, from its sign-off and own checks
-(`runs/narrow_b5fca7e.rst`): setup -0.190 ns (14 endpoints, `u_mq_core.lane_bits[0]` to
-`u_mq_core.code_high[1]`), hold +0.050 ns, IR drop 0.200% (2.40 mV), power 60.9 mW on the workload, DRC and LVS clean; clk_core 1.563 to 2.013 ns (skew 0.450 ns) slow and 0.777 to
-1.046 ns (0.269 ns) fast, clk_reg 1.750 to 1.928 ns (0.178 ns) slow and 0.803 to 0.883 ns (0.080 ns)
-fast (`make clock-report`); ports against the neighbours' trees +0.419 ns setup (`s_axis_tvalid`,
-slow) and +0.185 ns hold (`s_axil_wready`, fast) (`make port-timing`); pins as on the freeze
+The narrow outline's figures on the route of b80a6e3, from its sign-off and own checks
+(`runs/narrow_b80a6e3.rst`): setup +0.034 ns (`u_state_bank.bank_b_word[50]` to
+`u_mq_core.code_high[10]`), hold +0.050 ns, IR drop 0.36% (4.38 mV), power 60.9 mW on the workload,
+DRC and LVS clean; clk_core 1.538 to 2.243 ns (skew 0.705 ns, over the 0.6 ns target) slow and 0.756
+to 1.152 ns (0.396 ns) fast, clk_reg 1.691 to 1.878 ns (0.186 ns) slow and 0.767 to 0.864 ns (0.097
+ns) fast (`make clock-report`); ports against the neighbours' trees +0.157 ns setup (`s_axis_tlast`,
+slow) and +0.191 ns hold (`s_axil_awvalid`, fast) (`make port-timing`); pins as on the freeze
 outline, the east ones moved with the edge (`make check-outline-pins`). Its hand-off views build and
-pass their check (`make views-outline` into `build/views/upwell_grd_narrow`, 82 s).
+pass their check (`make views-outline` into `build/views/upwell_grd_narrow`, 79 s).
 
 ## RTL freeze
 
@@ -58,38 +63,43 @@ ABC's buffers) and that of commit 2990a35 on to 90,712.
 
 ## Targets and results
 
-Targets are the specification's. The routed figures come from the flow of commit c09bc06, built
-from an empty build folder with `make flow-final` at eight threads, then `signoff run
-signoff/upwell_grd.toml -j 8 --record`, `make own-checks` and `make views` on it
-(`runs/route_c09bc06.rst`). `runs/signoff.csv` holds that sign-off's figures. The other runs are
-named in the last column, and their records are in `runs/`.
+Targets are the specification's, and both outlines are held to the same limits. The freeze outline's
+routed figures come from the flow of commit c09bc06, built from an empty build folder with `make
+flow-final` at eight threads, then `signoff run signoff/upwell_grd.toml -j 8 --record`, `make
+own-checks` and `make views` on it (`runs/route_c09bc06.rst`). The narrow outline's come from its
+route with the flow of commit b80a6e3, from that build's final netlist, with `signoff run
+signoff/upwell_grd_narrow.toml -j 12 --record`, its own checks, `make check-outline-pins`, `make
+outline-tests` and `make views-outline` (`runs/narrow_b80a6e3.rst`). `runs/signoff.csv` holds both
+sign-offs' figures. Other runs are named in the last column, and their records are in `runs/`.
 
-| Target | Limit | Measured | Status | Run |
-|---|---|---|---|---|
-| Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | met on the RTL | bench `test=workload`, sign-off of c09bc06 |
-| Setup slack, routed, every mode and corner | >= 0 ns | +0.061 ns (func, slow, `a1` read to `test_capture[68]`) | met | sign-off of c09bc06 |
-| Hold slack, routed, every mode and corner | >= 0 ns | +0.050 ns (func, fast, `entry_data[136]` to `b1`) | met | sign-off of c09bc06 |
-| Slew, capacitance, fanout | Liberty's limits | no pin over | met | sign-off of c09bc06 |
-| Antenna ratio | 200 | no net over | met | sign-off of c09bc06 |
-| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.220 ns at most | met | sign-off of c09bc06 |
-| Clock-pin slew at the typical corner | <= 150 ps | 93 ps | met | sign-off of c09bc06 |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | met | flow of c09bc06, placement |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.593 to 1.976 ns, clk_reg 1.711 to 1.855 ns | met | `make clock-report` on c09bc06 |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.383 ns, clk_reg 0.144 ns | met | the same |
-| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.731 to 0.969 ns (0.237 ns), clk_reg 0.769 to 0.838 ns (0.069 ns) | met | the same |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.400 ns worst setup (`s_axis_tvalid`, slow), +0.162 ns worst hold (`s_axil_wready`, fast) | met | `make port-timing` on c09bc06 |
-| Static IR drop | <= 3% per rail | 0.273% (3.27 mV) | met | sign-off of c09bc06 |
-| Power on the workload, typical | none | 61.5 mW | | sign-off of c09bc06 |
-| LVS | clean | clean | met | sign-off of c09bc06 |
-| Routing check and DRC | no marker | none | met | sign-off of c09bc06 |
-| Netlist against the RTL (rtl) | equal | 13,625 of 13,626 compare points proved, one (`code_high[15]`) by 20,000 random cycles | met | sign-off of c09bc06 |
-| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off of c09bc06 |
-| Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | met | sign-off of c09bc06 |
-| Cell utilization, freeze outline | 50% | 50.7%, 795,500 um2 of standard cells without fill, decap, taps and diodes | met | `make utilization` on c09bc06 |
-| Die area | <= 3,015,000 um2 | 3,014,916 um2 | met | sign-off of c09bc06 |
-| Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | met | sign-off of c09bc06 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | met | sign-off of c09bc06, `runs/mutants_tb.rst` |
-| Scan chains | eight, seven on clk_core and one on clk_reg | 80 to 529 flops on eight chains, shifted 1,122 cycles | met | `make scan-shift` on c09bc06 |
+| Target | Limit | Freeze outline | Narrow outline | Status | Run |
+|---|---|---|---|---|---|
+| Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | 8,502 cycles (same RTL) | met on the RTL | bench `test=workload`, both sign-offs |
+| Setup slack, routed, every mode and corner | >= 0 ns | +0.061 ns (func, slow, `a1` read to `test_capture[68]`) | +0.034 ns (func, slow, `bank_b_word[50]` to `code_high[10]`) | met | both sign-offs |
+| Hold slack, routed, every mode and corner | >= 0 ns | +0.050 ns (func, fast, `entry_data[136]` to `b1`) | +0.050 ns | met | both sign-offs |
+| Slew, capacitance, fanout | Liberty's limits | no pin over | no pin over | met | both sign-offs |
+| Antenna ratio | 200 | no net over | no net over | met | both sign-offs |
+| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.220 ns at most | within (clocks group passes) | met | both sign-offs |
+| Clock-pin slew at the typical corner | <= 150 ps | 93 ps | within (clocks group passes) | met | both sign-offs |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | not judged (the narrow outline starts from the routed netlist) | met (freeze) | flow of c09bc06, placement |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.593 to 1.976 ns, clk_reg 1.711 to 1.855 ns | clk_core 1.538 to 2.243 ns, clk_reg 1.691 to 1.878 ns | met | `make clock-report` |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.383 ns, clk_reg 0.144 ns | clk_core 0.705 ns, clk_reg 0.186 ns | freeze met; narrow **not met** (clk_core) | `make clock-report` |
+| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.731 to 0.969 ns (0.237 ns), clk_reg 0.769 to 0.838 ns (0.069 ns) | clk_core 0.756 to 1.152 ns (0.396 ns), clk_reg 0.767 to 0.864 ns (0.097 ns) | met | `make clock-report` |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.400 ns setup (`s_axis_tvalid`, slow), +0.162 ns hold (`s_axil_wready`, fast) | +0.157 ns setup (`s_axis_tlast`, slow), +0.191 ns hold (`s_axil_awvalid`, fast) | met | `make port-timing` |
+| Static IR drop | <= 3% per rail | 0.273% (3.27 mV) | 0.36% (4.38 mV, the ir check's log) | met | both sign-offs |
+| Power on the workload, typical | none | 61.5 mW | 60.9 mW | | both sign-offs |
+| LVS | clean | clean | clean | met | both sign-offs |
+| Routing check and DRC | no marker | none | none | met | both sign-offs |
+| Netlist against the RTL (rtl) | equal | 13,625 of 13,626 compare points proved, one (`code_high[15]`) by 20,000 random cycles | the same | met | both sign-offs |
+| Narrow netlist against the freeze netlist (frozen) | logic, ports and pin order kept | | kept | met | narrow sign-off |
+| Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | the same | met | both sign-offs |
+| Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | the freeze outline's netlist | met | freeze sign-off |
+| Cell utilization | 50% (freeze), the rest of the core (narrow) | 50.7%, 795,500 um2 of standard cells without fill, decap, taps and diodes | 56.3%, 794,357 um2 (55.5% planned) | met | `make utilization` |
+| Die area | <= 3,015,000 um2 | 3,014,916 um2 | 2,855,749 um2 (2,075.52 x 1,375.92 um) | met | both sign-offs |
+| Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | the same bench and RTL (coverage group passes) | met | both sign-offs |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | mutants group passes | met | both sign-offs, `runs/mutants_tb.rst` |
+| Scan chains | eight, seven on clk_core and one on clk_reg | 80 to 529 flops on eight chains, shifted 1,122 cycles | the same chains, shifted 1,122 cycles | met | `make scan-shift` |
+| Pins of the two outlines | north, south, west in place; east in order and pitch | | 22 north, 113 south, 138 west, 36 east pins; strip 115.680 um | met | `make check-outline-pins`, `make outline-tests` |
 
 ## What is closed and what is open
 
@@ -143,11 +153,17 @@ Closed:
   and `s_axil_wready` against the output budget of `constraints/flow.sdc`. Its worst clk_core endpoint
   read as sign-off's (+0.093 ns on the first build of c09bc06).
 - The pin comparison of the two outlines (`make check-outline-pins`) passes on the routes of c09bc06
-  (freeze) and b5fca7e (narrow), and `tests/outline/run.sh` (`make outline-tests`, in
+  (freeze) and b80a6e3 (narrow), and `tests/outline/run.sh` (`make outline-tests`, in
   `signoff-narrow`) shows it failing on a north pin moved along the edge and on two swapped east pins.
 - `make views` builds both outlines' views, each after its flow. The narrow outline's, built from the
-  route of b5fca7e with `make views-outline`, pass their check (its models' port figures are not
-  entered in the integration notes yet).
+  route of b80a6e3 with `make views-outline`, pass their check, and their port figures are in the
+  integration notes.
+- The narrow outline passes sign-off on the route of b80a6e3 (`runs/narrow_b80a6e3.rst`). The way
+  there: the last ECO's clock-leaf move kept within one start of the tree (6d2602b, after it took 16
+  feeder registers off their gate on the route of b5fca7e), registers far from their leaf moved in the
+  tree (10b82cd), a second setup repair after legalizing at global routing (10b82cd), repair buffers
+  kept between driver and loads (6ec1556), useful skew in the last ECO (6ec1556), and macro-pin
+  buffers on the nearest row (b80a6e3).
 
 Open, with the reason:
 
@@ -160,21 +176,17 @@ Open, with the reason:
   `flow/legalize_narrow.tcl` puts such cells on the row point with the least wire to their nets
   first (6ec1556), and a second repair follows the legalization (10b82cd). The freeze outline's flow
   has neither step.
-- The narrow outline is not signed off. On the route of b5fca7e (`runs/narrow_b5fca7e.rst`) the last
-  ECO's clock-leaf move took 16 feeder registers off their clock gate and a register stood 1,125 um
-  from its leaf; commits 6d2602b and 10b82cd mend both. On the route of 10b82cd the pair loop missed
-  setup by 0.377 ns, where the last ECO can only size (`runs/narrow_10b82cd.rst`). Commit 6ec1556
-  adds useful skew to the narrow outline's last ECO (`flow/eco_skew_narrow.tcl`: launch registers one
-  buffer earlier, capture registers onto a later leaf or behind a clock delay cell) and keeps repair
-  buffers between driver and loads; on its route the pair loop meets setup and sign-off fails only on
-  `line1`'s `A_DOUT[6]` (96.6 fF, and -0.003 ns of setup behind it), whose last-ECO buffer was
-  legalized 208 um away to the row below the macro (`runs/narrow_6ec1556.rst`). Commit b80a6e3 puts
-  such buffers on the nearest row point and is not signed off yet.
-- The own clock report of the narrow route of 6ec1556 reads clk_core's skew at 0.706 ns (1.538 to
-  2.243 ns) against the specification's 0.6 ns at the slow corner. The latest sink is a feeder test
-  result register on the feeder's gated clock, four of whose leaves the last ECO finds late and
-  cannot move within that gated tree; the skew step's cap of 0.55 ns counts only registers on
+- The narrow outline's own clock report reads clk_core's skew at 0.705 ns (1.538 to 2.243 ns)
+  against the specification's 0.6 ns at the slow corner, on the route of b80a6e3 that passes sign-off.
+  The latest sinks are feeder test result registers on the feeder's gated clock, four of whose leaves
+  the last ECO finds 0.55 to 0.77 ns late and cannot move within that gated tree (no on-time net of
+  the same start within 300 um); the useful-skew step's cap of 0.55 ns counts only registers on
   buffer-driven leaves. Not mended.
+- The narrow outline meets setup through useful skew: its last ECO (`flow/eco_skew_narrow.tcl`)
+  clocks 52 registers through a delay cell of their own (up to 0.29 ns later) and six one buffer
+  earlier. In its first round it acts before that round's repairs are routed, on misses up to 1.8 ns,
+  so some of those cells may not be needed; this was not measured. The route of 10b82cd, without it,
+  missed by 0.377 ns in the pair loop (`runs/narrow_10b82cd.rst`).
 - Legalizing the repair after global routing costs the narrow outline 0.3 to 1.3 ns of setup; a second
   repair from legal places (10b82cd) brings it back to about -0.57 ns. Trials of moving tree buffers
   by the sum of their loads' distances read worse at global routing and were left out
@@ -228,7 +240,8 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make flow-place-report` | Slack, worst paths, cell count and a picture of the placed design |
 | `make flow-eco` | The flow through the last ECO stage after the route |
 | `make flow-final` | The flow to the GDS |
-| `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off, its figures recorded, and the own checks |
+| `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off and the own checks; the freeze outline's sign-off runs beside the narrow flow. `SIGNOFF_ARGS` defaults to `--record` (figures to `runs/signoff.csv`); a release gives `--release` |
+| `scripts/release_run.sh COMMIT FOLDER` | A release run: a clean checkout of the commit in a new folder, then `make signoff SIGNOFF_ARGS=--release` and `make views`, each step's exit status and time written to `FOLDER/release_run.txt` |
 | `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing` and `utilization` |
 | `make utilization` | Standard-cell utilization of the routed database, by outline |
 | `make views` | Hand-off views of both outlines into `build/views/upwell_grd` and `build/views/upwell_grd_narrow`, each after its flow, each followed by `scripts/check_views.tcl` |
