@@ -48,6 +48,86 @@ proc detailed_placement {args} {
 }
 source [file join [file dirname [file normalize [info script]]] eco_skew_narrow.tcl]
 
+# Late clock leaves on the narrow outline. On the route of commit b80a6e3 the last ECO found four leaves
+# of the feeder's gated result clock (clkbuf_far_11 to 14) 0.55 to 0.77 ns after the median leaf, and
+# the own clock report read clk_core's skew at 0.705 ns against the specification's 0.6 ns. Each sat
+# behind a leaf buffer of the tree builder that drove it alone: the builder had put those four buffers
+# east of a macro, 270 um from the registers west of it, and the tree stage gave the registers behind
+# the macro a buffer of their own (flow/cts.tcl). No on-time net of the same gate lay within reach.
+# A late leaf whose driver is a buffer with no other load now climbs: it joins that buffer's input net,
+# which the buffer leaves, and the buffer is removed, so the leaf comes one buffer earlier from the same
+# start of the tree. The other late leaves move as on the freeze outline. Useful-skew delay cells
+# (eco_skew_*, flow/eco_skew_narrow.tcl) are late on purpose, and neither count as late leaves nor
+# move.
+# flow/eco_final.tcl defines the freeze outline's steps after this file is read (it sources
+# flow/eco_final_steps.tcl once the design is loaded) and then sets eco_final_clock_late, so the two
+# steps are wrapped when that variable is first set.
+proc eco_narrow_wrap_leaf_steps {args} {
+  trace remove variable ::eco_final_clock_late write eco_narrow_wrap_leaf_steps
+  rename eco_final_late_leaves eco_narrow_late_leaves_all
+  rename eco_narrow_late_leaves eco_final_late_leaves
+  rename eco_final_move_leaves eco_narrow_move_leaves_near
+  rename eco_narrow_move_leaves eco_final_move_leaves
+  utl::info FLW 996 "late clock leaves: useful-skew cells left out, lone-load drivers climbed"
+}
+trace add variable ::eco_final_clock_late write eco_narrow_wrap_leaf_steps
+
+proc eco_narrow_late_leaves {} {
+  set late {}
+  foreach item [eco_narrow_late_leaves_all] {
+    if {![string match eco_skew_* [lindex $item 0]]} {
+      lappend late $item
+    }
+  }
+  return $late
+}
+
+# The buffer that drives a leaf's input net and nothing else, or NULL
+proc eco_narrow_pass_through {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match eco_skew_* [$driver getName]]
+      || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  set above [[$driver findITerm A] getNet]
+  if {$above eq "NULL"} {
+    return NULL
+  }
+  return $driver
+}
+
+proc eco_narrow_move_leaves {late} {
+  set block [ord::get_db_block]
+  set rest {}
+  foreach item $late {
+    lassign $item name arrival median
+    set leaf [$block findInst $name]
+    set driver [eco_narrow_pass_through $leaf]
+    if {$driver eq "NULL"} {
+      lappend rest $item
+      continue
+    }
+    set old [[$leaf findITerm A] getNet]
+    set above [[$driver findITerm A] getNet]
+    set driver_name [$driver getName]
+    set old_name [$old getName]
+    disconnect_pin $old_name $name/A
+    connect_pin [$above getName] $name/A
+    delete_instance $driver_name
+    delete_net $old_name
+    if {[$block findInst $driver_name] ne "NULL" || [$block findNet $old_name] ne "NULL"} {
+      utl::error FLW 995 "Buffer $driver_name or its net $old_name is still in the design after its removal"
+    }
+    utl::info FLW 994 [format "%s, %.3f ns against a median of %.3f ns, climbed from %s to %s; %s removed" \
+      $name $arrival $median $old_name [$above getName] $driver_name]
+  }
+  eco_narrow_move_leaves_near $rest
+}
+
 # Useful skew ahead of each round's setup repair (flow/eco_skew_narrow.tcl). The narrow route has no
 # ECO in the router's session, which on the freeze outline buffers slow drivers near setup misses
 # (flow/eco_drive.tcl), and on the route of commit b5fca7e sizing alone left -0.190 ns at 14 endpoints
@@ -56,6 +136,9 @@ source [file join [file dirname [file normalize [info script]]] eco_skew_narrow.
 # (EST-0027), and the pair loop still missed by 0.246 ns after two rounds.
 rename repair_timing eco_final_narrow_repair_timing
 proc repair_timing {args} {
+  if {[llength [info commands eco_narrow_late_leaves_all]] == 0} {
+    utl::error FLW 997 "The late-leaf steps of the narrow outline were not wrapped (eco_final_clock_late never set)"
+  }
   if {"-setup" in $args} {
     eco_skew_registers
   }
