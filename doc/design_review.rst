@@ -188,9 +188,9 @@ bench run on both netlists. Bench runs are named by their plusargs
      - ``make flow-place`` (floorplan and pin checks against the plan and the table),
        ``tests/floorplan/run.sh``, ``runs/floorplan_cfa48e2.rst``, ``make narrow-grt``
      - freeze outline routed and signed off (``route_c09bc06``); narrow outline routed from that
-       route's netlist and signed off (``narrow_b80a6e3``), its pins checked against the freeze
-       outline's with ``make check-outline-pins`` and ``make outline-tests``; its clk_core skew
-       (0.705 ns against 0.6 ns) open
+       route's netlist and signed off (``narrow_6e40b42``), its pins checked against the freeze
+       outline's with ``make check-outline-pins`` and ``make outline-tests``, every own check
+       passing (clk_core skew 0.569 ns against 0.6 ns)
    * - P2
      - Margins of +0.024 ns (setup) and +0.016 ns (hold) rest on an ECO that judges a view without
        extraction after its own sizing, with a 0.02 ns hold target.

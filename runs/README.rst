@@ -239,6 +239,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 60,007 and 60,025 placed (sign-off)
      - 795,418 and 795,500 (``make utilization``)
 
+   * - ``narrow_6e40b42``
+     - 6e40b42
+     - narrow outline: the route of b80a6e3's flow with late clock leaves climbing past a lone-load buffer in the last ECO; SIGNOFF PASS; every own check passes (clk_core skew 0.569 ns)
+     - +0.026 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0 at the global route
+     - clean (sign-off)
+     - 59,727 (``make utilization``)
+     - 794,085 (``make utilization``)
+
    * - ``narrow_b80a6e3``
      - b80a6e3
      - narrow outline: the route of 6ec1556 with macro-pin buffers on the nearest row in the last ECO; SIGNOFF PASS; own clock report over its skew target (0.705 ns)
@@ -376,3 +387,6 @@ Records
   only on line1's A_DOUT[6], and the own clock report's clk_core skew of 0.706 ns.
 * ``narrow_b80a6e3.rst``: the narrow outline's signed-off route, with its own checks (clk_core skew
   0.705 ns over its target), views and pictures.
+* ``narrow_6e40b42.rst``: the feeder's gated leaves behind buffers 270 um away, the climb that took
+  clk_core's skew to 0.569 ns, and the narrow outline's signed-off route with every own check passing,
+  its views and pictures.

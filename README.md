@@ -18,15 +18,14 @@ Both outlines pass sign-off. The freeze outline, built from an empty build folde
 commit c09bc06, ends with SIGNOFF PASS (setup +0.061 ns, hold +0.050 ns), and every own check passes
 (`runs/route_c09bc06.rst`); the last ECO of commit 6d2602b, rerun on that route, gives the same final
 database byte for byte (`runs/narrow_10b82cd.rst`). The narrow outline, routed from that build's final
-netlist with the flow of commit b80a6e3, ends with SIGNOFF PASS (setup +0.034 ns, hold +0.050 ns) and
-its views build and pass their check (`runs/narrow_b80a6e3.rst`). One own check fails on it: the
-clock report reads clk_core's skew at 0.705 ns against the specification's 0.6 ns at the slow corner,
-set by the feeder's late gated leaves. That, and a release run from a clean checkout, are open; no
-release is made. `signoff/pending` is empty.
+netlist with the flow of commit 6e40b42, ends with SIGNOFF PASS (setup +0.026 ns, hold +0.050 ns),
+every own check passes on it (clk_core skew 0.569 ns against the specification's 0.6 ns), and its
+views build and pass their check (`runs/narrow_6e40b42.rst`). A release run of commit 6e40b42 from a
+clean checkout (`scripts/release_run.sh`) is open; no release is made. `signoff/pending` is empty.
 
-![Narrow outline, routed layout at commit b80a6e3](runs/img/narrow_b80a6e3_small.png)
+![Narrow outline, routed layout at commit 6e40b42](runs/img/narrow_6e40b42_small.png)
 
-The narrow outline at commit b80a6e3 (`runs/narrow_b80a6e3.rst`): the same macros and north, south
+The narrow outline at commit 6e40b42 (`runs/narrow_6e40b42.rst`): the same macros and north, south
 and west pins, with the east edge 115.68 um further west.
 
 ## Outlines
@@ -39,17 +38,17 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
 | Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of b80a6e3 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of b80a6e3, SIGNOFF PASS; clk_core skew 0.705 ns over its target (`runs/narrow_b80a6e3.rst`) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of 6e40b42 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of 6e40b42, SIGNOFF PASS, every own check passes (`runs/narrow_6e40b42.rst`) |
 
-The narrow outline's figures on the route of b80a6e3, from its sign-off and own checks
-(`runs/narrow_b80a6e3.rst`): setup +0.034 ns (`u_state_bank.bank_b_word[50]` to
-`u_mq_core.code_high[10]`), hold +0.050 ns, IR drop 0.36% (4.38 mV), power 60.9 mW on the workload,
-DRC and LVS clean; clk_core 1.538 to 2.243 ns (skew 0.705 ns, over the 0.6 ns target) slow and 0.756
-to 1.152 ns (0.396 ns) fast, clk_reg 1.691 to 1.878 ns (0.186 ns) slow and 0.767 to 0.864 ns (0.097
-ns) fast (`make clock-report`); ports against the neighbours' trees +0.157 ns setup (`s_axis_tlast`,
-slow) and +0.191 ns hold (`s_axil_awvalid`, fast) (`make port-timing`); pins as on the freeze
-outline, the east ones moved with the edge (`make check-outline-pins`). Its hand-off views build and
-pass their check (`make views-outline` into `build/views/upwell_grd_narrow`, 79 s).
+The narrow outline's figures on the route of 6e40b42, from its sign-off and own checks
+(`runs/narrow_6e40b42.rst`): setup +0.026 ns (`u_state_bank.bank_b_word[50]` to
+`u_mq_core.code_high[10]`), hold +0.050 ns, IR drop 0.36% (4.34 mV), power 60.9 mW on the workload,
+DRC and LVS clean; clk_core 1.536 to 2.104 ns (skew 0.569 ns) slow and 0.756 to 1.030 ns (0.274 ns)
+fast, clk_reg 1.692 to 1.877 ns (0.185 ns) slow and 0.767 to 0.863 ns (0.096 ns) fast (`make
+clock-report`); ports against the neighbours' trees +0.157 ns setup (`s_axis_tlast`, slow) and +0.191
+ns hold (`s_axil_wready`, fast) (`make port-timing`); pins as on the freeze outline, the east ones
+moved with the edge (`make check-outline-pins`). Its hand-off views build and pass their check (`make
+views-outline` into `build/views/upwell_grd_narrow`, 89 s).
 
 ## RTL freeze
 
@@ -67,26 +66,26 @@ Targets are the specification's, and both outlines are held to the same limits. 
 routed figures come from the flow of commit c09bc06, built from an empty build folder with `make
 flow-final` at eight threads, then `signoff run signoff/upwell_grd.toml -j 8 --record`, `make
 own-checks` and `make views` on it (`runs/route_c09bc06.rst`). The narrow outline's come from its
-route with the flow of commit b80a6e3, from that build's final netlist, with `signoff run
-signoff/upwell_grd_narrow.toml -j 12 --record`, its own checks, `make check-outline-pins`, `make
-outline-tests` and `make views-outline` (`runs/narrow_b80a6e3.rst`). `runs/signoff.csv` holds both
+route with the flow of commit 6e40b42, from that build's final netlist, with `signoff run
+signoff/upwell_grd_narrow.toml -j 6 --record`, its own checks, `make check-outline-pins`, `make
+outline-tests` and `make views-outline` (`runs/narrow_6e40b42.rst`). `runs/signoff.csv` holds both
 sign-offs' figures. Other runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Freeze outline | Narrow outline | Status | Run |
 |---|---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | 8,502 cycles (same RTL) | met on the RTL | bench `test=workload`, both sign-offs |
-| Setup slack, routed, every mode and corner | >= 0 ns | +0.061 ns (func, slow, `a1` read to `test_capture[68]`) | +0.034 ns (func, slow, `bank_b_word[50]` to `code_high[10]`) | met | both sign-offs |
+| Setup slack, routed, every mode and corner | >= 0 ns | +0.061 ns (func, slow, `a1` read to `test_capture[68]`) | +0.026 ns (func, slow, `bank_b_word[50]` to `code_high[10]`) | met | both sign-offs |
 | Hold slack, routed, every mode and corner | >= 0 ns | +0.050 ns (func, fast, `entry_data[136]` to `b1`) | +0.050 ns | met | both sign-offs |
 | Slew, capacitance, fanout | Liberty's limits | no pin over | no pin over | met | both sign-offs |
 | Antenna ratio | 200 | no net over | no net over | met | both sign-offs |
 | Port registers' clock, slow corner | within 0.5 ns of the mean | 0.220 ns at most | within (clocks group passes) | met | both sign-offs |
 | Clock-pin slew at the typical corner | <= 150 ps | 93 ps | within (clocks group passes) | met | both sign-offs |
 | Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | not judged (the narrow outline starts from the routed netlist) | met (freeze) | flow of c09bc06, placement |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.593 to 1.976 ns, clk_reg 1.711 to 1.855 ns | clk_core 1.538 to 2.243 ns, clk_reg 1.691 to 1.878 ns | met | `make clock-report` |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.383 ns, clk_reg 0.144 ns | clk_core 0.705 ns, clk_reg 0.186 ns | freeze met; narrow **not met** (clk_core) | `make clock-report` |
-| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.731 to 0.969 ns (0.237 ns), clk_reg 0.769 to 0.838 ns (0.069 ns) | clk_core 0.756 to 1.152 ns (0.396 ns), clk_reg 0.767 to 0.864 ns (0.097 ns) | met | `make clock-report` |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.400 ns setup (`s_axis_tvalid`, slow), +0.162 ns hold (`s_axil_wready`, fast) | +0.157 ns setup (`s_axis_tlast`, slow), +0.191 ns hold (`s_axil_awvalid`, fast) | met | `make port-timing` |
-| Static IR drop | <= 3% per rail | 0.273% (3.27 mV) | 0.36% (4.38 mV, the ir check's log) | met | both sign-offs |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.593 to 1.976 ns, clk_reg 1.711 to 1.855 ns | clk_core 1.536 to 2.104 ns, clk_reg 1.692 to 1.877 ns | met | `make clock-report` |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.383 ns, clk_reg 0.144 ns | clk_core 0.569 ns, clk_reg 0.185 ns | met | `make clock-report` |
+| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.731 to 0.969 ns (0.237 ns), clk_reg 0.769 to 0.838 ns (0.069 ns) | clk_core 0.756 to 1.030 ns (0.274 ns), clk_reg 0.767 to 0.863 ns (0.096 ns) | met | `make clock-report` |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.400 ns setup (`s_axis_tvalid`, slow), +0.162 ns hold (`s_axil_wready`, fast) | +0.157 ns setup (`s_axis_tlast`, slow), +0.191 ns hold (`s_axil_wready`, fast) | met | `make port-timing` |
+| Static IR drop | <= 3% per rail | 0.273% (3.27 mV) | 0.36% (4.34 mV, the ir check's log) | met | both sign-offs |
 | Power on the workload, typical | none | 61.5 mW | 60.9 mW | | both sign-offs |
 | LVS | clean | clean | clean | met | both sign-offs |
 | Routing check and DRC | no marker | none | none | met | both sign-offs |
@@ -94,7 +93,7 @@ sign-offs' figures. Other runs are named in the last column, and their records a
 | Narrow netlist against the freeze netlist (frozen) | logic, ports and pin order kept | | kept | met | narrow sign-off |
 | Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | the same | met | both sign-offs |
 | Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | the freeze outline's netlist | met | freeze sign-off |
-| Cell utilization | 50% (freeze), the rest of the core (narrow) | 50.7%, 795,500 um2 of standard cells without fill, decap, taps and diodes | 56.3%, 794,357 um2 (55.5% planned) | met | `make utilization` |
+| Cell utilization | 50% (freeze), the rest of the core (narrow) | 50.7%, 795,500 um2 of standard cells without fill, decap, taps and diodes | 56.3%, 794,085 um2 (55.5% planned) | met | `make utilization` |
 | Die area | <= 3,015,000 um2 | 3,014,916 um2 | 2,855,749 um2 (2,075.52 x 1,375.92 um) | met | both sign-offs |
 | Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | the same bench and RTL (coverage group passes) | met | both sign-offs |
 | Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | mutants group passes | met | both sign-offs, `runs/mutants_tb.rst` |
@@ -153,17 +152,18 @@ Closed:
   and `s_axil_wready` against the output budget of `constraints/flow.sdc`. Its worst clk_core endpoint
   read as sign-off's (+0.093 ns on the first build of c09bc06).
 - The pin comparison of the two outlines (`make check-outline-pins`) passes on the routes of c09bc06
-  (freeze) and b80a6e3 (narrow), and `tests/outline/run.sh` (`make outline-tests`, in
+  (freeze) and 6e40b42 (narrow), and `tests/outline/run.sh` (`make outline-tests`, in
   `signoff-narrow`) shows it failing on a north pin moved along the edge and on two swapped east pins.
 - `make views` builds both outlines' views, each after its flow. The narrow outline's, built from the
-  route of b80a6e3 with `make views-outline`, pass their check, and their port figures are in the
+  route of 6e40b42 with `make views-outline`, pass their check, and their port figures are in the
   integration notes.
-- The narrow outline passes sign-off on the route of b80a6e3 (`runs/narrow_b80a6e3.rst`). The way
-  there: the last ECO's clock-leaf move kept within one start of the tree (6d2602b, after it took 16
+- The narrow outline passes sign-off and every own check on the route of 6e40b42
+  (`runs/narrow_6e40b42.rst`). The way there: the last ECO's clock-leaf move kept within one start of the tree (6d2602b, after it took 16
   feeder registers off their gate on the route of b5fca7e), registers far from their leaf moved in the
   tree (10b82cd), a second setup repair after legalizing at global routing (10b82cd), repair buffers
-  kept between driver and loads (6ec1556), useful skew in the last ECO (6ec1556), and macro-pin
-  buffers on the nearest row (b80a6e3).
+  kept between driver and loads (6ec1556), useful skew in the last ECO (6ec1556), macro-pin
+  buffers on the nearest row (b80a6e3), and late clock leaves that climb past a buffer driving them
+  alone (6e40b42), which took clk_core's skew from 0.705 to 0.569 ns.
 
 Open, with the reason:
 
@@ -176,12 +176,15 @@ Open, with the reason:
   `flow/legalize_narrow.tcl` puts such cells on the row point with the least wire to their nets
   first (6ec1556), and a second repair follows the legalization (10b82cd). The freeze outline's flow
   has neither step.
-- The narrow outline's own clock report reads clk_core's skew at 0.705 ns (1.538 to 2.243 ns)
-  against the specification's 0.6 ns at the slow corner, on the route of b80a6e3 that passes sign-off.
-  The latest sinks are feeder test result registers on the feeder's gated clock, four of whose leaves
-  the last ECO finds 0.55 to 0.77 ns late and cannot move within that gated tree (no on-time net of
-  the same start within 300 um); the useful-skew step's cap of 0.55 ns counts only registers on
-  buffer-driven leaves. Not mended.
+- A release run from a clean checkout (`scripts/release_run.sh`: `make signoff
+  SIGNOFF_ARGS=--release` and `make views`) has not yet finished, so no release is made.
+- The narrow outline's clk_core skew (0.569 ns) is 0.031 ns inside its target, set by the
+  useful-skew delay cells: the skew step caps them at 0.55 ns over the earliest register as the ECO
+  reads the clock before routing them, and the own report reads the latest 0.568 ns after the
+  earliest.
+- The tree builder put four leaf buffers of the feeder's gated result clock 270 um from their
+  registers across a macro (`runs/narrow_6e40b42.rst`); the last ECO mends the lateness, not the
+  placement of the tree.
 - The narrow outline meets setup through useful skew: its last ECO (`flow/eco_skew_narrow.tcl`)
   clocks 52 registers through a delay cell of their own (up to 0.29 ns later) and six one buffer
   earlier. In its first round it acts before that round's repairs are routed, on misses up to 1.8 ns,
@@ -198,7 +201,7 @@ Open, with the reason:
 - The freeze outline's hand-off views are built from the route of c09bc06 and pass their check. Their
   timing models ask up to 0.297 ns less setup and 0.098 ns less hold at the stream and register ports
   than the block does, and give the earliest output up to 0.155 ns late, so the chip must time these
-  ports flat or keep that margin (`doc/integration.rst`). The narrow outline's views come from a route that fails sign-off.
+  ports flat or keep that margin (`doc/integration.rst`). The narrow outline's views lean the same way.
 - Margins at sign-off are thin: +0.061 ns of setup and +0.050 ns of hold on the route of c09bc06.
 - The router's ECO took most of the route stage's 4,876 s on the route of c09bc06, mostly in routing
   the nets that the hold repair's undone trials cleared (7,280 nets in its second round).
