@@ -93,7 +93,7 @@ with the supplies held ideal at the TopMetal1 pin shapes.
      - +0.026 ns, +0.050 ns
 
 On the narrow outline the last ECO clocks 52 registers of the pair loop, the state bank and the row
-store through a delay cell of their own (up to 0.29 ns later at the slow corner) and six registers one
+store through a delay cell of their own (up to 0.33 ns later at the slow corner) and six registers one
 buffer earlier, to meet setup (useful skew, ``flow/eco_skew_narrow.tcl``). The insertion delays above
 include them, and the latest ``clk_core`` sinks are among them. The feeder's gated result clock has
 four leaves that the last ECO lifts past a tree buffer that drove each alone, 270 um away across a
@@ -368,7 +368,7 @@ Known and open
   final database byte for byte (``runs/narrow_10b82cd.rst``).
 - The narrow outline is signed off on the route of commit 6e40b42 (SIGNOFF PASS, setup +0.026 ns,
   hold +0.050 ns), and its clk_core skew is 0.569 ns against the 0.6 ns target at the slow corner
-  (``runs/narrow_6e40b42.rst``). Its last ECO delays the clock of 52 registers by up to 0.29 ns and
+  (``runs/narrow_6e40b42.rst``). Its last ECO delays the clock of 52 registers by up to 0.33 ns and
   advances six by one buffer (useful skew), so hold at those registers rests on the block's own hold
   repair; the chip sees them only through the views.
 - The timing models are optimistic at the stream and register ports (above), so those ports are to be

@@ -111,6 +111,25 @@ read 1.921 to 1.935 ns (the same probe). The latest sink is now a state bank reg
 useful-skew delay cell (``dlygate4sd2``), 0.031 ns inside the target. The skew step caps such
 registers at 0.55 ns over the earliest register as the ECO reads the clock before routing them.
 
+Useful-skew cells
+-----------------
+
+``scripts/skew_cells_report.tcl`` on the final database (slow corner, routed parasitics,
+``constraints/func.sdc`` with its derates; the report's own worst setup reads 0.00 ns) gives the setup
+slack into each register behind a delay cell and that slack less the cell's shift, all else unchanged:
+
+.. code-block:: text
+
+   eco_skew_19_37995  sg13g2_dlygate4sd2_1 shift 0.333  setup in 0.974 (without 0.641)  u_state_bank.g_macro[0].drained_mask[3]
+   eco_skew_9_37985   sg13g2_dlygate4sd2_1 shift 0.332  setup in 0.930 (without 0.598)  u_state_bank.g_macro[0].drained_mask[2]
+   eco_skew_23_37999  sg13g2_dlygate4sd1_1 shift 0.227  setup in 0.134 (without -0.093) u_mq_core.code_high[1]
+   eco_skew_40_38016  sg13g2_buf_1         shift 0.115  setup in 0.044 (without -0.071) u_mq_core.code_high[13]
+   delay cells: 52, needed for setup at the slow corner: 16, not needed: 36
+
+By that estimate 36 of the 52 cells are no longer needed, among them the two that clock clk_core's
+latest sinks (``drained_mask[2]`` and ``[3]``). The first round places them against misses before
+that round's repairs are routed. The last ECO does not take them out again; that is left open.
+
 Views
 -----
 

@@ -186,10 +186,12 @@ Open, with the reason:
   registers across a macro (`runs/narrow_6e40b42.rst`); the last ECO mends the lateness, not the
   placement of the tree.
 - The narrow outline meets setup through useful skew: its last ECO (`flow/eco_skew_narrow.tcl`)
-  clocks 52 registers through a delay cell of their own (up to 0.29 ns later) and six one buffer
-  earlier. In its first round it acts before that round's repairs are routed, on misses up to 1.8 ns,
-  so some of those cells may not be needed; this was not measured. The route of 10b82cd, without it,
-  missed by 0.377 ns in the pair loop (`runs/narrow_10b82cd.rst`).
+  clocks 52 registers through a delay cell of their own (up to 0.33 ns later at the slow corner) and
+  six one buffer earlier. In its first round it acts before that round's repairs are routed, on misses
+  up to 1.8 ns, and it never takes a cell out again. On the route of 6e40b42, 36 of the 52 registers
+  would keep positive setup without their cell by `scripts/skew_cells_report.tcl`'s estimate, among
+  them clk_core's two latest sinks (`runs/narrow_6e40b42.rst`). The route of 10b82cd, without useful
+  skew, missed by 0.377 ns in the pair loop (`runs/narrow_10b82cd.rst`).
 - Legalizing the repair after global routing costs the narrow outline 0.3 to 1.3 ns of setup; a second
   repair from legal places (10b82cd) brings it back to about -0.57 ns. Trials of moving tree buffers
   by the sum of their loads' distances read worse at global routing and were left out
@@ -217,7 +219,7 @@ Open, with the reason:
 | `tests/cases/` | Test cases written by `model/cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration, fitted wire parasitics, the floorplan, grid, scan, placement, clock-tree, routing-repair and hold ECO hooks, and the last ECO stage after the route |
-| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline, pins of the hand-off views) and the fit of the wire parasitics |
+| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline, pins of the hand-off views), the fit of the wire parasitics, a report of the useful-skew cells and the release run |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
