@@ -371,6 +371,10 @@ Known and open
   (``runs/narrow_6e40b42.rst``). Its last ECO delays the clock of 52 registers by up to 0.33 ns and
   advances six by one buffer (useful skew), so hold at those registers rests on the block's own hold
   repair; the chip sees them only through the views.
+- The narrow outline's signed-off route does not rebuild from a clean checkout: in the release run of
+  commit 6e40b42 its last ECO stopped with an OpenROAD error on a freeze netlist that the router had
+  made slightly differently (``runs/release_6e40b42.rst``). The freeze outline rebuilt and passed.
+  No release is made.
 - The timing models are optimistic at the stream and register ports (above), so those ports are to be
   timed flat, or with the margins given there.
 - Row time on content: the specification gives the content for which the 8,600-cycle row time holds.

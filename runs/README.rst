@@ -239,6 +239,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 60,007 and 60,025 placed (sign-off)
      - 795,418 and 795,500 (``make utilization``)
 
+   * - ``release_6e40b42``
+     - 6e40b42
+     - release run from a clean checkout: freeze outline to SIGNOFF PASS with --release, own checks and views; narrow outline's last ECO stopped with ODB-0269 in round 2
+     - freeze +0.077 (sign-off); narrow -5.970 at the global route, -0.385 after the last ECO's round 1
+     - narrow -3,098 at the global route, -2.006 after round 1
+     - freeze +0.050 (sign-off); narrow -0.124 after round 1
+     - narrow: over capacity after the second repair (GRT-0115)
+     - freeze clean (sign-off); narrow not reached
+     - freeze 59,693 (``make utilization``)
+     - freeze 795,326 (``make utilization``)
+
    * - ``narrow_6e40b42``
      - 6e40b42
      - narrow outline: the route of b80a6e3's flow with late clock leaves climbing past a lone-load buffer in the last ECO; SIGNOFF PASS; every own check passes (clk_core skew 0.569 ns)
@@ -390,3 +401,6 @@ Records
 * ``narrow_6e40b42.rst``: the feeder's gated leaves behind buffers 270 um away, the climb that took
   clk_core's skew to 0.569 ns, and the narrow outline's signed-off route with every own check passing,
   its views and pictures.
+* ``release_6e40b42.rst``: the release run from a clean checkout, where the freeze outline passed
+  sign-off with ``--release`` on a route that differs from the build of c09bc06, and the narrow
+  outline's global route ended over capacity and its last ECO stopped with ODB-0269.

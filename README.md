@@ -21,7 +21,11 @@ database byte for byte (`runs/narrow_10b82cd.rst`). The narrow outline, routed f
 netlist with the flow of commit 6e40b42, ends with SIGNOFF PASS (setup +0.026 ns, hold +0.050 ns),
 every own check passes on it (clk_core skew 0.569 ns against the specification's 0.6 ns), and its
 views build and pass their check (`runs/narrow_6e40b42.rst`). A release run of commit 6e40b42 from a
-clean checkout (`scripts/release_run.sh`) is open; no release is made. `signoff/pending` is empty.
+clean checkout (`runs/release_6e40b42.rst`) rebuilt the freeze outline to SIGNOFF PASS with
+`--release` (setup +0.077 ns) with every own check and its views, but the narrow outline did not
+rebuild: from that build's freeze netlist, which differs from the build of c09bc06 by the router's
+choices, its last ECO stopped with an OpenROAD error (ODB-0269). No release is made.
+`signoff/pending` is empty.
 
 ![Narrow outline, routed layout at commit 6e40b42](runs/img/narrow_6e40b42_small.png)
 
@@ -176,8 +180,15 @@ Open, with the reason:
   `flow/legalize_narrow.tcl` puts such cells on the row point with the least wire to their nets
   first (6ec1556), and a second repair follows the legalization (10b82cd). The freeze outline's flow
   has neither step.
-- A release run from a clean checkout (`scripts/release_run.sh`: `make signoff
-  SIGNOFF_ARGS=--release` and `make views`) has not yet finished, so no release is made.
+- The narrow outline does not rebuild from a clean checkout, so no release is made
+  (`runs/release_6e40b42.rst`). The release run of 6e40b42 routed the freeze outline differently from
+  the build of c09bc06 (same thread count, another folder), and it still passed sign-off with
+  `--release`. From that freeze netlist the narrow outline's global route ended over capacity after
+  the second repair (-5.970 ns in the flow's view, where the build of c09bc06 read -0.678 ns), and its
+  last ECO, which had brought the design back to -0.385 ns in round 1, stopped in round 2 with
+  ODB-0269: OpenROAD could not open, as a marker file, a name that is one net's pin list as the ECO
+  records it. The cause was not found. A trial of a full global route after the second repair, not
+  committed, gave no overflow but -2.3 to -2.5 ns.
 - The narrow outline's clk_core skew (0.569 ns) is 0.031 ns inside its target, set by the
   useful-skew delay cells: the skew step caps them at 0.55 ns over the earliest register as the ECO
   reads the clock before routing them, and the own report reads the latest 0.568 ns after the
