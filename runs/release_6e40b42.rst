@@ -12,9 +12,8 @@ the narrow sign-off nor its views ran.
    commit 6e40b42908a32602bb371064ddaedfb1d9a33d5d
    started 2026-12-25T13:09:47Z
    step signoff: make signoff SIGNOFF_ARGS=--release -> exit 2 in 15692 s
-
-The views step was still running when this record was written; its outcome is given below as far
-as it had gone.
+   step views: make views -> exit 2 in 1503 s
+   ended 2026-12-25T17:56:22Z
 
 Freeze outline
 --------------
@@ -90,13 +89,25 @@ inserted 29 hold buffers, legalized them, and stopped:
    [ERROR ODB-0269] Unable to open _108823_/A _112722_/A _112863_/B _112864_/A1 _112975_/B1 _112977_/A2 place34238/A place34241/A {u_mq_core.shift_fill_inverted\[1\]$_DFF_PN1_/Q} to write markers
    Error: eco_final_narrow.tcl, 147 ODB-0269
 
-The stage stopped at this point with this message each time it ran: ``make signoff`` runs the narrow
-stages once for its own narrow flow and again from ``signoff-narrow``, and ``make views`` ran them a
-third time. The "file" that OpenROAD could not open is the sorted pin list of one net, written as a
-Tcl list, as the last ECO records each net's pins before a round (``eco_final_record`` in
-``flow/eco_final_steps.tcl``); how such a value reached a command that writes markers was not found.
-The error is OpenROAD's, but the cause may lie in the project's ECO scripts, so it is not listed as a
-tool fault.
+The stage stopped at this point each time it ran: ``make signoff`` runs the narrow stages once for
+its own narrow flow and again from ``signoff-narrow``, and ``make views`` ran them a third time. The
+same ECO, run again on a copy of this run's narrow folder with a wrapper script (not committed) that
+prints the Tcl stack on an error, stopped at the same place with another name:
+
+.. code-block:: text
+
+   [ERROR ODB-0269] Unable to open M-0/M-1B$V to write markers
+   "grt::end_incremental"
+       (procedure "upwell_global_route_stock" line 80)
+   "global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt"
+       (procedure "eco_final_route" line 20)
+
+So OpenROAD's incremental global route, ending over capacity (the narrow outline allows that) and
+writing its congestion report, opened a file name that was not the one given: once a net's pin list,
+once ``M-0/M-1B$V``. Both look like memory reused after the name was freed. The ECO's own route calls
+are as on every earlier run; on those runs the incremental routes ended within capacity and wrote no
+report. A way round it (no report file, or a full route in place of the incremental one) is not yet
+tried.
 
 A trial on a copy of this run's narrow folder, not committed: routing the design globally again in
 full after the second repair gave no overflow and -2.345 ns (TNS -161 ns); repairing slew and

@@ -186,8 +186,9 @@ Open, with the reason:
   `--release`. From that freeze netlist the narrow outline's global route ended over capacity after
   the second repair (-5.970 ns in the flow's view, where the build of c09bc06 read -0.678 ns), and its
   last ECO, which had brought the design back to -0.385 ns in round 1, stopped in round 2 with
-  ODB-0269: OpenROAD could not open, as a marker file, a name that is one net's pin list as the ECO
-  records it. The cause was not found. A trial of a full global route after the second repair, not
+  ODB-0269: OpenROAD's incremental global route, ending over capacity, could not open its congestion
+  report under a name that was not the one given (once a net's pin list, once `M-0/M-1B$V`). No way
+  round it has been tried yet. A trial of a full global route after the second repair, not
   committed, gave no overflow but -2.3 to -2.5 ns.
 - The narrow outline's clk_core skew (0.569 ns) is 0.031 ns inside its target, set by the
   useful-skew delay cells: the skew step caps them at 0.55 ns over the earliest register as the ECO
