@@ -171,10 +171,22 @@ if {[info commands upwell_detailed_placement_stock] eq ""} {
     upwell_move_to_rows
     upwell_detailed_placement_stock {*}$args
   }
+  # An incremental route on the narrow outline may end over capacity. It then writes its congestion
+  # report, and in the release run of commit 6e40b42 OpenROAD could not open that report under the
+  # name it held (ODB-0269 in grt::end_incremental; the name read once as a net's pin list and once
+  # as M-0/M-1B$V, not the path given), which stopped the last ECO in its second round. Incremental
+  # routes are therefore given no report file. On a copy of that run's folder the ECO then routed its
+  # second round past that point (runs/release_6e40b42.rst). The stage's full route still names one.
   rename global_route upwell_global_route_stock
   proc global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {"-end_incremental" in $args} {
+      if {"-allow_congestion" ni $args} {
+        lappend args -allow_congestion
+      }
+      set report [lsearch -exact $args -congestion_report_file]
+      if {$report >= 0} {
+        set args [lreplace $args $report [expr {$report + 1}]]
+      }
     }
     upwell_global_route_stock {*}$args
   }

@@ -106,8 +106,14 @@ So OpenROAD's incremental global route, ending over capacity (the narrow outline
 writing its congestion report, opened a file name that was not the one given: once a net's pin list,
 once ``M-0/M-1B$V``. Both look like memory reused after the name was freed. The ECO's own route calls
 are as on every earlier run; on those runs the incremental routes ended within capacity and wrote no
-report. A way round it (no report file, or a full route in place of the incremental one) is not yet
-tried.
+report.
+
+A way round it, now in ``flow/legalize_narrow.tcl``: incremental routes on the narrow outline get no
+congestion report file. Tried with a wrapper of the same effect (not committed) on another copy of
+this run's narrow folder: the ECO's round 1 and round 2 incremental routes ended without an error
+(1,252 and 644 nets then routed again), where the run above had stopped in round 2. Whether that ECO
+ends within the targets, and whether this run's narrow outline then passes sign-off, had not been
+read when this record was written.
 
 A trial on a copy of this run's narrow folder, not committed: routing the design globally again in
 full after the second repair gave no overflow and -2.345 ns (TNS -161 ns); repairing slew and

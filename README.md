@@ -187,9 +187,11 @@ Open, with the reason:
   the second repair (-5.970 ns in the flow's view, where the build of c09bc06 read -0.678 ns), and its
   last ECO, which had brought the design back to -0.385 ns in round 1, stopped in round 2 with
   ODB-0269: OpenROAD's incremental global route, ending over capacity, could not open its congestion
-  report under a name that was not the one given (once a net's pin list, once `M-0/M-1B$V`). No way
-  round it has been tried yet. A trial of a full global route after the second repair, not
-  committed, gave no overflow but -2.3 to -2.5 ns.
+  report under a name that was not the one given (once a net's pin list, once `M-0/M-1B$V`). The
+  narrow outline's incremental routes now get no report file (`flow/legalize_narrow.tcl`); on a copy
+  of the release run's folder the ECO then passed that point, but its end and a sign-off of it have
+  not been read. A trial of a full global route after the second repair, not committed, gave no
+  overflow but -2.3 to -2.5 ns.
 - The narrow outline's clk_core skew (0.569 ns) is 0.031 ns inside its target, set by the
   useful-skew delay cells: the skew step caps them at 0.55 ns over the earliest register as the ECO
   reads the clock before routing them, and the own report reads the latest 0.568 ns after the
