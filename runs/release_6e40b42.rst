@@ -111,9 +111,12 @@ report.
 A way round it, now in ``flow/legalize_narrow.tcl``: incremental routes on the narrow outline get no
 congestion report file. Tried with a wrapper of the same effect (not committed) on another copy of
 this run's narrow folder: the ECO's round 1 and round 2 incremental routes ended without an error
-(1,252 and 644 nets then routed again), where the run above had stopped in round 2. Whether that ECO
-ends within the targets, and whether this run's narrow outline then passes sign-off, had not been
-read when this record was written.
+(1,252 and 644 nets then routed again), where the run above had stopped in round 2. That ECO ran
+its three rounds in 2,475 s and ended at -0.337 ns of setup (TNS -1.077 ns) and +0.050 ns of hold in
+its own view, with six slew and capacitance misses left after the last round, by its log. Its
+database and logs were then deleted before the final stage or a sign-off: the narrow flow, asked for
+its final stage, found the global route out of date (its wrapper had changed in the meantime) and
+cleared the later stages. Whether this run's narrow outline passes sign-off is not known.
 
 A trial on a copy of this run's narrow folder, not committed: routing the design globally again in
 full after the second repair gave no overflow and -2.345 ns (TNS -161 ns); repairing slew and

@@ -189,8 +189,8 @@ Open, with the reason:
   ODB-0269: OpenROAD's incremental global route, ending over capacity, could not open its congestion
   report under a name that was not the one given (once a net's pin list, once `M-0/M-1B$V`). The
   narrow outline's incremental routes now get no report file (`flow/legalize_narrow.tcl`); on a copy
-  of the release run's folder the ECO then passed that point, but its end and a sign-off of it have
-  not been read. A trial of a full global route after the second repair, not committed, gave no
+  of the release run's folder the ECO then ran its three rounds to -0.337 ns (TNS -1.077 ns) in its
+  own view with six slew and capacitance misses left, and was lost before a sign-off. A trial of a full global route after the second repair, not committed, gave no
   overflow but -2.3 to -2.5 ns.
 - The narrow outline's clk_core skew (0.569 ns) is 0.031 ns inside its target, set by the
   useful-skew delay cells: the skew step caps them at 0.55 ns over the earliest register as the ECO
