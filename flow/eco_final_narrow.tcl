@@ -11,10 +11,12 @@ source [file join [file dirname [file normalize [info script]]] route_narrow.tcl
 # commit 6ec1556 the buffer of line1's A_DOUT[6], whose pin is on the macro's north edge and whose
 # loads lie south of it, went 208 um to the row below the macro, 21 um less wire by that measure, and
 # left the pin driving the wire round the macro (0.10 pF against 0.064 pF at the last extraction).
+# Drive buffers (eco_drive_*, below) go the same way: each is put at its driver, or at a macro output.
 proc eco_narrow_macro_buffers_to_rows {} {
   lassign [upwell_rows_and_blockages] rows blocked
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match eco_final_macro_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    if {!([string match eco_final_macro_* [$inst getName]] || [string match eco_drive_* [$inst getName]])
+        || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
     set box [$inst getBBox]
@@ -134,12 +136,27 @@ proc eco_narrow_move_leaves {late} {
 # of the pair loop. Setup repair with buffering allowed was tried on the route of commit 10b82cd: it
 # inserted no buffer in three rounds, since the new nets have no parasitics in this session
 # (EST-0027), and the pair loop still missed by 0.246 ns after two rounds.
+#
+# Drive buffers ahead of the first round's useful skew: the freeze outline's step (flow/eco_drive.tcl,
+# with its settings from flow/eco.mk), once, since it names its buffers from eco_drive_0 on. A slow
+# driver on a path within UPWELL_ECO_DRIVE_MARGIN of a setup miss gets a strong buffer beside it, which
+# takes the wire. The buffer's net has no parasitics until the round's route and extraction, so the
+# next round judges it. With the global-route capacity of flow/global_route_narrow.tcl, on the freeze
+# netlist of the release run of commit 6e40b42, sign-off read -0.232 ns at 15 endpoints of the pair
+# loop (u_mq_core.window_fill[3] to u_mq_core.code_window[19]); on that path a nand2_2, which has no
+# larger size, drove 0.185 pF from the west of line2 to its east with 0.909 ns of slew, and the
+# o21ai_1 after it took 0.658 ns.
+set ::eco_narrow_drive_done 0
 rename repair_timing eco_final_narrow_repair_timing
 proc repair_timing {args} {
   if {[llength [info commands eco_narrow_late_leaves_all]] == 0} {
     utl::error FLW 997 "The late-leaf steps of the narrow outline were not wrapped (eco_final_clock_late never set)"
   }
   if {"-setup" in $args} {
+    if {!$::eco_narrow_drive_done} {
+      set ::eco_narrow_drive_done 1
+      source [file join $::eco_dir eco_drive.tcl]
+    }
     eco_skew_registers
   }
   uplevel 1 [list eco_final_narrow_repair_timing {*}$args]

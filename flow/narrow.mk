@@ -32,7 +32,7 @@ NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 NARROW_CTS_INPUTS = $(FLOW_CTS_INPUTS) flow/narrow_cts.mk
 NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_narrow.tcl flow/global_route_repair_narrow.tcl flow/legalize_narrow.tcl
 NARROW_ROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) flow/route_narrow.tcl
-NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/eco_final_narrow.tcl flow/eco_skew_narrow.tcl flow/legalize_narrow.tcl flow/route_narrow.tcl
+NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/eco_drive.tcl flow/eco_final_narrow.tcl flow/eco_skew_narrow.tcl flow/legalize_narrow.tcl flow/route_narrow.tcl
 
 # Threads from the route on, pinned, since the router's results depend on the thread count
 NARROW_LATE_CORES ?= 7
