@@ -190,7 +190,8 @@ bench run on both netlists. Bench runs are named by their plusargs
      - freeze outline routed and signed off (``route_c09bc06``); narrow outline routed from that
        route's netlist and signed off (``narrow_6e40b42``), its pins checked against the freeze
        outline's with ``make check-outline-pins`` and ``make outline-tests``, every own check
-       passing (clk_core skew 0.569 ns against 0.6 ns)
+       passing (clk_core skew 0.569 ns against 0.6 ns); both rebuilt from a clean checkout by the
+       release run of fe4a62d (``release_fe4a62d``, release 1.0)
    * - P2
      - Margins of +0.024 ns (setup) and +0.016 ns (hold) rest on an ECO that judges a view without
        extraction after its own sizing, with a 0.02 ns hold target.

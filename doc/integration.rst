@@ -371,10 +371,12 @@ Known and open
   (``runs/narrow_6e40b42.rst``). Its last ECO delays the clock of 52 registers by up to 0.33 ns and
   advances six by one buffer (useful skew), so hold at those registers rests on the block's own hold
   repair; the chip sees them only through the views.
-- The narrow outline's signed-off route does not rebuild from a clean checkout: in the release run of
-  commit 6e40b42 its last ECO stopped with an OpenROAD error on a freeze netlist that the router had
-  made slightly differently (``runs/release_6e40b42.rst``). The freeze outline rebuilt and passed.
-  No release is made.
+- Release 1.0 is commit fe4a62d: its release run built both outlines from a clean checkout to
+  SIGNOFF PASS with ``--release``, with every own check and both outlines' views, and its narrow
+  outline equals the route of 6e40b42 given here (``runs/release_fe4a62d.rst``). Its freeze outline
+  is a rebuild that differs from the route of c09bc06 given here by the router's choices (setup
+  +0.080 ns at sign-off, clk_core skew 0.383 ns, ports +0.394 ns setup and +0.162 ns hold). The narrow flow has
+  changed since (``runs/narrow_d42b988.rst``); views built from a later commit differ from these.
 - The timing models are optimistic at the stream and register ports (above), so those ports are to be
   timed flat, or with the margins given there.
 - Row time on content: the specification gives the content for which the 8,600-cycle row time holds.

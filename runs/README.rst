@@ -250,6 +250,50 @@ without fill. The records below give the tools' lines and the diagnosis.
      - freeze 59,693 (``make utilization``)
      - freeze 795,326 (``make utilization``)
 
+   * - ``release_fe4a62d``
+     - fe4a62d
+     - release run from a clean checkout: both outlines to SIGNOFF PASS with --release, every own check, outline pins and tests, both outlines' views; release 1.0 (tag v1.0)
+     - freeze +0.080, narrow +0.026 (sign-off)
+     - 0 (sign-off)
+     - +0.050 both (sign-off)
+     - 0 at the global route, both
+     - clean (sign-off), both
+     - freeze 59,703, narrow 59,727 (``make utilization``)
+     - freeze 795,502, narrow 794,085 (``make utilization``)
+
+   * - ``narrow_d42b988`` (t2d)
+     - d42b988
+     - narrow outline from the build of c09bc06's netlist: more global-route capacity on Metal2 and Metal3 (66397c8), drive buffers in the last ECO; SIGNOFF PASS, recorded; every own check passes (clk_core skew 0.566 ns)
+     - +0.012 (sign-off); -0.471 at the global route
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0 at the global route
+     - clean (sign-off)
+     - 59,729 (``make utilization``)
+     - 793,609 (``make utilization``)
+
+   * - ``narrow_d42b988`` (t1d)
+     - d42b988
+     - narrow outline from the release run of 6e40b42's netlist, as t2d; slack, hold and every own check pass; the whole sign-off is being run again after the out-of-memory killer ended the first
+     - passes the slack group; -0.242 in the flow's view at the last extraction (port budget), -0.399 at the global route
+     - 0 (sign-off slack group)
+     - +0.050 (flow's last extraction)
+     - 0 at the global route
+     - not yet run
+     - 59,814 (``make utilization``)
+     - 792,479 (``make utilization``)
+
+   * - ``narrow_66397c8`` (t1, t2; in ``narrow_d42b988.rst``)
+     - 66397c8
+     - narrow outline from both netlists with more global-route capacity and the last ECO of 6e40b42; sign-off fails on setup (t1, ended by the out-of-memory killer before drc, mutants and rtl; t2, with record)
+     - t1 -0.232, t2 -0.205 (sign-off)
+     - t1 -1.315, t2 -0.566 (sign-off)
+     - +0.051 (flow's last extraction), both
+     - 0 at the global route, both
+     - clean (sign-off), both
+     - t1 59,771 (``make utilization``)
+     - t1 791,432 (``make utilization``)
+
    * - ``narrow_6e40b42``
      - 6e40b42
      - narrow outline: the route of b80a6e3's flow with late clock leaves climbing past a lone-load buffer in the last ECO; SIGNOFF PASS; every own check passes (clk_core skew 0.569 ns)
@@ -401,6 +445,11 @@ Records
 * ``narrow_6e40b42.rst``: the feeder's gated leaves behind buffers 270 um away, the climb that took
   clk_core's skew to 0.569 ns, and the narrow outline's signed-off route with every own check passing,
   its views and pictures.
+* ``narrow_d42b988.rst``: the narrow outline's detours in global routing after the second repair,
+  the trials at the global route, the smaller Metal2 and Metal3 reductions (66397c8), the drive buffers
+  in the last ECO (d42b988), and their results from two freeze netlists.
+* ``release_fe4a62d.rst``: the release run of release 1.0, where both outlines passed sign-off with
+  ``--release``, with every own check and both outlines' views.
 * ``release_6e40b42.rst``: the release run from a clean checkout, where the freeze outline passed
   sign-off with ``--release`` on a route that differs from the build of c09bc06, and the narrow
   outline's global route ended over capacity and its last ECO stopped with ODB-0269.

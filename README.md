@@ -14,17 +14,24 @@ loop channel between them with the MQ core and the state bank's registers in its
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-Both outlines pass sign-off. The freeze outline, built from an empty build folder with the flow of
-commit c09bc06, ends with SIGNOFF PASS (setup +0.061 ns, hold +0.050 ns), and every own check passes
-(`runs/route_c09bc06.rst`); the last ECO of commit 6d2602b, rerun on that route, gives the same final
-database byte for byte (`runs/narrow_10b82cd.rst`). The narrow outline, routed from that build's final
-netlist with the flow of commit 6e40b42, ends with SIGNOFF PASS (setup +0.026 ns, hold +0.050 ns),
-every own check passes on it (clk_core skew 0.569 ns against the specification's 0.6 ns), and its
-views build and pass their check (`runs/narrow_6e40b42.rst`). A release run of commit 6e40b42 from a
-clean checkout (`runs/release_6e40b42.rst`) rebuilt the freeze outline to SIGNOFF PASS with
-`--release` (setup +0.077 ns) with every own check and its views, but the narrow outline did not
-rebuild: from that build's freeze netlist, which differs from the build of c09bc06 by the router's
-choices, its last ECO stopped with an OpenROAD error (ODB-0269). No release is made.
+Both outlines pass sign-off, and release 1.0 is commit fe4a62d (tag `v1.0`). Its release run
+(`scripts/release_run.sh`, `runs/release_fe4a62d.rst`) built both outlines from a clean checkout and
+an empty build folder to SIGNOFF PASS with `--release` (freeze setup +0.080 ns, narrow +0.026 ns, hold
++0.050 ns on both), with every own check, the pin comparison of the two outlines and both outlines'
+hand-off views and their check. Its narrow outline equals the route of 6e40b42 figure for figure
+(`runs/narrow_6e40b42.rst`); its freeze outline passed as the clean build of c09bc06 had (setup
++0.061 ns, `runs/route_c09bc06.rst`), which the tables below give.
+
+The narrow flow has changed since the release, and those changes have not been through a release run.
+The release run of 6e40b42 had made a freeze netlist, differing from the others by the router's
+choices, from which the narrow flow did not pass (`runs/release_6e40b42.rst`). Commit 66397c8 gives
+the narrow outline's global route more capacity on Metal2 and Metal3, which removed detours of
+millimetres after its second setup repair, and d42b988 gives its last ECO the freeze outline's drive
+buffers. With both, the narrow outline passes setup from both freeze netlists seen
+(`runs/narrow_d42b988.rst`). From the netlist of the build of c09bc06 it ends with SIGNOFF PASS
+(setup +0.012 ns, hold +0.050 ns), every own check and its views, and `runs/signoff.csv` holds that
+sign-off's narrow figures; from the release run of 6e40b42's netlist it passes setup and hold and
+every own check, and its whole sign-off is being run again (the first run was ended by the out-of-memory killer).
 `signoff/pending` is empty.
 
 ![Narrow outline, routed layout at commit 6e40b42](runs/img/narrow_6e40b42_small.png)
@@ -42,7 +49,7 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
 | Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of 6e40b42 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of 6e40b42, SIGNOFF PASS, every own check passes (`runs/narrow_6e40b42.rst`) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of 6e40b42 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of 6e40b42, SIGNOFF PASS, every own check passes (`runs/narrow_6e40b42.rst`); rebuilt by the release run of fe4a62d (release 1.0) |
 
 The narrow outline's figures on the route of 6e40b42, from its sign-off and own checks
 (`runs/narrow_6e40b42.rst`): setup +0.026 ns (`u_state_bank.bank_b_word[50]` to
@@ -72,8 +79,10 @@ flow-final` at eight threads, then `signoff run signoff/upwell_grd.toml -j 8 --r
 own-checks` and `make views` on it (`runs/route_c09bc06.rst`). The narrow outline's come from its
 route with the flow of commit 6e40b42, from that build's final netlist, with `signoff run
 signoff/upwell_grd_narrow.toml -j 6 --record`, its own checks, `make check-outline-pins`, `make
-outline-tests` and `make views-outline` (`runs/narrow_6e40b42.rst`). `runs/signoff.csv` holds both
-sign-offs' figures. Other runs are named in the last column, and their records are in `runs/`.
+outline-tests` and `make views-outline` (`runs/narrow_6e40b42.rst`); the release run of fe4a62d
+reproduced them (`runs/release_fe4a62d.rst`). `runs/signoff.csv` holds the freeze outline's figures of
+the build of c09bc06 and the narrow outline's of the route of d42b988 (`runs/narrow_d42b988.rst`),
+against which a release run of the present flow is held. Other runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Freeze outline | Narrow outline | Status | Run |
 |---|---|---|---|---|---|
@@ -108,6 +117,13 @@ sign-offs' figures. Other runs are named in the last column, and their records a
 
 Closed:
 
+- Release 1.0 (commit fe4a62d, tag `v1.0`): the release run built both outlines from a clean checkout
+  to SIGNOFF PASS with `--release`, with every own check, the outline pin comparison and its tests,
+  and both outlines' views (`runs/release_fe4a62d.rst`).
+- The narrow outline's global route no longer detours by millimetres after its second repair
+  (66397c8), and its last ECO buffers slow drivers near setup misses (d42b988). On the release run of
+  6e40b42's freeze netlist the flow of d42b988 passes setup where that of 6e40b42 ended at -5.970 ns
+  in global routing and its ECO stopped (`runs/narrow_d42b988.rst`).
 - The twelve bench runs pass on the RTL and on both netlists, with coverage and mutants, and the
   final netlist is proved equal to the synthesized one and matches the RTL (rtl).
 - One floorplan serves both outlines. `flow/outline.tcl` derives them, `flow/plan.tcl` places the
@@ -180,18 +196,17 @@ Open, with the reason:
   `flow/legalize_narrow.tcl` puts such cells on the row point with the least wire to their nets
   first (6ec1556), and a second repair follows the legalization (10b82cd). The freeze outline's flow
   has neither step.
-- The narrow outline does not rebuild from a clean checkout, so no release is made
-  (`runs/release_6e40b42.rst`). The release run of 6e40b42 routed the freeze outline differently from
-  the build of c09bc06 (same thread count, another folder), and it still passed sign-off with
-  `--release`. From that freeze netlist the narrow outline's global route ended over capacity after
-  the second repair (-5.970 ns in the flow's view, where the build of c09bc06 read -0.678 ns), and its
-  last ECO, which had brought the design back to -0.385 ns in round 1, stopped in round 2 with
-  ODB-0269: OpenROAD's incremental global route, ending over capacity, could not open its congestion
-  report under a name that was not the one given (once a net's pin list, once `M-0/M-1B$V`). The
-  narrow outline's incremental routes now get no report file (`flow/legalize_narrow.tcl`); on a copy
-  of the release run's folder the ECO then ran its three rounds to -0.337 ns (TNS -1.077 ns) in its
-  own view with six slew and capacitance misses left, and was lost before a sign-off. A trial of a full global route after the second repair, not committed, gave no
-  overflow but -2.3 to -2.5 ns.
+- The narrow outline's result depends on the freeze netlist, and three builds of the freeze outline
+  at eight threads gave three final netlists (the build of c09bc06 and the release runs of 6e40b42
+  and fe4a62d; `runs/release_fe4a62d.rst`). With the narrow flow of release 1.0, the netlist of the
+  release run of 6e40b42 left the global route over capacity after the second repair (-5.970 ns in
+  the flow's view), and the last ECO stopped with ODB-0269 in OpenROAD's incremental global route,
+  which could not open its congestion report under a name that was not the one given; the narrow
+  outline's incremental routes now get no report file (9d0ef70, `runs/release_6e40b42.rst`). The
+  flow of d42b988 passes from that netlist and from the build of c09bc06's in trials
+  (`runs/narrow_d42b988.rst`), not yet in a release run. Its congestion at `line1`'s south-east
+  corner and the pair loop's cells on both sides of `line2` are placement matters that it does not
+  address.
 - The narrow outline's clk_core skew (0.569 ns) is 0.031 ns inside its target, set by the
   useful-skew delay cells: the skew step caps them at 0.55 ns over the earliest register as the ECO
   reads the clock before routing them, and the own report reads the latest 0.568 ns after the
