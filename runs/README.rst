@@ -274,12 +274,12 @@ without fill. The records below give the tools' lines and the diagnosis.
 
    * - ``narrow_d42b988`` (t1d)
      - d42b988
-     - narrow outline from the release run of 6e40b42's netlist, as t2d; slack, hold and every own check pass; the whole sign-off is being run again after the out-of-memory killer ended the first
-     - passes the slack group; -0.242 in the flow's view at the last extraction (port budget), -0.399 at the global route
-     - 0 (sign-off slack group)
-     - +0.050 (flow's last extraction)
+     - narrow outline from the release run of 6e40b42's netlist, as t2d; SIGNOFF PASS (second run; the out-of-memory killer ended the first); every own check passes (clk_core skew 0.547 ns)
+     - +0.017 (sign-off); -0.399 at the global route
+     - 0 (sign-off)
+     - +0.050 (sign-off)
      - 0 at the global route
-     - not yet run
+     - clean (sign-off)
      - 59,814 (``make utilization``)
      - 792,479 (``make utilization``)
 

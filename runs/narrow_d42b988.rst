@@ -166,8 +166,19 @@ that, passed every group but record, whose wire length (3.8382e+06 um) lay 2.2% 
 um then recorded for the route of 6e40b42.
 
 Sign-off on netlist B (t1d): its first run was ended by the kernel's out-of-memory killer after 18
-groups had passed, slack among them (42 of 42 items), with too many runs on the machine at once. It
-is being run again; this record gives its verdict once that run ends.
+groups had passed, slack among them (42 of 42 items), with too many runs on the machine at once. Run
+again alone, with ``runs/signoff.csv`` holding t2d's recorded figures:
+
+.. code-block:: text
+
+   PASS  every group from lock to rtl, drc (3 of 3 items, 1730 s) among them
+   PASS  record       16 of 16 items passed
+   figures: setup_slack_ns=0.016557 hold_slack_ns=0.050166 power_mw=60.782 cell_area_um2=7.9352e+05 wire_length_um=3.8367e+06
+   SIGNOFF PASS upwell_grd_narrow: 31 passed; not applicable: rebuilt, levels, faults
+
+The worst setup path is ``u_mq_core.candidate_lane_inverted[1]`` to ``u_mq_core.code_high[0]``
+(+0.017 ns, func, slow). Its figures lie within 2% of t2d's, so a release run whose freeze netlist is
+either of the two would meet the record check.
 
 Views and pin tests on netlist A
 --------------------------------
@@ -223,11 +234,18 @@ Own checks
 Insertion delays and skews are ns at the given corner, against the specification's 2.7 ns and 0.6 ns.
 On t2d the latest clk_core sink reads 0.566 ns after the earliest, 0.034 ns inside the target.
 
+Pictures
+--------
+
+``runs/img/narrow_d42b988_small.png`` (routing) and ``runs/img/narrow_d42b988_congestion_small.png``
+(congestion) are the final report pictures of the recorded database on netlist A (t2d), scaled to 776
+pixels wide with ImageMagick's ``convert -resize 776x``.
+
 Open
 ----
 
-- Neither trial's database is the one behind the README's narrow figures; a release run of the
-  commit is the test of the rebuild.
+- The flow of d42b988 passes from both freeze netlists seen, in trials; a release run of the commit
+  is the test of the rebuild, and has not been made.
 - The trials ran beside other runs on the same machine; stage times are not comparable with the
   records of quieter runs.
 - The congestion at ``line1``'s corner and the pair loop's spread across ``line2`` are placement

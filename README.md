@@ -30,8 +30,8 @@ millimetres after its second setup repair, and d42b988 gives its last ECO the fr
 buffers. With both, the narrow outline passes setup from both freeze netlists seen
 (`runs/narrow_d42b988.rst`). From the netlist of the build of c09bc06 it ends with SIGNOFF PASS
 (setup +0.012 ns, hold +0.050 ns), every own check and its views, and `runs/signoff.csv` holds that
-sign-off's narrow figures; from the release run of 6e40b42's netlist it passes setup and hold and
-every own check, and its whole sign-off is being run again (the first run was ended by the out-of-memory killer).
+sign-off's narrow figures; from the release run of 6e40b42's netlist it ends with SIGNOFF PASS too
+(setup +0.017 ns, hold +0.050 ns) and every own check. No release run of d42b988 has been made.
 `signoff/pending` is empty.
 
 ![Narrow outline, routed layout at commit 6e40b42](runs/img/narrow_6e40b42_small.png)
@@ -122,8 +122,9 @@ Closed:
   and both outlines' views (`runs/release_fe4a62d.rst`).
 - The narrow outline's global route no longer detours by millimetres after its second repair
   (66397c8), and its last ECO buffers slow drivers near setup misses (d42b988). On the release run of
-  6e40b42's freeze netlist the flow of d42b988 passes setup where that of 6e40b42 ended at -5.970 ns
-  in global routing and its ECO stopped (`runs/narrow_d42b988.rst`).
+  6e40b42's freeze netlist the flow of d42b988 ends with SIGNOFF PASS where that of 6e40b42 ended at
+  -5.970 ns in global routing and its ECO stopped, and from the build of c09bc06's netlist it passes too
+  (`runs/narrow_d42b988.rst`). It has not been through a release run.
 - The twelve bench runs pass on the RTL and on both netlists, with coverage and mutants, and the
   final netlist is proved equal to the synthesized one and matches the RTL (rtl).
 - One floorplan serves both outlines. `flow/outline.tcl` derives them, `flow/plan.tcl` places the
