@@ -18,16 +18,17 @@ Both outlines pass sign-off, and release 1.0 is commit fe4a62d (tag `v1.0`). Its
 (`scripts/release_run.sh`, `runs/release_fe4a62d.rst`) built both outlines from a clean checkout and
 an empty build folder to SIGNOFF PASS with `--release` (freeze setup +0.080 ns, narrow +0.026 ns, hold
 +0.050 ns on both), with every own check, the pin comparison of the two outlines and both outlines'
-hand-off views and their check. Its narrow outline equals the route of 6e40b42 figure for figure
-(`runs/narrow_6e40b42.rst`); its freeze outline passed as the clean build of c09bc06 had (setup
-+0.061 ns, `runs/route_c09bc06.rst`), which the tables below give.
+hand-off views and their check. The tables below give the freeze outline's figures from the clean
+build of c09bc06 (setup +0.061 ns, `runs/route_c09bc06.rst`), which the release rebuilt with other
+router choices, and the narrow outline's from the route of 6e40b42 (`runs/narrow_6e40b42.rst`),
+which the release rebuilt figure for figure.
 
 The narrow flow has changed since the release, and those changes have not been through a release run.
 The release run of 6e40b42 had made a freeze netlist, differing from the others by the router's
 choices, from which the narrow flow did not pass (`runs/release_6e40b42.rst`). Commit 66397c8 gives
 the narrow outline's global route more capacity on Metal2 and Metal3, which removed detours of
 millimetres after its second setup repair, and d42b988 gives its last ECO the freeze outline's drive
-buffers. With both, the narrow outline passes setup from both freeze netlists seen
+buffers. With both, the narrow outline passes sign-off from both freeze netlists seen
 (`runs/narrow_d42b988.rst`). From the netlist of the build of c09bc06 it ends with SIGNOFF PASS
 (setup +0.012 ns, hold +0.050 ns), every own check and its views, and `runs/signoff.csv` holds that
 sign-off's narrow figures; from the release run of 6e40b42's netlist it ends with SIGNOFF PASS too
