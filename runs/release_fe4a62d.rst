@@ -85,10 +85,63 @@ notes.
 What it shows
 -------------
 
-- Commit fe4a62d rebuilds both outlines from committed files and an empty build folder to SIGNOFF PASS
-  with ``--release``, with every own check and both outlines' views.
+- This run built both outlines of commit fe4a62d from committed files and an empty build folder to
+  SIGNOFF PASS with ``--release``, with every own check and both outlines' views. A second build did
+  not repeat it (below).
 - The release run of 6e40b42 (``runs/release_6e40b42.rst``) made a freeze netlist from which the
   narrow flow of fe4a62d does not pass; this run made one from which it does. Three builds of the
   freeze outline at eight threads have given three final netlists; the narrow outline's result
   depends on which. The narrow flow after fe4a62d (``runs/narrow_d42b988.rst``) passes from both
   netlists seen, and has not been through a release run.
+
+A second build of fe4a62d
+-------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone checked out at fe4a62d, with an empty build
+folder and the lock beside it, ended with exit status 2 after 20,001 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Second build
+   * - Freeze sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed, lock among them), record 16 of 16
+   * - Freeze setup / hold (ns)
+     - +0.080 / +0.050
+     - +0.053 / +0.051
+   * - Freeze last ECO, setup in the flow's view (ns)
+     - -0.379, -0.375, -0.352 (two rounds)
+     - -0.379, -0.374, -0.348, -0.375 (three rounds)
+   * - Freeze clk_core, slow (ns)
+     - 1.594 to 1.977, skew 0.383
+     - 1.593 to 1.978, skew 0.385
+   * - Narrow sign-off
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on slack, electrical and record
+   * - Narrow setup (ns)
+     - +0.026
+     - -0.027, ``line1`` ``A_DOUT[2]`` to ``u_row_store.above_two[2]`` (func, slow)
+   * - Narrow electrical
+     - clean
+     - 10 pins over slew (worst ``_129977_/B``, 4.132 ns against 2.507 ns), 3 over capacitance
+       (``_125513_/Y`` 745.9 fF, ``u_bist.test_mask[11]`` Q 705.5 fF, against 600 fF)
+   * - Narrow wire length (um)
+     - 3.9232e6
+     - 4.0101e6
+   * - Narrow clk_core skew, slow (ns)
+     - 0.569
+     - 0.580
+   * - Narrow clk_reg, slow (ns)
+     - 1.692 to 1.877
+     - 2.292 to 2.468
+   * - Narrow ``s_axis_tkeep[0]`` against the neighbours' tree (ns)
+     -
+     - +0.024
+
+The narrow last ECO ended its third and last round with 13 slew and capacitance misses that it had
+counted, and the stage passed. Release 1.0 therefore does not rebuild: the freeze outline's stages do
+not repeat from one empty folder to the next, and the narrow outline passes or fails with the netlist
+that it starts from.

@@ -14,26 +14,39 @@ loop channel between them with the MQ core and the state bank's registers in its
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-Both outlines pass sign-off, and release 1.0 is commit fe4a62d (tag `v1.0`). Its release run
-(`scripts/release_run.sh`, `runs/release_fe4a62d.rst`) built both outlines from a clean checkout and
-an empty build folder to SIGNOFF PASS with `--release` (freeze setup +0.080 ns, narrow +0.026 ns, hold
-+0.050 ns on both), with every own check, the pin comparison of the two outlines and both outlines'
-hand-off views and their check. The tables below give the freeze outline's figures from the clean
-build of c09bc06 (setup +0.061 ns, `runs/route_c09bc06.rst`), which the release rebuilt with other
-router choices, and the narrow outline's from the route of 6e40b42 (`runs/narrow_6e40b42.rst`),
-which the release rebuilt figure for figure.
+Both outlines have passed sign-off, but release 1.0 does not rebuild. Its release run
+(`scripts/release_run.sh`, `runs/release_fe4a62d.rst`) built both outlines of commit fe4a62d from a
+clean checkout and an empty build folder to SIGNOFF PASS with `--release` (freeze setup +0.080 ns,
+narrow +0.026 ns, hold +0.050 ns on both). A second build of fe4a62d, `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone with an empty build folder, ended with exit status 2 after
+20,001 s. Its freeze outline passed (setup +0.053 ns, hold +0.051 ns), with a last ECO of three rounds
+where the release run's took two, and its narrow outline failed sign-off on setup (-0.027 ns from
+`line1`'s `A_DOUT[2]` to `u_row_store.above_two[2]`), on 10 slew and 3 capacitance misses and on wire
+length against the record. Builds of one commit do not repeat, and the narrow flow of 1.0 passes or
+fails with the freeze netlist that it starts from. Release 1.1 is to fix both, and is not yet made.
 
-The narrow flow has changed since the release, and those changes have not been through a release run.
-The release run of 6e40b42 had made a freeze netlist, differing from the others by the router's
-choices, from which the narrow flow did not pass (`runs/release_6e40b42.rst`). Commit 66397c8 gives
-the narrow outline's global route more capacity on Metal2 and Metal3, which removed detours of
-millimetres after its second setup repair, and d42b988 gives its last ECO the freeze outline's drive
-buffers. With both, the narrow outline passes sign-off from both freeze netlists seen
-(`runs/narrow_d42b988.rst`). From the netlist of the build of c09bc06 it ends with SIGNOFF PASS
-(setup +0.012 ns, hold +0.050 ns), every own check and its views, and `runs/signoff.csv` holds that
-sign-off's narrow figures; from the release run of 6e40b42's netlist it ends with SIGNOFF PASS too
-(setup +0.017 ns, hold +0.050 ns) and every own check. No release run of d42b988 has been made.
-`signoff/pending` is empty.
+The tables below give the freeze outline's figures from the clean build of c09bc06 (setup +0.061 ns,
+`runs/route_c09bc06.rst`) and the narrow outline's from the route of 6e40b42
+(`runs/narrow_6e40b42.rst`), which the release run of 1.0 rebuilt figure for figure.
+
+The narrow flow has changed since 1.0, and those changes have not been through a release run. Commit
+66397c8 gives the narrow outline's global route more capacity on Metal2 and Metal3, which removed
+detours of millimetres after its second setup repair, and d42b988 gives its last ECO the freeze
+outline's drive buffers. With both, the narrow outline passes sign-off from both freeze netlists tried
+(`runs/narrow_d42b988.rst`): from the build of c09bc06's netlist with setup +0.012 ns and hold +0.050
+ns, every own check and its views (the narrow figures of `runs/signoff.csv`), and from the release run
+of 6e40b42's netlist with setup +0.017 ns, hold +0.050 ns and every own check. `signoff/pending` is
+empty.
+
+## Releases
+
+A clone of the repository carries no tags, so releases are named by commit. `scripts/release_run.sh
+COMMIT FOLDER` makes a release run: a clean checkout of the commit, `make signoff
+SIGNOFF_ARGS=--release` and `make views` from an empty build folder.
+
+| Version | Commit | Release run | What changed | Figures |
+|---|---|---|---|---|
+| 1.0 | fe4a62d | `runs/release_fe4a62d.rst` | First release of both outlines | Release run: SIGNOFF PASS `--release` on both, setup +0.080 ns (freeze) and +0.026 ns (narrow), hold +0.050 ns, clk_core skew 0.383 and 0.569 ns. A second empty-folder build: freeze SIGNOFF PASS (+0.053 ns), narrow SIGNOFF FAIL (-0.027 ns, 13 slew and capacitance misses), so 1.0 does not rebuild |
 
 ![Narrow outline, routed layout at commit 6e40b42](runs/img/narrow_6e40b42_small.png)
 
@@ -50,7 +63,7 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
 | Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
-| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of 6e40b42 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of 6e40b42, SIGNOFF PASS, every own check passes (`runs/narrow_6e40b42.rst`); rebuilt by the release run of fe4a62d (release 1.0) |
+| Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of 6e40b42 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of 6e40b42, SIGNOFF PASS, every own check passes (`runs/narrow_6e40b42.rst`); repeated by the release run of fe4a62d, not by a second build of fe4a62d |
 
 The narrow outline's figures on the route of 6e40b42, from its sign-off and own checks
 (`runs/narrow_6e40b42.rst`): setup +0.026 ns (`u_state_bank.bank_b_word[50]` to
@@ -64,9 +77,9 @@ views-outline` into `build/views/upwell_grd_narrow`, 89 s).
 
 ## RTL freeze
 
-The RTL is frozen at tag `rtl-freeze`. Its RTL is that of commit 90f5e5a, which is the first
-whose routed netlist passes every group of the sign-off. From here an RTL change needs a reason from
-a report, a review or a failing test, named in its commit message. Since the tag the state bank has
+The RTL is frozen at commit 90f5e5a, the first whose routed netlist passes every group of the
+sign-off. From here an RTL change needs a reason from
+a report, a review or a failing test, named in its commit message. Since that commit the state bank has
 gained two assertions on the band flag, and the memory wrappers' and the state bank's assertions wait
 until reset has been seen. Those are simulation-only (`SYNTHESIS` leaves them out), but any change of
 the RTL text moves synthesis: the RTL of commit 0f9092d synthesizes to 90,590 cells (43,182 without
@@ -118,9 +131,9 @@ against which a release run of the present flow is held. Other runs are named in
 
 Closed:
 
-- Release 1.0 (commit fe4a62d, tag `v1.0`): the release run built both outlines from a clean checkout
-  to SIGNOFF PASS with `--release`, with every own check, the outline pin comparison and its tests,
-  and both outlines' views (`runs/release_fe4a62d.rst`).
+- Release 1.0 (commit fe4a62d): the release run built both outlines from a clean checkout to SIGNOFF
+  PASS with `--release`, with every own check, the outline pin comparison and its tests, and both
+  outlines' views (`runs/release_fe4a62d.rst`). It does not rebuild (see the open items).
 - The narrow outline's global route no longer detours by millimetres after its second repair
   (66397c8), and its last ECO buffers slow drivers near setup misses (d42b988). On the release run of
   6e40b42's freeze netlist the flow of d42b988 ends with SIGNOFF PASS where that of 6e40b42 ended at
@@ -189,6 +202,10 @@ Closed:
 
 Open, with the reason:
 
+- Release 1.0 does not rebuild. A second empty-folder build of fe4a62d passed sign-off on the freeze
+  outline (+0.053 ns) and failed it on the narrow outline (setup -0.027 ns, 10 slew and 3 capacitance
+  misses that the narrow last ECO had counted and passed, and wire length over the record), with
+  clk_reg 0.6 ns deeper than in the release run at the slow corner (`runs/release_fe4a62d.rst`).
 - Builds of one flow repeat only nearly. Two builds of c09bc06 (one reusing the placement of 4070831's
   build, one from an empty folder) both passed sign-off, at setup +0.093 and +0.061 ns; the second's
   last ECO needed two rounds of repairs where the first's needed one.
