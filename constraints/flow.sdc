@@ -36,10 +36,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay {*}$core_outside -max [expr {5.0 + $core_lag}] $test_in
   set_output_delay {*}$core_outside -min [expr {-$core_lag}] [get_ports {bist_data_out[*]}]
 
-  # Paths from an input straight to an output, such as the AXI4-Lite ready outputs, which follow the
-  # valid inputs through logic, change no earlier than the neighbour's own clock, which the early
-  # bound of 0 ns above leaves out. Their hold is left to sign-off's budgets, where both ends count
-  # from one arrival, and to scripts/port_timing.tcl, which times them against the neighbours' trees.
-  # Repaired here, they would get delay that neither of those asks for.
+  # Paths from an input straight to an output (the AXI4-Lite ready outputs follow the valid inputs
+  # through logic) run from one neighbour register to another, both on the neighbours' 2.7 ns tree.
+  # The lag added to the input above returns at the capture, so such a path may take a period plus
+  # that depth, less both budgets. At the slow corner this equals sign-off's check to within the
+  # reference register's distance from the mean arrival. At the fast corner it is looser by the
+  # difference of the two corners' arrivals, about 0.9 ns, where these paths have several ns to spare.
+  # Without it the flow read these two ports 0.4 to 0.5 ns short where sign-off met them, and every
+  # stage's worst path named them instead of the design's.
+  set_max_delay [expr {20.0 + 2.7}] -from $register_in -to $register_out
+
+  # Their hold changes no earlier than the neighbour's own clock, which the early bound of 0 ns
+  # above leaves out. It is left to sign-off's budgets, where both ends count from one arrival, and
+  # to scripts/port_timing.tcl, which times them against the neighbours' trees. Repaired here, they
+  # would get delay that neither of those asks for.
   set_false_path -hold -from [all_inputs -no_clocks] -to [all_outputs]
 }
