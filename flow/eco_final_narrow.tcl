@@ -141,7 +141,7 @@ proc eco_narrow_move_leaves {late} {
 # with its settings from flow/eco.mk), once, since it names its buffers from eco_drive_0 on. A slow
 # driver on a path within UPWELL_ECO_DRIVE_MARGIN of a setup miss gets a strong buffer beside it, which
 # takes the wire. The buffer's net has no parasitics until the round's route and extraction, so the
-# next round judges it. With the global-route capacity of flow/global_route_narrow.tcl, on the freeze
+# next round judges it. With the global-route capacity of flow/global_route.tcl, on the freeze
 # netlist of the release run of commit 6e40b42, sign-off read -0.232 ns at 15 endpoints of the pair
 # loop (u_mq_core.window_fill[3] to u_mq_core.code_window[19]); on that path a nand2_2, which has no
 # larger size, drove 0.185 pF from the west of line2 to its east with 0.909 ns of slew, and the

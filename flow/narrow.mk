@@ -11,14 +11,10 @@ NARROW_LOGS = $(call flow_logs,$(NARROW_WORK_HOME))
 include flow/narrow_cts.mk
 NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow $(NARROW_CTS_SETTINGS) \
-  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_narrow.tcl \
   POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_repair_narrow.tcl \
   PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_narrow.tcl POST_DETAIL_ROUTE_TCL=
 
 # Hooks that differ from the freeze outline's:
-# - Before global routing, smaller capacity reductions on Metal2 and Metal3
-#   (flow/global_route_narrow.tcl), since the freeze outline's left the narrow outline's routes with
-#   detours of millimetres.
 # - After global routing, the freeze outline's hook with its antenna repair allowed over capacity
 #   (flow/global_route_repair_narrow.tcl), and cells that its repair puts off the rows moved toward
 #   their connections before legalizing (flow/legalize_narrow.tcl, also in the last ECO).
@@ -30,7 +26,7 @@ NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 # - Every detailed route clears the wires of cells moved since the last route first, and runs once
 #   more in another net order if it stops with DRT-0206 (flow/route_narrow.tcl).
 NARROW_CTS_INPUTS = $(FLOW_CTS_INPUTS) flow/narrow_cts.mk
-NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_narrow.tcl flow/global_route_repair_narrow.tcl flow/legalize_narrow.tcl
+NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_repair_narrow.tcl flow/legalize_narrow.tcl
 NARROW_ROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) flow/route_narrow.tcl
 NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/eco_drive.tcl flow/eco_final_narrow.tcl flow/eco_skew_narrow.tcl flow/legalize_narrow.tcl flow/route_narrow.tcl
 
