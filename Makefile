@@ -115,6 +115,17 @@ signoff-narrow: flow-stage-final
 	$(MAKE) --no-print-directory check-outline-pins || status=1; \
 	$(MAKE) --no-print-directory outline-tests || status=1; exit $$status
 
+# Netlist and DEF digests of every stage database of both outlines (scripts/stage_digests.tcl), for
+# comparing two builds stage by stage. An outline that has no stage database yet fails the target.
+.PHONY: stage-digests
+stage-digests:
+	@failed=0; for work in $(FLOW_WORK_HOME) $(NARROW_WORK_HOME); do \
+	  DIGEST_RESULTS=$(call flow_results,$$work) DIGEST_OUT=$$work/stage_digests.txt timeout 3000 \
+	    openroad -no_splash -exit -threads 2 scripts/stage_digests.tcl > $$work/stage_digests.log 2>&1 \
+	    || { tail -5 $$work/stage_digests.log; failed=1; continue; }; \
+	  echo "$$work/stage_digests.txt"; cat $$work/stage_digests.txt; \
+	done; exit $$failed
+
 # The test command. Every step runs even when one before it fails, and the target fails if any did.
 ci:
 	@mkdir -p build; failed=0; \

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Release run: a clean checkout of one commit in a new folder, then, from an empty build folder,
 # 'make signoff SIGNOFF_ARGS=--release' (both outlines to the GDS, each with 'signoff run --release'
-# and its own checks) and 'make views' (both outlines' hand-off views and their check).
+# and its own checks), 'make views' (both outlines' hand-off views and their check) and
+# 'make stage-digests' (each stage database's netlist and DEF digests, kept beside the record).
 #
 #   scripts/release_run.sh COMMIT FOLDER
 #
@@ -47,6 +48,9 @@ step() {
 }
 step signoff make signoff SIGNOFF_ARGS=--release
 step views make views
+step digests make stage-digests
+cp build/flow/stage_digests.txt "$folder/stage_digests_freeze.txt" 2>/dev/null
+cp build/flow_narrow/stage_digests.txt "$folder/stage_digests_narrow.txt" 2>/dev/null
 echo "ended $(date -u +%Y-%m-%dT%H:%M:%SZ)" >> "$record"
 grep -h '^SIGNOFF ' "$folder"/release_signoff.log "$folder"/checkout/build/signoff_upwell_grd.log >> "$record" 2>/dev/null
 cat "$record"
