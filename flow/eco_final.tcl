@@ -5,8 +5,8 @@
 # then found three things that this step repairs, each on an extraction of the routed design:
 # - A clock leaf buffer 0.69 ns later than the other leaves. The router had taken its feed, and the
 #   net above it, round the line buffer macro in detours of 1.9 and 2.5 mm. A leaf that ends later
-#   than the median leaf by more than eco_final_clock_late is moved onto the input net of a nearby
-#   leaf that ends on time, at the same depth of the tree.
+#   than the median leaf by more than eco_final_clock_late climbs past a buffer that drives it alone,
+#   or moves onto the input net of a nearby leaf that ends on time, at the same depth of the tree.
 # - A macro input at 0.628 ns against its 0.595 ns slew limit and a macro output at 70 fF against
 #   64 fF, on nets that the second route had routed longer. Macro pins over 90% of their limits get a
 #   strong buffer as in the router's ECO, and the other nets the design-rule repair of the router's
@@ -20,8 +20,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-set ::eco_dir [file dirname [file normalize [info script]]]
-source $::eco_dir/eco_final_steps.tcl
+source $::env(FLOW_DIR)/eco_steps.tcl
+source $::env(FLOW_DIR)/legalize.tcl
+source $::env(FLOW_DIR)/route.tcl
+if {$::env(UPWELL_ECO_USEFUL_SKEW)} {
+  source $::env(FLOW_DIR)/eco_skew.tcl
+}
 
 # A leaf is late when it ends this much after the median leaf of its clock, and it may move onto the
 # input net of a leaf that ends within eco_final_clock_on_time of the median and has a pin within
@@ -39,11 +43,11 @@ set ::eco_final_antenna_fill 0.8
 # its limit again: on the route of commit 4070831 the first round's left one fifo input at 0.620 ns.
 set ::eco_final_rounds 3
 
-set block [ord::get_db_block]
 set routing_args [eco_final_routing_args]
+set congestion_report $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
 
-eco_final_extract 5_4_eco_0
-eco_final_report "routed, extracted"
+eco_extract 5_4_eco_0
+eco_report "routed, extracted"
 for {set round 1} {$round <= $::eco_final_rounds} {incr round} {
   set late [eco_final_late_leaves]
   set rule_misses [eco_final_rule_misses]
@@ -55,21 +59,36 @@ for {set round 1} {$round <= $::eco_final_rounds} {incr round} {
       && $hold >= $::env(UPWELL_ECO_HOLD_MARGIN)} {
     break
   }
-  eco_final_record
+
+  eco_record
   eco_final_move_leaves $late
-  eco_final_macro_pins
+  eco_macro_pins eco_final_macro
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   eco_final_resize_antenna_pins $antenna_pins
+
+  # Drive buffers once, in the first round. The buffers' nets have no parasitics until the round's
+  # route and extraction, so the next round judges them. On the narrow outline, with no ECO in the
+  # router's session, sign-off read -0.232 ns in the pair loop on the freeze netlist of the release
+  # run of commit 6e40b42, where a nand2_2 drove 0.185 pF across line2 with 0.909 ns of slew.
+  if {$round == 1} {
+    eco_drive_buffers
+  }
+
+  # Useful skew (UPWELL_ECO_USEFUL_SKEW, flow/eco_skew.tcl), then setup by sizing and hold
+  if {$::env(UPWELL_ECO_USEFUL_SKEW)} {
+    eco_skew_registers
+  }
   repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
-  eco_final_route $routing_args
+
+  eco_route $routing_args $congestion_report
   for {set repair 0} {$repair < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr repair} {
     repair_antennas
     detailed_route {*}$routing_args
   }
-  eco_final_extract 5_4_eco_$round
-  eco_final_report "round $round, routed, extracted"
+  eco_extract 5_4_eco_$round
+  eco_report "round $round, routed, extracted"
 }
 
 set late [eco_final_late_leaves]

@@ -6,12 +6,14 @@
 # bounded pass. Hold stays as the tree's repair left it: -max_iterations does not bound the hold
 # repair, which ran past 90 legalizations at -0.012 ns on one macro input. Hold is mended after
 # detailed routing.
+source $::env(FLOW_DIR)/legalize.tcl
+source $::env(FLOW_DIR)/chained_buffers.tcl
+
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing_helper -setup -max_iterations 1000
 
-# Chains of repair buffers (flow/chained_buffers.tcl)
-source $::env(FLOW_DIR)/chained_buffers.tcl
+# Chains of repair buffers
 remove_chained_buffers
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -25,9 +27,30 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# Second setup repair (UPWELL_GRT_SECOND_REPAIR). It starts from legal places and changes far fewer
+# cells than the first, whose buffers and larger cells overlap their neighbours until legalization
+# spreads them. After the antenna repair's incremental route a repair stopped with EST-0104
+# (inconsistent parasitics state), so it comes first.
+if {$::env(UPWELL_GRT_SECOND_REPAIR)} {
+  repair_timing_helper -setup -max_iterations 300
+  remove_chained_buffers
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_2.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+}
+
 # Antennas, last. The stock repair ran before this hook and left diodes that the global-route estimate
 # above refused (EST-0104), and without any repair before detailed routing the router needed five
 # rounds of repair, each a partial route of its own, for about 250 violations.
-repair_antennas -iterations 5 -ratio_margin 30
+set antenna_args {-iterations 5 -ratio_margin 30}
+if {$::env(UPWELL_GRT_ALLOW_CONGESTION)} {
+  lappend antenna_args -allow_congestion
+}
+repair_antennas {*}$antenna_args
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

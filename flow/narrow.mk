@@ -1,5 +1,5 @@
 # Narrow outline: the freeze outline's final netlist, placed and routed again in the core less the east
-# strip, with the stages, settings and hooks of the freeze outline
+# strip, with the stages and hooks of the freeze outline and the settings of flow/narrow_settings.mk
 
 NARROW_WORK ?= build/flow_narrow
 NARROW_START ?= $(FLOW_RESULTS)/6_final.odb
@@ -8,40 +8,17 @@ NARROW_WORK_HOME = $(abspath $(NARROW_WORK))
 NARROW_RESULTS = $(call flow_results,$(NARROW_WORK_HOME))
 NARROW_LOGS = $(call flow_logs,$(NARROW_WORK_HOME))
 
-include flow/narrow_cts.mk
+include flow/narrow_settings.mk
 NARROW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow $(NARROW_CTS_SETTINGS) \
-  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_narrow.tcl \
-  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_repair_narrow.tcl \
-  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_narrow.tcl POST_DETAIL_ROUTE_TCL=
-
-# Hooks that differ from the freeze outline's:
-# - Before global routing, smaller capacity reductions on Metal2 and Metal3
-#   (flow/global_route_narrow.tcl), since the freeze outline's left the narrow outline's routes with
-#   detours of millimetres.
-# - After global routing, the freeze outline's hook with its antenna repair allowed over capacity
-#   (flow/global_route_repair_narrow.tcl), and cells that its repair puts off the rows moved toward
-#   their connections before legalizing (flow/legalize_narrow.tcl, also in the last ECO).
-# - No ECO in the router's session. On the netlist of commit c09bc06 its second route stopped with
-#   DRT-0206 at six, seven and eight threads and with the router's net order seeded otherwise: the
-#   wires of net555 and _066697_ ended where their pins would lie one row up. The last ECO
-#   (flow/eco_final.tcl) makes the same kinds of repair in a session of its own that reads the routed
-#   database, and routes after each round.
-# - Every detailed route clears the wires of cells moved since the last route first, and runs once
-#   more in another net order if it stops with DRT-0206 (flow/route_narrow.tcl).
-NARROW_CTS_INPUTS = $(FLOW_CTS_INPUTS) flow/narrow_cts.mk
-NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/global_route_narrow.tcl flow/global_route_repair_narrow.tcl flow/legalize_narrow.tcl
-NARROW_ROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) flow/route_narrow.tcl
-NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/eco_drive.tcl flow/eco_final_narrow.tcl flow/eco_skew_narrow.tcl flow/legalize_narrow.tcl flow/route_narrow.tcl
-
-# Threads from the route on, pinned, since the router's results depend on the thread count
-NARROW_LATE_CORES ?= 7
+  WORK_HOME=$(NARROW_WORK_HOME) UPWELL_OUTLINE=narrow $(NARROW_SETTINGS)
 NARROW_LATE = $(NARROW_ORFS) NUM_CORES=$(NARROW_LATE_CORES)
 
-# Seed of the router's net order for a route run again after DRT-0206 (flow/route_narrow.tcl)
-export UPWELL_ECO_RETRY_SEED ?= 7
+NARROW_CTS_INPUTS = $(FLOW_CTS_INPUTS) flow/narrow_settings.mk
+NARROW_GRT_INPUTS = $(FLOW_GRT_INPUTS) flow/narrow_settings.mk
+NARROW_ROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) flow/narrow_settings.mk
+NARROW_ECO_INPUTS = $(FLOW_ECO_INPUTS) flow/narrow_settings.mk flow/eco_skew.tcl
 
-NARROW_ECO = $(NARROW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final_narrow.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+NARROW_ECO = $(NARROW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco && \
   cp $(NARROW_RESULTS)/5_4_eco.odb $(NARROW_RESULTS)/5_route.odb
 
 # Start netlist in place of synthesis (flow/strip_netlist.tcl). ORFS then reads it as the synthesized

@@ -1,5 +1,5 @@
 # Report: setup slack into each register behind a useful-skew delay cell of the narrow outline's last
-# ECO (eco_skew_*, flow/eco_skew_narrow.tcl), with and without the cell's delay, at the slow corner
+# ECO (eco_skew_*, flow/eco_skew.tcl), with and without the cell's delay, at the slow corner
 # with the routed parasitics beside CHECK_ODB and constraints/func.sdc with its derates. "Without" is
 # the slack less the cell's shift of the clock, with nothing else changed, so it is an estimate. Run
 # from the repository root:

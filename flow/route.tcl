@@ -1,21 +1,19 @@
-# Detailed routing on the narrow outline: wires of moved cells cleared before each route, and a route
-# that stops on the router's connectivity check run once more in another net order
+# Detailed routing: wires of moved cells cleared before each route, and a route that stops on the
+# router's connectivity check run once more in another net order
 #
-# On the netlist of commit c09bc06 the second route of the router's ECO (flow/eco.tcl) stopped with
+# On the narrow outline's netlist of commit c09bc06 the second route of the router's ECO stopped with
 # DRT-0206 at six, seven and eight threads alike. The router found two nets, net555 (a tie cell to a
-# pin of a1) and _066697_, whose wires end where a pin of theirs would lie one row up, as if routed to
-# a cell that a legalization later moved by a row. Between two routes, legalization runs in the
+# pin of a1) and _066697_, whose wires ended where a pin of theirs would lie one row up, as if routed
+# to a cell that a legalization later moved by a row. Between two routes, legalization runs in the
 # antenna repair (for its diodes), in the hold repair (for its buffers) and before each ECO route. The
 # ECOs clear the wires of the cells that they change and of those that move after a round starts, but
 # not of cells moved between a route and the start of a round.
-# - Before each detailed_route, every cell whose place or orientation differs from what it was after
-#   the last route (or, in a session that starts from a routed database, at its first incremental
-#   global route) has the wires of its nets cleared, so that the router routes them to where the
-#   cell now is. FLW-0984 counts them.
-# - A route that stops with DRT-0206 all the same is run once more from the same database with the
-#   router's net order seeded by UPWELL_ECO_RETRY_SEED (-or_seed); the router writes nothing back when
-#   it stops. UPWELL_ECO_SEED, when set, seeds every route from the start instead.
-# Sourced before the route (PRE_DETAIL_ROUTE_TCL, flow/narrow.mk) and by the narrow outline's ECOs.
+#
+# Before each detailed_route, every cell whose place or orientation differs from what it was after the
+# last route (or, in a session that starts from a routed database, at its first incremental global
+# route) has the wires of its nets cleared (FLW-0984). A route that stops with DRT-0206 all the same is
+# run once more from the same database with -or_seed UPWELL_ECO_RETRY_SEED, since the router writes
+# nothing back when it stops. UPWELL_ECO_SEED, when set, seeds every route from the start instead.
 proc upwell_route_snapshot {} {
   set ::upwell_route_places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

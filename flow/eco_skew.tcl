@@ -1,4 +1,4 @@
-# Useful skew for the last ECO on the narrow outline (flow/eco_final_narrow.tcl)
+# Useful skew for the last ECO on the narrow outline (UPWELL_ECO_USEFUL_SKEW, flow/eco_final.tcl)
 #
 # On the narrow route of commit 10b82cd sign-off read setup -0.377 ns at 16 endpoints of the pair loop
 # (u_mq_core.lane_bits[0] to u_mq_core.code_high[6], 50 stages), with launch and capture clocked at

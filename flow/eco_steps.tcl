@@ -1,4 +1,6 @@
-# Procedures of the last repairs on the routed design (flow/eco_final.tcl)
+# Procedures of the ECOs on the routed design, in the router's session (flow/eco.tcl) and in the last
+# ECO's own session (flow/eco_final.tcl)
+set ::eco_dir [file dirname [file normalize [info script]]]
 
 # The detailed router's arguments, as ORFS's detailed routing step builds them
 proc eco_final_routing_args {} {
@@ -15,8 +17,8 @@ proc eco_final_routing_args {} {
 }
 
 # Extraction in a separate process (flow/eco_extract.tcl), read back with the sign-off's capacitance
-# scale at each corner, as the router's ECO does
-proc eco_final_extract {name} {
+# scale at each corner
+proc eco_extract {name} {
   set db $::env(RESULTS_DIR)/$name.odb
   set spef $::env(RESULTS_DIR)/$name.spef
   write_db $db
@@ -84,8 +86,8 @@ proc eco_final_leaf_medians {leaves} {
   }
   return $medians
 }
-
-# Late leaves, as a list of {name arrival median clocks}
+# Late leaves, as a list of {name arrival median clocks}. Useful-skew delay cells (eco_skew_*,
+# flow/eco_skew.tcl) are late on purpose and are left out.
 proc eco_final_late_leaves {} {
   set leaves [eco_final_leaves]
   set medians [eco_final_leaf_medians $leaves]
@@ -93,7 +95,7 @@ proc eco_final_late_leaves {} {
   dict for {name item} $leaves {
     lassign $item arrival clocks
     set median [lindex [dict get $medians $clocks] 0]
-    if {$arrival > $median + $::eco_final_clock_late} {
+    if {$arrival > $median + $::eco_final_clock_late && ![string match eco_skew_* $name]} {
       lappend late [list $name $arrival $median $clocks]
     }
   }
@@ -157,21 +159,70 @@ proc eco_final_clock_start {net} {
   return [list deep [$net getName] $inverters]
 }
 
-# Move each late leaf onto the input net of the nearest on-time leaf of its clock, from the same start
-# of the tree (eco_final_clock_start), that can take it
+# The buffer that drives a leaf's input net and nothing else, or NULL
+proc eco_final_pass_through {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match eco_skew_* [$driver getName]]
+      || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  if {[[$driver findITerm A] getNet] eq "NULL"} {
+    return NULL
+  }
+  return $driver
+}
+
+# Move each late leaf one buffer up, or onto the input net of the nearest on-time leaf of its clock
+#
+# A late leaf whose driver is a buffer with no other load climbs: it joins that buffer's input net and
+# the buffer is removed, so the leaf comes one buffer earlier from the same start of the tree. On the
+# narrow route of commit b80a6e3 four leaves of the feeder's gated result clock (clkbuf_far_11 to 14)
+# ended 0.55 to 0.77 ns after the median leaf, each behind a builder's leaf buffer 270 um away on the
+# other side of a macro, with no on-time net of the same gate within reach. Every other late leaf
+# moves onto the nearest on-time net of the same start of the tree (eco_final_clock_start).
 proc eco_final_move_leaves {late} {
   if {[llength $late] == 0} {
     return
   }
   set block [ord::get_db_block]
+  set rest {}
+  foreach item $late {
+    lassign $item name arrival median
+    set leaf [$block findInst $name]
+    set driver [eco_final_pass_through $leaf]
+    if {$driver eq "NULL"} {
+      lappend rest $item
+      continue
+    }
+    set old [[$leaf findITerm A] getNet]
+    set above [[$driver findITerm A] getNet]
+    set driver_name [$driver getName]
+    set old_name [$old getName]
+    disconnect_pin $old_name $name/A
+    connect_pin [$above getName] $name/A
+    delete_instance $driver_name
+    delete_net $old_name
+    if {[$block findInst $driver_name] ne "NULL" || [$block findNet $old_name] ne "NULL"} {
+      utl::error FLW 995 "Buffer $driver_name or its net $old_name is still in the design after its removal"
+    }
+    utl::info FLW 994 [format "%s, %.3f ns against a median of %.3f ns, climbed from %s to %s; %s removed" \
+      $name $arrival $median $old_name [$above getName] $driver_name]
+  }
+  if {[llength $rest] == 0} {
+    return
+  }
+
   set leaves [eco_final_leaves]
-  set medians [eco_final_leaf_medians $leaves]
   set reach [ord::microns_to_dbu $::eco_final_clock_reach]
   set late_names {}
-  foreach item $late {
+  foreach item $rest {
     lappend late_names [lindex $item 0]
   }
-  foreach item $late {
+  foreach item $rest {
     lassign $item name arrival median clocks
     set leaf [$block findInst $name]
     set input [$leaf findITerm A]
@@ -210,17 +261,35 @@ proc eco_final_move_leaves {late} {
   }
 }
 
-# Macro pins over the ECO's limits (eco.mk) get a strong buffer, as in the router's ECO
-# (flow/eco_drive.tcl): an output beside the macro pin, an input beside its driver, so the macro or the
-# weak driver sees one short load. Left to the design-rule repair on the route of commit 4070831,
-# a0's B_DOUT[29] got a buf_1 wire repeater that drove 79 fF, and its read path missed setup by
-# 0.067 ns at sign-off.
-set ::eco_final_macro_count 0
-proc eco_final_macro_pins {} {
+# Buffers beside pins that sizing can't help
+#
+# Macro pins over the ECO's limits (eco.mk) get a strong buffer: an output beside the macro pin, an
+# input beside its driver, so that the macro or the weak driver sees one short load. Left to the
+# design-rule repair on the route of commit 4070831, a0's B_DOUT[29] got a buf_1 wire repeater that
+# drove 79 fF, and its read path missed setup by 0.067 ns at sign-off. On the route of commit e0c8b28,
+# sign-off read seven state macro address pins at 0.61 to 0.67 ns against their 0.595 ns limit, each
+# driven by a nand3_1 about 50 um away, and two macro outputs at 68 fF against 64 fF.
+#
+# insert_buffer adds a number of its own to each name, so names stay unique across sessions
+set ::eco_buffer_count 0
+proc eco_buffer {prefix net location reason} {
+  set index $::eco_buffer_count
+  incr ::eco_buffer_count
+  insert_buffer -buffer_cell $::env(UPWELL_ECO_DRIVE_BUFFER) -net $net -location $location \
+    -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+  utl::info FLW 980 "${prefix}_$index on [get_full_name $net], $reason"
+}
+
+proc eco_pin_location {pin} {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+# Buffers at macro pins over the limits. Returns the names of the nets buffered.
+proc eco_macro_pins {prefix} {
   set buffered {}
-  set block [ord::get_db_block]
-  set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
   set targets {}
+  set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
   foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || [get_property $pin slew_max] <= $::env(UPWELL_ECO_MACRO_SLEW)} {
@@ -230,8 +299,7 @@ proc eco_final_macro_pins {} {
     if {[llength $driver] != 1 || [get_full_name $net] in $buffered} {
       continue
     }
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
-    lappend targets [list $net [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    lappend targets [list $net [eco_pin_location $driver] \
       "slew [format %.3f [get_property $pin slew_max]] ns at [get_full_name $pin]"]
     lappend buffered [get_full_name $net]
   }
@@ -240,27 +308,69 @@ proc eco_final_macro_pins {} {
     if {$net eq "" || [get_full_name $net] in $buffered} {
       continue
     }
-    set capacitance [eco_final_net_capacitance $net]
+    set capacitance [eco_net_capacitance $net]
     if {$capacitance <= $::env(UPWELL_ECO_MACRO_CAP)} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-    lappend targets [list $net [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    lappend targets [list $net [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
       "[format %.1f [expr {$capacitance * 1000}]] fF on [get_full_name $pin]"]
     lappend buffered [get_full_name $net]
   }
   foreach target $targets {
-    lassign $target net x y reason
-    insert_buffer -buffer_cell $::env(UPWELL_ECO_DRIVE_BUFFER) -net $net -location [list $x $y] \
-      -buffer_name eco_final_macro_$::eco_final_macro_count -net_name eco_final_macro_net_$::eco_final_macro_count
-    utl::info FLW 980 "eco_final_macro_$::eco_final_macro_count on [get_full_name $net], $reason"
-    incr ::eco_final_macro_count
+    lassign $target net location reason
+    eco_buffer $prefix $net $location $reason
   }
+  return $buffered
+}
+
+# Drive buffers: the macro pins above, and slow drivers on the paths near a setup miss
+#
+# The sizing pass can't grow a nand3_1 or nor2_2, which have no larger size in the library. A buffer
+# beside such a driver takes the wire. On the route of commit e0c8b28 a setup miss of 0.043 ns ran
+# through a nor2_2 that drove 100 fF. The margin is wider than the sizing pass's, since the views
+# differ: that path was not picked at a 0.05 ns margin, and it still missed by 0.002 ns after the
+# drive buffers of commit a512d1f. Up to ten paths are taken into each endpoint, since many start
+# points of the pair loop meet at each code register: on the route of commit 8136624 a nor2_2 at
+# 0.67 ns on the second path into code_high[5] was not buffered with one path searched.
+# The buffers go in after the search. A path found before a buffer went in can't be read after it,
+# and the ECO of commit 7800d61 stopped there with signal 11 in Path::prevArc.
+proc eco_drive_buffers {} {
+  set buffered [eco_macro_pins eco_drive]
+  set count [llength $buffered]
+  set slow {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(UPWELL_ECO_DRIVE_MARGIN) \
+                  -group_path_count 10000 -endpoint_path_count 10 -unique_paths_to_endpoint] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [get_full_name $net] in $buffered || [dict exists $slow [get_full_name $net]]} {
+        continue
+      }
+      if {[get_property $pin slew_max] <= $::env(UPWELL_ECO_DRIVE_SLEW)} {
+        continue
+      }
+      if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      dict set slow [get_full_name $net] [list $net [eco_pin_location $pin] \
+        "slew [format %.3f [get_property $pin slew_max]] ns out of [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"]
+    }
+  }
+  dict for {name item} $slow {
+    lassign $item net location reason
+    eco_buffer eco_drive $net $location $reason
+    incr count
+  }
+  utl::info FLW 941 "$count drive buffers inserted"
 }
 
 # Worst capacitance of a net over the corners
-proc eco_final_net_capacitance {net} {
+proc eco_net_capacitance {net} {
   sta::redirect_string_begin
   report_net -digits 4 [get_full_name $net]
   set text [sta::redirect_string_end]
@@ -287,7 +397,7 @@ proc eco_final_rule_misses {} {
     if {$net eq ""} {
       continue
     }
-    set capacitance [eco_final_net_capacitance $net]
+    set capacitance [eco_net_capacitance $net]
     if {$capacitance > $::env(UPWELL_ECO_MACRO_CAP)} {
       puts "eco final: [format %.1f [expr {$capacitance * 1000}]] fF on [get_full_name $pin]"
       incr misses
@@ -399,35 +509,38 @@ proc eco_final_resize_antenna_pins {pins} {
 }
 
 # Cells, connections and wires before a round of changes
-proc eco_final_record {} {
+proc eco_record {} {
   set block [ord::get_db_block]
-  set ::eco_final_placed {}
+  set ::eco_placed {}
   foreach inst [$block getInsts] {
-    dict set ::eco_final_placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    dict set ::eco_placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
       [$inst getPlacementStatus]]
   }
-  set ::eco_final_connections {}
+  set ::eco_connections {}
   foreach net [$block getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
-    dict set ::eco_final_connections [$net getName] [lsort $pins]
+    dict set ::eco_connections [$net getName] [lsort $pins]
   }
   global_route -start_incremental
 }
 
 # Legalize the new and resized cells, clear the wires of every net whose pins changed or moved, and
-# route. The repairs clear the wires of the nets they touch themselves.
-proc eco_final_route {routing_args} {
+# route. The repairs and the incremental global route clear the wires of the nets they touch
+# themselves, also of those whose change a repair undid, so a net is counted by the wire it lacks.
+# On the route of commit 8136624 a count of changed wires read 0 after 20 resized cells and 93
+# buffers.
+proc eco_route {routing_args congestion_report} {
   set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $::eco_final_placed $name]} {
+    if {![dict exists $::eco_placed $name]} {
       continue
     }
-    lassign [dict get $::eco_final_placed $name] master location status
+    lassign [dict get $::eco_placed $name] master location status
     if {$status eq "PLACED" && $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -438,7 +551,7 @@ proc eco_final_route {routing_args} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
+  global_route -end_incremental -congestion_report_file $congestion_report
 
   set stale 0
   set unrouted 0
@@ -452,17 +565,17 @@ proc eco_final_route {routing_args} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-      if {![dict exists $::eco_final_placed [$inst getName]]} {
+      if {![dict exists $::eco_placed [$inst getName]]} {
         set moved 1
         continue
       }
-      lassign [dict get $::eco_final_placed [$inst getName]] master location
+      lassign [dict get $::eco_placed [$inst getName]] master location
       if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
         set moved 1
       }
     }
-    set changed [expr {$moved || ![dict exists $::eco_final_connections $name]
-                       || [dict get $::eco_final_connections $name] ne [lsort $pins]}]
+    set changed [expr {$moved || ![dict exists $::eco_connections $name]
+                       || [dict get $::eco_connections $name] ne [lsort $pins]}]
     if {$changed && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr stale
@@ -471,11 +584,11 @@ proc eco_final_route {routing_args} {
       incr unrouted
     }
   }
-  utl::info FLW 979 "$unrouted nets to route again, $stale of them changed and cleared here"
+  utl::info FLW 930 "$unrouted nets to route again, $stale of them changed and cleared here"
   detailed_route {*}$routing_args
 }
 
-proc eco_final_report {label} {
+proc eco_report {label} {
   puts "== $label"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
