@@ -39,26 +39,38 @@ set ::eco_final_clock_fanout 8
 # Antenna pins are resized to reach this share of the limit
 set ::eco_final_antenna_fill 0.8
 
-# Rounds of repairs, each followed by a route and an extraction. Each route can take a macro pin over
-# its limit again: on the route of commit 4070831 the first round's left one fifo input at 0.620 ns.
-set ::eco_final_rounds 3
+# Rounds of repairs, each followed by a route and an extraction. Each route can take a pin over its
+# limit again: on the route of commit 4070831 the first round's left one fifo input at 0.620 ns. The
+# narrow outline needed all three rounds of the earlier bound on both netlists of commit d42b988, and
+# on the second build of commit fe4a62d it ended the third with 13 slew and capacitance misses, which
+# sign-off then failed. Misses that remain after the last round stop the stage.
+set ::eco_final_rounds 5
 
 set routing_args [eco_final_routing_args]
 set congestion_report $::env(REPORTS_DIR)/congestion_5_4_eco.rpt
 
 eco_extract 5_4_eco_0
 eco_report "routed, extracted"
-for {set round 1} {$round <= $::eco_final_rounds} {incr round} {
+for {set round 1} {1} {incr round} {
   set late [eco_final_late_leaves]
   set rule_misses [eco_final_rule_misses]
+  set fanout_misses [eco_final_fanout_misses]
+  set setup_misses [eco_final_setup_misses]
   set antenna_pins [eco_final_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antenna_$round.rpt]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  utl::info FLW 970 "round $round: [llength $late] late clock leaves, $rule_misses slew and capacitance\
-    misses, [llength $antenna_pins] antenna pins, worst hold slack [format %.3f $hold] ns"
-  if {[llength $late] == 0 && $rule_misses == 0 && [llength $antenna_pins] == 0
-      && $hold >= $::env(UPWELL_ECO_HOLD_MARGIN)} {
+  set counts "[llength $late] late clock leaves, $rule_misses slew and capacitance misses, $fanout_misses\
+    fanout misses, $setup_misses setup misses, [llength $antenna_pins] antenna pins, worst hold slack\
+    [format %.3f $hold] ns"
+  if {[llength $late] == 0 && $rule_misses == 0 && $fanout_misses == 0 && $setup_misses == 0
+      && [llength $antenna_pins] == 0 && $hold >= $::env(UPWELL_ECO_HOLD_MARGIN)} {
+    utl::info FLW 970 "nothing left to repair after [expr {$round - 1}] rounds"
     break
   }
+  if {$round > $::eco_final_rounds} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+    utl::error FLW 971 "misses remain after $::eco_final_rounds rounds: $counts"
+  }
+  utl::info FLW 970 "round $round: $counts"
 
   eco_record
   eco_final_move_leaves $late
@@ -90,11 +102,6 @@ for {set round 1} {$round <= $::eco_final_rounds} {incr round} {
   eco_extract 5_4_eco_$round
   eco_report "round $round, routed, extracted"
 }
-
-set late [eco_final_late_leaves]
-set antenna_pins [eco_final_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antenna.rpt]
-utl::info FLW 971 "after the last round: [llength $late] late clock leaves, [eco_final_rule_misses] slew\
-  and capacitance misses, [llength $antenna_pins] antenna pins"
 
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)

@@ -381,8 +381,7 @@ proc eco_net_capacitance {net} {
   return $capacitance
 }
 
-# Misses of slew and capacitance, and macro pins over the ECO's limits for them. Fanout is left to the
-# repair: sta::max_fanout_violation_count stopped this session with signal 11 in CheckFanouts::check.
+# Misses of slew and capacitance, and macro pins over the ECO's limits for them
 proc eco_final_rule_misses {} {
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
@@ -404,6 +403,48 @@ proc eco_final_rule_misses {} {
     }
   }
   return $misses
+}
+
+# Fanout misses, read from the timer's report. sta::max_fanout_violation_count stopped this session
+# once with signal 11 in CheckFanouts::check, while the report has run in every round. A line of no
+# known form stops the step.
+proc eco_final_fanout_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set misses 0
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[string match "*(VIOLATED)" $line]} {
+      puts "eco final: fanout $line"
+      incr misses
+    } elseif {$line ne "" && $line ne "max fanout" && ![regexp {^Pin +Limit +Fanout +Slack$} $line]
+              && ![regexp {^-+$} $line]} {
+      utl::error FLW 968 "Unread line in the fanout report: $line"
+    }
+  }
+  return $misses
+}
+
+# Endpoints that miss setup. Paths from an input straight to an output are left out: the flow's
+# constraints time them without the neighbours' tree lag at both ends, so s_axil_awready and
+# s_axil_wready read -0.35 to -0.38 ns here while sign-off and make port-timing meet them.
+proc eco_final_setup_misses {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 10 \
+                  -unique_paths_to_endpoint] {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {$slack >= 0 || ([get_property $start is_port] && [get_property $end is_port])} {
+      continue
+    }
+    if {![dict exists $ends [get_full_name $end]]} {
+      puts [format "eco final: setup %.3f ns, %s to %s" $slack [get_full_name $start] [get_full_name $end]]
+      dict set ends [get_full_name $end] $slack
+    }
+  }
+  return [dict size $ends]
 }
 
 # Antenna pins over the limit, as a list of {instance pin ratio required}. The report's lines are read
