@@ -94,13 +94,20 @@ outline-tests:
 # its final netlist, and its output goes to build/signoff_upwell_grd.log until it ends. SIGNOFF_ARGS
 # go to both sign-off runs: --record by default, which writes their figures to runs/signoff.csv, and
 # --release for a release, which holds the figures to that file instead.
+# A stage that fails stops every target that needs it and is not run again in the same make run
+# (flow/flow.mk). The checks that don't need it still run: a failed freeze outline leaves reset-x,
+# which reads the synthesized netlist.
 SIGNOFF_ARGS ?= --record
 .PHONY: signoff signoff-narrow
-signoff: flow-stage-final
+signoff:
 	@status=0; mkdir -p build; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_upwell_grd.log 2>&1 & freeze=$$!; \
-	$(MAKE) --no-print-directory narrow-stage-final || status=1; \
-	wait $$freeze || status=1; tail -40 build/signoff_upwell_grd.log; \
+	if $(MAKE) --no-print-directory flow-stage-final; then \
+	  signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_upwell_grd.log 2>&1 & freeze=$$!; \
+	  $(MAKE) --no-print-directory narrow-stage-final || status=1; \
+	  wait $$freeze || status=1; tail -40 build/signoff_upwell_grd.log; \
+	else \
+	  status=1; echo "signoff: the freeze outline's flow failed, so neither outline's sign-off runs"; \
+	fi; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-narrow || status=1; exit $$status
 # The narrow outline from the freeze outline's final netlist, its sign-off, its own checks on its

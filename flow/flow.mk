@@ -56,10 +56,23 @@ FLOW_LATER_final = final
 # of unchanged sources rebuilds nothing. ORFS's own targets go by dates, so only its do- targets are
 # used. Arguments: name of the flow (flow for the freeze outline), stage, stage before it, inputs,
 # command, result, work folder.
+#
+# A stage that fails is marked with the number of the make run (UPWELL_MAKE_RUN, which the sub-makes
+# inherit), and fails at once if asked for again in that run. make signoff and make views call make
+# once for each outline and check, and each of those calls asked a failed narrow stage again, which
+# then ran again for up to an hour each time.
+ifndef UPWELL_MAKE_RUN
+UPWELL_MAKE_RUN := $(shell date +%s.%N)
+endif
+export UPWELL_MAKE_RUN
+
 define flow_stage
 .PHONY: $(1)-stage-$(2)
 $(1)-stage-$(2): $(if $(3),$(1)-stage-$(3))
 	@set -e; mkdir -p $(7)/stamps; \
+	if [ "$$$$(cat $(7)/stamps/$(2).failed 2>/dev/null)" = "$$$$UPWELL_MAKE_RUN" ]; then \
+	  echo "$(1): $(2) failed earlier in this run and is not run again"; exit 1; \
+	fi; \
 	sums=$$$$(sha256sum $(4)); \
 	before=$$$$(cat $(if $(3),$(7)/stamps/$(3).hash,/dev/null)); \
 	hash=$$$$(printf '%s\n%s\n' "$$$$before" "$$$$sums" | sha256sum | cut -c1-64); \
@@ -71,7 +84,8 @@ $(1)-stage-$(2): $(if $(3),$(1)-stage-$(3))
 	    rm -f $(call flow_results,$(7))/$$$${prefix}* $(call flow_logs,$(7))/$$$${prefix}* $(call flow_reports,$(7))/$$$${prefix}*; \
 	  done; \
 	  start=$$$$(date +%s); \
-	  $(5) || exit 1; \
+	  $(5) || { echo "$$$$UPWELL_MAKE_RUN" > $(7)/stamps/$(2).failed; echo "$(1): $(2) failed"; exit 1; }; \
+	  rm -f $(7)/stamps/$(2).failed; \
 	  echo "$$$$hash" > $(7)/stamps/$(2).hash; \
 	  echo "$(1): $(2) took $$$$(( $$$$(date +%s) - start )) s"; \
 	fi

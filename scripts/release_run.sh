@@ -7,7 +7,7 @@
 #
 # FOLDER must not exist. Each step's command, exit status and time go to FOLDER/release_run.txt, and
 # its output to FOLDER/release_<step>.log. Every step runs even when one before it fails, and the
-# script fails if any did.
+# script fails if any did. A stage that failed in the first step is not run again in the second.
 set -uo pipefail
 commit=${1:?usage: scripts/release_run.sh COMMIT FOLDER}
 folder=${2:?usage: scripts/release_run.sh COMMIT FOLDER}
@@ -45,6 +45,9 @@ step() {
   echo "step $name: $* -> exit $status in $(( $(date +%s) - start )) s" >> "$record"
   [ $status -eq 0 ] || failed=1
 }
+# One make run for both steps, so that make views does not run again a stage that failed in make
+# signoff (flow/flow.mk)
+export UPWELL_MAKE_RUN=release-$(date +%s)
 step signoff make signoff SIGNOFF_ARGS=--release
 step views make views
 echo "ended $(date -u +%Y-%m-%dT%H:%M:%SZ)" >> "$record"
