@@ -7,29 +7,12 @@
 # which has none further than 415 um.
 NARROW_SETTINGS = UPWELL_CTS_FAR_REGISTER=500
 
-# Global route: smaller capacity reductions on Metal2 and Metal3. The narrow outline packs the same
-# cells into a core 115.68 um narrower, and with the freeze outline's reductions the route after the
-# second setup repair ended over capacity at line1's south-east corner, with nets of about 150 um
-# routed as 2.6 to 3.0 mm of guides and setup at -5.970 ns (freeze netlist of the release run of
-# commit 6e40b42). These reductions read -0.399 ns there, with no route of the stage over capacity.
-NARROW_SETTINGS += UPWELL_GRT_ADJUSTMENTS="Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15"
-
-# Global route: a second setup repair after the first repair has been legalized. The narrow outline
-# has no ECO in the router's session to win back what legalizing costs: on the route of commit
-# b5fca7e legalizing took setup from -0.372 to -0.662 ns.
-NARROW_SETTINGS += UPWELL_GRT_SECOND_REPAIR=1
-
 # Global route and ECOs: incremental routes and the antenna repair may end over capacity. On the
 # netlist of commit 0f9092d the antenna repair's 199 diodes and 35 jumpers stopped the incremental
 # route with GRT-0232, and a full route of the result showed 10 gcells over by one track, each a gcell
 # of no capacity. The detailed router judges the real shapes there. The freeze outline's routes end
 # within capacity, and stop if they don't.
 NARROW_SETTINGS += UPWELL_GRT_ALLOW_CONGESTION=1
-
-# Route: no ECO in the router's session. On the netlist of commit c09bc06 its second route stopped
-# with DRT-0206 at six, seven and eight threads and with the net order seeded otherwise. The last ECO
-# makes the same kinds of repair in a session of its own that reads the routed database.
-NARROW_SETTINGS += POST_DETAIL_ROUTE_TCL=
 
 # Last ECO: useful skew ahead of each round's setup repair (flow/eco_skew.tcl). With sizing alone the
 # route of commit b5fca7e kept -0.190 ns at 14 endpoints of the pair loop, and setup repair with
