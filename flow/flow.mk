@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_SYNTH_INPUTS = $(FLOW_RTL) design.json $(FLOW_CONSTRAINTS) flow/config.mk flow/synth.mk
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/plan.tcl flow/pins.txt flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
-  flow/scan_replace.tcl flow/pdn.tcl flow/layer_rc.tcl
+  flow/scan_replace.tcl flow/pdn.tcl flow/layer_rc.tcl flow/spare_plan.tcl flow/spares.tcl flow/spares_keep.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl flow/chained_buffers.tcl flow/tie_cells.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl flow/cts_relocate.tcl
 FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/chained_buffers.tcl

@@ -20,12 +20,12 @@ if {$stitched > 0} {
     utl::error FLW 917 "[llength $plain] plain flops in a stitched netlist, first [lindex $plain 0]"
   }
   utl::info FLW 916 "$stitched scan flops are stitched already, scan replacement is left out"
-  return
+} else {
+  scan_replace
 }
 
-scan_replace
-
-# Scan enables on scan_en, scan data stitched after global placement
+# Scan enables on scan_en, scan data stitched after global placement. In a stitched netlist only spare
+# flops that the spare step added can lack their enable.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set count 0
 foreach inst [$block getInsts] {

@@ -2,18 +2,40 @@
 
 set block [ord::get_db_block]
 
-# Chains that came stitched with the netlist (flow/scan_replace.tcl) stay as they are
-set stitched 0
+# Spare flops (flow/spares.tcl) on the clock net that most of their eight nearest registers share, so
+# that the tree builder takes them into the local tree and the chains below take them in by place
+set registers {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  set data [$inst findITerm SCD]
-  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
-    incr stitched
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[$clock getNet] eq "NULL"} {
+    lappend spare_flops $inst
+  } else {
+    lassign [$inst getLocation] x y
+    lappend registers [list $x $y [$clock getNet]]
   }
 }
-if {$stitched > 0} {
-  utl::info FLW 926 "$stitched scan flops are stitched already, the chains stay"
-  return
+foreach inst $spare_flops {
+  if {![string match spare_* [$inst getName]]} {
+    utl::error FLW 947 "Register [$inst getName] has no clock"
+  }
+  lassign [$inst getLocation] x y
+  set nearest {}
+  foreach register $registers {
+    lassign $register rx ry net
+    lappend nearest [list [expr {abs($rx - $x) + abs($ry - $y)}] $net]
+  }
+  set votes [dict create]
+  foreach entry [lrange [lsort -integer -index 0 $nearest] 0 7] {
+    dict incr votes [lindex $entry 1]
+  }
+  set net [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  [$inst findITerm CLK] connect $net
 }
+utl::info FLW 948 "[llength $spare_flops] spare flops clocked from the registers around them"
 
 # The port that clocks a register, through clock gates and buffers
 proc clock_source {inst} {
@@ -59,6 +81,51 @@ proc captures_port {inst} {
     set net [$input getNet]
   }
   return 0
+}
+
+# Chains that came stitched with the netlist (flow/scan_replace.tcl) stay as they are. Spare flops that
+# the spare step adds to such a netlist go into the chain of the nearest scan flop on their clock, just
+# ahead of it.
+set stitched 0
+set unchained {}
+foreach inst [$block getInsts] {
+  set data [$inst findITerm SCD]
+  if {$data eq "NULL"} {
+    continue
+  }
+  if {[$data getNet] ne "NULL"} {
+    incr stitched
+  } else {
+    lappend unchained $inst
+  }
+}
+if {$stitched > 0} {
+  foreach spare $unchained {
+    set clock [clock_source $spare]
+    lassign [$spare getLocation] x y
+    set next ""
+    foreach inst [$block getInsts] {
+      set data [$inst findITerm SCD]
+      if {$data eq "NULL" || [$data getNet] eq "NULL" || [string match spare_* [$inst getName]] ||
+          [clock_source $inst] ne $clock} {
+        continue
+      }
+      lassign [$inst getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$next eq "" || $distance < $next_distance} {
+        set next $inst
+        set next_distance $distance
+      }
+    }
+    set data [$next findITerm SCD]
+    [$spare findITerm SCD] connect [$data getNet]
+    $data disconnect
+    set output [odb::dbNet_create $block "[$spare getName]_scan_q"]
+    [$spare findITerm Q] connect $output
+    $data connect $output
+  }
+  utl::info FLW 926 "$stitched scan flops are stitched already, the chains stay, [llength $unchained] spare flops joined them"
+  return
 }
 
 # Scan flops by clock, each with its place

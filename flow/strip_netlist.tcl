@@ -4,6 +4,7 @@
 # hold and ECO buffers), and so do the trees' dummy loads, antenna diodes and fill. Logic cells keep
 # the sizes that the freeze repairs gave them, and the scan chains, clock gates and tie cells stay.
 # A buffer between two ports is left to the floorplan's buffer removal, as in the freeze flow.
+# Spare cells (spare_*) all stay, open outputs and diodes too, so that both outlines carry one set.
 
 foreach name {UPWELL_START_ODB UPWELL_NETLIST} {
   if {![info exists ::env($name)]} {
@@ -40,6 +41,9 @@ set kept_buffers {}
 # Physical cells
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP} || [string match sg13g2_decap_* [$master getName]]} {
     count_removed physical $inst
     odb::dbInst_destroy $inst
@@ -50,6 +54,9 @@ foreach inst [$block getInsts] {
 # net, so that port nets and the synthesized net names stay.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_dlygate* $master_name]} {
     continue
   }
@@ -95,7 +102,7 @@ foreach inst [$block getInsts] {
 
 # Dummy loads of the clock tree: inverters that drive nothing
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set output [$inst findITerm Y]
