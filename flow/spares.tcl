@@ -49,7 +49,8 @@ dict for {group insts} $groups {
   }
 }
 
-# Supplies, connected here since global_connect passes over dont_touch cells (ODB-0383)
+# Supplies, connected here since global_connect passes over dont_touch cells (ODB-0383). A dont_touch
+# pin can't be connected either (ODB-0369), so the mark comes off until the cells are placed below.
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -61,6 +62,7 @@ foreach {name type} {VDD POWER VSS GROUND} {
 }
 dict for {group insts} $groups {
   foreach inst $insts {
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
