@@ -37,7 +37,7 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_HOME ?= $(FLOW_WORK_HOME)
 CLOCK_ODB ?= $(FINAL_ODB)
 PINS_ODB ?= $(FINAL_ODB)
-.PHONY: reset-x scan-shift clock-report check-pins port-timing utilization own-checks
+.PHONY: reset-x scan-shift clock-report check-pins port-timing utilization check-spares own-checks
 
 reset-x: $(RESET_STAGE)
 	$(PYTHON) scripts/reset_x_check.py $(RESET_NETLIST)
@@ -65,11 +65,16 @@ utilization: $(CHECK_STAGE)
 	@CHECK_ODB=$(FINAL_ODB) timeout 600 openroad -no_splash -exit -threads 2 scripts/utilization.tcl \
 	  > $(CHECK_HOME)/utilization.log 2>&1 || { tail -20 $(CHECK_HOME)/utilization.log; exit 1; }
 	@grep -q '^utilization: PASS' $(CHECK_HOME)/utilization.log || { tail -20 $(CHECK_HOME)/utilization.log; exit 1; }
-	@tail -4 $(CHECK_HOME)/utilization.log
+	@tail -5 $(CHECK_HOME)/utilization.log
+
+check-spares: $(CHECK_STAGE)
+	@CHECK_ODB=$(FINAL_ODB) timeout 600 openroad -no_splash -exit -threads 2 scripts/check_spares.tcl \
+	  > $(CHECK_HOME)/check_spares.log 2>&1 || { grep -m 40 '^FAIL' $(CHECK_HOME)/check_spares.log; tail -3 $(CHECK_HOME)/check_spares.log; exit 1; }
+	@tail -3 $(CHECK_HOME)/check_spares.log
 
 # Every own check runs even when one before it fails, and the target fails if any did
 own-checks:
-	@failed=0; for target in reset-x scan-shift clock-report check-pins port-timing utilization; do \
+	@failed=0; for target in reset-x scan-shift clock-report check-pins port-timing utilization check-spares; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; failed=1; }; \
 	done; exit $$failed
 
@@ -89,6 +94,12 @@ check-outline-pins:
 outline-tests:
 	tests/outline/run.sh $(OUTLINE_FREEZE_ODB) $(OUTLINE_NARROW_ODB)
 
+# The spare check on a routed database, and on spoiled copies of it, where it has to fail
+SPARES_ODB ?= $(FINAL_ODB)
+.PHONY: spares-tests
+spares-tests:
+	tests/spares/run.sh $(SPARES_ODB)
+
 # Both outlines from a clean checkout to the GDS, the whole sign-off and the own checks, the freeze
 # outline first. The freeze outline's sign-off runs beside the narrow outline's flow, which starts from
 # its final netlist, and its output goes to build/signoff_upwell_grd.log until it ends. SIGNOFF_ARGS
@@ -102,6 +113,7 @@ signoff: flow-stage-final
 	$(MAKE) --no-print-directory narrow-stage-final || status=1; \
 	wait $$freeze || status=1; tail -40 build/signoff_upwell_grd.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory spares-tests || status=1; \
 	$(MAKE) --no-print-directory signoff-narrow || status=1; exit $$status
 # The narrow outline from the freeze outline's final netlist, its sign-off, its own checks on its
 # database and the pins of both outlines. The freeze outline is built first.

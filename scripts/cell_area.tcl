@@ -1,8 +1,10 @@
 # Standard-cell utilization of a database: cells other than fill, decap, taps and antenna diodes over
-# the core less the macro footprints
+# the core less the macro footprints, with the spare cells (spare_*) among them also on their own
 proc cell_utilization {block} {
   set cell_area 0.0
   set cell_count 0
+  set spare_area 0.0
+  set spare_count 0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -17,10 +19,15 @@ proc cell_utilization {block} {
     }
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+    }
   }
   set core [$block getCoreArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
   set free_area [expr {$core_area - $macro_area}]
   return [dict create cells $cell_count cell_area $cell_area macro_area $macro_area core_area $core_area \
-    free_area $free_area utilization [expr {100.0 * $cell_area / $free_area}]]
+    free_area $free_area utilization [expr {100.0 * $cell_area / $free_area}] \
+    spare_cells $spare_count spare_area $spare_area]
 }

@@ -32,4 +32,8 @@ puts [format "outline %s, core %.2f x %.2f um, %.0f um2 of macros" $outline $wid
 puts [format "standard cells %d, %.0f um2 without fill, decap, taps and diodes, over %.0f um2 of free core" \
   [dict get $figures cells] [dict get $figures cell_area] [dict get $figures free_area]]
 puts [format "utilization %.1f%% (planned %.1f%%)" [dict get $figures utilization] [dict get [outline_figures $outline] target]]
+set spare_area [dict get $figures spare_area]
+puts [format "spare cells %d, %.0f um2 (%.2f%% of the standard cells), utilization without them %.1f%%" \
+  [dict get $figures spare_cells] $spare_area [expr {100.0 * $spare_area / [dict get $figures cell_area]}] \
+  [expr {100.0 * ([dict get $figures cell_area] - $spare_area) / [dict get $figures free_area]}]]
 puts "utilization: PASS"
