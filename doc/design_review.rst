@@ -2,7 +2,8 @@ Upwell-GRD design review
 ========================
 
 The plan was reviewed before design work began, from the requirements and the plan alone, and a second
-review later worked five more cases through it. Each row gives the failing case, its severity, the fix
+review later worked five more cases through it. Release 1.0 and the plan for release 1.1 were reviewed
+after that release (rows Q and U). Each row gives the failing case, its severity, the fix
 now in the specification, and the bench run or flow run that covers it. A row stays open until that
 test or run exists and passes on the current design. The sign-off's gate simulation also runs every
 bench run on both netlists. Bench runs are named by their plusargs
@@ -231,3 +232,103 @@ bench run on both netlists. Bench runs are named by their plusargs
        Both fail on bad inputs in ``tests/floorplan/run.sh``.
      - ``make flow-place`` and ``tests/floorplan/run.sh`` in CI
      - closed; the checks failed on each bad input on the placement of cfa48e2
+   * - Q1
+     - Three builds of the freeze outline at eight threads gave three final netlists, and the narrow
+       flow of 1.0 failed from one of them (-5.970 ns in global routing on the release run of 6e40b42).
+     - high
+     - Builds part in the repairs that follow a detailed route in the same session. Neither outline
+       runs an ECO in the router's session, and each last ECO round runs in a session of its own that
+       reads the last round's database. The release run keeps each stage's netlist and DEF digests
+       (``make stage-digests``).
+     - ``runs/repeat_c187acf.rst`` (two pairs of empty-folder builds compared stage by stage), the
+       1.1 release record
+     - fixed in 0d95c0f; the second pair's comparison and the 1.1 release run are to come
+   * - Q2
+     - The layout had no spare cells, so a functional fix after the base layers are taped out needs a
+       full respin.
+     - high
+     - Spare groups (two scan flops, gates, a delay cell, two diodes) on a grid, denser in the loop
+       channel and beside the register block, carried by both outlines (``flow/spares.tcl``).
+     - ``make check-spares`` and ``make spares-tests`` (a missing and a connected spare fail), sign-off
+       of both outlines with spares
+     - landed; sign-off of both outlines with spares is to come in the 1.1 release run
+   * - Q3
+     - The narrow outline passed with setup +0.012 to +0.026 ns and clk_core skew 0.569 ns of 0.6. Pair
+       loop cells sit on both sides of ``line2`` and ``line1``'s south-east corner is congested.
+     - high
+     - One set of capacity reductions (0.5, 0.35, 0.15, 0.15) for both outlines relieves the corner.
+       A region for the loop was tried and failed in the placer (GPL-0301, RSZ-2008).
+     - ``runs/margins_4de356b.rst``, placement and global-route records of both outlines
+     - open: the loop's spill west of ``a0`` is not fixed
+   * - Q4
+     - The router took clock nets round ``line2`` in detours of 1.9 and 2.5 mm, and the last ECO moved
+       late leaves afterwards.
+     - medium
+     - Cause: the first global route, with Metal2 in the row-free gap between ``line2`` and ``a0`` at
+       24 routes of about 25. The reductions of 4de356b remove the detours at global routing.
+     - ``scripts/clock_routes.tcl`` before and after, ``runs/margins_4de356b.rst``
+     - fixed at global route; leaves moved by the last ECO on the 1.1 builds are to come
+   * - Q5
+     - ``s_axil_awready`` and ``s_axil_wready`` read -0.375 to -0.5 ns in the flow's view, because the
+       neighbours' lag was added at the input but not at the capture of an input-to-output path.
+     - medium
+     - Paths from the register port's inputs to its outputs get a period plus the neighbours' 2.7 ns
+       depth in ``constraints/flow.sdc``.
+     - ``runs/margins_4de356b.rst`` (the flow's worst path on the route of c09bc06), the flow's against
+       sign-off's worst path on the 1.1 route
+     - fixed in fd56679; the comparison on a 1.1 route is to come
+   * - Q6
+     - The narrow outline had its own legalization, drive buffers, router retry and wire clearing,
+       which the freeze outline needs too, and ``flow/eco_final_steps.tcl`` repeated procedures of
+       ``flow/eco.tcl``.
+     - medium
+     - One set of hooks for both outlines, with the differences in ``flow/narrow_settings.mk``. A last
+       ECO that ends with counted misses fails, and a failed stage is not run again in one make run.
+     - ``duplicates`` on ``flow/`` and ``scripts/``, the 1.1 release run
+     - landed; the 1.1 release run is to come
+   * - Q7
+     - A clone of main holds no tags, so ``git checkout v1.0`` and the README's ``rtl-freeze`` fail.
+     - low
+     - The README's release table names releases and the RTL freeze by commit.
+     - a fresh clone, tried as a new user would
+     - closed
+   * - U1
+     - Spare flops with their clock tied low would be unclocked registers, which CI's placement check,
+       the early sign-off and ``constrained`` fail, and which the scan shift check would fail.
+     - high
+     - Spare flops are the kit's scan flop with data tied, on the tree of the registers around them,
+       stitched into the nearest chain.
+     - the early sign-off in CI; ``constrained`` and ``make scan-shift`` on both outlines
+     - early sign-off of both outlines' placements passes; the routed checks are to come
+   * - U2
+     - The narrow flow's strip removed cells by master, and the floorplan's buffer removal took what was
+       left, so the two outlines would carry different spare sets.
+     - high
+     - The strip keeps the spare prefix, spare gates are dont_touch before the floorplan, and the spare
+       step places a set that the netlist holds.
+     - ``make check-spares`` on both outlines, counting each group
+     - landed; the check on a routed narrow outline is to come
+   * - U3
+     - A wider clock rule on Metal3 to Metal5 leaves Metal4, which every macro blocks, as the clock's
+       only vertical layer, and takes the Metal3 capacity that cured the narrow outline's detours.
+     - high
+     - No clock rule. Clocks restricted to Metal3 to Metal5 at global routing still detoured
+       (``clknet_6_4_0`` 1,634 um) and read TNS -159.9 ns against -121.9 ns with the new reductions.
+     - ``runs/margins_4de356b.rst``
+     - closed
+   * - U4
+     - A later narrow-only fix in a hook that the freeze stages read makes make rerun the freeze outline,
+       which then no longer rebuilds the taped-out database.
+     - high
+     - From release 1.1 on, the freeze stages' files stay as released, and narrow-only fixes go where
+       only the narrow stages read them (``flow/narrow_settings.mk`` or a narrow hook).
+     - the 1.2 run, which first rebuilds the freeze database and compares its digests with the 1.1
+       record
+     - open until 1.2
+   * - U5
+     - A metal-only change can add no cell, yet every ECO here has needed hold buffers, diodes or
+       resizes.
+     - medium
+     - Each spare group holds a delay cell and two diodes.
+     - the 1.2 ECO's ``frozen`` and antenna results
+     - open until 1.2

@@ -453,3 +453,9 @@ Records
 * ``release_6e40b42.rst``: the release run from a clean checkout, where the freeze outline passed
   sign-off with ``--release`` on a route that differs from the build of c09bc06, and the narrow
   outline's global route ended over capacity and its last ECO stopped with ODB-0269.
+* ``repeat_c187acf.rst``: two pairs of empty-folder builds compared stage by stage; builds part in the
+  repairs after a detailed route in the same session, and the last ECO's rounds now run in sessions
+  of their own (0d95c0f).
+* ``margins_4de356b.rst``: the freeze outline's clock detours round ``line2`` found at the first global
+  route and removed by one set of capacity reductions (4de356b), the flow's view of the register port
+  (fd56679), and a region for the pair loop on the narrow outline, which the placer refused.

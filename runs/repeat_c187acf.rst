@@ -1,0 +1,84 @@
+Builds that repeat: where two builds of one commit part
+=======================================================
+
+Three builds of the freeze outline at eight threads had given three final netlists (the build of
+c09bc06 and the release runs of 6e40b42 and fe4a62d), and a second empty-folder build of fe4a62d did
+not repeat its release run. This record finds the stage at which builds of one commit part, and why.
+
+First pair: commit c187acf
+--------------------------
+
+Two clones of commit c187acf in new folders, each with an empty build folder, ran
+``make flow-stage-final`` side by side (``/var/cache/upwell_grd/repeat/a`` and ``b``), on a machine
+that also ran other flows (load average about 30 on 15 cores). The freeze outline's stage inputs of
+c187acf equal those of 6e40b42 and fe4a62d, so the two release runs' build folders count as two more
+builds of the same inputs. ``scripts/stage_digests.tcl`` gave each stage database's netlist digest
+(sorted connections) and DEF digest; the first 12 hex digits are shown.
+
+.. code-block:: text
+
+   stage                  release 6e40b42, release fe4a62d,     netlist        DEF
+                          pair a and pair b
+   1_2_yosys.v            all four equal                         2eee432cc076   -
+   1_synth                all four equal                         728c5d07190e   bee1ac34fa39
+   2_floorplan            all four equal                         69817a1060a4   490f93d93bbd
+   3_3_place_gp           all four equal                         6717cdbafe16   924bd68f6b46
+   3_place                all four equal                         0df11cc9b59b   22274e8cfefa
+   4_cts                  all four equal                         0fb84ed4d622   b33f8bf79f43
+   5_1_grt                all four equal                         0a64f7623417   55d194a0125b
+   5_2_route              6e40b42 ba1cab066d97 f9201b399ea1, fe4a62d 84b0e8fc7937 3dafe8de35e8
+   5_4_eco, 6_final       differ between the release runs; the pair was stopped in its route stage
+
+Synthesis, floorplan, placement, the tree and global routing repeat exactly. The route stage does not.
+Its log is the same in all four builds, apart from folder names and times, through the first
+detailed route and its antenna repair. The builds part in the ECO that ran in the router's session
+after that route (flow/eco.tcl of c187acf):
+
+.. code-block:: text
+
+   release 6e40b42, release fe4a62d, pair a (round 1, after sizing and design-rule repair)
+     u_state_bank.u_a0.u_macro/A_BIST_DIN[20]    0.60    2.09   -1.50 (VIOLATED)
+     [INFO FLW-0930] 711 nets to route again: 47 new, 119 changed and cleared by the repairs, ..., 545 unchanged but cleared
+   pair b
+     u_state_bank.u_a0.u_macro/A_BIST_DIN[20]    0.60    2.08   -1.49 (VIOLATED)
+     [INFO FLW-0930] 707 nets to route again: 47 new, 119 changed and cleared by the repairs, ..., 541 unchanged but cleared
+
+   release 6e40b42 and fe4a62d (round 2, after drive buffers and hold repair)
+     [INFO FLW-0930] 7271 nets to route again: 425 new, 3473 changed ..., 3373 unchanged but cleared
+     [INFO FLW-0930] 7269 nets to route again: 425 new, 3473 changed ..., 3371 unchanged but cleared
+
+The repairs made the same changes (the same new and changed nets, the same slack lines), and the
+extractions between the rounds were equal but for their date line. What differed is which unchanged
+nets lost their wires to the repairs and the incremental global route, and the estimated parasitics
+of a changed net: the state that those steps read after a detailed route in the same session. Once
+the set of nets to route again differs, the router's results, and everything after, differ.
+
+Repairs on a database read from disk repeat
+-------------------------------------------
+
+Five sessions (``/var/cache/upwell_grd/probe_det``, not committed) each read the routed database of
+the build of c09bc06 with its extraction, ran ``repair_timing -hold -hold_margin 0.12
+-max_buffer_percent 2``, legalized and ended the incremental global route, three of them plain and two
+after ``report_checks`` of 300 and 2,000 paths. All five gave the same instances, places and the same
+lists of unrouted nets (3,572 after the repair, 4,355 after the incremental route). Two sessions of the
+last ECO of c187acf (``flow/eco_final.tcl``, a session of its own that reads the router's database)
+on the same database gave the same counts in their first and second rounds (8 late leaves moved, 95
+and then 11 nets routed again).
+
+Fix
+---
+
+Commit 0d95c0f (merged in c31fef6) keeps repairs out of any session that has run a detailed route:
+
+- Neither outline runs an ECO in the router's session. The route stage is the global route's guides,
+  the detailed route and the stock antenna loop, as on the narrow outline before.
+- The last ECO runs each round in a new session that reads the last round's database, extracts it,
+  judges it, repairs, and ends with its detailed route. Antenna diodes are repaired at the start of a
+  round, and a pin that is still over its limit a round later is resized.
+
+Second pair: the fix
+--------------------
+
+Two clones of commit cab3a0a (the fix with the one-flow hooks and the spare groups) in new folders
+(``/var/cache/upwell_grd/repeat2/a`` and ``b``), each ``make flow-stage-final`` from an empty build
+folder, side by side. Their digests follow when both have ended.
