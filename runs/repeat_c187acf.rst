@@ -62,8 +62,11 @@ the build of c09bc06 with its extraction, ran ``repair_timing -hold -hold_margin
 after ``report_checks`` of 300 and 2,000 paths. All five gave the same instances, places and the same
 lists of unrouted nets (3,572 after the repair, 4,355 after the incremental route). Two sessions of the
 last ECO of c187acf (``flow/eco_final.tcl``, a session of its own that reads the router's database)
-on the same database gave the same counts in their first and second rounds (8 late leaves moved, 95
-and then 11 nets routed again).
+on the same database (``/var/cache/upwell_grd/probe_eco/e1`` and ``e2``) moved the same 8 late leaves,
+routed 95 and then 11 nets again in three rounds, and wrote byte-identical databases, although their
+second round followed a detailed route of 95 nets in the same session. The builds parted only in a
+session that had run the full detailed route of the design, with its eight threads, before the
+repairs.
 
 Fix
 ---
@@ -73,7 +76,9 @@ Commit 0d95c0f (merged in c31fef6) keeps repairs out of any session that has run
 - Neither outline runs an ECO in the router's session. The route stage is the global route's guides,
   the detailed route and the stock antenna loop, as on the narrow outline before.
 - The last ECO runs each round in a new session that reads the last round's database, extracts it,
-  judges it, repairs, and ends with its detailed route. Antenna diodes are repaired at the start of a
+  judges it, repairs, and ends with its detailed route. Its rounds after a small route repeated in one
+  session too (above), so this part is a margin: no repair runs in a session after any detailed route,
+  and a round costs one more load of the database (about a minute). Antenna diodes are repaired at the start of a
   round, and a pin that is still over its limit a round later is resized.
 
 Second pair: the fix
