@@ -111,3 +111,14 @@ buffers joining it before each legalization):
 
 The attempt is not committed. The loop's spill west of ``a0`` stays open, with the narrow outline's
 setup margin.
+
+The register clock's depth on the narrow outline
+------------------------------------------------
+
+A second build of fe4a62d read clk_reg at 2.292 to 2.468 ns on the narrow outline at the slow corner,
+where its release run had read 1.692 to 1.877 ns. Every narrow build in ``build/`` (d42b988 on both
+freeze netlists, 6e40b42) reads 1.681 to 1.909 ns (``make clock-report``), and the tree builder's
+latency balancing inserted 7 delay buffers for clk_reg in each of them (CTS-0036). The second build's
+database is not at hand, so the 0.6 ns could not be traced; the whole range moved, which points at a
+stage above every register (the balancing chain or the root's repeaters) rather than at a leaf. The
+clock report of each 1.1 build is to show whether it repeats.
