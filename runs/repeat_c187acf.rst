@@ -86,4 +86,27 @@ Second pair: the fix
 
 Two clones of commit cab3a0a (the fix with the one-flow hooks and the spare groups) in new folders
 (``/var/cache/upwell_grd/repeat2/a`` and ``b``), each ``make flow-stage-final`` from an empty build
-folder, side by side. Their digests follow when both have ended.
+folder, side by side, on the same loaded machine. Through global routing, where both had arrived when
+this was written, every stage database is identical (the spare step adds 558 instances at the
+floorplan):
+
+.. code-block:: text
+
+   stage                  instances   netlist        DEF            (a and b)
+   1_2_yosys.v                    -   2eee432cc076   -
+   2_floorplan               44,301   5a2c7585b6a9   87c8ce520904
+   3_place                   56,977   d567a5ba8e03   d1317248b01b
+   4_cts                     59,264   e0919bf94b5c   1d49dedb1e12
+   5_1_grt                   59,801   db70abf44999   d276dc63841b
+
+Their route and last ECO had not ended when this record was written, so the comparison of the stages
+that the fix changed is still to come; it is the first thing the 1.1 release run's record shows.
+
+The new last ECO on its own was run twice from one database, the router's database of the build of
+c09bc06 (``/var/cache/upwell_grd/probe_eco/r1`` and ``r2``, the ECO of 0d95c0f): five rounds of
+repairs, each in its own session, and a sixth that found nothing left. Every round's database and the
+stage's result were byte-identical between the two runs (md5 of ``5_4_eco_round_1.odb`` to
+``5_4_eco_round_5.odb`` and ``5_4_eco.odb``). That database had been made by the old flow, with the
+router's ECO and its hold buffers placed on macros; the new flow's legalization moved six of them
+122 to 228 um onto rows in the first round, and late leaves were moved in three rounds, so five of
+the five allowed rounds were used.
