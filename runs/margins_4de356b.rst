@@ -122,3 +122,31 @@ latency balancing inserted 7 delay buffers for clk_reg in each of them (CTS-0036
 database is not at hand, so the 0.6 ns could not be traced; the whole range moved, which points at a
 stage above every register (the balancing chain or the root's repeaters) rather than at a leaf. The
 clock report of each 1.1 build is to show whether it repeats.
+
+Global route with the 1.1 flow
+------------------------------
+
+Both outlines' global-route stage with the flow of cab3a0a (one set of reductions, the least-wire
+legalization and a second repair on both outlines, the register-port constraint of fd56679, spare
+groups). Freeze: the build ``/var/cache/upwell_grd/repeat2/a`` from an empty folder. Narrow:
+``make narrow-grt NARROW_WORK=build/flow_narrow_i`` from the final netlist of the build of c09bc06,
+which has no spares, so the spare step created them (62 spare flops joined the chains). Slack is the
+flow's, estimated from the global route:
+
+.. code-block:: text
+
+                                   freeze (cab3a0a)       freeze (c09bc06)     narrow (cab3a0a)
+   first repair                    -0.260 ns, TNS -14.5   -0.316 ns            -0.516 ns, TNS -62.3
+   legalized and routed            -0.269 ns, TNS -18.8   -0.619 ns            -0.873 ns, TNS -83.4
+   second repair, routed           -0.245 ns, TNS -10.3   (none)               -0.494 ns, TNS -51.5
+   first route's wire length       4,929,372 um           4,964,731 um         4,982,572 um
+   clock nets over estimate
+     by 200 / 500 / 1,000 um       8 / 1 / 0              11 / 3 / 2           13 / 7 / 0
+
+On the freeze outline the legalization now costs 9 ps where it cost 0.3 ns, and no clock net is a
+millimetre over its estimate. On the narrow outline the legalization moved 61 repair cells off the
+macros and the west strip onto rows, 8,532 um in all and 518 um at most, and cost 0.36 ns, which the
+second repair won back. Its longest clock routes are feeder and root-register nets whose pins lie on
+both sides of ``line2`` (``clknet_3_4_0_u_byte_feeder.result_clock`` 1,339 um for pins 361 um apart):
+the tree builder clusters sinks across the macro, and no capacity setting shortens such a route. That
+is left open.
