@@ -25,28 +25,47 @@ where the release run's took two, and its narrow outline failed sign-off on setu
 length against the record. Builds of one commit do not repeat, and the narrow flow of 1.0 passes or
 fails with the freeze netlist that it starts from. Release 1.1 is to fix both, and is not yet made.
 
-The tables below give the freeze outline's figures from the clean build of c09bc06 (setup +0.061 ns,
-`runs/route_c09bc06.rst`) and the narrow outline's from the route of 6e40b42
-(`runs/narrow_6e40b42.rst`), which the release run of 1.0 rebuilt figure for figure.
+The flow for release 1.1 has landed, but no build of it has yet been routed to the end or signed
+off, so the tables below still give the figures of 1.0's flows: the freeze outline's from the clean
+build of c09bc06 (setup +0.061 ns, `runs/route_c09bc06.rst`) and the narrow outline's from the route
+of 6e40b42 (`runs/narrow_6e40b42.rst`), which the release run of 1.0 rebuilt figure for figure, and
+the narrow figures of `runs/signoff.csv` from the route of d42b988 (`runs/narrow_d42b988.rst`). The
+flow of 1.1 changes no RTL and no target:
 
-The narrow flow has changed since 1.0, and those changes have not been through a release run. Commit
-66397c8 gives the narrow outline's global route more capacity on Metal2 and Metal3, which removed
-detours of millimetres after its second setup repair, and d42b988 gives its last ECO the freeze
-outline's drive buffers. With both, the narrow outline passes sign-off from both freeze netlists tried
-(`runs/narrow_d42b988.rst`): from the build of c09bc06's netlist with setup +0.012 ns and hold +0.050
-ns, every own check and its views (the narrow figures of `runs/signoff.csv`), and from the release run
-of 6e40b42's netlist with setup +0.017 ns, hold +0.050 ns and every own check. `signoff/pending` is
-empty.
+- Builds repeat. Four builds of the same freeze inputs were identical through global routing and
+  parted in the ECO that ran in the router's session after the full detailed route. Neither outline
+  runs that ECO now, and each round of the last ECO runs in a session of its own that reads the last
+  round's database (0d95c0f). Two runs of the new last ECO from one database wrote byte-identical
+  databases round by round, and two empty-folder builds of cab3a0a were identical through global
+  routing; their routed stages are still to be compared (`runs/repeat_c187acf.rst`). `make
+  stage-digests` writes each stage's netlist and DEF digests, and the release run keeps them.
+- Spare groups for metal-only changes, on both outlines (`flow/spares.tcl`, `make check-spares`,
+  `make spares-tests`). CI's placement checks and the early sign-off pass with them on the freeze
+  outline of cab3a0a; a routed sign-off with them has not been run.
+- One flow. Both outlines read the same global-route, route and ECO hooks, with one set of capacity
+  reductions (0.5, 0.35, 0.15, 0.15 on Metal2 to Metal5) and their other differences in
+  `flow/narrow_settings.mk`. The old Metal2 reduction had sent two clock nets round `line2` in the
+  freeze outline's first global route, 2,513 and 1,994 um for pins 320 and 657 um apart
+  (`runs/margins_4de356b.rst`); with the new set no clock net there is a millimetre over its estimate,
+  and legalizing the global route's repair costs 9 ps where it cost 0.3 ns. The last ECO fails if it
+  ends with misses it has counted, and a stage that failed is not run again in the same make run.
+- The flow's constraints give paths from the register port's inputs to its outputs the neighbours'
+  lag at both ends (fd56679), so the flow's worst path is the design's rather than `s_axil_awready`.
+
+From release 1.1 on, the files that the freeze outline's stages read stay as released, so that make
+rebuilds the taped-out database. A later fix that only the narrow outline needs goes into
+`flow/narrow_settings.mk` or a hook that only the narrow stages read. `signoff/pending` is empty.
 
 ## Releases
 
 A clone of the repository carries no tags, so releases are named by commit. `scripts/release_run.sh
 COMMIT FOLDER` makes a release run: a clean checkout of the commit, `make signoff
-SIGNOFF_ARGS=--release` and `make views` from an empty build folder.
+SIGNOFF_ARGS=--release`, `make views` and `make stage-digests` from an empty build folder.
 
 | Version | Commit | Release run | What changed | Figures |
 |---|---|---|---|---|
 | 1.0 | fe4a62d | `runs/release_fe4a62d.rst` | First release of both outlines | Release run: SIGNOFF PASS `--release` on both, setup +0.080 ns (freeze) and +0.026 ns (narrow), hold +0.050 ns, clk_core skew 0.383 and 0.569 ns. A second empty-folder build: freeze SIGNOFF PASS (+0.053 ns), narrow SIGNOFF FAIL (-0.027 ns, 13 slew and capacitance misses), so 1.0 does not rebuild |
+| 1.1 | not yet made | | Builds that repeat, spare groups, one flow for both outlines, the register port's flow constraint | no release run yet |
 
 ![Narrow outline, routed layout at commit 6e40b42](runs/img/narrow_6e40b42_small.png)
 
@@ -206,15 +225,20 @@ Open, with the reason:
   outline (+0.053 ns) and failed it on the narrow outline (setup -0.027 ns, 10 slew and 3 capacitance
   misses that the narrow last ECO had counted and passed, and wire length over the record), with
   clk_reg 0.6 ns deeper than in the release run at the slow corner (`runs/release_fe4a62d.rst`).
-- Builds of one flow repeat only nearly. Two builds of c09bc06 (one reusing the placement of 4070831's
-  build, one from an empty folder) both passed sign-off, at setup +0.093 and +0.061 ns; the second's
-  last ECO needed two rounds of repairs where the first's needed one.
-- Legalizing the repair after global routing took setup from -0.316 to -0.619 ns on the route of
-  4070831. On the narrow outline the repair's wire repeaters land on macros and in the west pin strip,
-  where there are no rows, and legalization moved one 384.5 um (`runs/narrow_c09bc06.rst`). There
-  `flow/legalize_narrow.tcl` puts such cells on the row point with the least wire to their nets
-  first (6ec1556), and a second repair follows the legalization (10b82cd). The freeze outline's flow
-  has neither step.
+- Builds of 1.0's flow do not repeat. They part in the ECO that follows the full detailed route in
+  the router's session (`runs/repeat_c187acf.rst`). The 1.1 flow runs no repair in a session after a
+  detailed route, and two of its builds were identical through global routing, but their routed
+  stages have not yet been compared, since both builds were still routing.
+- The 1.1 flow has not been routed to the end or signed off on either outline. Its last ECO took all
+  five of its allowed rounds on the router's database of the build of c09bc06, which the old flow had
+  made; how many it takes on its own route is not yet known.
+- The spare groups have passed the placement checks and the early sign-off; the routed checks that
+  they must pass (`equiv`, `rtl`, `frozen`, `constrained`, `make scan-shift`, reset-x, `make
+  check-spares`) have not been run on a 1.1 route.
+- Legalizing the repair after global routing costs the narrow outline 0.36 ns at the 1.1 flow's
+  global route (-0.516 to -0.873 ns, 61 cells moved off macros and the west strip, one by 518 um),
+  which the second repair wins back to -0.494 ns (`runs/margins_4de356b.rst`). On the freeze outline it
+  now costs 9 ps.
 - The narrow outline's result depends on the freeze netlist, and three builds of the freeze outline
   at eight threads gave three final netlists (the build of c09bc06 and the release runs of 6e40b42
   and fe4a62d; `runs/release_fe4a62d.rst`). With the narrow flow of release 1.0, the netlist of the
@@ -223,9 +247,18 @@ Open, with the reason:
   which could not open its congestion report under a name that was not the one given; the narrow
   outline's incremental routes now get no report file (9d0ef70, `runs/release_6e40b42.rst`). The
   flow of d42b988 passes from that netlist and from the build of c09bc06's in trials
-  (`runs/narrow_d42b988.rst`), not yet in a release run. Its congestion at `line1`'s south-east
-  corner and the pair loop's cells on both sides of `line2` are placement matters that it does not
-  address.
+  (`runs/narrow_d42b988.rst`), not yet in a release run. The 1.1 flow's capacity reductions, which
+  the narrow outline had since 66397c8, relieve `line1`'s corner. The pair loop's cells still spill
+  west of `a0` on the narrow outline (2,654 of 22,907 against 263 on the freeze outline): a region for
+  them was tried and the placer refused it (GPL-0301, then RSZ-2008; `runs/margins_4de356b.rst`). The
+  aims of +0.05 ns of setup and 0.5 ns of clk_core skew on both outlines are not yet measured on a 1.1
+  route.
+- The narrow outline's longest clock routes at global routing join pins on both sides of `line2`,
+  where the tree builder clusters sinks across the macro (1,339 um for pins 361 um apart); no capacity
+  setting shortens them.
+- A second build of fe4a62d read the narrow outline's clk_reg 0.6 ns deeper than any narrow build here
+  (1.681 to 1.909 ns at the slow corner); that build's database was not at hand, and the cause is not
+  known.
 - The narrow outline's clk_core skew (0.569 ns) is 0.031 ns inside its target, set by the
   useful-skew delay cells: the skew step caps them at 0.55 ns over the earliest register as the ECO
   reads the clock before routing them, and the own report reads the latest 0.568 ns after the
@@ -244,17 +277,19 @@ Open, with the reason:
   repair from legal places (10b82cd) brings it back to about -0.57 ns. Trials of moving tree buffers
   by the sum of their loads' distances read worse at global routing and were left out
   (`runs/narrow_10b82cd.rst`).
-- The freeze outline's ECO in the router's session stopped the narrow outline's route with DRT-0206 in
-  its second route, on the same two nets at six, seven and eight threads and with the router's order
-  seeded otherwise. The narrow route stage leaves that ECO out, and its last ECO repairs in a session of
-  its own (`flow/narrow.mk`). The router's fault is not understood.
+- The ECO in the router's session stopped the narrow outline's route with DRT-0206 in its second
+  route, on the same two nets at six, seven and eight threads and with the router's order seeded
+  otherwise. The 1.1 flow runs no such ECO on either outline. The router's fault is not understood.
 - The freeze outline's hand-off views are built from the route of c09bc06 and pass their check. Their
   timing models ask up to 0.297 ns less setup and 0.098 ns less hold at the stream and register ports
   than the block does, and give the earliest output up to 0.155 ns late, so the chip must time these
   ports flat or keep that margin (`doc/integration.rst`). The narrow outline's views lean the same way.
 - Margins at sign-off are thin: +0.061 ns of setup and +0.050 ns of hold on the route of c09bc06.
 - The router's ECO took most of the route stage's 4,876 s on the route of c09bc06, mostly in routing
-  the nets that the hold repair's undone trials cleared (7,280 nets in its second round).
+  the nets that the hold repair's undone trials cleared (7,280 nets in its second round). The 1.1 flow
+  has no router's ECO, and its last ECO's rounds each load the database again.
+- `duplicates` finds no repeated procedure between the ECO hooks any more; it still lists a 49-line
+  run shared by `scripts/clock_tree_report.tcl` and `scripts/port_timing.tcl`, left as it is.
 - Flat timing across a hierarchy does not apply, since the block is flat.
 
 ## Layout of the repository
@@ -295,7 +330,10 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make flow-final` | The flow to the GDS |
 | `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off and the own checks; the freeze outline's sign-off runs beside the narrow flow. `SIGNOFF_ARGS` defaults to `--record` (figures to `runs/signoff.csv`); a release gives `--release` |
 | `scripts/release_run.sh COMMIT FOLDER` | A release run: a clean checkout of the commit in a new folder, then `make signoff SIGNOFF_ARGS=--release` and `make views`, each step's exit status and time written to `FOLDER/release_run.txt` |
-| `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing` and `utilization` |
+| `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing`, `utilization` and `check-spares` |
+| `make check-spares` | Every spare group on the routed database, with its ties, its flops on the tree and in a chain, and its gate outputs open |
+| `make spares-tests` | `tests/spares/run.sh`: the spare check on the routed database, and on copies with a missing and a connected spare, where it has to fail |
+| `make stage-digests` | Netlist and DEF digests of every stage database of both outlines, for comparing two builds |
 | `make utilization` | Standard-cell utilization of the routed database, by outline |
 | `make views` | Hand-off views of both outlines into `build/views/upwell_grd` and `build/views/upwell_grd_narrow`, each after its flow, each followed by `scripts/check_views.tcl` |
 | `make views-outline` | Hand-off views of one outline (results and output folders as make variables) |
