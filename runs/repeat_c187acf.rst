@@ -99,8 +99,22 @@ floorplan):
    4_cts                     59,264   e0919bf94b5c   1d49dedb1e12
    5_1_grt                   59,801   db70abf44999   d276dc63841b
 
-Their route and last ECO had not ended when this record was written, so the comparison of the stages
-that the fix changed is still to come; it is the first thing the 1.1 release run's record shows.
+The route stage, which the fix changed (no ECO in the router's session), is identical too, and so
+are the extraction that the last ECO starts from (``5_4_eco_0.spef``, equal but for its date line)
+and the first round's judgement:
+
+.. code-block:: text
+
+   stage          instances   netlist        DEF            (a and b)
+   5_2_route         59,877   96b0dfc6748c   2c2d1164a1c0
+   5_3_fillcell     221,702   f2e9c5eaa142   4fd7b61ddf8f
+   last ECO, round 1 (both): 2 late clock leaves, 21 slew and capacitance misses, 9 fanout misses,
+     24 setup misses, 0 antenna pins, worst hold slack -0.137 ns; setup -0.257 ns, TNS -2.931 ns
+
+The route stage took 7,915 s on the loaded machine. The last ECO's rounds and the final stage were
+still running when this record was written (``/var/cache/upwell_grd/repeat2``), so the comparison
+ends at the first round's judgement here; the 1.1 release run's record carries the digests of every
+stage.
 
 The new last ECO on its own was run twice from one database, the router's database of the build of
 c09bc06 (``/var/cache/upwell_grd/probe_eco/r1`` and ``r2``, the ECO of 0d95c0f): five rounds of
