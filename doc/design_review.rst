@@ -242,7 +242,8 @@ bench run on both netlists. Bench runs are named by their plusargs
        (``make stage-digests``).
      - ``runs/repeat_c187acf.rst`` (two pairs of empty-folder builds compared stage by stage), the
        1.1 release record
-     - fixed in 0d95c0f; the second pair's comparison and the 1.1 release run are to come
+     - fixed in 0d95c0f; the second pair is identical through the route stage, and its last ECO and
+       the 1.1 release run are to come
    * - Q2
      - The layout had no spare cells, so a functional fix after the base layers are taped out needs a
        full respin.
@@ -267,7 +268,8 @@ bench run on both netlists. Bench runs are named by their plusargs
      - Cause: the first global route, with Metal2 in the row-free gap between ``line2`` and ``a0`` at
        24 routes of about 25. The reductions of 4de356b remove the detours at global routing.
      - ``scripts/clock_routes.tcl`` before and after, ``runs/margins_4de356b.rst``
-     - fixed at global route; leaves moved by the last ECO on the 1.1 builds are to come
+     - fixed at global route; the last ECO of the 1.1 freeze build found 2 late leaves where the route
+       of c09bc06 had 8 (``runs/repeat_c187acf.rst``); the narrow outline's are to come
    * - Q5
      - ``s_axil_awready`` and ``s_axil_wready`` read -0.375 to -0.5 ns in the flow's view, because the
        neighbours' lag was added at the input but not at the capture of an input-to-output path.

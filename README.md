@@ -95,6 +95,14 @@ ns hold (`s_axil_wready`, fast) (`make port-timing`); pins as on the freeze outl
 moved with the edge (`make check-outline-pins`). Its hand-off views build and pass their check (`make
 views-outline` into `build/views/upwell_grd_narrow`, 89 s).
 
+Both outlines carry the same 31 spare groups for metal-only changes (`flow/spares.tcl`, the
+specification's section on spare cells). A group holds two scan flops with data tied (on the local
+clock tree and in a scan chain), two each of nand2, nor2 and inv, one each of mux2, xor2, a21oi,
+o21ai, buf_2 and a delay cell, two antenna diodes and its own tie cells: 7,986 um2 in all, 1.0% of the
+standard-cell area. Eighteen groups stand in the loop channel, two beside the register block, four
+east of the state macros and seven on a 340 um lattice over the rest of the core. Utilization with
+and without them has not yet been read on a routed database.
+
 ## RTL freeze
 
 The RTL is frozen at commit 90f5e5a, the first whose routed netlist passes every group of the
