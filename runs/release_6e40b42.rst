@@ -24,13 +24,16 @@ and wire-length lines of the placement, tree and global-route logs equal those o
 (``runs/route_c09bc06.rst``).
 The detailed route did not: its database differs from that build's, and the router's session ended at
 a worst hold slack of +0.012 ns where that build's ended at +0.001 ns. The router's results differ
-between the two folders at the same thread count; the cause was not looked for.
+between the two folders at the same thread count; the cause was not looked for here
+(``runs/repeat_c187acf.rst`` finds it).
 
 ``signoff run signoff/upwell_grd.toml -j 6 --release``, run by ``make signoff`` beside the narrow flow:
 
+The lock check was not applicable in the release checkout, which has no lock source beside it; CI
+compares the lock.
+
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design, size, structure, placement, antenna, crossings, grid, equiv, parasitics, electrical,
          slack, corners, routing, lvs, bench, macros, coverage, drc, power, exceptions, clocks,
          constrained, sdc, gatesim, ir, mutants, rtl, goals
