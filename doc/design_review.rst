@@ -242,8 +242,8 @@ bench run on both netlists. Bench runs are named by their plusargs
        (``make stage-digests``).
      - ``runs/repeat_c187acf.rst`` (two pairs of empty-folder builds compared stage by stage), the
        1.1 release record
-     - fixed in 0d95c0f; the second pair is identical through the route stage, and its last ECO and
-       the 1.1 release run are to come
+     - fixed in 0d95c0f; the second pair is identical through the route stage and the last ECO's first
+       round, and the 1.1 release run is to come
    * - Q2
      - The layout had no spare cells, so a functional fix after the base layers are taped out needs a
        full respin.

@@ -111,10 +111,13 @@ and the first round's judgement:
    last ECO, round 1 (both): 2 late clock leaves, 21 slew and capacitance misses, 9 fanout misses,
      24 setup misses, 0 antenna pins, worst hold slack -0.137 ns; setup -0.257 ns, TNS -2.931 ns
 
-The route stage took 7,915 s on the loaded machine. The last ECO's rounds and the final stage were
-still running when this record was written (``/var/cache/upwell_grd/repeat2``), so the comparison
-ends at the first round's judgement here; the 1.1 release run's record carries the digests of every
-stage.
+The last ECO's first round, a session of its own that repairs and routes after that judgement,
+wrote byte-identical databases in both builds (md5 ``756ecc5cc7d8`` of ``5_4_eco_round_1.odb``), and
+the second round's session judged both alike: 0 late clock leaves, 9 slew and capacitance misses, 0
+setup misses, 5 antenna pins, worst hold slack +0.017 ns. That is one full stage past the route
+stage that the fix changed. The route stage took 7,915 s on the loaded machine. The later rounds and
+the final stage were still running when this record was written (``/var/cache/upwell_grd/repeat2``);
+the 1.1 release run's record carries the digests of every stage.
 
 The new last ECO on its own was run twice from one database, the router's database of the build of
 c09bc06 (``/var/cache/upwell_grd/probe_eco/r1`` and ``r2``, the ECO of 0d95c0f): five rounds of

@@ -37,8 +37,8 @@ flow of 1.1 changes no RTL and no target:
   runs that ECO now, and each round of the last ECO runs in a session of its own that reads the last
   round's database (0d95c0f). Two runs of the new last ECO from one database wrote byte-identical
   databases round by round, and two empty-folder builds of cab3a0a were identical through the route
-  stage and the last ECO's first judgement; their later stages were still running
-  (`runs/repeat_c187acf.rst`). `make
+  stage and the last ECO's first round (byte-identical database); their later rounds and final stage
+  were still running (`runs/repeat_c187acf.rst`). `make
   stage-digests` writes each stage's netlist and DEF digests, and the release run keeps them.
 - Spare groups for metal-only changes, on both outlines (`flow/spares.tcl`, `make check-spares`,
   `make spares-tests`). CI's placement checks and the early sign-off pass with them on the freeze
@@ -236,13 +236,14 @@ Open, with the reason:
   clk_reg 0.6 ns deeper than in the release run at the slow corner (`runs/release_fe4a62d.rst`).
 - Builds of 1.0's flow do not repeat. They part in the ECO that follows the full detailed route in
   the router's session (`runs/repeat_c187acf.rst`). The 1.1 flow runs no repair in a session after a
-  detailed route, and two of its builds were identical through the route stage; their last ECO and
-  final stage have not yet been compared.
+  detailed route, and two of its builds were identical through the route stage and the last ECO's
+  first round; their later rounds and final stage have not yet been compared.
 - The 1.1 flow has not been routed to the end or signed off on either outline. Its last ECO took all
   five of its allowed rounds on the router's database of the build of c09bc06, which the old flow had
   made. On its own freeze route (cab3a0a) it starts at setup -0.257 ns (TNS -2.931 ns) in the flow's
-  view, hold -0.137 ns, with 2 late clock leaves where the route of c09bc06 had 8; how many rounds it
-  takes there is not yet known.
+  view, hold -0.137 ns, with 2 late clock leaves where the route of c09bc06 had 8. After its first
+  round it read no setup miss, no late leaf, 9 slew and capacitance misses, 5 antenna pins and hold
+  +0.017 ns; how many rounds it takes there is not yet known.
 - The spare groups have passed the placement checks and the early sign-off; the routed checks that
   they must pass (`equiv`, `rtl`, `frozen`, `constrained`, `make scan-shift`, reset-x, `make
   check-spares`) have not been run on a 1.1 route.
