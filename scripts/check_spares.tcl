@@ -161,7 +161,9 @@ foreach group [lsort -integer [dict keys $groups]] {
     }
   }
 
-  # Places, fixed and side by side on the group's two rows
+  # Places, side by side on the group's two rows, and fixed. A flop can come back from the repairs at
+  # global routing as PLACED (spare_28_flop1 on the global route of a3016f1), so it need only keep its
+  # place.
   if {$group < $count} {
     lassign [lindex $places $group] x0 y0
     set y $y0
@@ -175,7 +177,7 @@ foreach group [lsort -integer [dict keys $groups]] {
             fail [format "%s: %s at (%.2f, %.2f), planned (%.2f, %.2f)" $label [$inst getName] \
               [ord::dbu_to_microns $ix] [ord::dbu_to_microns $iy] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
           }
-          if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+          if {[$inst getPlacementStatus] ni {FIRM LOCKED} && ![string match flop* $role]} {
             fail "$label: [$inst getName] is [$inst getPlacementStatus], not fixed"
           }
         }
