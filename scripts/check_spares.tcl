@@ -27,6 +27,11 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate)} [master_of $inst]]
 }
 
+# The router's antenna diodes load no logic
+proc is_diode {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [llength [spare_role $inst]] == 0}]
+}
+
 # Instance pins on a net other than the given one, and the net's ports
 proc loads_of {net skip} {
   set loads {}
@@ -73,7 +78,7 @@ proc chain_sinks {net} {
     lappend sinks [list port [$port getName]]
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} {
       continue
     }
     set inst [$iterm getInst]
@@ -222,6 +227,9 @@ foreach group [lsort -integer [dict keys $groups]] {
       fail "$label: [$tie getName] drives port [$port getName]"
     }
     foreach load [$net getITerms] {
+      if {[is_diode [$load getInst]]} {
+        continue
+      }
       set found [spare_role [$load getInst]]
       if {[llength $found] == 0 || [lindex $found 0] != $group} {
         fail "$label: [$tie getName] drives [pin_name $load], outside the group"
