@@ -640,6 +640,86 @@ rotated ``fifo`` the Metal4 stripes run parallel to Metal5, so the core's TopMet
 directly through via stacks (design review R11). Signals stay on Metal1 to Metal5, and TopMetal2
 belongs to the chip.
 
+Spare cells
+~~~~~~~~~~~
+
+A functional fix after the freeze outline's base layers are taped out has to be made in metal alone,
+so both outlines carry the same 31 groups of spare cells. A group stands on two rows, 37.44 um wide
+and 7.56 um tall, and every cell in it is named ``spare_GG_ROLE`` with its group number ``GG``
+(``spare_07_xor``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Connection
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - data tied low, reset tied high, clock from the tree of the registers around it, in a scan chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - inputs tied low, output open
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_2``,
+       ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - inputs tied low, output open
+   * - ``sg13g2_antennanp``
+     - 2
+     - open
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the group's own ties
+
+A group holds 257.6 um2 of cells without its diodes, so the 31 groups add 7,987 um2, 1.0% of the
+standard-cell area at freeze. The delay cell and the diodes are there because every ECO so far has
+needed hold buffers or a diode. A spare flop taken into use stays in its chain, so it is still
+scanned.
+
+The groups are placed at the floorplan, fixed, on a grid of the outline:
+
+- 18 in the loop channel, six across and three up, about 235 um by 197 um apart, which puts them
+  among the MQ core, the bank output registers and the write buffers.
+- Seven on a 340 um lattice over the rest of the core. A lattice point in a keep-out moves to the
+  nearest free place within 100 um or is dropped, which leaves groups in the channel between
+  ``fifo`` and ``line2``, south and east of ``line2``, in the feeder pocket, between ``line1`` and
+  ``line0`` and east of ``line1``.
+- Four in the column east of the state macros, at the lattice's heights. On the narrow outline the
+  rows there are 45.7 um wide beside the macros, and the groups stand 52 to 58 um further west.
+- Two beside the register block, where the register port's pins enter the feeder pocket.
+
+The gates and tie cells are dont_touch, so no repair sizes, moves or removes them. The flops are not,
+because the tree builder stops on a dont_touch flop (ODB-0370). After global placement each spare
+flop takes the clock net that most of its eight nearest registers share, so the tree builder takes it
+into the local tree, and the scan stitching then places it in a chain by location like any other flop
+(six of the 62 are on ``clk_reg`` and join chain 7).
+
+The narrow outline starts from the freeze outline's final netlist and keeps the set. Its netlist
+strip keeps every ``spare_*`` cell, although it removes other buffers, delay cells, inverters with an
+open output and diodes. The spare gates are made dont_touch again before the floorplan's dead-logic
+and buffer removal, and the spare step then places the set that the netlist holds on the narrow
+outline's grid. It creates a set only in a netlist that has none, and spare flops that it adds to a
+stitched netlist join the chain of the nearest flop on their clock, just ahead of it.
+
+Utilization with and without the spare cells, from ``scripts/utilization.tcl`` (``make utilization``)
+on the routed databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - With spares
+     - Without spares
+     - Run
+   * - Freeze
+     - 50.9% (798,866 um2)
+     - 50.4%
+     - flow of commit a3016f1, routed, without the last ECO (``runs/spares_a3016f1.rst``)
+   * - Narrow
+     - 56.8% (801,350 um2)
+     - 56.2%
+     - flow of commit a3016f1 from that freeze database, routed
+
 Verification
 ------------
 
@@ -715,6 +795,11 @@ Beyond the bench, the project's own checks cover what the sign-off command does 
      - ``flow-place``
      - Utilization, keep-outs, pin sides, macro orientation, routing layers and chains of the placed
        design
+   * - Spare cells
+     - ``check-spares``
+     - Every group of the outline's grid in the routed database with its full mix at its place, gates
+       and diodes open, inputs on the group's ties, and both flops on a leaf of the tree and in a
+       chain. ``tests/spares/run.sh`` shows it failing on a removed and on a connected spare
 
 The sustained workload is a run of back-to-back 16,384-pixel bands: template 1 text with typical
 prediction, template 2 text, template 3 text, a busy halftone band with template 1 whose first row lies

@@ -393,6 +393,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 55,426
      - 706,578
 
+   * - ``spares_a3016f1``
+     - a3016f1
+     - freeze: routed, last ECO stopped (RSZ-0074), finished by hand; narrow: to the GDS
+     - -0.242 (freeze, route stage), -0.399 (narrow, last ECO), flow's view
+     - -0.484, -0.982
+     - +0.038, +0.050
+     - 0 at the first global route, both
+     - 0 (router), both
+     - 59,989; 60,039
+     - 798,866; 801,350
+
 Records
 -------
 
@@ -453,3 +464,6 @@ Records
 * ``release_6e40b42.rst``: the release run from a clean checkout, where the freeze outline passed
   sign-off with ``--release`` on a route that differs from the build of c09bc06, and the narrow
   outline's global route ended over capacity and its last ECO stopped with ODB-0269.
+* ``spares_a3016f1.rst``: 31 spare groups on both outlines, the spare step's two faults on the way,
+  the freeze build whose last ECO stopped with RSZ-0074 after 45 late leaves in the south-west, and
+  the checks on both outlines' databases.

@@ -75,6 +75,31 @@ ns hold (`s_axil_wready`, fast) (`make port-timing`); pins as on the freeze outl
 moved with the edge (`make check-outline-pins`). Its hand-off views build and pass their check (`make
 views-outline` into `build/views/upwell_grd_narrow`, 89 s).
 
+### Spare cells
+
+Both outlines carry the same 31 groups of spare cells, so that a functional fix after the freeze
+outline's base layers are taped out can be made in metal. A group has two scan flops, two each of
+NAND2, NOR2 and inverter, one each of MUX2, XOR2, A21OI, O21AI, a BUF2 and a delay cell, two antenna
+diodes and its own two tie cells. The spare flops are on the tree of the registers around them and in
+the scan chains, and the gates' inputs are tied with their outputs open. 18 groups stand in the loop
+channel, seven on a coarse lattice over the west of the core, four east of the state macros and two beside
+the register block (the specification's floorplan section). `make check-spares` finds every group on
+a routed database, and `make utilization` gives utilization with and without the spares.
+
+| Figure | Freeze outline | Narrow outline |
+|---|---|---|
+| Spare cells without diodes | 496, 7,987 um2, 1.00% of 798,866 um2 | 496, 7,987 um2, 1.00% of 801,350 um2 |
+| Utilization with and without spares | 50.9% and 50.4% | 56.8% and 56.2% |
+| Spare check | PASS, 31 groups | PASS, 31 groups |
+| Sign-off checks run | structure, equiv, electrical, constrained, rtl: PASS | equiv, frozen, constrained, rtl: PASS |
+| Scan shift, four-state reset | PASS (chains of 86 to 537 flops, 3,843 in all) | PASS (the same chains) |
+| clk_core skew, slow corner | 0.517 ns | 0.493 ns |
+
+These figures come from the flow of a3016f1 (`runs/spares_a3016f1.rst`), the narrow outline built
+from the freeze database. The freeze build stopped in the last ECO (RSZ-0074 in its third round), so
+the freeze figures are of the routed database without the last ECO. Neither outline with spares has
+had the whole sign-off, and the tables above still give the builds without spares.
+
 ## RTL freeze
 
 The RTL is frozen at commit 90f5e5a, the first whose routed netlist passes every group of the
@@ -202,6 +227,11 @@ Closed:
 
 Open, with the reason:
 
+- The freeze outline with spare cells (flow of a3016f1) has not been built to the end. Its last ECO
+  found 45 late clock leaves in the feeder's south-west corner, could move only two, and stopped in
+  its third round with RSZ-0074 in the design-rule repair. Whether the spare groups made those leaves
+  late is not known (`runs/spares_a3016f1.rst`).
+
 - Release 1.0 does not rebuild. A second empty-folder build of fe4a62d passed sign-off on the freeze
   outline (+0.053 ns) and failed it on the narrow outline (setup -0.027 ns, 10 slew and 3 capacitance
   misses that the narrow last ECO had counted and passed, and wire length over the record), with
@@ -266,8 +296,8 @@ Open, with the reason:
 | `model/` | Python reference model (T.88 MQ decoder and encoder, generic region, state packing), case generator, buffer statistics |
 | `tests/cases/` | Test cases written by `model/cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | OpenROAD-flow-scripts configuration, fitted wire parasitics, the floorplan, grid, scan, placement, clock-tree, routing-repair and hold ECO hooks, and the last ECO stage after the route |
-| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline, pins of the hand-off views), the fit of the wire parasitics, a report of the useful-skew cells and the release run |
+| `flow/` | OpenROAD-flow-scripts configuration, fitted wire parasitics, the floorplan, grid, spare cell, scan, placement, clock-tree, routing-repair and hold ECO hooks, and the last ECO stage after the route |
+| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline, spare cells, pins of the hand-off views), the fit of the wire parasitics, a report of the useful-skew cells and the release run |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
@@ -295,8 +325,10 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make flow-final` | The flow to the GDS |
 | `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off and the own checks; the freeze outline's sign-off runs beside the narrow flow. `SIGNOFF_ARGS` defaults to `--record` (figures to `runs/signoff.csv`); a release gives `--release` |
 | `scripts/release_run.sh COMMIT FOLDER` | A release run: a clean checkout of the commit in a new folder, then `make signoff SIGNOFF_ARGS=--release` and `make views`, each step's exit status and time written to `FOLDER/release_run.txt` |
-| `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing` and `utilization` |
-| `make utilization` | Standard-cell utilization of the routed database, by outline |
+| `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing`, `utilization` and `check-spares` |
+| `make utilization` | Standard-cell utilization of the routed database, by outline, with and without the spare cells |
+| `make check-spares` | Every spare group of the outline's grid on the routed database: its cells, places, ties, open outputs, and its flops on the tree and in a chain |
+| `make spares-tests` | `tests/spares/run.sh`: the spare check on the routed database, and on two spoiled copies (a spare gate removed, a spare output connected), where it has to fail |
 | `make views` | Hand-off views of both outlines into `build/views/upwell_grd` and `build/views/upwell_grd_narrow`, each after its flow, each followed by `scripts/check_views.tcl` |
 | `make views-outline` | Hand-off views of one outline (results and output folders as make variables) |
 | `make narrow-grt` | The narrow outline from `NARROW_START` through global routing |
