@@ -393,6 +393,17 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 55,426
      - 706,578
 
+   * - ``spares_a3016f1``
+     - a3016f1
+     - freeze: routed, last ECO stopped (RSZ-0074), finished by hand; narrow: to the GDS
+     - -0.242 (freeze, route stage), -0.399 (narrow, last ECO), flow's view
+     - -0.484, -0.982
+     - +0.038, +0.050
+     - 0 at the first global route, both
+     - 0 (router), both
+     - 59,989; 60,039
+     - 798,866; 801,350
+
 Records
 -------
 
@@ -459,3 +470,6 @@ Records
 * ``margins_4de356b.rst``: the freeze outline's clock detours round ``line2`` found at the first global
   route and removed by one set of capacity reductions (4de356b), the flow's view of the register port
   (fd56679), and a region for the pair loop on the narrow outline, which the placer refused.
+* ``spares_a3016f1.rst``: 31 spare groups on both outlines, the spare step's two faults on the way,
+  the freeze build whose last ECO stopped with RSZ-0074 after 45 late leaves in the south-west, and
+  the checks on both outlines' databases.
