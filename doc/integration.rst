@@ -54,8 +54,9 @@ asserted alone. Their minimum lengths are in the interface document.
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on TopMetal1 straps. Metal5 carries the block's own
-horizontal straps. TopMetal2 is free for the chip's grid.
+The block's supplies are ``VDD`` and ``VSS`` on TopMetal1 straps. Metal5 straps lie over the upright
+macros only, and the standard-cell rails join the TopMetal1 straps directly. TopMetal2 is free for the
+chip's grid.
 
 Figures by outline
 ------------------

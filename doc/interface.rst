@@ -117,11 +117,13 @@ What a reset does:
    * - ``rst_core_n`` alone
      - The band in progress is abandoned. The input FIFO and all pipelines are emptied.
        ``s_axis_tready`` and ``m_axis_tvalid`` are low while the domain is in reset. After reset the
-       core clears both copies of the context states, which takes 1,100 cycles at most, and shows
-       ``STATUS.BUSY`` meanwhile.
-     - Registers keep their values. ``STATUS.CORE_RESET`` reads 1 while the core is in reset. A start
-       written meanwhile is dropped and sets ``INTERRUPT.DROPPED``. No ``DONE`` is raised for the
-       abandoned band.
+       core clears both copies of the context states, which takes 1,100 cycles at most. Input accepted
+       after the reset, the rest of an abandoned band's packet included, belongs to the next band
+       started, so the source must restart at a packet boundary.
+     - The registers that software writes keep their values. ``ROWS`` reads 0 from the reset on, and
+       ``STATUS.BUSY`` reads 1 while the core is in reset and through the clear after it.
+       ``STATUS.CORE_RESET`` reads 1 while the core is in reset. A start written meanwhile is dropped
+       and sets ``INTERRUPT.DROPPED``. No ``DONE`` is raised for the abandoned band.
    * - ``rst_reg_n`` alone
      - Unaffected. A running band runs to its end with the settings it copied at its start.
      - Every register returns to its reset value and ``irq`` falls. The AXI4-Lite port accepts nothing
@@ -134,8 +136,10 @@ What a reset does:
 
 No port accepts a transfer while the logic behind it is in reset. The first transfer after a reset can
 be offered in the first cycle after the reset input rises. It waits with its valid signal high until the
-domain has left reset, which is on the second or third edge of the domain's clock after the rise, and is
-then accepted as usual.
+domain has left reset, which is on the second or third edge of the domain's clock after the rise.
+``s_axis_tready`` is a register that comes out of reset low, so the first input beat is accepted on the
+second ``clk_core`` edge after the core domain leaves reset. The register port's first transfer is
+accepted on the first ``clk_reg`` edge after its domain leaves reset.
 
 Compressed input stream
 -----------------------
@@ -178,10 +182,11 @@ The register port is an AXI4-Lite slave on ``clk_reg``. Addresses are byte addre
 registers, and the two low address bits are ignored. Every access gets an OKAY response. Reads of
 unlisted addresses return 0, and writes to them are ignored. A write is accepted when both
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are high and no write response is waiting. ``s_axil_awready`` and
-``s_axil_wready`` are then high together for one cycle, and ``s_axil_bvalid`` rises on the next edge. A
-read is accepted when no read response is waiting, and ``s_axil_rvalid`` rises on the next edge. Only
-bytes with their ``s_axil_wstrb`` bit set are written. When a write and a read are accepted on the same
-edge, the read returns the value from before the write.
+``s_axil_wready`` are then high together for one cycle, and ``s_axil_bvalid`` rises on the edge that
+accepts the write. A read is accepted when no read response is waiting, and ``s_axil_rvalid`` rises on the
+edge that accepts the read. A read returns ``STATUS`` and ``ROWS`` as the core holds them just before the
+edge that accepts it. Only bytes with their ``s_axil_wstrb`` bit set are written. When a write and a read
+are accepted on the same edge, the read returns the value from before the write.
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +262,17 @@ A write of 1 to ``CONTROL.START`` is handled on the edge that accepts the write.
   ``CONFIG``, ``AT``, ``WIDTH`` and ``HEIGHT`` at the start. Later writes to them affect only the next band.
 
 ``STATUS.BUSY`` falls when the band's last beat has been accepted on the output stream and the core is
-ready for the next start. ``INTERRUPT.DONE`` is set on the same ``clk_reg`` edge. A start written in the
-first cycle after ``DONE`` is taken. ``ROWS`` counts the band's rows as their last beats leave, and
-returns to 0 at the next start.
+ready for the next start. ``INTERRUPT.DONE`` is set on the ``clk_reg`` edge after the one on which
+``STATUS.BUSY`` falls, so a start written on the edge that sets ``DONE`` is taken. Once the background
+work described below has finished, ``DONE`` is set 3 to 12 core cycles after the edge that accepts the
+band's last beat. ``ROWS`` counts the band's rows as their last beats leave, and returns to 0 at the
+next start.
 
 ``STATUS.BUSY`` is also 1 while the core clears its context states after a core reset. Between bands the
-core prepares its states in the background while a band decodes. A band shorter than that work, which
-takes about 2,100 cycles, keeps ``BUSY`` high until the work is done, so ``DONE`` comes later for such a
-band and never early.
+core prepares its states in the background while a band decodes. That work needs about 2,100 cycles in
+which the band's own state writes leave the macros free, so after a short band, or one whose updates are
+dense, ``BUSY`` can stay high for up to about 2,100 cycles after the last beat. ``DONE`` then comes later
+and never early.
 
 Interrupt clear and start at the same time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

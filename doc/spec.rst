@@ -151,7 +151,8 @@ in the fixed context of the table, which toggles LTP, and a row with LTP set is 
 Every band starts with all 8,192 states at index 0 and MPS 0, and with INITDEC on its own bytes.
 
 The MQ decoder follows T.88 Annex E exactly, including the moment at which BYTEIN adds a carry, so that
-any byte sequence decodes as the normative decoder decodes it.
+any byte sequence decodes as the normative decoder (the decoder of the Annex E flowcharts, whose C
+register counts up from the bottom of the interval) decodes it.
 
 The pair loop
 -------------
@@ -337,14 +338,17 @@ Rows
 Rows are decoded one after another. Before a row starts, the row y-1 written by the row before must be
 complete in its line buffer, so that no pixel a context needs is in flight. That also settles the case
 of a narrow row whose first pairs reach pixels of the row above decided one or two pairs earlier
-(design review R3). The turn-around costs about 10 cycles a row.
+(design review R3). The turn-around costs 11 cycles a row, so a 16,384-pixel row that never stalls
+takes 8,203 cycles. A band's first row, timed from the start, takes up to 12 cycles more for INITDEC and
+the first typical-prediction decision.
 
 The row store keeps three line buffers and rotates their roles each row. It hands the context former
 the words of rows y-1 and y-2 in order, zeros for rows above the band, through a small prefetch queue.
 It packs the decided pairs of row y into words, writes them to row y's buffer and passes each finished
 word to the output packer. A pixel beyond the row's width is never decided and is written as 0. For a
 typically predicted row it reads row y-1 a word a cycle, writes it as row y and passes it to the packer,
-so such a row takes about 515 cycles. The row store stops the pair loop when the packer can't take a
+so such a row of 16,384 pixels takes 519 cycles, and 531 as a band's first row, with the output stream
+never stalled. The row store stops the pair loop when the packer can't take a
 word.
 
 .. list-table::
@@ -784,9 +788,12 @@ Beyond the bench, the project's own checks cover what the sign-off command does 
        and diodes open, inputs on the group's ties, and both flops on a leaf of the tree and in a
        chain. ``tests/spares/run.sh`` shows it failing on a removed and on a connected spare
 
-The sustained workload is a run of back-to-back 16,384-pixel bands: template 1 text with typical
-prediction, template 2 text, template 3 text, a busy halftone band with template 1 whose first row lies
-over zero rows above, and a band with typical prediction off. Input and output are never stalled from
+The sustained workload is a run of back-to-back 16,384-pixel bands of four rows: template 1 text with
+typical prediction, template 2 text, template 3 text, a busy halftone band with template 1 whose first
+row lies over zero rows above, and a band with typical prediction off. The busy halftone is an 8 x 8
+Bayer dither of a level that rises from 0.1 to 0.9 across the row, with a ripple of 0.1 over a period of
+300 to 900 pixels and uniform noise of up to 0.5 added to each pixel's level (``texture`` 0.5 in the
+case generator's halftone). Input and output are never stalled from
 outside, and each band is started in the first cycle after the one before ends. Each row is timed from
 the last beat of the row before it, and the first row of a band from the edge that accepts its start.
 ``row_cycles`` is the worst row that is not typically predicted. Predicted rows, the mean and the figure

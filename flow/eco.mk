@@ -4,9 +4,9 @@
 # 0.88 at the fast one. The ECO reads its own extraction the same way.
 export UPWELL_CORNER_CAP_SCALE = slow 1.12 fast 0.88
 
-# Hold to 0.05 ns, with at most 2% of the cells added as hold buffers. The hold buffers are judged
-# before they are routed, and at 0.02 ns sign-off read between -0.013 and +0.016 ns on the routes of
-# commits b264213 to 8136624.
+# Hold to 0.05 ns, with at most 1% of the cells added as hold buffers in each round. The hold
+# buffers are judged before they are routed, and at 0.02 ns sign-off read between -0.013 and
+# +0.016 ns on the routes of commits b264213 to 8136624.
 export UPWELL_ECO_HOLD_MARGIN = 0.05
 
 # Setup is repaired by sizing only, to a small margin over the extracted routes
