@@ -24,6 +24,12 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
+# The bench's halftone run: every row of 48 busy halftone bands held to 8,600 cycles. It stays out of
+# the sign-off's bench runs, which may number twelve at most.
+.PHONY: row-time
+row-time:
+	tests/row_time/run.sh
+
 include flow/flow.mk
 include flow/views.mk
 include flow/narrow.mk
@@ -121,6 +127,7 @@ signoff:
 	fi; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory spares-tests || status=1; \
+	$(MAKE) --no-print-directory row-time || status=1; \
 	$(MAKE) --no-print-directory signoff-narrow || status=1; exit $$status
 # The narrow outline from the freeze outline's final netlist, its sign-off, its own checks on its
 # database and the pins of both outlines. The freeze outline is built first.

@@ -163,22 +163,19 @@ bench run on both netlists. Bench runs are named by their plusargs
      - ``test=carry``
      - passes on the RTL at 38b52b4
    * - M1
-     - The row time depends on how busy the content is. A halftone like the workload's busy band with
-       more added noise (buffer statistics ``--halftone 0.7``, seeds 1 and 2) takes 9,051 and 8,998
-       cycles in its worst row on the RTL bench. The ideal buffer model gives 8,899 and 8,831, the
-       range of the 8,920 first found.
+     - The row time depends on how busy the content is. Row 2 of a band of the workload's busy halftone
+       (texture 0.5) is the first with two rows of content above, and in 7 of 200 bands it takes more
+       than 8,600 cycles, up to 8,656. Busier halftone (texture 0.7) takes up to 9,051.
      - medium
-     - None in the frozen RTL. The stalls are the room register's, and in about equal parts for all
-       four macros (469, 458, 355 and 373 cycles short of room in ``a0`` to ``b1`` of 1,645 stall
-       cycles, seed 1), because dense updates fill every buffer while the register keeps room for
-       two more pairs. Deeper buffers let more updates join a buffered word: 20 entries a macro give
-       8,556 and 8,511, and 24 give 8,471 and 8,434, at 5,056 more flops and a state bank of 64,811
-       cells instead of 22,939. That is not made in the frozen RTL. The specification gives the
-       content for which the limit holds, up to the workload's added noise.
-     - Buffer statistics ``--pipeline``, which gives the bench's worst rows exactly (8,502 on the
-       workload); ``test=workload`` with ``+case`` on the ``--write-case`` bands; the specification's
-       table under Throughput
-     - open
+     - None in the present RTL. The stalls are the room register's, and in about equal parts for all
+       four macros, because dense updates fill every buffer while the register keeps room for two more
+       pairs. Ten entries a macro bring the seven missing texture 0.5 bands to 8,528 cycles at most in
+       the model, and 24 entries the texture 0.7 bands to 8,471, at 440 and 5,056 more flops. That needs
+       a new layout of both outlines and is not made. The specification gives the content for which the
+       limit holds, and the miss is listed.
+     - ``make row-time`` (48 bands, fails on two), buffer statistics ``--pipeline``, which gives the
+       bench's worst rows exactly, and the specification's table under Throughput
+     - open, listed miss
    * - P1
      - The floorplan can't build either refit. On the 50% core ``b1`` and ``a1`` reach 40 um into the
        narrow outline's strip (FLW-903), and moving them moves the pins in the gaps between macros.

@@ -17,14 +17,21 @@ leaves 408 cycles a row for the row turn-around, typical prediction and stalls o
 workload and the way rows are timed are given under Verification.
 
 The stalls come from the state banks' write buffers, so the row time depends on how densely the content
-updates states. The limit holds for the workload and for halftone of the workload's kind up to its
-added noise (``texture`` 0.5 in the case generator's halftone). Busier halftone misses it. Every stall
-there is a stall for room, in about equal parts for ``a0``, ``a1``, ``b0`` and ``b1``, since dense updates
-fill every buffer while the room register keeps space for two more pairs at one update for each of
-their decisions. Each figure below is the worst decoded row of a 16,384-pixel template 1 band. The
-model's figures come from ``model/buffer_stats.py --pipeline`` (with ``--halftone TEXTURE --seed N`` for
-the halftone bands) and the bench's from ``test=workload`` with ``+case`` on the band that
-``--write-case`` writes, both on the RTL of commit 8136624.
+updates states. The limit holds for the workload's bands and for halftone of the workload's kind with
+added noise up to 0.4 (``texture`` 0.4 in the case generator's halftone). It does not hold for every band
+of the workload's busy halftone itself, at texture 0.5. Row 2 of such a band is the first with two rows
+of content above, and most of its contexts are met there for the first time with both rows above set.
+In 7 of 200 bands (seeds 1 to 200) row 2 takes more than 8,600 cycles, at most 8,656, while rows 0, 1
+and 3 take 8,458 at most. The bench's halftone run (``make row-time``) holds every row of 48 such bands,
+seeds 1 to 48, to the limit and fails on row 2 of seeds 34 and 46 (8,603 and 8,613 cycles). Busier
+halftone misses the limit on most bands. Every stall there is a stall for room, in about equal parts for
+``a0``, ``a1``, ``b0`` and ``b1``, since dense updates fill every buffer while the room register keeps
+space for two more pairs at one update for each of their decisions. Each figure below is the worst
+decoded row of 16,384-pixel template 1 bands of four rows. The model's figures come from
+``model/buffer_stats.py --pipeline`` (with ``--halftone TEXTURE --seed N`` for the halftone bands) and
+the bench's from ``test=workload``, ``test=halftone`` and ``test=workload`` with ``+case`` on the band
+that ``--write-case`` writes. The bench's figures for texture 0.6 and 0.7 were taken on the RTL of commit
+8136624 and the others on that of commit 9af053c, whose logic is the same.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +42,15 @@ the halftone bands) and the bench's from ``test=workload`` with ``+case`` on the
    * - Workload, busy halftone band
      - 8,502
      - 8,502
-   * - Halftone, texture 0.5, seeds 1 and 2
-     - 8,553 and 8,507
-     - 8,553 and 8,507
+   * - Halftone, texture 0.4, seeds 1 to 200
+     - 8,354
+     -
+   * - Halftone, texture 0.5, seeds 1 to 48
+     - 8,613, two bands over 8,600
+     - 8,613, two bands over 8,600
+   * - Halftone, texture 0.5, seeds 1 to 200
+     - 8,656, seven bands over 8,600
+     -
    * - Halftone, texture 0.6, seeds 1 and 2
      - 8,785 and 8,855
      - 8,785 and 8,855
@@ -47,10 +60,11 @@ the halftone bands) and the bench's from ``test=workload`` with ``+case`` on the
 
 For the texture 0.7 bands the worst row of 9,051 cycles splits into 8,192 pairs, 11 cycles of
 turn-around and pipeline, and 848 stall cycles. Deeper buffers would let more updates join a buffered
-word. With 24 entries a macro the model gives 8,471 and 8,434, but a synthesis of the state bank
-with ``ENTRIES`` at 24 and its counters widened (not part of the design) grows the unit from 22,939 to
-64,811 cells without buffers, mostly in the age matrix and the compares. The ideal buffer model that
-the write-buffer depth was first set from gives 8,899 and 8,831 for the same bands (``model/buffer_stats.py
+word. With 10 entries a macro the model gives the seven texture 0.5 bands that miss 8,528 cycles at most,
+and with 24 entries the texture 0.7 bands 8,471 and 8,434. A synthesis of the state bank with
+``ENTRIES`` at 24 and its counters widened (not part of the design) grows the unit from 22,939 to 64,811
+cells without buffers, mostly in the age matrix and the compares. The ideal buffer model that the
+write-buffer depth was first set from gives 8,899 and 8,831 for the texture 0.7 bands (``model/buffer_stats.py
 --halftone 0.7``), since it drains exactly and does not reserve room.
 
 Units
@@ -722,6 +736,9 @@ are:
      - Content
    * - ``test=workload``
      - The sustained workload, which prints ``FIGURE row_cycles``
+   * - ``test=halftone``
+     - 48 bands of the workload's busy halftone (seeds 1 to 48), run as the workload is and with every
+       row held to 8,600 cycles. It runs outside the sign-off's bench, which takes twelve runs at most
    * - ``test=widths``
      - Each template at widths 1 to 3, 5 to 9, 31 to 33 and 16,384, with the adaptive pixel at each end
        of its range (design review R3), then widths 4,097 to 16,383 that end inside a word
@@ -782,6 +799,10 @@ Beyond the bench, the project's own checks cover what the sign-off command does 
      - ``flow-place``
      - Utilization, keep-outs, pin sides, macro orientation, routing layers and chains of the placed
        design
+   * - Row time on busy halftone
+     - ``row-time``
+     - ``test=halftone``, built with Verilator from the kit's SRAM models and a model of the clock gate
+       cell, failing on any row over 8,600 cycles. It fails on the present RTL (Throughput)
    * - Spare cells
      - ``check-spares``
      - Every group of the outline's grid in the routed database with its full mix at its place, gates

@@ -4,10 +4,8 @@
 import argparse
 import collections
 import os
-import random
 import sys
 
-import bitmaps
 import casefile
 import cases
 import generic
@@ -332,14 +330,6 @@ def pipeline_report(bands, depths):
     return "\n".join(lines) + "\n"
 
 
-# A halftone like the workload's busy band with more added noise
-def halftone_band(texture, seed):
-    rng = random.Random(seed)
-    rows = bitmaps.halftone(rng, generic.MAX_WIDTH, 4, texture=texture)
-    note = f"busy halftone, texture {texture}, seed {seed}"
-    return cases.coded_band(1, 1, generic.NOMINAL_ADAPTIVE[1], rows, note)
-
-
 def report(groups):
     lines = []
     for title, bands in groups:
@@ -385,7 +375,7 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.halftone is not None:
-        band = halftone_band(arguments.halftone, arguments.seed)
+        band = cases.halftone_band(arguments.halftone, arguments.seed)
         if arguments.write_case:
             casefile.write_case(arguments.write_case, [band])
         groups = [(band.note, [band])]

@@ -276,6 +276,18 @@ def workload_case():
     return bands
 
 
+# A halftone like the workload's busy band, drawn afresh from its seed
+def halftone_band(texture, seed):
+    rng = random.Random(seed)
+    rows = bitmaps.halftone(rng, FULL_WIDTH, 4, texture=texture)
+    return coded_band(1, 1, NOMINAL[1], rows, f"busy halftone, texture {texture}, seed {seed}")
+
+
+# The row-time run over many busy halftone bands, seeds 1 to 48
+def halftone_case():
+    return [halftone_band(0.5, seed) for seed in range(1, 49)]
+
+
 # Every adaptive pixel place of each template, on small bands
 def adaptive_case():
     rng = random.Random(808)
@@ -424,6 +436,7 @@ CASES = {
     "bands": bands_case,
     "tags": tags_case,
     "workload": workload_case,
+    "halftone": halftone_case,
     "adaptive": adaptive_case,
     "wide": wide_case,
     "banks": banks_case,

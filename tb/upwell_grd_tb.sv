@@ -550,6 +550,7 @@ module upwell_grd_tb;
   longint row_total [4];
   int row_count [4];
   longint predicted_worst;
+  int rows_over;
   int predicted_count;
 
   // The loop stalls only when a write buffer runs out of room. In a steady band it never does, so
@@ -587,6 +588,10 @@ module upwell_grd_tb;
         row_total[template_number] += cycles;
         if (cycles > row_worst[template_number]) begin
           row_worst[template_number] = cycles;
+        end
+        if (cycles > ROW_CYCLES_LIMIT) begin
+          rows_over++;
+          $display("row over the limit: band %0d row %0d takes %0d cycles", band, row, cycles);
         end
       end
     end
@@ -1141,7 +1146,7 @@ module upwell_grd_tb;
     longint worst;
     int template_worst;
 
-    begin_step("workload");
+    begin_step(test_name);
     measure_rows = 1;
     for (int band = 0; band < band_count; band++) begin
       source_queue.push_back(band);
@@ -1151,7 +1156,7 @@ module upwell_grd_tb;
     start_band(0, serial[0]);
     expect_register(ADDRESS_STATUS, BUSY, "status after the first start");
     for (int band = 0; band < band_count; band++) begin
-      begin_step($sformatf("workload band %0d", band));
+      begin_step($sformatf("%s band %0d", test_name, band));
       if (band + 1 < band_count) begin
         program_band(band + 1);
       end
@@ -1199,7 +1204,8 @@ module upwell_grd_tb;
     end
     $display("FIGURE row_cycles %0d", worst);
     if (worst > ROW_CYCLES_LIMIT) begin
-      fail($sformatf("worst row takes %0d cycles, the limit is %0d", worst, ROW_CYCLES_LIMIT));
+      fail($sformatf("worst row takes %0d cycles, %0d rows over the limit of %0d", worst, rows_over,
+                     ROW_CYCLES_LIMIT));
     end
   endtask
 
@@ -2234,6 +2240,7 @@ module upwell_grd_tb;
     measure_rows = 0;
     predicted_worst = 0;
     predicted_count = 0;
+    rows_over = 0;
     for (int template_number = 0; template_number < 4; template_number++) begin
       row_worst[template_number] = 0;
       row_total[template_number] = 0;
@@ -2274,7 +2281,8 @@ module upwell_grd_tb;
     register_random = next_random(seed ^ 32'h0F1E2D3C);
 
     case (test_name)
-      "workload", "widths", "markers", "carry", "bands", "tags", "adaptive", "banks": case_name = test_name;
+      "workload", "halftone", "widths", "markers", "carry", "bands", "tags", "adaptive", "banks":
+        case_name = test_name;
       "resets", "events", "stalls", "bist": case_name = "small";
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2299,7 +2307,7 @@ module upwell_grd_tb;
     @(negedge clk_core);
     power_on_reset();
     case (test_name)
-      "workload": run_workload();
+      "workload", "halftone": run_workload();
       "resets": run_resets();
       "events": run_events();
       "stalls": run_stalls();

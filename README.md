@@ -55,7 +55,15 @@ flow of 1.1 changes no RTL and no target:
 
 From release 1.1 on, the files that the freeze outline's stages read stay as released, so that make
 rebuilds the taped-out database. A later fix that only the narrow outline needs goes into
-`flow/narrow_settings.mk` or a hook that only the narrow stages read. `signoff/pending` is empty.
+`flow/narrow_settings.mk` or a hook that only the narrow stages read.
+
+The row-time limit of 8,600 cycles is not met on all content of the workload's kind. Row 2 of 7 of 200
+bands of its busy halftone (texture 0.5) takes up to 8,656 cycles in the pipeline model, and the
+bench's halftone run (`make row-time`) fails on 2 of its 48 bands (8,603 and 8,613 cycles). The
+workload itself takes 8,502, and halftone up to texture 0.4 stays within 8,354 cycles over 200 bands.
+The miss stands in `signoff/pending`, so no build of this RTL is signed off. Ten write-buffer entries a
+macro would mend it in the model, at the cost of an RTL change and a new layout of both outlines
+(`runs/row_time_9af053c.rst`).
 
 ## Releases
 
@@ -129,6 +137,7 @@ against which a release run of the present flow is held. Other runs are named in
 | Target | Limit | Freeze outline | Narrow outline | Status | Run |
 |---|---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | 8,502 cycles (same RTL) | met on the RTL | bench `test=workload`, both sign-offs |
+| Row time, every row of 48 bands of the workload's busy halftone (texture 0.5, seeds 1 to 48) | 8,600 cycles | 8,613 cycles; row 2 of seeds 34 and 46 over (8,603 and 8,613) | the same RTL | not met, listed in `signoff/pending` | `make row-time` on the RTL of 9af053c, `runs/row_time_9af053c.rst` |
 | Setup slack, routed, every mode and corner | >= 0 ns | +0.061 ns (func, slow, `a1` read to `test_capture[68]`) | +0.026 ns (func, slow, `bank_b_word[50]` to `code_high[10]`) | met | both sign-offs |
 | Hold slack, routed, every mode and corner | >= 0 ns | +0.050 ns (func, fast, `entry_data[136]` to `b1`) | +0.050 ns | met | both sign-offs |
 | Slew, capacitance, fanout | Liberty's limits | no pin over | no pin over | met | both sign-offs |
@@ -191,9 +200,7 @@ Closed:
   state bank asserts that no pair is decided on a word held across a band start.
   `tests/assertions/run.sh` (in CI) shows each firing on a bad input and none firing after a clean
   reset from all ones.
-- Row time on content (M1): the specification gives the content for which 8,600 cycles hold, and the
-  model's pipeline option matches the bench's worst rows exactly. Size (R12) is closed with the
-  freeze netlist's count and a count by unit in the specification.
+- Size (R12) is closed with the freeze netlist's count and a count by unit in the specification.
 - Mutants 30 and 31 are caught in `test=banks`. A halftone band that never stalls holds every row to the
   time of its blank row 1, and a template 3 band with the adaptive pixel at (-5,0) gives `b0` two new
   entries with exactly two free (`runs/mutants_tb.rst`).
@@ -229,6 +236,12 @@ Closed:
   alone (6e40b42), which took clk_core's skew from 0.705 to 0.569 ns.
 
 Open, with the reason:
+
+- Row time on busy halftone (M1, `signoff/pending`): row 2 of about one band in 29 of the workload's
+  busy halftone passes 8,600 cycles, up to 8,656 in 200 model bands, because its stalls for write-buffer
+  room pass the 408 spare cycles. `make row-time` runs 48 such bands on the bench and fails on two. The
+  model's pipeline option gives the bench's worst rows exactly. The design is not changed; ten entries
+  a macro would mend it (`runs/row_time_9af053c.rst`).
 
 - Release 1.0 does not rebuild. A second empty-folder build of fe4a62d passed sign-off on the freeze
   outline (+0.053 ns) and failed it on the narrow outline (setup -0.027 ns, 10 slew and 3 capacitance
@@ -335,12 +348,13 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make cases` | Regenerates `tests/cases/` |
 | `make bench` | The twelve bench runs through `signoff` |
 | `make mutants` | Mutation runs through `signoff` |
+| `make row-time` | The bench's halftone run, 48 bands of the workload's busy halftone with every row held to 8,600 cycles (`tests/row_time/run.sh`); part of `make signoff`, and a listed miss |
 | `make flow-place` | Synthesis, floorplan and placement, then the constraint, macro, supply and floorplan checks |
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make flow-place-report` | Slack, worst paths, cell count and a picture of the placed design |
 | `make flow-eco` | The flow through the last ECO stage after the route |
 | `make flow-final` | The flow to the GDS |
-| `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off and the own checks; the freeze outline's sign-off runs beside the narrow flow. `SIGNOFF_ARGS` defaults to `--record` (figures to `runs/signoff.csv`); a release gives `--release` |
+| `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off and the own checks, and `make row-time`; the freeze outline's sign-off runs beside the narrow flow. `SIGNOFF_ARGS` defaults to `--record` (figures to `runs/signoff.csv`); a release gives `--release` |
 | `scripts/release_run.sh COMMIT FOLDER` | A release run: a clean checkout of the commit in a new folder, then `make signoff SIGNOFF_ARGS=--release` and `make views`, each step's exit status and time written to `FOLDER/release_run.txt` |
 | `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing`, `utilization` and `check-spares` |
 | `make check-spares` | Every spare group on the routed database, with its ties, its flops on the tree and in a chain, and its gate outputs open |
