@@ -6,10 +6,7 @@ set -euo pipefail
 out=build/assertions
 rm -rf "$out"
 mkdir -p "$out"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=("$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+source tests/sram_models.sh
 wrappers=(rtl/grd_pkg.sv rtl/grd_reset_sync.sv rtl/grd_sram_1p_512x32.sv rtl/grd_sram_2p_1024x32.sv
   rtl/grd_sram_2p_256x32.sv rtl/grd_state_bank.sv)
 status=0
@@ -18,7 +15,7 @@ build() {
   local top=$1
   # Unique initial values, so that +verilator+rand+reset+1 starts every flop at 1
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-    --top-module "$top" -Mdir "$out/$top" -o "$top" "${models[@]}" "${wrappers[@]}" "tests/assertions/$top.sv" \
+    --top-module "$top" -Mdir "$out/$top" -o "$top" "${sram_models[@]}" "${wrappers[@]}" "tests/assertions/$top.sv" \
     > "$out/$top.build.log" 2>&1 || { tail -30 "$out/$top.build.log"; exit 1; }
 }
 

@@ -6,10 +6,7 @@ set -euo pipefail
 out=build/row_time
 rm -rf "$out"
 mkdir -p "$out"
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models=("$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+source tests/sram_models.sh
 mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 
 # The design's evaluation comes out as one C++ file of about 23 MB, which gcc took over 20 minutes to
@@ -17,7 +14,7 @@ mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("d
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --output-groups 4 --output-split-cfuncs 1000 -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" \
   --top-module upwell_grd_tb -Mdir "$out/obj" -o upwell_grd_tb \
-  "${models[@]}" tests/row_time/sg13g2_slgcp_1.sv "${design[@]}" tb/upwell_grd_tb.sv > "$out/build.log" 2>&1 \
+  "${sram_models[@]}" tests/row_time/sg13g2_slgcp_1.sv "${design[@]}" tb/upwell_grd_tb.sv > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
 "$out/obj/upwell_grd_tb" +test=halftone +period_ns=10 > "$out/halftone.log" 2>&1 || true
