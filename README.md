@@ -6,50 +6,43 @@ carries four of them, one for each color plane. Compressed bands come in from th
 AXI4-Stream on the west edge, and decoded rows leave for the print-head formatter on the east edge. The
 specification is `doc/spec.rst`, and the ports and registers are given in `doc/interface.rst`.
 
-![Routed layout at commit c09bc06](runs/img/route_c09bc06_small.png)
+![Routed layout of the release run of commit 9af053c](runs/img/release_9af053c_small.png)
 
-The picture is the routed design of commit c09bc06 on the freeze outline (`runs/route_c09bc06.rst`):
+The picture is the routed freeze outline of the release run of commit 9af053c
+(`runs/release_9af053c.rst`):
 copies B of the context states (`b0`, `b1`) at the top, copies A (`a0`, `a1`) at the bottom, the
 loop channel between them with the MQ core and the state bank's registers in its middle, `fifo` and
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
 the north west. The east part beyond `b1` and `a1` is the strip that the narrow outline gives up.
 
-Both outlines have passed sign-off, but release 1.0 does not rebuild. Its release run
-(`scripts/release_run.sh`, `runs/release_fe4a62d.rst`) built both outlines of commit fe4a62d from a
-clean checkout and an empty build folder to SIGNOFF PASS with `--release` (freeze setup +0.080 ns,
-narrow +0.026 ns, hold +0.050 ns on both). A second build of fe4a62d, `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone with an empty build folder, ended with exit status 2 after
-20,001 s. Its freeze outline passed (setup +0.053 ns, hold +0.051 ns), with a last ECO of three rounds
-where the release run's took two, and its narrow outline failed sign-off on setup (-0.027 ns from
-`line1`'s `A_DOUT[2]` to `u_row_store.above_two[2]`), on 10 slew and 3 capacitance misses and on wire
-length against the record. Builds of one commit do not repeat, and the narrow flow of 1.0 passes or
-fails with the freeze netlist that it starts from. Release 1.1 is to fix both, and is not yet made.
+Release 1.0 (commit fe4a62d) passed sign-off on both outlines in its release run, but does not
+rebuild: a second empty-folder build of it failed the narrow outline's sign-off on setup (-0.027 ns)
+and on 13 slew and capacitance misses (`runs/release_fe4a62d.rst`). The flow of release 1.1 changes
+no RTL and no target. Its first build to the end, the release run of commit 9af053c from a clean clone
+and an empty build folder (`runs/release_9af053c.rst`), passed sign-off with `--release` on the freeze
+outline (setup +0.053 ns, hold +0.036 ns, clk_core skew 0.364 ns), with every own check.
+Its narrow outline reached the last ECO (setup -0.605 ns, hold -0.387 ns and 14 late clock leaves in
+the flow's view at the first round) and has no sign-off yet, so the narrow figures below are still
+1.0's. Release 1.1 is not made, and with the row-time miss below open no release can pass `--release`. The flow of 1.1:
 
-The flow for release 1.1 has landed, but no build of it has yet been routed to the end or signed
-off, so the tables below still give the figures of 1.0's flows: the freeze outline's from the clean
-build of c09bc06 (setup +0.061 ns, `runs/route_c09bc06.rst`) and the narrow outline's from the route
-of 6e40b42 (`runs/narrow_6e40b42.rst`), which the release run of 1.0 rebuilt figure for figure, and
-the narrow figures of `runs/signoff.csv` from the route of d42b988 (`runs/narrow_d42b988.rst`). The
-flow of 1.1 changes no RTL and no target:
-
-- Builds repeat. Four builds of the same freeze inputs were identical through global routing and
-  parted in the ECO that ran in the router's session after the full detailed route. Neither outline
-  runs that ECO now, and each round of the last ECO runs in a session of its own that reads the last
-  round's database (0d95c0f). Two runs of the new last ECO from one database wrote byte-identical
-  databases round by round, and two empty-folder builds of cab3a0a were identical through the route
-  stage and the last ECO's first round (byte-identical database); their later rounds and final stage
-  were still running (`runs/repeat_c187acf.rst`). `make
-  stage-digests` writes each stage's netlist and DEF digests, and the release run keeps them.
+- Builds repeat. Four builds of 1.0's freeze inputs were identical through global routing and parted
+  in the ECO that ran in the router's session after the full detailed route. Neither outline runs that
+  ECO now, and each round of the last ECO runs in a session of its own that reads the last round's
+  database (0d95c0f). Two runs of the new last ECO from one database wrote byte-identical databases
+  round by round, and two empty-folder builds of cab3a0a were identical through the route stage and
+  the last ECO's first round (`runs/repeat_c187acf.rst`); the release run of 9af053c, whose flow files
+  are the same, read the same figures in that round. `make stage-digests` writes each stage's netlist
+  and DEF digests, and the release run keeps them.
 - Spare groups for metal-only changes, on both outlines (`flow/spares.tcl`, `make check-spares`,
-  `make spares-tests`). CI's placement checks and the early sign-off pass with them on the freeze
-  outline of cab3a0a; a routed sign-off with them has not been run.
+  `make spares-tests`). On the freeze outline of 9af053c they pass the spare check and every routed
+  check of the sign-off.
 - One flow. Both outlines read the same global-route, route and ECO hooks, with one set of capacity
   reductions (0.5, 0.35, 0.15, 0.15 on Metal2 to Metal5) and their other differences in
   `flow/narrow_settings.mk`. The old Metal2 reduction had sent two clock nets round `line2` in the
   freeze outline's first global route, 2,513 and 1,994 um for pins 320 and 657 um apart
-  (`runs/margins_4de356b.rst`); with the new set no clock net there is a millimetre over its estimate,
-  and legalizing the global route's repair costs 9 ps where it cost 0.3 ns. The last ECO fails if it
-  ends with misses it has counted, and a stage that failed is not run again in the same make run.
+  (`runs/margins_4de356b.rst`). On the freeze route of 9af053c no clock net is 1,000 um over its pins'
+  spanning tree and one is 510 um over. The last ECO fails if it ends with misses it has counted, and
+  a stage that failed is not run again in the same make run.
 - The flow's constraints give paths from the register port's inputs to its outputs the neighbours'
   lag at both ends (fd56679), so the flow's worst path is the design's rather than `s_axil_awready`.
 
@@ -74,7 +67,7 @@ SIGNOFF_ARGS=--release`, `make views` and `make stage-digests` from an empty bui
 | Version | Commit | Release run | What changed | Figures |
 |---|---|---|---|---|
 | 1.0 | fe4a62d | `runs/release_fe4a62d.rst` | First release of both outlines | Release run: SIGNOFF PASS `--release` on both, setup +0.080 ns (freeze) and +0.026 ns (narrow), hold +0.050 ns, clk_core skew 0.383 and 0.569 ns. A second empty-folder build: freeze SIGNOFF PASS (+0.053 ns), narrow SIGNOFF FAIL (-0.027 ns, 13 slew and capacitance misses), so 1.0 does not rebuild |
-| 1.1 | not yet made | | Builds that repeat, spare groups, one flow for both outlines, the register port's flow constraint | no release run yet |
+| 1.1 | not yet made | `runs/release_9af053c.rst` | Builds that repeat, spare groups, one flow for both outlines, the register port's flow constraint | Release run of 9af053c: freeze SIGNOFF PASS `--release`, setup +0.053 ns, hold +0.036 ns, clk_core skew 0.364 ns; narrow not signed off (see the record) |
 
 ![Narrow outline, routed layout at commit 6e40b42](runs/img/narrow_6e40b42_small.png)
 
@@ -90,7 +83,7 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
-| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 50.7% on the route of c09bc06 (`make utilization`) | routed, SIGNOFF PASS (route of c09bc06) |
+| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 51.1% on the release run of 9af053c (`make utilization`), 50.5% without the spare cells | routed, SIGNOFF PASS with `--release` (release run of 9af053c) |
 | Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of 6e40b42 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of 6e40b42, SIGNOFF PASS, every own check passes (`runs/narrow_6e40b42.rst`); repeated by the release run of fe4a62d, not by a second build of fe4a62d |
 
 The narrow outline's figures on the route of 6e40b42, from its sign-off and own checks
@@ -108,8 +101,8 @@ specification's section on spare cells). A group holds two scan flops with data 
 clock tree and in a scan chain), two each of nand2, nor2 and inv, one each of mux2, xor2, a21oi,
 o21ai, buf_2 and a delay cell, two antenna diodes and its own tie cells: 7,986 um2 in all, 1.0% of the
 standard-cell area. Eighteen groups stand in the loop channel, two beside the register block, four
-east of the state macros and seven on a 340 um lattice over the rest of the core. Utilization with
-and without them has not yet been read on a routed database.
+east of the state macros and seven on a 340 um lattice over the rest of the core. On the freeze route
+of 9af053c the 496 spare cells take 7,987 um2, and utilization is 51.1% with them and 50.5% without.
 
 ## RTL freeze
 
@@ -124,9 +117,9 @@ ABC's buffers) and that of commit 2990a35 on to 90,712.
 ## Targets and results
 
 Targets are the specification's, and both outlines are held to the same limits. The freeze outline's
-routed figures come from the flow of commit c09bc06, built from an empty build folder with `make
-flow-final` at eight threads, then `signoff run signoff/upwell_grd.toml -j 8 --record`, `make
-own-checks` and `make views` on it (`runs/route_c09bc06.rst`). The narrow outline's come from its
+routed figures come from the release run of commit 9af053c (the 1.1 flow): `make signoff
+SIGNOFF_ARGS=--release` from a clean clone and an empty build folder at eight threads, with the
+sign-off and the own checks on its final database (`runs/release_9af053c.rst`). The narrow outline's come from its
 route with the flow of commit 6e40b42, from that build's final netlist, with `signoff run
 signoff/upwell_grd_narrow.toml -j 6 --record`, its own checks, `make check-outline-pins`, `make
 outline-tests` and `make views-outline` (`runs/narrow_6e40b42.rst`); the release run of fe4a62d
@@ -138,30 +131,30 @@ against which a release run of the present flow is held. Other runs are named in
 |---|---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | 8,502 cycles (same RTL) | met on the RTL | bench `test=workload`, both sign-offs |
 | Row time, every row of 48 bands of the workload's busy halftone (texture 0.5, seeds 1 to 48) | 8,600 cycles | 8,613 cycles; row 2 of seeds 34 and 46 over (8,603 and 8,613) | the same RTL | not met, listed in `signoff/pending` | `make row-time` on the RTL of 9af053c, `runs/row_time_9af053c.rst` |
-| Setup slack, routed, every mode and corner | >= 0 ns | +0.061 ns (func, slow, `a1` read to `test_capture[68]`) | +0.026 ns (func, slow, `bank_b_word[50]` to `code_high[10]`) | met | both sign-offs |
-| Hold slack, routed, every mode and corner | >= 0 ns | +0.050 ns (func, fast, `entry_data[136]` to `b1`) | +0.050 ns | met | both sign-offs |
+| Setup slack, routed, every mode and corner | >= 0 ns | +0.053 ns (func, slow, `u_context.row_loading` to `b0`) | +0.026 ns (func, slow, `bank_b_word[50]` to `code_high[10]`) | met | both sign-offs |
+| Hold slack, routed, every mode and corner | >= 0 ns | +0.036 ns (func, fast, `bist_mask[14]` to `u_bist.test_mask[14]`) | +0.050 ns | met | both sign-offs |
 | Slew, capacitance, fanout | Liberty's limits | no pin over | no pin over | met | both sign-offs |
 | Antenna ratio | 200 | no net over | no net over | met | both sign-offs |
-| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.220 ns at most | within (clocks group passes) | met | both sign-offs |
-| Clock-pin slew at the typical corner | <= 150 ps | 93 ps | within (clocks group passes) | met | both sign-offs |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.100 ns (TNS -0.477 ns) | not judged (the narrow outline starts from the routed netlist) | met (freeze) | flow of c09bc06, placement |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.593 to 1.976 ns, clk_reg 1.711 to 1.855 ns | clk_core 1.536 to 2.104 ns, clk_reg 1.692 to 1.877 ns | met | `make clock-report` |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.383 ns, clk_reg 0.144 ns | clk_core 0.569 ns, clk_reg 0.185 ns | met | `make clock-report` |
-| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.731 to 0.969 ns (0.237 ns), clk_reg 0.769 to 0.838 ns (0.069 ns) | clk_core 0.756 to 1.030 ns (0.274 ns), clk_reg 0.767 to 0.863 ns (0.096 ns) | met | `make clock-report` |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.400 ns setup (`s_axis_tvalid`, slow), +0.162 ns hold (`s_axil_wready`, fast) | +0.157 ns setup (`s_axis_tlast`, slow), +0.191 ns hold (`s_axil_wready`, fast) | met | `make port-timing` |
-| Static IR drop | <= 3% per rail | 0.273% (3.27 mV) | 0.36% (4.34 mV, the ir check's log) | met | both sign-offs |
-| Power on the workload, typical | none | 61.5 mW | 60.9 mW | | both sign-offs |
+| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.212 ns at most | within (clocks group passes) | met | both sign-offs |
+| Clock-pin slew at the typical corner | <= 150 ps | 61 ps | within (clocks group passes) | met | both sign-offs |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.218 ns (TNS -2.282 ns) | not judged (the narrow outline starts from the routed netlist) | met (freeze) | release run of 9af053c, placement |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.528 to 1.892 ns, clk_reg 1.703 to 1.863 ns | clk_core 1.536 to 2.104 ns, clk_reg 1.692 to 1.877 ns | met | `make clock-report` |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.364 ns, clk_reg 0.160 ns | clk_core 0.569 ns, clk_reg 0.185 ns | met | `make clock-report` |
+| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.733 to 0.905 ns (0.172 ns), clk_reg 0.765 to 0.836 ns (0.071 ns) | clk_core 0.756 to 1.030 ns (0.274 ns), clk_reg 0.767 to 0.863 ns (0.096 ns) | met | `make clock-report` |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.284 ns setup (`s_axis_tvalid`, slow), +0.229 ns hold (`s_axil_awvalid`, fast) | +0.157 ns setup (`s_axis_tlast`, slow), +0.191 ns hold (`s_axil_wready`, fast) | met | `make port-timing` |
+| Static IR drop | <= 3% per rail | 0.171% (2.05 mV) | 0.36% (4.34 mV, the ir check's log) | met | both sign-offs |
+| Power on the workload, typical | none | 61.4 mW | 60.9 mW | | both sign-offs |
 | LVS | clean | clean | clean | met | both sign-offs |
 | Routing check and DRC | no marker | none | none | met | both sign-offs |
 | Netlist against the RTL (rtl) | equal | 13,625 of 13,626 compare points proved, one (`code_high[15]`) by 20,000 random cycles | the same | met | both sign-offs |
 | Narrow netlist against the freeze netlist (frozen) | logic, ports and pin order kept | | kept | met | narrow sign-off |
 | Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | the same | met | both sign-offs |
 | Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | the freeze outline's netlist | met | freeze sign-off |
-| Cell utilization | 50% (freeze), the rest of the core (narrow) | 50.7%, 795,500 um2 of standard cells without fill, decap, taps and diodes | 56.3%, 794,085 um2 (55.5% planned) | met | `make utilization` |
+| Cell utilization | 50% (freeze), the rest of the core (narrow) | 51.1%, 800,996 um2 of standard cells without fill, decap, taps and diodes; 50.5% without the spare cells | 56.3%, 794,085 um2 (55.5% planned) | met | `make utilization` |
 | Die area | <= 3,015,000 um2 | 3,014,916 um2 | 2,855,749 um2 (2,075.52 x 1,375.92 um) | met | both sign-offs |
 | Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | the same bench and RTL (coverage group passes) | met | both sign-offs |
 | Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | mutants group passes | met | both sign-offs, `runs/mutants_tb.rst` |
-| Scan chains | eight, seven on clk_core and one on clk_reg | 80 to 529 flops on eight chains, shifted 1,122 cycles | the same chains, shifted 1,122 cycles | met | `make scan-shift` |
+| Scan chains | eight, seven on clk_core and one on clk_reg | 86 to 537 flops on eight chains, shifted 1,138 cycles | the same chains, shifted 1,122 cycles | met | `make scan-shift` |
 | Pins of the two outlines | north, south, west in place; east in order and pitch | | 22 north, 113 south, 138 west, 36 east pins; strip 115.680 um | met | `make check-outline-pins`, `make outline-tests` |
 
 ## What is closed and what is open
@@ -242,7 +235,6 @@ Open, with the reason:
   room pass the 408 spare cycles. `make row-time` runs 48 such bands on the bench and fails on two. The
   model's pipeline option gives the bench's worst rows exactly. The design is not changed; ten entries
   a macro would mend it (`runs/row_time_9af053c.rst`).
-
 - Release 1.0 does not rebuild. A second empty-folder build of fe4a62d passed sign-off on the freeze
   outline (+0.053 ns) and failed it on the narrow outline (setup -0.027 ns, 10 slew and 3 capacitance
   misses that the narrow last ECO had counted and passed, and wire length over the record), with
@@ -250,20 +242,12 @@ Open, with the reason:
 - Builds of 1.0's flow do not repeat. They part in the ECO that follows the full detailed route in
   the router's session (`runs/repeat_c187acf.rst`). The 1.1 flow runs no repair in a session after a
   detailed route, and two of its builds were identical through the route stage and the last ECO's
-  first round; their later rounds and final stage have not yet been compared.
-- The 1.1 flow has not been routed to the end or signed off on either outline. Its last ECO took all
-  five of its allowed rounds on the router's database of the build of c09bc06, which the old flow had
-  made. On its own freeze route (cab3a0a) it starts at setup -0.257 ns (TNS -2.931 ns) in the flow's
-  view, hold -0.137 ns, with 2 late clock leaves where the route of c09bc06 had 8. After its first
-  round it read no setup miss, no late leaf, 9 slew and capacitance misses, 5 antenna pins and hold
-  +0.017 ns; how many rounds it takes there is not yet known.
-- The spare groups have passed the placement checks and the early sign-off; the routed checks that
-  they must pass (`equiv`, `rtl`, `frozen`, `constrained`, `make scan-shift`, reset-x, `make
-  check-spares`) have not been run on a 1.1 route.
-- Legalizing the repair after global routing costs the narrow outline 0.36 ns at the 1.1 flow's
-  global route (-0.516 to -0.873 ns, 61 cells moved off macros and the west strip, one by 518 um),
-  which the second repair wins back to -0.494 ns (`runs/margins_4de356b.rst`). On the freeze outline it
-  now costs 9 ps.
+  first round. No two builds of the 1.1 flow have been compared to the end; the release run of 9af053c
+  is one build, and its stage digests are kept with it.
+- Legalizing the repair after global routing costs the narrow outline 0.3 to 0.4 ns at the 1.1 flow's
+  global route: -0.516 to -0.873 ns on c09bc06's netlist (`runs/margins_4de356b.rst`), and -0.831 ns
+  after legalizing, -0.449 ns after the second repair and -0.686 ns at the end of the stage in the
+  release run of 9af053c. On the freeze outline it costs 9 ps.
 - The narrow outline's result depends on the freeze netlist, and three builds of the freeze outline
   at eight threads gave three final netlists (the build of c09bc06 and the release runs of 6e40b42
   and fe4a62d; `runs/release_fe4a62d.rst`). With the narrow flow of release 1.0, the netlist of the
@@ -276,8 +260,8 @@ Open, with the reason:
   the narrow outline had since 66397c8, relieve `line1`'s corner. The pair loop's cells still spill
   west of `a0` on the narrow outline (2,654 of 22,907 against 263 on the freeze outline): a region for
   them was tried and the placer refused it (GPL-0301, then RSZ-2008; `runs/margins_4de356b.rst`). The
-  aims of +0.05 ns of setup and 0.5 ns of clk_core skew on both outlines are not yet measured on a 1.1
-  route.
+  aims of +0.05 ns of setup and 0.5 ns of clk_core skew are met on the freeze outline of the release run
+  of 9af053c (+0.053 ns, 0.364 ns) and not yet measured on a narrow 1.1 route.
 - The narrow outline's longest clock routes at global routing join pins on both sides of `line2`,
   where the tree builder clusters sinks across the macro (1,339 um for pins 361 um apart); no capacity
   setting shortens them.
@@ -305,11 +289,12 @@ Open, with the reason:
 - The ECO in the router's session stopped the narrow outline's route with DRT-0206 in its second
   route, on the same two nets at six, seven and eight threads and with the router's order seeded
   otherwise. The 1.1 flow runs no such ECO on either outline. The router's fault is not understood.
-- The freeze outline's hand-off views are built from the route of c09bc06 and pass their check. Their
+- The freeze outline's hand-off views of 1.0 were built from the route of c09bc06 and pass their check. Their
   timing models ask up to 0.297 ns less setup and 0.098 ns less hold at the stream and register ports
   than the block does, and give the earliest output up to 0.155 ns late, so the chip must time these
   ports flat or keep that margin (`doc/integration.rst`). The narrow outline's views lean the same way.
-- Margins at sign-off are thin: +0.061 ns of setup and +0.050 ns of hold on the route of c09bc06.
+- Margins at sign-off are thin: +0.053 ns of setup and +0.036 ns of hold on the freeze outline of the
+  release run of 9af053c.
 - The router's ECO took most of the route stage's 4,876 s on the route of c09bc06, mostly in routing
   the nets that the hold repair's undone trials cleared (7,280 nets in its second round). The 1.1 flow
   has no router's ECO, and its last ECO's rounds each load the database again.
