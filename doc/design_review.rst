@@ -240,7 +240,8 @@ bench run on both netlists. Bench runs are named by their plusargs
      - ``runs/repeat_c187acf.rst`` (two pairs of empty-folder builds compared stage by stage), the
        1.1 release record
      - fixed in 0d95c0f; the second pair is identical through the route stage and the last ECO's first
-       round, and the 1.1 release run is to come
+       round, and the release run of 9af053c read the same first round; no two 1.1 builds have been
+       compared to the end
    * - Q2
      - The layout had no spare cells, so a functional fix after the base layers are taped out needs a
        full respin.
@@ -249,7 +250,8 @@ bench run on both netlists. Bench runs are named by their plusargs
        channel and beside the register block, carried by both outlines (``flow/spares.tcl``).
      - ``make check-spares`` and ``make spares-tests`` (a missing and a connected spare fail), sign-off
        of both outlines with spares
-     - landed; sign-off of both outlines with spares is to come in the 1.1 release run
+     - freeze outline signed off with spares in the release run of 9af053c, with the spare check and
+       its tests; the narrow outline's route with spares has no sign-off yet
    * - Q3
      - The narrow outline passed with setup +0.012 to +0.026 ns and clk_core skew 0.569 ns of 0.6. Pair
        loop cells sit on both sides of ``line2`` and ``line1``'s south-east corner is congested.
@@ -265,8 +267,9 @@ bench run on both netlists. Bench runs are named by their plusargs
      - Cause: the first global route, with Metal2 in the row-free gap between ``line2`` and ``a0`` at
        24 routes of about 25. The reductions of 4de356b remove the detours at global routing.
      - ``scripts/clock_routes.tcl`` before and after, ``runs/margins_4de356b.rst``
-     - fixed at global route; the last ECO of the 1.1 freeze build found 2 late leaves where the route
-       of c09bc06 had 8 (``runs/repeat_c187acf.rst``); the narrow outline's are to come
+     - fixed on the freeze outline: the release run of 9af053c has no clock net 1,000 um over its
+       pins' spanning tree, and its last ECO found 2 late leaves where the route of c09bc06 had 8; the
+       narrow outline's last ECO found 14 (``runs/release_9af053c.rst``)
    * - Q5
      - ``s_axil_awready`` and ``s_axil_wready`` read -0.375 to -0.5 ns in the flow's view, because the
        neighbours' lag was added at the input but not at the capture of an input-to-output path.
@@ -275,7 +278,8 @@ bench run on both netlists. Bench runs are named by their plusargs
        depth in ``constraints/flow.sdc``.
      - ``runs/margins_4de356b.rst`` (the flow's worst path on the route of c09bc06), the flow's against
        sign-off's worst path on the 1.1 route
-     - fixed in fd56679; the comparison on a 1.1 route is to come
+     - fixed in fd56679; on the freeze route of 9af053c the last ECO's last round read +0.052 ns and
+       sign-off +0.053 ns
    * - Q6
      - The narrow outline had its own legalization, drive buffers, router retry and wire clearing,
        which the freeze outline needs too, and ``flow/eco_final_steps.tcl`` repeated procedures of
@@ -284,7 +288,9 @@ bench run on both netlists. Bench runs are named by their plusargs
      - One set of hooks for both outlines, with the differences in ``flow/narrow_settings.mk``. A last
        ECO that ends with counted misses fails, and a failed stage is not run again in one make run.
      - ``duplicates`` on ``flow/`` and ``scripts/``, the 1.1 release run
-     - landed; the 1.1 release run is to come
+     - open: the release run of 9af053c passed on the freeze outline, and the narrow outline's last
+       ECO stopped in its second round in the useful-skew step (a delay cell asked for on a clock net
+       with one load)
    * - Q7
      - A clone of main holds no tags, so ``git checkout v1.0`` and the README's ``rtl-freeze`` fail.
      - low

@@ -403,6 +403,16 @@ without fill. The records below give the tools' lines and the diagnosis.
      - 0 (router), both
      - 59,989; 60,039
      - 798,866; 801,350
+   * - ``release_9af053c``
+     - 9af053c
+     - release run of the 1.1 flow from a clean clone: freeze outline to SIGNOFF PASS with --release, every own check and its views; narrow outline's last ECO stopped in round 2 (useful-skew step)
+     - freeze +0.053 (sign-off); narrow -0.686 at the global route, -0.758 in the last ECO's round 2, flow's view
+     - freeze 0 (sign-off); narrow -47.9 at the global route
+     - freeze +0.036 (fast, sign-off); narrow -0.097 in round 2
+     - 0 at the global route, both
+     - freeze clean (sign-off); narrow not reached
+     - freeze 60,406 placed (sign-off)
+     - freeze 800,996 (``make utilization``)
 
 Records
 -------
@@ -470,6 +480,11 @@ Records
 * ``margins_4de356b.rst``: the freeze outline's clock detours round ``line2`` found at the first global
   route and removed by one set of capacity reductions (4de356b), the flow's view of the register port
   (fd56679), and a region for the pair loop on the narrow outline, which the placer refused.
+* ``release_9af053c.rst``: the first build of the 1.1 flow to the end; the freeze outline passes
+  sign-off with ``--release`` and meets the 1.1 aims, and the narrow outline's last ECO stops in its
+  useful-skew step in round 2.
+* ``row_time_9af053c.rst``: 200 model bands and 48 bench bands of the workload's busy halftone; row 2
+  of about one band in 29 takes more than 8,600 cycles, and the miss is listed.
 * ``spares_a3016f1.rst``: 31 spare groups on both outlines, the spare step's two faults on the way,
   the freeze build whose last ECO stopped with RSZ-0074 after 45 late leaves in the south-west, and
   the checks on both outlines' databases.

@@ -124,8 +124,42 @@ legalizing (54 cells moved onto rows, 437.6 um at most), -0.449 ns after the sec
 ns in the flow's view, 14 late clock leaves against a median arrival of 2.151 ns, 18 slew and
 capacitance misses, 7 fanout misses and 80 setup misses.
 
-The narrow outline's last ECO was still running when this record was written, so it has no sign-off
-here yet.
+Round 2 read setup -0.758 ns, hold -0.097 ns, 6 late leaves, 20 slew and capacitance misses, 27 setup
+misses and 9 antenna pins, and then stopped in the useful-skew step:
+
+.. code-block:: text
+
+   [INFO FLW-0991] useful skew: launch u_mq_core.candidate_lane_inverted[1]$_DFF_PN1_ (setup -0.139 ns)
+     moved from clknet_leaf_180_clk_core_root_regs to clknet_7_55_0_clk_core_root_regs, 0.129 ns earlier
+   [WARNING RSZ-0069] -net argument is ignored if there is only one load pin.
+   Error: eco_final.tcl, 158 TypeError in method 'sta_to_db_inst', argument 1 of type 'Instance *'
+
+``eco_skew_registers`` (``flow/eco_skew.tcl``) puts a clock delay cell in front of a late capture
+register with ``insert_buffer -net NET -load_pins REG/CLK -buffer_name eco_skew_N_``. When the
+register is the only load of its clock net, as it is once an earlier round gave it a delay cell of its
+own, ``insert_buffer`` ignores ``-net`` (RSZ-0069), the buffer is not found under the name that the
+step looks for, and the step stops on the empty result. In 1.0 the narrow outline's useful skew ran in
+the first round only; in 1.1 it runs in every round. The stage failed, so the narrow outline has no
+final database, no sign-off and no views.
+
+The round-2 worst path is the pair loop, ``u_state_bank.bank_a_word[25]`` to
+``u_mq_core.code_high[4]``: 10.175 ns of data, with the capture clock 0.117 ns earlier than the launch
+(2.038 against 2.155 ns) and five repair buffers in a row on one net of the loop. clk_core's median
+leaf on this outline arrives at 2.15 ns, against 1.80 ns on the freeze outline, and its late leaves at
+2.5 ns.
+
+Step results
+------------
+
+.. code-block:: text
+
+   step signoff: make signoff SIGNOFF_ARGS=--release -> exit 2 in 15586 s
+   step views: make views -> exit 2 in 159 s
+   step digests: make stage-digests -> exit 0 in 223 s
+
+``make views`` built the freeze outline's views in 152 s and their check passed (``check_views:
+PASS``), then stopped on the narrow outline's failed stage. The stage digests of both outlines (every stage of the freeze outline, and the narrow
+outline's through the route) are kept in the release folder, not in the repository.
 
 Not run or not checked
 ----------------------

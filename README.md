@@ -21,9 +21,8 @@ and on 13 slew and capacitance misses (`runs/release_fe4a62d.rst`). The flow of 
 no RTL and no target. Its first build to the end, the release run of commit 9af053c from a clean clone
 and an empty build folder (`runs/release_9af053c.rst`), passed sign-off with `--release` on the freeze
 outline (setup +0.053 ns, hold +0.036 ns, clk_core skew 0.364 ns), with every own check.
-Its narrow outline reached the last ECO (setup -0.605 ns, hold -0.387 ns and 14 late clock leaves in
-the flow's view at the first round) and has no sign-off yet, so the narrow figures below are still
-1.0's. Release 1.1 is not made, and with the row-time miss below open no release can pass `--release`. The flow of 1.1:
+Its narrow outline stopped in the second round of the last ECO, in the useful-skew step, so it has no
+sign-off with the 1.1 flow and the narrow figures below are still 1.0's. Release 1.1 is not made, and with the row-time miss below open no release can pass `--release`. The flow of 1.1:
 
 - Builds repeat. Four builds of 1.0's freeze inputs were identical through global routing and parted
   in the ECO that ran in the router's session after the full detailed route. Neither outline runs that
@@ -230,6 +229,13 @@ Closed:
 
 Open, with the reason:
 
+- The 1.1 flow fails on the narrow outline. In the release run of 9af053c the last ECO's second round
+  stopped in `eco_skew_registers` (`flow/eco_skew.tcl`): asked for a clock delay cell on a register
+  that is the only load of its clock net, as after an earlier round's delay cell, `insert_buffer`
+  ignores `-net` (RSZ-0069) and the step stops on a cell it can't find. Before that the narrow
+  outline read setup -0.605 ns and hold -0.387 ns with 14 late clock leaves in the first round, and
+  -0.758 ns in the pair loop in the second, where clk_core's median leaf arrives at 2.15 ns against
+  1.80 ns on the freeze outline (`runs/release_9af053c.rst`).
 - Row time on busy halftone (M1, `signoff/pending`): row 2 of about one band in 29 of the workload's
   busy halftone passes 8,600 cycles, up to 8,656 in 200 model bands, because its stalls for write-buffer
   room pass the 408 spare cycles. `make row-time` runs 48 such bands on the bench and fails on two. The
