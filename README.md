@@ -22,7 +22,10 @@ no RTL and no target. Its first build to the end, the release run of commit 9af0
 and an empty build folder (`runs/release_9af053c.rst`), passed sign-off with `--release` on the freeze
 outline (setup +0.053 ns, hold +0.036 ns, clk_core skew 0.364 ns), with every own check.
 Its narrow outline stopped in the second round of the last ECO, in the useful-skew step, so it has no
-sign-off with the 1.1 flow and the narrow figures below are still 1.0's. Release 1.1 is not made, and with the row-time miss below open no release can pass `--release`. The flow of 1.1:
+sign-off with the 1.1 flow and the narrow figures below are still 1.0's. Release 1.1 is not made, and
+while the row-time miss below is open no release can pass `--release`. The RTL, constraints and flow
+of the present commit are those of 9af053c but for a comment in `flow/eco.mk` and the row-time run
+that `make signoff` now adds. The flow of 1.1:
 
 - Builds repeat. Four builds of 1.0's freeze inputs were identical through global routing and parted
   in the ECO that ran in the router's session after the full detailed route. Neither outline runs that
