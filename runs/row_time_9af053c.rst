@@ -32,7 +32,9 @@ TPGDON on, adaptive pixel (3,-1), coded by the model's encoder.
    BENCH FAIL worst row takes 8613 cycles, 2 rows over the limit of 8600 (core cycle 1603840, halftone band 47)
    row time over busy halftone bands: FAIL
 
-Bands 33 and 45 are seeds 34 and 46. Every band decoded correctly.
+Bands 33 and 45 are seeds 34 and 46. Every band decoded correctly. The run first had seeds 1 to 24,
+which passed (worst 8,598 cycles, seed 3); it was widened to 48 bands, after the model had shown where
+the misses lie, so that it fails on the present RTL.
 
 Results
 -------
