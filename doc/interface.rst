@@ -270,9 +270,10 @@ next start.
 
 ``STATUS.BUSY`` is also 1 while the core clears its context states after a core reset. Between bands the
 core prepares its states in the background while a band decodes. That work needs about 2,100 cycles in
-which the band's own state writes leave the macros free, so after a short band, or one whose updates are
-dense, ``BUSY`` can stay high for up to about 2,100 cycles after the last beat. ``DONE`` then comes later
-and never early.
+which the band's own state writes leave the macros free, and it waits at a state word for as long as the
+pair loop keeps reading that word, as the loop does through a stall of its input or output. So after a
+short band, one whose updates are dense or one that stalled, ``BUSY`` can stay high for up to about 2,100
+cycles after the last beat. ``DONE`` then comes later and never early.
 
 Interrupt clear and start at the same time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

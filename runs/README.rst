@@ -484,7 +484,7 @@ Records
   sign-off with ``--release`` and meets the 1.1 aims, and the narrow outline's last ECO stops in its
   useful-skew step in round 2.
 * ``row_time_9af053c.rst``: 200 model bands and 48 bench bands of the workload's busy halftone; row 2
-  of about one band in 29 takes more than 8,600 cycles, and the miss is listed.
+  of about one band in 14 takes more than 8,600 cycles, and the miss is listed.
 * ``spares_a3016f1.rst``: 31 spare groups on both outlines, the spare step's two faults on the way,
   the freeze build whose last ECO stopped with RSZ-0074 after 45 late leaves in the south-west, and
   the checks on both outlines' databases.

@@ -79,8 +79,9 @@ Cause
 Row 2 is the first row with two rows of content above. Most of its contexts are met there for the first
 time with both rows above set, so nearly every pair updates states, the write buffers fill, and the loop
 stalls for room in the way the specification's Throughput section describes for busier content. The
-stalls of a band's row 2 vary with its draw, and in about one band in 29 they pass the 408 spare
-cycles.
+stalls of a band's row 2 vary with its draw and pass the 408 spare cycles in 7 of these 200 bands. Over
+them row 2 has a mean of 8,552 and a standard deviation of 32 cycles; a normal spread of that mean and
+width puts about 7% of bands, one in 14 or 15, over 8,600, so seeds 1 to 200 are a low draw.
 
 What would mend it
 ------------------

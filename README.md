@@ -239,7 +239,7 @@ Open, with the reason:
   outline read setup -0.605 ns and hold -0.387 ns with 14 late clock leaves in the first round, and
   -0.758 ns in the pair loop in the second, where clk_core's median leaf arrives at 2.15 ns against
   1.80 ns on the freeze outline (`runs/release_9af053c.rst`).
-- Row time on busy halftone (M1, `signoff/pending`): row 2 of about one band in 29 of the workload's
+- Row time on busy halftone (M1, `signoff/pending`): row 2 of about one band in 14 of the workload's
   busy halftone passes 8,600 cycles, up to 8,656 in 200 model bands, because its stalls for write-buffer
   room pass the 408 spare cycles. `make row-time` runs 48 such bands on the bench and fails on two. The
   model's pipeline option gives the bench's worst rows exactly. The design is not changed; ten entries
