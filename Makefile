@@ -43,7 +43,8 @@ FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_HOME ?= $(FLOW_WORK_HOME)
 CLOCK_ODB ?= $(FINAL_ODB)
 PINS_ODB ?= $(FINAL_ODB)
-.PHONY: reset-x scan-shift clock-report check-pins port-timing utilization check-spares own-checks
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+.PHONY: reset-x scan-shift clock-report check-pins port-timing utilization check-spares antenna-gds own-checks
 
 reset-x: $(RESET_STAGE)
 	$(PYTHON) scripts/reset_x_check.py $(RESET_NETLIST)
@@ -78,9 +79,14 @@ check-spares: $(CHECK_STAGE)
 	  > $(CHECK_HOME)/check_spares.log 2>&1 || { grep -m 40 '^FAIL' $(CHECK_HOME)/check_spares.log; tail -3 $(CHECK_HOME)/check_spares.log; exit 1; }
 	@tail -3 $(CHECK_HOME)/check_spares.log
 
+# Antenna ratios in the GDS with the macros' layouts, which the sign-off's antenna check does not read
+# (scripts/antenna_gds.sh); about half an hour at four threads
+antenna-gds: $(CHECK_STAGE)
+	@scripts/antenna_gds.sh $(FINAL_GDS) $(FINAL_ODB) $(CHECK_HOME)/antenna_gds
+
 # Every own check runs even when one before it fails, and the target fails if any did
 own-checks:
-	@failed=0; for target in reset-x scan-shift clock-report check-pins port-timing utilization check-spares; do \
+	@failed=0; for target in reset-x scan-shift clock-report check-pins port-timing utilization check-spares antenna-gds; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; failed=1; }; \
 	done; exit $$failed
 
@@ -136,7 +142,8 @@ signoff-narrow: flow-stage-final
 	@$(MAKE) --no-print-directory narrow-stage-final
 	@status=0; signoff run $(NARROW_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=narrow-stage-final RESET_STAGE=narrow-stage-final \
-	  RESET_NETLIST=$(NARROW_RESULTS)/6_final.odb FINAL_ODB=$(NARROW_RESULTS)/6_final.odb CHECK_HOME=$(NARROW_WORK_HOME) \
+	  RESET_NETLIST=$(NARROW_RESULTS)/6_final.odb FINAL_ODB=$(NARROW_RESULTS)/6_final.odb \
+	  FINAL_GDS=$(NARROW_RESULTS)/6_final.gds CHECK_HOME=$(NARROW_WORK_HOME) \
 	  || status=1; \
 	$(MAKE) --no-print-directory check-outline-pins || status=1; \
 	$(MAKE) --no-print-directory outline-tests || status=1; exit $$status
@@ -158,6 +165,7 @@ ci:
 	step() { echo "ci: $$1"; shift; "$$@" || { echo "ci: step FAILED"; failed=1; }; }; \
 	step "reference model" $(PYTHON) model/selftest.py; \
 	step "band start assertion on a bad input" tests/assertions/run.sh; \
+	step "antenna report reader on bad inputs" tests/antenna_gds/run.sh; \
 	step "lock, design, bench, coverage and mutants" signoff run $(CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j 8 --out build/signoff/ci-bench; \
 	step "flow through placement and its checks" $(MAKE) --no-print-directory flow-place; \

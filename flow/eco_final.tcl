@@ -56,6 +56,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_steps.tcl
 source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/route.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 if {$::env(UPWELL_ECO_USEFUL_SKEW)} {
   source $::env(FLOW_DIR)/eco_skew.tcl
 }
@@ -85,7 +86,9 @@ eco_extract 5_4_eco_[expr {$round - 1}]
 eco_report [expr {$round == 1 ? "routed, extracted" : "round [expr {$round - 1}], routed, extracted"}]
 set late [eco_final_late_leaves]
 set rule_misses [eco_final_rule_misses]
+set detached [upwell_detach_diodes]
 set fanout_misses [eco_final_fanout_misses]
+upwell_attach_diodes $detached
 set setup_misses [eco_final_setup_misses]
 set antenna_pins [eco_final_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antenna_$round.rpt]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -99,6 +102,7 @@ if {[llength $late] == 0 && $rule_misses == 0 && $fanout_misses == 0 && $setup_m
     filler_placement $::env(FILL_CELLS)
   }
   check_placement
+  upwell_report_macro_diodes $::env(REPORTS_DIR)/5_4_eco_macro_diodes.txt
   if {![design_is_routed]} {
     utl::error FLW 972 "The design has unrouted nets after the last repairs"
   }
@@ -117,7 +121,9 @@ utl::info FLW 970 "round $round: $counts"
 eco_record
 eco_final_move_leaves $late
 eco_macro_pins eco_final_macro
+set detached [upwell_detach_diodes]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+upwell_attach_diodes $detached
 
 # Antennas: the stock repair's diodes, and a larger cell on a pin that was still over the limit with
 # them after the round before
@@ -160,8 +166,10 @@ repair_timing -setup -setup_margin $::env(UPWELL_ECO_SETUP_MARGIN) -skip_bufferi
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(UPWELL_ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose
 
-# The round ends with its route
+# Diodes for macro inputs whose nets the repairs above split, and the round's route
+upwell_macro_diodes 1
 eco_route $routing_args $congestion_report
+upwell_release_macro_diodes
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_round_$round.odb
 set target [open $status w]
 puts $target routed

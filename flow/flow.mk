@@ -24,10 +24,11 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.mk flow/outline.tcl flow/plan.tcl flow/pi
   flow/scan_replace.tcl flow/pdn.tcl flow/layer_rc.tcl flow/spare_plan.tcl flow/spares.tcl flow/spares_keep.tcl
 FLOW_PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/place.tcl flow/chained_buffers.tcl flow/tie_cells.tcl
 FLOW_CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/cts_roots.tcl flow/cts_relocate.tcl
-FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/chained_buffers.tcl flow/legalize.tcl
+FLOW_GRT_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/chained_buffers.tcl flow/legalize.tcl \
+  flow/macro_diodes.tcl
 FLOW_ROUTE_INPUTS = flow/route.mk flow/route.tcl
 FLOW_ECO_INPUTS = flow/route.mk flow/route.tcl flow/eco.mk flow/eco_final.tcl flow/eco_steps.tcl flow/eco_extract.tcl \
-  flow/eco_hold_excess.tcl flow/legalize.tcl
+  flow/eco_hold_excess.tcl flow/legalize.tcl flow/macro_diodes.tcl
 FLOW_FINAL_INPUTS = flow/final.mk
 
 # File prefixes of each stage's ORFS results, logs and reports, and the stages from each one on

@@ -44,6 +44,18 @@ if {$::env(UPWELL_GRT_SECOND_REPAIR)} {
   report_tns -digits 3
 }
 
+# Diodes beside the macro inputs (flow/macro_diodes.tcl)
+source $::env(FLOW_DIR)/macro_diodes.tcl
+global_route -start_incremental
+upwell_macro_diodes
+detailed_placement
+upwell_release_macro_diodes
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_macro_diodes.rpt
+upwell_report_macro_diodes $::env(REPORTS_DIR)/grt_macro_diodes.txt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
 # Antennas, last. The stock repair ran before this hook and left diodes that the global-route estimate
 # above refused (EST-0104), and without any repair before detailed routing the router needed five
 # rounds of repair, each a partial route of its own, for about 250 violations.

@@ -232,6 +232,12 @@ Closed:
 
 Open, with the reason:
 
+- Antennas in the GDS (`signoff/pending`, a 'tool:' row). The sign-off's antenna check runs
+  check_antennas, which does not see the metal and gates inside the macros, so nets into the SRAMs can
+  break the rule in the GDS while it passes. The flow now puts a diode beside each SRAM input
+  (`flow/macro_diodes.tcl`), and `make antenna-gds`, one of the own checks, runs the kit's antenna deck
+  on the GDS with each layer's metal counted against the gates unless a diffusion joins it through
+  that layer or one below. No build of the present flow has been checked yet.
 - The 1.1 flow fails on the narrow outline. In the release run of 9af053c the last ECO's second round
   stopped in `eco_skew_registers` (`flow/eco_skew.tcl`): asked for a clock delay cell on a register
   that is the only load of its clock net, as after an earlier round's delay cell, `insert_buffer`
@@ -337,7 +343,7 @@ verdict of SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, the assertion benches on bad inputs, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan and pin checks on spoiled databases, `signoff run --early` on the placed database and the four-state reset simulation |
+| `make ci` | The test command: model self-test, the assertion benches on bad inputs, the antenna report reader on bad reports, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan and pin checks on spoiled databases, `signoff run --early` on the placed database and the four-state reset simulation |
 | `make model` | Model self-test and write-buffer statistics |
 | `make cases` | Regenerates `tests/cases/` |
 | `make bench` | The twelve bench runs through `signoff` |
@@ -350,7 +356,8 @@ verdict of SIGNOFF PASS counts as signed off.
 | `make flow-final` | The flow to the GDS |
 | `make signoff` | Both outlines to the GDS, the freeze outline first, each with the whole sign-off and the own checks, and `make row-time`; the freeze outline's sign-off runs beside the narrow flow. `SIGNOFF_ARGS` defaults to `--record` (figures to `runs/signoff.csv`); a release gives `--release` |
 | `scripts/release_run.sh COMMIT FOLDER` | A release run: a clean checkout of the commit in a new folder, then `make signoff SIGNOFF_ARGS=--release` and `make views`, each step's exit status and time written to `FOLDER/release_run.txt` |
-| `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing`, `utilization` and `check-spares` |
+| `make own-checks` | `reset-x`, `scan-shift`, `clock-report`, `check-pins`, `port-timing`, `utilization`, `check-spares` and `antenna-gds` |
+| `make antenna-gds` | The kit's antenna deck on the final GDS, made stricter (`scripts/antenna_gds.sh`), with the instance that holds each marker; about half an hour |
 | `make check-spares` | Every spare group on the routed database, with its ties, its flops on the tree and in a chain, and its gate outputs open |
 | `make spares-tests` | `tests/spares/run.sh`: the spare check on the routed database, and on copies with a missing and a connected spare, where it has to fail |
 | `make stage-digests` | Netlist and DEF digests of every stage database of both outlines, for comparing two builds |
