@@ -86,9 +86,7 @@ eco_extract 5_4_eco_[expr {$round - 1}]
 eco_report [expr {$round == 1 ? "routed, extracted" : "round [expr {$round - 1}], routed, extracted"}]
 set late [eco_final_late_leaves]
 set rule_misses [eco_final_rule_misses]
-set detached [upwell_detach_diodes]
 set fanout_misses [eco_final_fanout_misses]
-upwell_attach_diodes $detached
 set setup_misses [eco_final_setup_misses]
 set antenna_pins [eco_final_antenna_pins $::env(REPORTS_DIR)/5_4_eco_antenna_$round.rpt]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -121,9 +119,9 @@ utl::info FLW 970 "round $round: $counts"
 eco_record
 eco_final_move_leaves $late
 eco_macro_pins eco_final_macro
-set detached [upwell_detach_diodes]
+set held [upwell_hold_diode_nets]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-upwell_attach_diodes $detached
+upwell_release_nets $held
 
 # Antennas: the stock repair's diodes, and a larger cell on a pin that was still over the limit with
 # them after the round before

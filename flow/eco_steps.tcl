@@ -405,9 +405,59 @@ proc eco_final_rule_misses {} {
   return $misses
 }
 
-# Fanout misses, read from the timer's report. sta::max_fanout_violation_count stopped this session
-# once with signal 11 in CheckFanouts::check, while the report has run in every round. A line of no
-# known form stops the step.
+# Fanout with the antenna diodes aside, as the sign-off counts it. The timer counts them, so a net
+# into eight mask pins read fanout 16 with its diodes (flow/macro_diodes.tcl), and the repair's buffer
+# for it took another diode at the next round, round after round. Taking the diodes off their nets
+# while the repair ran cleared the wires of every net they were on, about 1,500 a round, so the repair
+# holds those nets instead (dont_touch).
+set ::upwell_fanout_limit 8
+
+proc upwell_real_fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets over the fanout limit only with their diodes, made dont_touch until upwell_release_nets
+proc upwell_hold_diode_nets {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set diodes 0
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      }
+    }
+    if {$diodes > 0 && $loads > $::upwell_fanout_limit && $loads - $diodes <= $::upwell_fanout_limit} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  utl::info FLW 940 "[llength $held] nets over the fanout limit only with their diodes held from the repair"
+  return $held
+}
+
+proc upwell_release_nets {held} {
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# Fanout misses, read from the timer's report, with the antenna diodes aside (flow/macro_diodes.tcl).
+# sta::max_fanout_violation_count stopped this session once with signal 11 in CheckFanouts::check,
+# while the report has run in every round. A line of no known form stops the step.
 proc eco_final_fanout_misses {} {
   sta::redirect_string_begin
   report_check_types -max_fanout -violators
@@ -416,6 +466,11 @@ proc eco_final_fanout_misses {} {
   foreach line [split $text "\n"] {
     set line [string trim $line]
     if {[string match "*(VIOLATED)" $line]} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin ne "" && [upwell_real_fanout [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+                          <= $::upwell_fanout_limit} {
+        continue
+      }
       puts "eco final: fanout $line"
       incr misses
     } elseif {$line ne "" && $line ne "max fanout" && ![regexp {^Pin +Limit +Fanout +Slack$} $line]
