@@ -122,6 +122,7 @@ eco_macro_pins eco_final_macro
 set held [upwell_hold_diode_nets]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 upwell_release_nets $held
+eco_rule_buffers
 
 # Antennas: the stock repair's diodes, and a larger cell on a pin that was still over the limit with
 # them after the round before

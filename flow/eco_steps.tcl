@@ -325,6 +325,45 @@ proc eco_macro_pins {prefix} {
   return $buffered
 }
 
+# Buffers beside the drivers of nets still over Liberty's slew or capacitance limit after the
+# design-rule repair, which in these rounds has no wire estimate (EST-0027) and can leave a net as it
+# was. On the route of commit 1ea7fbe an o21ai_1 drove a flop 260 um away at 2.54 ns against 2.51 ns
+# through rounds 3 to 5. Macro outputs are left to eco_macro_pins.
+proc eco_rule_buffers {} {
+  set targets {}
+  foreach kind {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $kind -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![string match "*(VIOLATED)" $line]} {
+        continue
+      }
+      set name [lindex $line 0]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+      }
+      if {$pin eq ""} {
+        utl::error FLW 939 "No pin $name of the $kind report"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [dict exists $targets [get_full_name $net]]} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [string match RM_IHPSG13_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+      }
+      dict set targets [get_full_name $net] [list $net [eco_pin_location $driver] "$kind [lrange $line 1 end] at $name"]
+    }
+  }
+  dict for {name target} $targets {
+    eco_buffer eco_rule {*}$target
+  }
+  return [dict size $targets]
+}
+
 # Drive buffers: the macro pins above, and slow drivers on the paths near a setup miss
 #
 # The sizing pass can't grow a nand3_1 or nor2_2, which have no larger size in the library. A buffer

@@ -39,5 +39,5 @@ foreach line [split [string trim [read $source]] "\n"] {
 }
 close $source
 if {$lost > 0} {
-  utl::error FLW 939 "$lost markers lie in no instance"
+  utl::error FLW 929 "$lost markers lie in no instance"
 }
