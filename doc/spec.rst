@@ -650,6 +650,15 @@ at their pins after placement. Left where the placer put them, up to 140 um away
 the channel along ``fifo``'s pin edge, and global routing gave up with 54 gcells of overflow there.
 The run record of the freeze outline's route compares the arrangements that were tried.
 
+Each macro input gets an antenna diode on a row site within 30 um of its pin, put in after the
+repairs at global routing and held there while the other cells are legalized. Later legalization can
+move a diode further, up to 75 um on the freeze outline's build of commit ea4c71b. An SRAM's own wire
+behind an input takes up to 82 of the antenna limit of 200 by its LEF, and where the router joins a
+top wire to its driver only through a higher metal, the layers below count against the macro's gate
+alone. The sign-off's antenna check does not see the macros' insides, so ``make antenna-gds`` checks
+the GDS. The gates that an SRAM output drives need no diode, because the macro's driver joins its
+Metal2 pin below any wire of the top.
+
 The block's supply pins are vertical TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, placed so that
 a strap of each net crosses the east strip. The Metal1 rails join them through via stacks. Over the
 upright macros, Metal5 straps at a 40 um pitch cross their Metal4 supply pins and join TopMetal1.
@@ -803,6 +812,12 @@ Beyond the bench, the project's own checks cover what the sign-off command does 
      - ``row-time``
      - ``test=halftone``, built with Verilator from the kit's SRAM models and a model of the clock gate
        cell, failing on any row over 8,600 cycles. It fails on the present RTL (Throughput)
+   * - Antennas in the GDS
+     - ``antenna-gds``
+     - The kit's antenna deck on the final GDS with the macros' layouts, each layer's metal counted
+       against the gates unless a diffusion joins the net through that layer or one below. A
+       cumulative ratio over 220 fails, and one from 200 to 220 is listed. ``tests/antenna_gds/run.sh``
+       shows its report reader failing on a marker over 220 and on reports it can't read
    * - Spare cells
      - ``check-spares``
      - Every group of the outline's grid in the routed database with its full mix at its place, gates

@@ -413,6 +413,16 @@ without fill. The records below give the tools' lines and the diagnosis.
      - freeze clean (sign-off); narrow not reached
      - freeze 60,406 placed (sign-off)
      - freeze 800,996 (``make utilization``)
+   * - ``antenna_1ea7fbe``
+     - b465b32, 1ea7fbe, 0a5e631, ea4c71b
+     - b465b32: to the GDS, ``make antenna-gds`` FAIL (250.1 on one net into ``b0``); ea4c71b: freeze outline to SIGNOFF PASS with every own check, ``make antenna-gds`` with no marker
+     - ea4c71b +0.059 (sign-off); -0.408 at the global route, flow's view
+     - 0 (sign-off)
+     - +0.032 (fast, sign-off)
+     - 0 at the global route
+     - clean (sign-off)
+     - 60,021 standard cells without fill, decap, taps and diodes (``make utilization``)
+     - 800,290 (``make utilization``)
 
 Records
 -------
@@ -488,3 +498,7 @@ Records
 * ``spares_a3016f1.rst``: 31 spare groups on both outlines, the spare step's two faults on the way,
   the freeze build whose last ECO stopped with RSZ-0074 after 45 late leaves in the south-west, and
   the checks on both outlines' databases.
+* ``antenna_1ea7fbe.rst``: the antenna fault in the GDS of the build of b465b32 that the sign-off does
+  not see, the check of the GDS that finds it, a diode beside each SRAM input, the last ECO's fanout
+  with the diodes aside and its buffers for nets left over their limits, and the build of ea4c71b that
+  passes sign-off and the check.

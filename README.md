@@ -6,10 +6,10 @@ carries four of them, one for each color plane. Compressed bands come in from th
 AXI4-Stream on the west edge, and decoded rows leave for the print-head formatter on the east edge. The
 specification is `doc/spec.rst`, and the ports and registers are given in `doc/interface.rst`.
 
-![Routed layout of the release run of commit 9af053c](runs/img/release_9af053c_small.png)
+![Routed layout of the freeze outline, build of commit ea4c71b](runs/img/antenna_ea4c71b_small.png)
 
-The picture is the routed freeze outline of the release run of commit 9af053c
-(`runs/release_9af053c.rst`):
+The picture is the routed freeze outline of the build of commit ea4c71b
+(`runs/antenna_1ea7fbe.rst`):
 copies B of the context states (`b0`, `b1`) at the top, copies A (`a0`, `a1`) at the bottom, the
 loop channel between them with the MQ core and the state bank's registers in its middle, `fifo` and
 the turned `line2` facing each other in the south west, and the row store's `line0` and `line1` in
@@ -21,11 +21,19 @@ and on 13 slew and capacitance misses (`runs/release_fe4a62d.rst`). The flow of 
 no RTL and no target. Its first build to the end, the release run of commit 9af053c from a clean clone
 and an empty build folder (`runs/release_9af053c.rst`), passed sign-off with `--release` on the freeze
 outline (setup +0.053 ns, hold +0.036 ns, clk_core skew 0.364 ns), with every own check.
-Its narrow outline stopped in the second round of the last ECO, in the useful-skew step, so it has no
+That layout, built again from commit b465b32 with the same figures in every round of its last ECO,
+breaks the antenna rule in its GDS on one net into `b0` (ratio 250.1 against 200 on Metal4), which the
+sign-off's antenna check does not see. The present flow puts a diode beside each SRAM input and
+changes the last ECO three ways for them, and its build of the freeze outline (commit ea4c71b) passes
+sign-off and every own check, `make antenna-gds` with no marker among them
+(`runs/antenna_1ea7fbe.rst`). The freeze outline's figures below are that build's. The release run's
+narrow outline stopped in the second round of the last ECO, in the useful-skew step, so it has no
 sign-off with the 1.1 flow and the narrow figures below are still 1.0's. Release 1.1 is not made, and
-while the row-time miss below is open no release can pass `--release`. The RTL, constraints and flow
-of the present commit are those of 9af053c but for a comment in `flow/eco.mk` and the row-time run
-that `make signoff` now adds. The flow of 1.1:
+while the row-time miss below is open no release can pass `--release`. The RTL and constraints of the
+present commit are those of 9af053c. Its flow differs in the diodes at the SRAM inputs, the antenna
+check of the GDS among the own checks, the row-time run that `make signoff` adds, and the last ECO,
+which judges fanout with the diodes aside and buffers nets that its design-rule repair leaves over
+their limits. The flow of 1.1:
 
 - Builds repeat. Four builds of 1.0's freeze inputs were identical through global routing and parted
   in the ECO that ran in the router's session after the full detailed route. Neither outline runs that
@@ -85,7 +93,7 @@ to 1 (`flow/outline.tcl`, the specification's floorplan section). They share the
 
 | Outline | Core (um) | Die (um) | Cell utilization | State |
 |---|---|---|---|---|
-| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 51.1% on the release run of 9af053c (`make utilization`), 50.5% without the spare cells | routed, SIGNOFF PASS with `--release` (release run of 9af053c) |
+| Freeze (`upwell_grd`) | 2,175.84 x 1,360.80 | 2,191.20 x 1,375.92, 3,014,916 um2 | 51.0% on the build of ea4c71b (`make utilization`), 50.5% without the spare cells | routed, SIGNOFF PASS on the build of ea4c71b, with every own check; the release run of 9af053c passed with `--release` and its layout fails `make antenna-gds` |
 | Narrow (`upwell_grd_narrow`) | 2,060.16 x 1,360.80 | 2,075.52 x 1,375.92 | 56.3% on the route of 6e40b42 (`make utilization`), 55.5% planned | routed from the final netlist of the clean build of c09bc06 with the flow of 6e40b42, SIGNOFF PASS, every own check passes (`runs/narrow_6e40b42.rst`); repeated by the release run of fe4a62d, not by a second build of fe4a62d |
 
 The narrow outline's figures on the route of 6e40b42, from its sign-off and own checks
@@ -119,32 +127,33 @@ ABC's buffers) and that of commit 2990a35 on to 90,712.
 ## Targets and results
 
 Targets are the specification's, and both outlines are held to the same limits. The freeze outline's
-routed figures come from the release run of commit 9af053c (the 1.1 flow): `make signoff
-SIGNOFF_ARGS=--release` from a clean clone and an empty build folder at eight threads, with the
-sign-off and the own checks on its final database (`runs/release_9af053c.rst`). The narrow outline's come from its
+routed figures come from the build of commit ea4c71b: its stages built at eight threads in one build
+folder, each from that commit's files, then `signoff run signoff/upwell_grd.toml -j 6 --record`, `make
+own-checks` and `make spares-tests` on its final database (`runs/antenna_1ea7fbe.rst`). The narrow outline's come from its
 route with the flow of commit 6e40b42, from that build's final netlist, with `signoff run
 signoff/upwell_grd_narrow.toml -j 6 --record`, its own checks, `make check-outline-pins`, `make
 outline-tests` and `make views-outline` (`runs/narrow_6e40b42.rst`); the release run of fe4a62d
 reproduced them (`runs/release_fe4a62d.rst`). `runs/signoff.csv` holds the freeze outline's figures of
-the build of c09bc06 and the narrow outline's of the route of d42b988 (`runs/narrow_d42b988.rst`),
+the build of ea4c71b and the narrow outline's of the route of d42b988 (`runs/narrow_d42b988.rst`),
 against which a release run of the present flow is held. Other runs are named in the last column, and their records are in `runs/`.
 
 | Target | Limit | Freeze outline | Narrow outline | Status | Run |
 |---|---|---|---|---|---|
 | Row time, worst 16,384-pixel row of the workload | 8,600 cycles | 8,502 cycles | 8,502 cycles (same RTL) | met on the RTL | bench `test=workload`, both sign-offs |
 | Row time, every row of 48 bands of the workload's busy halftone (texture 0.5, seeds 1 to 48) | 8,600 cycles | 8,613 cycles; row 2 of seeds 34 and 46 over (8,603 and 8,613) | the same RTL | not met, listed in `signoff/pending` | `make row-time` on the RTL of 9af053c, `runs/row_time_9af053c.rst` |
-| Setup slack, routed, every mode and corner | >= 0 ns | +0.053 ns (func, slow, `u_context.row_loading` to `b0`) | +0.026 ns (func, slow, `bank_b_word[50]` to `code_high[10]`) | met | both sign-offs |
-| Hold slack, routed, every mode and corner | >= 0 ns | +0.036 ns (func, fast, `bist_mask[14]` to `u_bist.test_mask[14]`) | +0.050 ns | met | both sign-offs |
+| Setup slack, routed, every mode and corner | >= 0 ns | +0.059 ns (func, slow, `line2`'s `A_DOUT[20]` to `u_row_store.above_two[20]`) | +0.026 ns (func, slow, `bank_b_word[50]` to `code_high[10]`) | met | both sign-offs |
+| Hold slack, routed, every mode and corner | >= 0 ns | +0.032 ns (func, fast, `bist_mask[8]` to `u_bist.test_mask[8]`) | +0.050 ns | met | both sign-offs |
 | Slew, capacitance, fanout | Liberty's limits | no pin over | no pin over | met | both sign-offs |
-| Antenna ratio | 200 | no net over | no net over | met | both sign-offs |
-| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.212 ns at most | within (clocks group passes) | met | both sign-offs |
-| Clock-pin slew at the typical corner | <= 150 ps | 61 ps | within (clocks group passes) | met | both sign-offs |
-| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.218 ns (TNS -2.282 ns) | not judged (the narrow outline starts from the routed netlist) | met (freeze) | release run of 9af053c, placement |
-| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.528 to 1.892 ns, clk_reg 1.703 to 1.863 ns | clk_core 1.536 to 2.104 ns, clk_reg 1.692 to 1.877 ns | met | `make clock-report` |
-| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.364 ns, clk_reg 0.160 ns | clk_core 0.569 ns, clk_reg 0.185 ns | met | `make clock-report` |
-| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.733 to 0.905 ns (0.172 ns), clk_reg 0.765 to 0.836 ns (0.071 ns) | clk_core 0.756 to 1.030 ns (0.274 ns), clk_reg 0.767 to 0.863 ns (0.096 ns) | met | `make clock-report` |
-| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.284 ns setup (`s_axis_tvalid`, slow), +0.229 ns hold (`s_axil_awvalid`, fast) | +0.157 ns setup (`s_axis_tlast`, slow), +0.191 ns hold (`s_axil_wready`, fast) | met | `make port-timing` |
-| Static IR drop | <= 3% per rail | 0.171% (2.05 mV) | 0.36% (4.34 mV, the ir check's log) | met | both sign-offs |
+| Antenna ratio, routed wires (check_antennas) | 200 | no net over | no net over | met | both sign-offs |
+| Antenna ratio in the GDS, macros included | 200; the check fails a ratio over 220 and lists one from 200 to 220 | no marker; the build of b465b32 had 250.1 on Metal4 on one net into `b0` and five nets from 202.6 to 208.3 | not checked (no narrow build with the diodes) | met (freeze); the sign-off's check can't see it (`signoff/pending`) | `make antenna-gds`, `runs/antenna_1ea7fbe.rst` |
+| Port registers' clock, slow corner | within 0.5 ns of the mean | 0.132 ns at most | within (clocks group passes) | met | both sign-offs |
+| Clock-pin slew at the typical corner | <= 150 ps | 64 ps | within (clocks group passes) | met | both sign-offs |
+| Setup slack at placement (trial netlist goal) | -0.5 ns clk_core, -1.0 ns clk_reg | -0.218 ns (TNS -2.282 ns) | not judged (the narrow outline starts from the routed netlist) | met (freeze) | build of ea4c71b, placement (the same database as the release run of 9af053c) |
+| Insertion delay, slow corner, routed | <= 2.7 ns | clk_core 1.489 to 1.898 ns, clk_reg 1.710 to 1.866 ns | clk_core 1.536 to 2.104 ns, clk_reg 1.692 to 1.877 ns | met | `make clock-report` |
+| Skew, slow corner, routed | <= 0.6 ns | clk_core 0.409 ns, clk_reg 0.156 ns | clk_core 0.569 ns, clk_reg 0.185 ns | met | `make clock-report` |
+| Insertion delay and skew, fast corner, routed | <= 2.7 ns, <= 0.6 ns | clk_core 0.718 to 0.922 ns (0.205 ns), clk_reg 0.766 to 0.836 ns (0.070 ns) | clk_core 0.756 to 1.030 ns (0.274 ns), clk_reg 0.767 to 0.863 ns (0.096 ns) | met | `make clock-report` |
+| Ports against the neighbours' 2.7 ns trees | >= 0 ns at both corners | +0.432 ns setup (`s_axil_awready`, slow), +0.229 ns hold (`s_axil_awvalid`, fast) | +0.157 ns setup (`s_axis_tlast`, slow), +0.191 ns hold (`s_axil_wready`, fast) | met | `make port-timing` |
+| Static IR drop | <= 3% per rail | 0.164% (1.97 mV, VSS) | 0.36% (4.34 mV, the ir check's log) | met | both sign-offs |
 | Power on the workload, typical | none | 61.4 mW | 60.9 mW | | both sign-offs |
 | LVS | clean | clean | clean | met | both sign-offs |
 | Routing check and DRC | no marker | none | none | met | both sign-offs |
@@ -152,7 +161,7 @@ against which a release run of the present flow is held. Other runs are named in
 | Narrow netlist against the freeze netlist (frozen) | logic, ports and pin order kept | | kept | met | narrow sign-off |
 | Routing layers | signals Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | the same | met | both sign-offs |
 | Cell count at synthesis | 43,184 planned after review R12, 90,000 ceiling of the size check | 43,243 cells without buffers and ties (size check), 90,712 with ABC buffers | the freeze outline's netlist | met | freeze sign-off |
-| Cell utilization | 50% (freeze), the rest of the core (narrow) | 51.1%, 800,996 um2 of standard cells without fill, decap, taps and diodes; 50.5% without the spare cells | 56.3%, 794,085 um2 (55.5% planned) | met | `make utilization` |
+| Cell utilization | 50% (freeze), the rest of the core (narrow) | 51.0%, 800,290 um2 of standard cells without fill, decap, taps and diodes; 50.5% without the spare cells | 56.3%, 794,085 um2 (55.5% planned) | met | `make utilization` |
 | Die area | <= 3,015,000 um2 | 3,014,916 um2 | 2,855,749 um2 (2,075.52 x 1,375.92 um) | met | both sign-offs |
 | Coverage | 90% of lines and branches | 99.71% of lines, 99.65% of branches | the same bench and RTL (coverage group passes) | met | both sign-offs |
 | Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 control | mutants group passes | met | both sign-offs, `runs/mutants_tb.rst` |
@@ -163,6 +172,10 @@ against which a release run of the present flow is held. Other runs are named in
 
 Closed:
 
+- The freeze outline's GDS passes the antenna check of the GDS with the macros' metal counted (`make
+  antenna-gds`, no marker) and the whole sign-off, on the build of ea4c71b. Each SRAM input has a
+  diode beside it (`flow/macro_diodes.tcl`). The check fails on the GDS of the build of b465b32, and
+  its report reader fails on bad reports in CI (`tests/antenna_gds/run.sh`).
 - Release 1.0 (commit fe4a62d): the release run built both outlines from a clean checkout to SIGNOFF
   PASS with `--release`, with every own check, the outline pin comparison and its tests, and both
   outlines' views (`runs/release_fe4a62d.rst`). It does not rebuild (see the open items).
@@ -233,11 +246,17 @@ Closed:
 Open, with the reason:
 
 - Antennas in the GDS (`signoff/pending`, a 'tool:' row). The sign-off's antenna check runs
-  check_antennas, which does not see the metal and gates inside the macros, so nets into the SRAMs can
-  break the rule in the GDS while it passes. The flow now puts a diode beside each SRAM input
-  (`flow/macro_diodes.tcl`), and `make antenna-gds`, one of the own checks, runs the kit's antenna deck
-  on the GDS with each layer's metal counted against the gates unless a diffusion joins it through
-  that layer or one below. No build of the present flow has been checked yet.
+  check_antennas, which does not see the metal and gates inside the macros, so it passed the release
+  run of 9af053c, whose layout (built again from b465b32) has one net into `b0` at 250.1 against 200.
+  `make antenna-gds`, the kit's antenna deck on the GDS made stricter, stands in, and finds no marker
+  on the build of ea4c71b. There 36 of the 2,040 macro inputs have their nearest diode 30 to 75 um
+  from the pin, against the 30 um that the flow places them within; the route stage's legalization
+  moved them (`runs/antenna_1ea7fbe.rst`). The narrow outline has not been built with the diodes.
+- The diodes cost setup at global routing: -0.408 ns at the end of the freeze outline's stage
+  against -0.245 ns without them, and -0.378 ns against -0.257 ns in the last ECO's first round. The
+  last ECO brought setup back to +0.059 ns at sign-off. `flow/macro_diodes.tcl` still holds two
+  procedures that nothing calls (`upwell_detach_diodes`, `upwell_attach_diodes`), kept so that the
+  global-route stage of the build of ea4c71b rebuilds from the same file.
 - The 1.1 flow fails on the narrow outline. In the release run of 9af053c the last ECO's second round
   stopped in `eco_skew_registers` (`flow/eco_skew.tcl`): asked for a clock delay cell on a register
   that is the only load of its clock net, as after an earlier round's delay cell, `insert_buffer`
@@ -258,7 +277,9 @@ Open, with the reason:
   the router's session (`runs/repeat_c187acf.rst`). The 1.1 flow runs no repair in a session after a
   detailed route, and two of its builds were identical through the route stage and the last ECO's
   first round. No two builds of the 1.1 flow have been compared to the end; the release run of 9af053c
-  is one build, and its stage digests are kept with it.
+  is one build, and its stage digests are kept with it. A build of b465b32 at six threads read the
+  same figures as that release run in each round of the last ECO, and its databases through the clock
+  tree have the same digests as the build of ea4c71b at eight. The flow of ea4c71b has one build.
 - Legalizing the repair after global routing costs the narrow outline 0.3 to 0.4 ns at the 1.1 flow's
   global route: -0.516 to -0.873 ns on c09bc06's netlist (`runs/margins_4de356b.rst`), and -0.831 ns
   after legalizing, -0.449 ns after the second repair and -0.686 ns at the end of the stage in the
@@ -276,7 +297,8 @@ Open, with the reason:
   west of `a0` on the narrow outline (2,654 of 22,907 against 263 on the freeze outline): a region for
   them was tried and the placer refused it (GPL-0301, then RSZ-2008; `runs/margins_4de356b.rst`). The
   aims of +0.05 ns of setup and 0.5 ns of clk_core skew are met on the freeze outline of the release run
-  of 9af053c (+0.053 ns, 0.364 ns) and not yet measured on a narrow 1.1 route.
+  of 9af053c (+0.053 ns, 0.364 ns) and of the build of ea4c71b (+0.059 ns, 0.409 ns), and not yet
+  measured on a narrow 1.1 route.
 - The narrow outline's longest clock routes at global routing join pins on both sides of `line2`,
   where the tree builder clusters sinks across the macro (1,339 um for pins 361 um apart); no capacity
   setting shortens them.
@@ -308,8 +330,9 @@ Open, with the reason:
   timing models ask up to 0.297 ns less setup and 0.098 ns less hold at the stream and register ports
   than the block does, and give the earliest output up to 0.155 ns late, so the chip must time these
   ports flat or keep that margin (`doc/integration.rst`). The narrow outline's views lean the same way.
-- Margins at sign-off are thin: +0.053 ns of setup and +0.036 ns of hold on the freeze outline of the
-  release run of 9af053c.
+- Margins at sign-off are thin: +0.059 ns of setup and +0.032 ns of hold on the freeze outline of the
+  build of ea4c71b. Hold is below the flow's aim of 0.05 ns, on an input of the test bus held to the
+  specification's 0 ns early bound.
 - The router's ECO took most of the route stage's 4,876 s on the route of c09bc06, mostly in routing
   the nets that the hold repair's undone trials cleared (7,280 nets in its second round). The 1.1 flow
   has no router's ECO, and its last ECO's rounds each load the database again.
@@ -327,7 +350,7 @@ Open, with the reason:
 | `tests/cases/` | Test cases written by `model/cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration, fitted wire parasitics, the floorplan, grid, scan, placement, clock-tree, routing-repair and hold ECO hooks, and the last ECO stage after the route |
-| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline, pins of the hand-off views), the fit of the wire parasitics, a report of the useful-skew cells and the release run |
+| `scripts/` | The project's own checks (floorplan and scan targets, pins, clock trees, ports against the neighbours, reset and scan simulations of the netlist, outline, pins of the hand-off views, antennas in the GDS), a layout picture, the fit of the wire parasitics, a report of the useful-skew cells and the release run |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs, run records, layout pictures and report excerpts |
